@@ -78,6 +78,8 @@ is: chain learning if the noted successor came within ``LEARN_WINDOW``, the
 partial word padded with its last line and written, and the state written
 back to the table. When the list is full, its oldest entry is written back
 to the table without a flush (its partial word stays in the entry).
+A flushed stream leaves its slot or list entry, so its next record
+allocates it again and the other streams can note it as a successor.
 
 Index table (``tpf_index_table``)
 ---------------------------------
@@ -132,16 +134,19 @@ word while it issues the current one. Its lap is the trigger word's lap bit;
 a word with another lap (or, past word 7, the same lap) or another owner
 ends the stream. The context asks the chain unit for its owner's transition
 when it starts and again after each hop. When it has issued its end
-position it continues at the successor's start position (a hop), reports
-the hop, and the successor's lines go out with the chained bit and the
-entry's confidence. A context that reaches its end position before the
-chain answer has arrived waits for it.
+position (sent or dropped by the filter) it continues at the successor's
+start position (a hop), reports the hop, and the successor's lines go out
+with the chained bit and the entry's confidence. After a hop the context
+checks only the owner bits of the successor's start word and takes its lap.
+A context that reaches its end position before the chain answer has arrived
+waits for it.
 
 Every issued request is held with its stream as unconfirmed. A context keeps
 at most ``DEGREE`` unconfirmed requests. A training record with prefetch
 hit = 1 from stream ``s`` confirms the oldest unconfirmed request of stream
 ``s`` in every context that has one, whichever stream the context replays
-now. A context with no confirmation for ``TIMEOUT`` cycles is freed.
+now. A context is freed when its stream ends without a hop or when it has
+had no confirmation for ``TIMEOUT`` cycles.
 
 The issue arbiter takes one candidate a cycle, round-robin over the
 contexts. The filter drops a candidate equal to one of its entries or to
@@ -152,9 +157,8 @@ credit is left, counting the registered ``pf_credit`` of the same cycle.
 Register block and bridge
 -------------------------
 
-The register block (core domain) holds the configuration and counters in
-the table of ``doc/interface.rst``. The bridge (fabric domain) carries one
-AHB access at a time over a four-phase ``req``/``ack`` handshake. ``addr``,
+The register block (core domain) holds the configuration and counters listed
+in :doc:`interface`. The bridge (fabric domain) carries one AHB access at a time over a four-phase ``req``/``ack`` handshake. ``addr``,
 ``write`` and ``wdata`` are stable while ``req`` is high, and ``rdata`` and
 ``err`` are stable while ``ack`` is high. ``core_busy`` is a core-domain
 flip-flop that is high during core reset and the sweep; the bridge

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone.
+Every finding was worked through as a concrete case. Nine were accepted and
+fixed in the plan, and one was accepted in part. The tests named below are
+runs of the top-level testbench (``+test=NAME``); ``vectors`` plays the
+directed cases that the reference model writes, named in parentheses.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The credit was counted only after the ``pf_credit`` register, and the
+       L2 could take 8 cycles, so a credit was away 10 to 11 cycles and 8
+       credits gave 0.73 to 0.80 requests a cycle.
+     - high
+     - The registered ``pf_credit`` counts in the same cycle's check (loop =
+       return + 2), and the L2 must return within 6 cycles.
+     - ``workload`` (``FIGURE prefetch_rate`` = 1.0), ``credits`` (no
+       return, 8 credits, a 7-cycle return at 8/9)
+   * - 2
+     - Learning waited for the predecessor to go quiet before watching for a
+       new stream, so in a phase change A to B was never learned and a stray
+       later stream was learned instead.
+     - high
+     - Each slot notes the first stream allocated after its own latest
+       record, and the quiet flush learns it if it came within
+       ``LEARN_WINDOW``.
+     - ``vectors`` (chain_back_to_back, chain_interleaved)
+   * - 3
+     - Two records of a new stream in consecutive cycles opened two slots
+       with one tail and lost a word. A stream returning right after its
+       eviction read stale table state.
+     - high
+     - A missing stream claims its slot in cycle 1, marked as waiting for its
+       data, and the evicted state is forwarded from a victim register until
+       it is written.
+     - ``vectors`` (hazard_same_stream, hazard_return_after_evict)
+   * - 4
+     - With more than 8 PCs missing in turn, every record evicted a slot and
+       wrote a padded one-line word, so inserts took every lookup cycle and
+       prefetching stopped.
+     - high
+     - An evicted partial word stays with its stream. History and index are
+       written only for full words and quiet flushes, and the index budget
+       and the lookup that loses are stated and counted.
+     - ``vectors`` (rotation_9, rotation_16), ``workload``
+   * - 5
+     - After a hop only prefetch hits of the triggering stream confirmed, so
+       the context stopped at ``DEGREE`` requests.
+     - high
+     - Superseded by the second review's case 1 below: confirmations follow
+       each request's stream.
+     - ``vectors`` (chain_degree4)
+   * - 6
+     - History words were not swept, so four-state simulation read unknown
+       owner and lap bits, and after a core reset a stream replayed up to 21
+       lines from before the reset.
+     - high
+     - The sweep writes every row of all twelve macros, history words with
+       lap 1.
+     - four-state simulation after reset, ``core_reset`` (a replay after a
+       mid-traffic reset stops at the first unwritten word)
+   * - 7
+     - Feedback with used = 0 comes when the L2 evicts the line, long after
+       the context is gone, so no confidence was ever lowered.
+     - medium
+     - The chain unit logs its last 8 hops apart from the contexts, and
+       feedback finds its entry there.
+     - ``vectors`` (late_feedback)
+   * - 8
+     - Configuration registers and the credit counter sat behind ICGs
+       enabled by their write strobes, so the synchronous reset never
+       reached them.
+     - medium
+     - Every ICG that clocks registers with a reset has the synchronized
+       reset ORed into its enable.
+     - four-state simulation after reset, ``resets`` (gate level, from a
+       random start)
+   * - 9
+     - The south macro row did not fit east of the free ECO pin site, and
+       moving the chain table north left a 15 um band over the history.
+     - high
+     - Only the west 85 um of the south edge stays free, the chain pair
+       sits south under the index, and the band is 57 um. The south row sets
+       the least width, about 221 um.
+     - floorplan check in CI (macro places, keep-outs, pin sides),
+       placement congestion map
+   * - 10
+     - The later revision's request outputs were taken to fail 0.647 ns from
+       the east registers, and moving the registers adds about 160 ps of
+       clock latency.
+     - accepted in part
+     - Budgets count from the mean clock arrival, so the launch latency
+       cancels and the route leaves about 150 ps. The second half stands:
+       port registers never move, and a low-density corridor is kept.
+     - trial of the later revision at placement before the outline is
+       frozen, and its round records
+
+Second review
+-------------
+
+A second review worked four more cases through the plan. All four held and
+were accepted, and the plan was changed before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 33 25
+
+   * - #
+     - Case
+     - Fix
+     - Covered by
+   * - 1
+     - At ``DEGREE`` 4 a context sends A's last four lines and hops to B.
+       The core's hits on those lines carry A's PC, and only hits of the
+       stream being replayed (B) counted, so the context sat at four
+       unconfirmed requests until ``TIMEOUT`` and blocked B's own trigger.
+     - Each request is held with its stream, and a prefetch hit of stream
+       ``s`` confirms the oldest unconfirmed ``s`` request in every context
+       that holds one.
+     - ``vectors`` (chain_degree4)
+   * - 2
+     - A and B run in turn. Pass 2 is recorded in words 3 to 5, but the
+       strong entry keeps pass 1's end position (2,2), and the pass-2 entry
+       only weakens the other way, so on pass 3 the context runs past the
+       real end and never hops.
+     - Learning over a way that holds the same predecessor and successor
+       overwrites the end and start positions and keeps the confidence.
+     - ``vectors`` (chain_retrain)
+   * - 3
+     - With every AHB input registered, ``ahb_hreadyout`` could first fall
+       in the second data-phase cycle, so the first data phase ended OKAY
+       with no data.
+     - The next ``ahb_hreadyout`` is computed from the unregistered
+       ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, and the output
+       stays a flip-flop. These inputs keep about 1.46 ns.
+     - ``registers`` (wait state in the first data phase, back-to-back and
+       IDLE transfers), port timing at sign-off
+   * - 4
+     - Eight new streams start within ``QUIET`` of eight old ones and evict
+       them all, and the quiet timer and noted successor lived only in the
+       slots, so no transition of a phase change was ever learned.
+     - Evicted streams go to a quiet list of 8 entries that keeps the state,
+       partial word, noted successor and latest time, and flushes and learns
+       after ``QUIET`` unless the stream returns. A full list writes its
+       oldest entry back unflushed.
+     - ``vectors`` (phase_change)

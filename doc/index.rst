@@ -1,0 +1,11 @@
+Quartzsite-TPF
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   microarchitecture
+   design_review

@@ -1,0 +1,591 @@
+Specification
+=============
+
+Quartzsite-TPF (``quartzsite_tpf``) is the temporal prefetcher of one core's
+L2 controller. It watches the L2's access stream, keeps each program
+counter's misses as a stream in a history buffer, and when a miss repeats a
+line that it has seen before, it sends the lines that followed that line last
+time as prefetch requests. Where one stream usually follows another, a chain
+table lets the replay run on into the next stream, so replay follows
+interleaved program phases. The chip carries 96 of these blocks, one per L2.
+
+The block is built flat in ASAP7 with about 48,000 standard cells and twelve
+SRAM macros. ``core_clk`` runs at 850 MHz (1.176 ns) at the SS corner (0.63 V,
+100 C). Because the design is flat, its own timing is its flat timing and no
+budget is shared with a lower level.
+
+What is seen at the ports and registers, to the level a testbench needs, is in
+:doc:`interface`. What the chip must provide is in :doc:`integration`. How the
+units talk to each other is in :doc:`microarchitecture`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Contents
+   * - Training front end
+     - core_clk
+     - input register, stream table (two 128x64 register files), 8 active
+       stream slots, a quiet list of 8 evicted streams, quiet detection,
+       chain learning
+   * - History writer
+     - core_clk
+     - word assembly in the slots, history write queue (4 words), index
+       insert queue (4)
+   * - Index table
+     - core_clk
+     - 4 ways of 256 sets (256x64 each), lookup and insert pipeline
+   * - History buffer
+     - core_clk
+     - 4 banks (256x128 each), bank arbiter in which writes win
+   * - Chain table
+     - core_clk
+     - 2 ways of 256 sets (256x64 each), next-stream selector, learning
+       queue, confidence updates, log of the last 8 hops
+   * - Replay engine
+     - core_clk
+     - 8 contexts, issue arbiter
+   * - Issue filter
+     - core_clk
+     - ``FILTER_DEPTH`` recent line addresses (40, with 32 to 48 allowed)
+   * - Request port
+     - core_clk
+     - output registers and the credit counter (8 credits)
+   * - Register block
+     - core_clk
+     - configuration and 16 event counters
+   * - Register bridge
+     - fabric_clk
+     - AHB-Lite slave and the request and acknowledge handshake to the
+       register block
+
+Data and units
+--------------
+
+A line address is 40 bits, the physical address of a cache line. Time is
+counted in ``core_clk`` cycles everywhere in the core domain, including the
+``QUIET``, ``LEARN_WINDOW`` and ``TIMEOUT`` registers.
+
+A stream is one stream-table entry, numbered by PC hash[6:0], so there are 128
+streams. Its owner is the full 22-bit PC hash that allocated it. Every stream
+owns a fixed region of 8 history words, and each word holds three line
+addresses, so a stream keeps its latest 24 lines in a circle. A history
+position is 5 bits, ``{word[2:0], slot[1:0]}`` with slot 0 to 2, written
+(w,s) below. A stream writes its words in order and wraps from word 7 to
+word 0. Each word carries a lap bit, which a new stream's first pass writes as
+0 and which flips at every wrap. The sweep after a core reset writes lap 1
+into every word, the opposite of a new stream's first lap, so a replay stops
+at any word that has not been written since the reset.
+
+.. list-table:: Port records
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Record
+     - Fields
+   * - ``train_data`` (64)
+     - [63:24] line address, [23:2] PC hash, [1] hit, [0] prefetch hit
+   * - ``fb_data`` (48)
+     - [47:8] line address, [7:1] stream, [0] used (0 means evicted unused)
+   * - ``pf_data`` (50)
+     - [49:10] line address, [9:3] stream, [2] chained, [1:0] chain
+       confidence
+
+The table words (history, index, chain and stream table) are laid out in
+:doc:`microarchitecture`. The index set of a line is the XOR of its five
+bytes, and its tag is line[39:8], so a tag and set together name exactly one
+line. The chain set of a stream is its owner's PC hash[7:0].
+
+Operation
+---------
+
+Training
+~~~~~~~~
+
+Records with hit = 0 (demand misses) or prefetch hit = 1 train. Records with
+hit = 1 and prefetch hit = 0 are ignored. A training record is appended to
+its stream's history, and in addition a demand miss looks up the index and a
+prefetch hit confirms a request (both are described below).
+
+The front end reads the stream table in cycle 1 and searches the 8 active
+slots at the same time. A stream that is not in a slot claims a free slot, or
+else the least recently used one, in that same cycle, so a record of the same
+stream in the next cycle already finds it. The stream it displaces moves to
+the quiet list with its state, its partial word, its noted successor and the
+time of its latest record. A stream found in the quiet list returns from
+there to a slot.
+
+A stream in a slot appends its line at its tail position. A full word goes to
+the history write queue, and its first line, with the owner and word, to the
+index insert queue. A line equal to the stream's last line is not appended
+(the record still counts, looks up and confirms). A record whose PC
+hash[21:7] differs from the owner of its stream takes the stream over as a new
+stream: the old owner's partial word is dropped and the new owner starts at
+(0,0) with lap 0.
+
+Quiet streams and chain learning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot and quiet-list entry notes the first stream allocated after its own
+latest record (allocated means that it claimed a slot), with that stream's
+start position (its tail position when it claimed the slot) and the time. A
+new record of the stream clears its note. A stream that sees no record for
+``QUIET`` cycles, in a slot or in the quiet list, is flushed:
+
+* if its noted successor was allocated at most ``LEARN_WINDOW`` cycles after
+  the stream's latest record, the transition (this owner, its end position,
+  the successor's owner, its start position) is sent to the chain table to be
+  learned, where the end position is that of the stream's last appended line;
+* its partial word, if any, is padded with its last line and written to
+  history, and its first line is inserted into the index, after which the
+  tail moves to slot 0 of the next word;
+* its state is written back to the stream table and the slot or entry is
+  freed.
+
+When the quiet list is full, its oldest entry is written back to the stream
+table without a flush. Its partial word stays in the table entry and it takes
+no part in learning until it returns.
+
+The chain table learns by read-modify-write. If a way already holds the same
+predecessor and successor, its end and start positions are overwritten and
+its confidence is kept. Otherwise an invalid way takes the entry at
+confidence 1, lower way first. Otherwise the way with the lower confidence
+(way 0 on a tie) is replaced at confidence 1 if its confidence is at most 1,
+and is lowered by one if it is higher, in which case the new transition is not
+written.
+
+Triggers and replay
+~~~~~~~~~~~~~~~~~~~
+
+Every demand miss looks up the index. Where several ways hit, the lowest way
+wins. A hit (a trigger) allocates a free context, or else the one allocated
+longest ago, unless a context already replays that stream and word. Nothing is
+allocated while ``CTRL.ENABLE`` is 0.
+
+The context reads the trigger word and ends at once if slot 0 differs from the
+trigger line or the word's owner bits (PC hash[13:7]) differ from the
+trigger's owner. Otherwise it takes the word's lap and offers the following
+positions in order, starting at slot 1 of the trigger word. Each following
+word must have the same owner bits and the same lap, or the opposite lap when
+the walk wraps from word 7 to word 0. The first word that fails ends the
+stream.
+
+When a context starts, and again after each hop, it reads the chain entry of
+the stream it replays. The selector takes a valid way whose predecessor
+matches the full owner hash and whose confidence is at least ``CONF_MIN``,
+the higher confidence first and way 0 on a tie. When the context has offered
+the selected entry's end position (or when the trigger position is the end
+position), and ``CTRL.CHAIN_ENABLE`` is 1, it hops: it continues at the
+successor's start position, which is offered next, checks only the owner bits
+of that word and takes its lap. Requests after a hop carry chained = 1 and the
+confidence of the entry that was read. A context without a selected entry
+replays its own stream until the stream ends.
+
+A context keeps at most ``DEGREE`` requests unconfirmed, and each request is
+held with its stream. A training record with prefetch hit = 1 from stream
+``s`` confirms the oldest unconfirmed request of stream ``s`` in every context
+that holds one, whichever stream that context replays now. A context is freed
+when its stream ends without a hop, when ``TIMEOUT`` cycles pass without a
+confirmation (counted from allocation), or when ``CTRL.ENABLE`` is cleared.
+
+Issue
+~~~~~
+
+The issue arbiter takes one offered position a cycle, round-robin over the
+contexts. The filter drops it if its line equals one of the last
+``FILTER_DEPTH`` requests that passed the filter, and otherwise the line
+enters the filter (the oldest leaving) and the request is loaded into the
+output register when a credit is left. A dropped position costs the context
+no ``DEGREE`` budget. The L2 returns one credit per request on ``pf_credit``.
+
+Feedback
+~~~~~~~~
+
+The chain unit keeps its last 8 hops (successor stream, set, way) apart from
+the contexts, because feedback for a prefetched line can arrive long after its
+context is gone. A feedback record for stream ``s`` finds the newest logged
+hop into ``s``, raises that entry's confidence (used = 1) or lowers it
+(used = 0), saturating at 3 and 0, and removes the hop from the log. Feedback
+that finds no hop changes nothing.
+
+Special cases
+-------------
+
+Load beyond the budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+``train_ready`` is high in every cycle outside reset and the sweep, and
+nothing inside stalls the port. Work that finds its queue full is dropped and
+counted: history writes, index inserts and chain updates. The index needs one
+lookup per demand miss and one insert per three appended lines, which is more
+than one access a cycle when every record misses. An insert takes the macros
+in a cycle without a lookup. While the insert queue is full, the insert takes
+the next lookup's cycle, and that lookup is dropped and counted. In sustained
+replay most records are prefetch hits, which need no lookup, so the index has
+room. History writes come at most once per three appended lines, so four
+banks leave reads ample room.
+
+Register changes
+~~~~~~~~~~~~~~~~
+
+Configuration takes effect in the cycle after the register block writes it.
+Clearing ``CTRL.ENABLE`` frees every context at once. A context already
+running keeps the chain entry that it read.
+
+Latency
+-------
+
+.. list-table:: A trigger without contention
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - record accepted on the port
+   * - 1
+     - index set and stream table address presented
+   * - 2
+     - index data, tag compare over 4 ways, hit registered
+   * - 3
+     - context allocated, history bank address presented
+   * - 4
+     - history word read, owner and slot 0 checked, word loaded into the
+       context
+   * - 5
+     - issue arbiter selects the context's slot 1
+   * - 6
+     - filter compare and credit check, output register loaded
+   * - 7
+     - ``pf_valid`` high with the first request
+
+The limit is 8 cycles (``FIGURE first_prefetch_cycles``), so the plan keeps
+one cycle of margin.
+
+Throughput
+----------
+
+The block takes one training record and sends one prefetch request a cycle,
+sustained (``FIGURE train_rate`` and ``FIGURE prefetch_rate``, both 1.0).
+
+Training is never stalled, as shown above. For requests, one context alone can
+offer a position a cycle, because it reads a word every 3 cycles and holds the
+next word while it issues the current one.
+
+The request port is limited by its credits. A request leaves in cycle ``c``
+(``pf_valid`` high). The L2 returns its credit on ``pf_credit`` in cycle
+``c + r``. The credit is registered at the port at the end of that cycle and is
+counted by the credit check of cycle ``c + r + 1``, which loads the output
+register, so the same credit goes out again in cycle ``c + r + 2``. A credit
+therefore travels a loop of ``r + 2`` cycles, and 8 credits sustain
+
+.. math::
+
+   \text{rate} = \min\left(1, \frac{8}{r + 2}\right)
+
+requests a cycle. With ``r = 6`` the loop is 8 cycles and the rate is 1.0,
+which is why the L2 must return every credit at most 6 cycles after its
+``pf_valid``. At ``r = 7`` the rate falls to 8/9 (0.889), and an L2 that
+returns nothing stops the port after 8 requests.
+
+The chain loop (chain read, next-stream selection, next chain address) is one
+SRAM read plus one cycle of logic with a register between them, so a context
+can hop every 2 cycles.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 30 10 25 15 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - fakeregfile_128x64
+     - 2
+     - 8.36 x 33.6
+     - 561.8
+     - stream table
+   * - fakeram_256x64
+     - 6
+     - 16.72 x 42
+     - 4,213.4
+     - index (4), chain (2)
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84
+     - 5,617.9
+     - history
+   * - Total
+     - 12
+     -
+     - 10,393.2
+     -
+
+The standard cells come to about 6,000 to 7,500 um2 with scan (48,000 cells).
+Utilization counts cells and macros over the core area, so at 52% the core
+area is (cells + 10,393) / 0.52, that is 31,500 to 34,400 um2. At 1.6:1 the
+width is the square root of 1.6 times the area:
+
+.. list-table:: Core size at 52% utilization
+   :header-rows: 1
+
+   * - Cell area (um2)
+     - Core area (um2)
+     - Width x height (um)
+   * - 6,100
+     - 31,720
+     - 225 x 141
+   * - 7,500
+     - 34,410
+     - 235 x 147
+
+The plan takes 225 by 141 um. The outline is set from the first synthesis
+and fixed at RTL freeze. The stream table entry uses about 104 of its 128
+bits: valid (1), PC tag [21:7] (15), last line (40), the earlier line of a
+partial word (40, the later one being the last line), tail position (5), lap
+(1) and quiet state (2).
+
+The SRAM views are abstracts with one Liberty view each, typical at 0.7 V,
+with read data 218 ps after the clock and 50 ps of setup and hold on every
+input. Sign-off derates a typical-only view by 10%, so we plan with 240 ps
+from the clock to read data and 55 ps of setup. Every figure that passes
+through an SRAM is an estimate.
+
+.. list-table:: Cycle budget through the SRAMs at 1.176 ns (estimates)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - SRAM read data to a register
+     - 1.176 - 0.240 - 0.035 (setup uncertainty) - about 0.030 (register
+       setup) = about 0.87 ns of logic and wire (index tag compare, history
+       word check, chain selection)
+   * - Register to an SRAM input
+     - 1.176 - 0.035 - 0.055 - about 0.050 (clock to output) = about 1.04 ns
+       (bank and set address, write data)
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1 with the long edges north and south, set
+by the core tile pitch. Data flows from west to east: training and feedback
+come in on the west edge and the requests leave on the east edge. Registers,
+clocks, resets and scan are on the north edge.
+
+::
+
+  x(um)   0        29                 120     134                      225
+  north   ST ST |  IX IX    IX IX  |   pins: AHB, clocks, resets, scan
+                |   (42 um tall)   |   bridge and registers
+  west    training front end        index compare       replay contexts, filter,  east
+  pins    history writer            chain learning      request port              pins
+          later request pins  | CH CH |  HB HB    HB HB (84 um tall)
+  south   free of macros      | 42 um |
+
+Macros sit in two rows flush with the north and south core edges, in facing
+pairs whose pins share a channel of about 12 um, so a pair of 256x64 or
+256x128 macros is 2 x 16.72 + 12 = 45.4 um wide. They are placed unrotated,
+so their pins face east or west.
+
+* North row: the stream table pair (29 um) and the four index ways (two
+  pairs, 91 um) north-west by the front end, from x = 0 to about 120 um.
+* South row: the west 85 um stays free of macros for the request port's 52
+  pins of the later revision, then the chain pair (45 um) under the index,
+  then the four history banks (two pairs, 91 um) south-east under the replay
+  contexts. The south row (85 + 45 + 91 = 221 um plus halos) sets the least
+  core width, about 221 um.
+
+No north macro stands above a history bank, so one logic band runs from the
+west pins to the east pins. Under the index it is 141 - 42 - 42 = 57 um tall,
+and over the history banks 141 - 84 = 57 um, so the band is at least 55 um
+with halos. West-to-east traffic does not cross macros. Pin channels keep
+room for about five hold buffers on each SRAM input. A corridor from the east
+port registers to the south-west pin site is kept under 60% placement density
+for the later revision.
+
+Signal routing uses M1 to M7. The top reserves a third of the M7 tracks over
+the whole block for the L2 fill buses that cross it. With the 64 nm M7 pitch
+this is a band of 64 tracks in every 192, 4.096 um in every 12.288 um, over
+the full height, drawn as routing blockages by the floorplan script (18 full
+bands across 225 um). With a third of M7 gone, west-to-east traffic crowds M4
+to M6, which the placement's congestion map is checked for.
+
+The power grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros,
+down to their M4 supply pins), and M8 and M9 straps, with the block's supply
+pins on M9. M7 carries no power straps, and grid vias through M7 stand only
+between the reserved bands. Static IR drop is analysed at the workload's power
+with each 256x64 and 128x64 macro at 3 mW and each 256x128 macro at 5 mW,
+fed at the bumps assumed in :doc:`integration`. The limit is 3% per rail
+(19 mV at 0.63 V).
+
+Clocks and ports
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - core_clk
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - everything except the bridge
+   * - fabric_clk
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - register bridge
+
+The two clocks are asynchronous, so the SDC puts them in separate groups and
+every crossing is a synchronizer or a qualified crossing (see Resets). The
+uncertainty is 35 ps for setup and 8 ps for hold in every mode. The skew
+target is 80 ps over every ``core_clk`` sink, the twelve SRAM clock pins
+included, at every corner. ``core_clk`` enters at the middle of the north
+edge.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - func input
+     - func output
+     - shift
+   * - ``train_*``, ``fb_*``, ``pf_credit``
+     - 0.530 ns
+     -
+     - 3.0 ns
+   * - ``train_ready``, ``pf_valid``, ``pf_data``
+     -
+     - 0.470 ns
+     - 3.0 ns
+   * - ``ahb_*`` (fabric_clk)
+     - 1.0 ns
+     - 1.0 ns
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out``
+     - 0.530 ns
+     - 0.470 ns
+     - 3.0 ns
+
+Every port is registered at the boundary with no logic between the pin and
+its flip-flop, with one exception: the next value of ``ahb_hreadyout`` is
+computed from the unregistered ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready``, because the first wait state must be in the first data-phase
+cycle. That path has about 1.46 ns (2.5 - 1.0 ns less uncertainty). Drivers
+are BUFx4_ASAP7_75t_R and loads 10 fF. Budgets count from the mean clock
+arrival at the port registers.
+
+The later revision tightens the request outputs to 0.647 ns and the training
+inputs to 0.612 ns. The base constrains the training inputs at 0.612 ns
+already, because they keep their pins and registers, and it keeps the request
+port registers on their own so that the later revision can route them to the
+south-west pins without moving them.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous active-low pins. Each is
+synchronized by two flip-flops in its own domain and resets its domain
+synchronously, so both clocks must run during reset. Control registers reset,
+datapath registers do not. A core reset is followed by the sweep, which writes
+every row of all twelve macros (256 cycles, all macros at once).
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - core_rst_n
+     - 4 core_clk cycles
+     - 2 synchronizer stages and 2 cycles of internal reset for every core
+       pipeline. The bridge learns of it through ``core_busy``, which stays
+       high through the sweep (256 cycles, about 300 ns), far longer than
+       the bridge's 2-stage synchronizer (5 ns).
+   * - fabric_rst_n
+     - 4 fabric_clk cycles
+     - 2 synchronizer stages and 2 cycles of internal reset for the bridge.
+       The core side needs no reset, because the bridge waits for the
+       acknowledge to fall before it takes the next access.
+
+.. list-table:: What each reset does at the ports
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - core reset alone
+     - fabric reset alone
+     - both
+   * - Training
+     - ``train_ready`` low, nothing accepted, until the sweep ends
+     - unaffected
+     - as core reset
+   * - Feedback
+     - ignored until the sweep ends
+     - unaffected
+     - as core reset
+   * - Prefetch request
+     - ``pf_valid`` low, ``pf_credit`` ignored, credit count back to 8
+     - unaffected
+     - as core reset
+   * - AHB-Lite
+     - every access answered ERROR until the sweep ends, including one
+       open when the reset arrived
+     - no transfer taken while the bridge is in reset; after it the bridge
+       waits for the acknowledge to fall before the next access
+     - no transfer taken while the bridge is in reset, then ERROR until the
+       sweep ends
+
+No port accepts a transfer while the logic behind it is in reset. A core
+reset clears the stream, index and chain tables (through the sweep), every
+context, the filter, the queues, the configuration and the counters. A fabric
+reset alone changes no register. The exact cycles are given in
+:doc:`interface`.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. There are 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``): 15 in the core domain and 1 in the fabric domain, so no
+chain crosses clocks. They are stitched after global placement and balanced.
+Register banks with an enable are clock-gated by ICG cells whose test enable
+is ``scan_en``, and an ICG that clocks registers with a reset has the
+synchronized reset ORed into its enable, or the reset would never reach them.
+SRAMs, clock gates and synchronizers sit behind wrapper modules.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - core_clk
+     - fabric_clk
+   * - func
+     - 0
+     - 1.176 ns
+     - 2.5 ns
+   * - shift
+     - 1
+     - 10 ns
+     - 10 ns
+
+Parameters
+----------
+
+``FILTER_DEPTH`` (default 40, 32 to 48 allowed after trial synthesis) is the
+one sizing parameter. It moves the area most and throughput does not depend
+on it. The level is ``quartzsite_tpf`` and the later revision's configuration
+is ``quartzsite_tpf_eco``.
