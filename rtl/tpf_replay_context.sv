@@ -1,0 +1,487 @@
+// One replay context. A trigger starts it on a history word of a stream; it checks the word
+// against the trigger line and then offers the following lines one at a time, holding the
+// current word and the next one in two buffers so that it can offer a line every cycle.
+// With a chain answer it hops to the successor's region after its end position. Every sent
+// request stays unconfirmed with its stream until a prefetch hit of that stream confirms it.
+module tpf_replay_context
+  import tpf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                flush,
+  input  logic                cfg_chain_enable,
+  input  logic [3:0]          degree,
+  input  logic [15:0]         timeout,
+
+  // allocation by a trigger
+  input  logic                alloc,
+  input  logic                alloc_read,
+  input  logic [1:0]          alloc_bank,
+  input  logic [LINE_W-1:0]   trig_line,
+  input  logic [HASH_W-1:0]   trig_owner,
+  input  logic [WORD_W-1:0]   trig_word,
+  output logic                busy,
+  output logic                gen,
+  output logic [STREAM_W-1:0] stream,
+  output logic [WORD_W-1:0]   word,
+
+  // history reads
+  output logic                rd_req,
+  output logic [STREAM_W-1:0] rd_stream,
+  output logic [WORD_W-1:0]   rd_word,
+  input  logic                rd_gnt,
+  input  logic [3:0][127:0]   bank_data,
+
+  // chain reads
+  output logic                chain_req,
+  output logic [HASH_W-1:0]   chain_hash,
+  input  logic                chain_gnt,
+  input  logic                rsp_valid,
+  input  logic                rsp_hit,
+  input  logic [POS_W-1:0]    rsp_end,
+  input  logic [HASH_W-1:0]   rsp_succ,
+  input  logic [POS_W-1:0]    rsp_start,
+  input  logic [CONF_W-1:0]   rsp_conf,
+  input  logic [7:0]          rsp_set,
+  input  logic                rsp_way,
+
+  // hops
+  output logic                hop_req,
+  input  logic                hop_gnt,
+  output logic [7:0]          hop_set,
+  output logic                hop_way,
+
+  // issue
+  output logic                cand_valid,
+  output logic [LINE_W-1:0]   cand_line,
+  output logic                cand_chained,
+  output logic [CONF_W-1:0]   cand_conf,
+  input  logic                sel,
+  input  logic                issue_pending,
+  input  logic                sent,
+  input  logic [STREAM_W-1:0] sent_stream,
+
+  // confirmations
+  input  logic                confirm_valid,
+  input  logic [STREAM_W-1:0] confirm_stream
+);
+
+  localparam logic [1:0] W_EMPTY = 2'd0;
+  localparam logic [1:0] W_READ  = 2'd1;
+  localparam logic [1:0] W_GOOD  = 2'd2;
+  localparam logic [1:0] W_STOP  = 2'd3;
+
+  // walk state
+  logic [STREAM_W-1:0] owner_bits;
+  logic [1:0]          slot;
+  logic                lap;
+  logic                first_word;
+  logic                trig_check;
+  logic                started;
+  logic                hop_pending;
+
+  // word buffers; buffer 1 slot 0 holds the trigger line until the trigger word is checked
+  logic [1:0][2:0][LINE_W-1:0] line_buf;
+  logic [1:0][1:0]             buf_state;
+  logic                        cur;
+  logic                        next_succ;
+  logic                        succ_lap;
+
+  // read in flight
+  logic       rd_q;
+  logic       rd_buf;
+  logic [1:0] rd_bank;
+  logic       rd_lap;
+  logic       rd_adopt;
+  logic       rd_trig;
+  logic       rd_succ;
+
+  // chain answer
+  logic              chain_wait;
+  logic [1:0]        ignore;
+  logic              answer_known;
+  logic              answer_hit;
+  logic [POS_W-1:0]  answer_end;
+  logic [POS_W-1:0]  answer_start;
+  logic [CONF_W-1:0] answer_conf;
+  logic [7:0]        hop_set_q;
+  logic              hop_way_q;
+  logic              cand_chained_q;
+  logic [CONF_W-1:0] cand_conf_q;
+
+  // unconfirmed requests
+  logic [MAX_DEGREE-1:0]               pend_valid;
+  logic [MAX_DEGREE-1:0][STREAM_W-1:0] pend_stream;
+  logic [3:0]                          pend_count;
+  logic [15:0]                         timer;
+
+  // position checks
+  logic [1:0]       cur_state;
+  logic [1:0]       next_state;
+  logic [POS_W-1:0] pos;
+  logic [POS_W-1:0] prev_pos;
+  logic             at_end;
+  logic             end_in_cur;
+  logic             next_wrong;
+  logic             flip;
+
+  assign cur_state = buf_state[cur];
+  assign next_state = buf_state[!cur];
+  assign pos = {word, slot};
+  assign prev_pos = (slot == 2'd0) ? {word - 3'd1, 2'd2} : {word, slot - 2'd1};
+  assign at_end = answer_known && answer_hit && pos == answer_end;
+  assign end_in_cur = answer_known && answer_hit && answer_end[4:2] == word && answer_end[1:0] >= slot;
+  assign next_wrong = busy && end_in_cur && !next_succ && next_state != W_EMPTY;
+  assign flip = sel && !at_end && slot == 2'd2;
+
+  // history read request
+  logic want_cur;
+  logic want_next;
+  logic read_buf;
+
+  assign want_cur = busy && cur_state == W_EMPTY && !hop_pending;
+  assign want_next = busy && cur_state == W_GOOD && next_state == W_EMPTY && !hop_pending;
+  assign rd_req = want_cur || want_next;
+  assign read_buf = want_cur ? cur : !cur;
+
+  always_comb begin
+    if (want_cur) begin
+      rd_stream = stream;
+      rd_word = word;
+    end else if (end_in_cur) begin
+      rd_stream = chain_hash[6:0];
+      rd_word = answer_start[4:2];
+    end else begin
+      rd_stream = stream;
+      rd_word = word + 3'd1;
+    end
+  end
+
+  // read data check
+  logic [127:0]        read_word;
+  logic [STREAM_W-1:0] read_owner;
+  logic                land;
+  logic                word_good;
+
+  assign read_word = bank_data[rd_bank];
+  assign read_owner = rd_succ ? chain_hash[13:7] : owner_bits;
+  assign land = rd_q && buf_state[rd_buf] == W_READ;
+  assign word_good = read_word[126:120] == read_owner
+                  && (rd_adopt || read_word[127] == rd_lap)
+                  && (!rd_trig || read_word[39:0] == line_buf[1][0]);
+
+  // chain answer
+  logic rsp_take;
+  logic rsp_skip;
+  logic capture;
+  logic capture_hop;
+
+  assign rsp_skip = rsp_valid && ignore != 2'd0;
+  assign rsp_take = rsp_valid && ignore == 2'd0;
+  assign capture = rsp_take && chain_wait;
+  assign capture_hop = rsp_hit && cfg_chain_enable
+                    && ((started && prev_pos == rsp_end) || (sel && pos == rsp_end));
+
+  // confirmations and the degree limit
+  logic [MAX_DEGREE-1:0] confirm_match;
+  logic [MAX_DEGREE-1:0] confirm_pick;
+  logic [MAX_DEGREE-1:0] free_pick;
+  logic                  confirmed;
+  logic                  push;
+  logic [3:0]            in_flight;
+
+  always_comb begin
+    for (int j = 0; j < MAX_DEGREE; j++) begin
+      confirm_match[j] = pend_valid[j] && pend_stream[j] == confirm_stream;
+    end
+    confirm_pick = confirm_match & ~(confirm_match - MAX_DEGREE'(1));
+    free_pick = ~pend_valid & (pend_valid + MAX_DEGREE'(1));
+  end
+
+  assign confirmed = busy && confirm_valid && confirm_match != '0;
+  assign push = busy && sent;
+  assign in_flight = pend_count + {3'd0, issue_pending} + {3'd0, sent};
+
+  // candidate
+  logic chain_ready;
+
+  assign chain_ready = !started || answer_known || !cfg_chain_enable;
+  assign cand_valid = busy && cur_state == W_GOOD && !hop_pending && chain_ready && in_flight < degree;
+  assign cand_chained = cand_chained_q;
+  assign cand_conf = cand_conf_q;
+
+  always_comb begin
+    case (slot)
+      2'd0:    cand_line = line_buf[cur][0];
+      2'd1:    cand_line = line_buf[cur][1];
+      default: cand_line = line_buf[cur][2];
+    endcase
+  end
+
+  // end of replay
+  logic expire;
+  logic stream_end;
+  logic release_now;
+
+  assign expire = busy && timer == 16'd1 && !confirmed;
+  assign stream_end = busy && cur_state == W_STOP && !hop_pending && chain_ready;
+  assign release_now = flush || expire || stream_end;
+
+  assign hop_req = busy && hop_pending && !(next_succ && next_state == W_READ);
+  assign hop_set = hop_set_q;
+  assign hop_way = hop_way_q;
+
+  // occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      gen <= 1'b0;
+    end else if (alloc) begin
+      busy <= 1'b1;
+      gen <= !gen;
+    end else if (release_now) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // position and stream
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      stream <= trig_owner[6:0];
+      owner_bits <= trig_owner[13:7];
+      word <= trig_word;
+      slot <= 2'd1;
+    end else if (hop_gnt) begin
+      stream <= chain_hash[6:0];
+      owner_bits <= chain_hash[13:7];
+      word <= answer_start[4:2];
+      slot <= answer_start[1:0];
+    end else if (flip) begin
+      word <= word + 3'd1;
+      slot <= 2'd0;
+    end else if (sel && !at_end) begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  // expected lap of the current word
+  always_ff @(posedge clk) begin
+    if (hop_gnt && next_succ) begin
+      lap <= succ_lap;
+    end else if (land && rd_adopt && !rd_succ) begin
+      lap <= read_word[127];
+    end else if (flip) begin
+      lap <= lap ^ (word == 3'd7);
+    end
+    if (land && rd_succ) begin
+      succ_lap <= read_word[127];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_word <= 1'b0;
+      trig_check <= 1'b0;
+      started <= 1'b0;
+      hop_pending <= 1'b0;
+      next_succ <= 1'b0;
+    end else if (alloc) begin
+      first_word <= 1'b1;
+      trig_check <= 1'b1;
+      started <= 1'b0;
+      hop_pending <= 1'b0;
+      next_succ <= 1'b0;
+    end else if (hop_gnt) begin
+      first_word <= !next_succ;
+      trig_check <= 1'b0;
+      started <= 1'b0;
+      hop_pending <= 1'b0;
+      next_succ <= 1'b0;
+    end else begin
+      if (land && rd_adopt && !rd_succ) begin
+        first_word <= 1'b0;
+        trig_check <= 1'b0;
+      end
+      if (sel) begin
+        started <= 1'b1;
+      end
+      if ((capture && capture_hop) || (sel && at_end)) begin
+        hop_pending <= 1'b1;
+      end
+      if (rd_gnt && !want_cur && end_in_cur) begin
+        next_succ <= 1'b1;
+      end
+    end
+  end
+
+  // buffer states
+  logic [1:0][1:0] buf_state_next;
+  logic            cur_next;
+
+  always_comb begin
+    buf_state_next = buf_state;
+    cur_next = cur;
+    if (land) begin
+      buf_state_next[rd_buf] = word_good ? W_GOOD : W_STOP;
+    end
+    if (rd_gnt) begin
+      buf_state_next[read_buf] = W_READ;
+    end
+    if (flip) begin
+      buf_state_next[cur] = W_EMPTY;
+      cur_next = !cur;
+    end
+    if (next_wrong) begin
+      buf_state_next[!cur] = W_EMPTY;
+    end
+    if (hop_gnt) begin
+      if (next_succ) begin
+        buf_state_next[cur] = W_EMPTY;
+        cur_next = !cur;
+      end else begin
+        buf_state_next = {W_EMPTY, W_EMPTY};
+      end
+    end
+    if (alloc) begin
+      buf_state_next = {W_EMPTY, alloc_read ? W_READ : W_EMPTY};
+      cur_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_state <= {W_EMPTY, W_EMPTY};
+      cur <= 1'b0;
+    end else begin
+      buf_state <= buf_state_next;
+      cur <= cur_next;
+    end
+  end
+
+  // buffer data
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (land && rd_buf == 1'(b)) begin
+        line_buf[b] <= read_word[119:0];
+      end
+    end
+    if (alloc) begin
+      line_buf[1][0] <= trig_line;
+    end
+  end
+
+  // read in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_q <= 1'b0;
+    end else if (alloc) begin
+      rd_q <= alloc_read;
+    end else begin
+      rd_q <= rd_gnt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      rd_buf <= 1'b0;
+      rd_bank <= alloc_bank;
+      rd_lap <= 1'b0;
+      rd_adopt <= 1'b1;
+      rd_trig <= 1'b1;
+      rd_succ <= 1'b0;
+    end else if (rd_gnt) begin
+      rd_buf <= read_buf;
+      rd_bank <= rd_stream[1:0] + rd_word[1:0];
+      rd_lap <= want_cur ? lap : lap ^ (word == 3'd7);
+      rd_adopt <= want_cur ? first_word : end_in_cur;
+      rd_trig <= want_cur && trig_check;
+      rd_succ <= !want_cur && end_in_cur;
+    end
+  end
+
+  // chain request and answer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_req <= 1'b0;
+      chain_wait <= 1'b0;
+      ignore <= 2'd0;
+      answer_known <= 1'b0;
+    end else begin
+      if (alloc || release_now) begin
+        // responses still due to the previous occupant are dropped when they arrive
+        ignore <= ignore - {1'b0, rsp_skip}
+                + {1'b0, chain_wait && !rsp_take}
+                + {1'b0, chain_req && chain_gnt};
+        chain_wait <= 1'b0;
+      end else begin
+        ignore <= ignore - {1'b0, rsp_skip};
+        if (chain_req && chain_gnt) begin
+          chain_wait <= 1'b1;
+        end else if (rsp_take) begin
+          chain_wait <= 1'b0;
+        end
+      end
+      if (alloc || hop_gnt) begin
+        chain_req <= 1'b1;
+      end else if (release_now || chain_gnt) begin
+        chain_req <= 1'b0;
+      end
+      if (alloc || hop_gnt) begin
+        answer_known <= 1'b0;
+      end else if (capture) begin
+        answer_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      chain_hash <= trig_owner;
+    end else if (capture && rsp_hit) begin
+      chain_hash <= rsp_succ;
+    end
+    if (capture) begin
+      answer_hit <= rsp_hit && cfg_chain_enable;
+      answer_end <= rsp_end;
+      answer_start <= rsp_start;
+      answer_conf <= rsp_conf;
+      hop_set_q <= rsp_set;
+      hop_way_q <= rsp_way;
+    end
+    if (alloc) begin
+      cand_chained_q <= 1'b0;
+      cand_conf_q <= '0;
+    end else if (hop_gnt) begin
+      cand_chained_q <= 1'b1;
+      cand_conf_q <= answer_conf;
+    end
+  end
+
+  // unconfirmed requests and timeout
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_valid <= '0;
+      pend_count <= 4'd0;
+    end else if (alloc) begin
+      pend_valid <= '0;
+      pend_count <= 4'd0;
+    end else begin
+      pend_valid <= (pend_valid & ~(confirmed ? confirm_pick : '0)) | (push ? free_pick : '0);
+      pend_count <= pend_count + {3'd0, push} - {3'd0, confirmed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MAX_DEGREE; j++) begin
+      if (push && free_pick[j]) begin
+        pend_stream[j] <= sent_stream;
+      end
+    end
+    if (alloc || confirmed) begin
+      timer <= timeout;
+    end else if (busy) begin
+      timer <= timer - 16'd1;
+    end
+  end
+
+endmodule
