@@ -1,0 +1,611 @@
+"""Transaction-level reference model of quartzsite_tpf, timed in core_clk cycles.
+
+The model is exact for what the specification makes exact (history contents,
+which lines a context offers and in what order, chain learning, hops,
+confidences, confirmations, DEGREE, TIMEOUT, the filter and the counters) as
+long as records are spaced so that no queue fills and no two contexts compete.
+Its pipeline timing is a set of explicit assumptions in Timing, and the
+generator checks that its vectors do not change when they are varied.
+"""
+
+from collections import deque
+from dataclasses import dataclass, field, replace
+
+LINE_BITS = 40
+LINE_MASK = (1 << LINE_BITS) - 1
+HASH_MASK = (1 << 22) - 1
+
+SLOTS = 8
+QUIET_LIST = 8
+CONTEXTS = 8
+CREDITS = 8
+QUEUE_DEPTH = 4
+HOP_LOG = 8
+
+COUNTER_NAMES = (
+    "RECORDS", "MISSES", "LOOKUP_HITS", "LOOKUP_DROPS",
+    "INSERTS", "INSERT_DROPS", "HIST_WRITES", "HIST_DROPS",
+    "CHAIN_LEARNS", "CHAIN_DROPS", "HOPS", "REQUESTS",
+    "FILTER_DROPS", "FB_USED", "FB_UNUSED", "CONTEXTS",
+)
+EV = {name: index for index, name in enumerate(COUNTER_NAMES)}
+
+REGISTER_RESET = {
+    0x000: 0x3,
+    0x004: 4,
+    0x008: 64,
+    0x00C: 32,
+    0x010: 1024,
+    0x014: 1,
+}
+REGISTER_MASK = {
+    0x000: 0x3,
+    0x004: 0xF,
+    0x008: 0xFFFF,
+    0x00C: 0xFFFF,
+    0x010: 0xFFFF,
+    0x014: 0x3,
+}
+
+
+@dataclass(frozen=True)
+class Timing:
+    """Pipeline latencies in core_clk cycles (a trigger in cycle 0 sends in cycle 7)."""
+
+    lookup: int = 1           # record to index read
+    trigger: int = 2          # index read to context allocation (cycle 3)
+    first_offer: int = 2      # allocation to the first offer (cycle 5)
+    send: int = 2             # offer to pf_valid (cycle 7)
+    confirm: int = 1          # record to confirmation
+    feedback: int = 1         # feedback record to confidence update
+    chain_read: int = 2       # chain request to answer
+    hop: int = 2              # hop to the successor's first offer
+    advance: int = 1          # offer to the next position being known
+    history_write: int = 1    # queue entry to bank write
+    insert_write: int = 1     # queue entry to index write
+    eager_next_word: bool = True   # read word w+1 when w becomes current
+    credit_return: int = 6    # pf_valid to pf_credit at the pins
+    credit_count: int = 2     # pf_credit to its use in pf_valid
+
+
+def index_set(line):
+    value = 0
+    for shift in range(0, LINE_BITS, 8):
+        value ^= (line >> shift) & 0xFF
+    return value
+
+
+def position_next(word, slot):
+    if slot < 2:
+        return word, slot + 1
+    return (word + 1) % 8, 0
+
+
+@dataclass
+class StreamState:
+    owner: int
+    word: int = 0
+    lap: int = 0
+    partial: list = field(default_factory=list)
+    last: int = None
+
+    def tail(self):
+        return self.word, len(self.partial)
+
+    def end(self):
+        if self.partial:
+            return self.word, len(self.partial) - 1
+        return (self.word - 1) % 8, 2
+
+
+@dataclass
+class ActiveStream:
+    stream: int
+    state: StreamState
+    latest: int
+    note: tuple = None        # (successor owner, start position, allocation cycle)
+
+
+@dataclass
+class HistoryWord:
+    lines: tuple
+    owner_bits: int
+    lap: int
+
+
+SWEPT_WORD = HistoryWord((0, 0, 0), 0, 1)
+
+
+@dataclass
+class ChainEntry:
+    pred: int
+    end: tuple
+    succ: int
+    start: tuple
+    conf: int
+
+
+class Context:
+    def __init__(self, number, cycle):
+        self.number = number
+        self.allocated = cycle
+        self.last_confirm = cycle
+        self.owner = 0
+        self.lap = 0
+        self.word = 0
+        self.current = None
+        self.next_word = None
+        self.position = None
+        self.chain = None
+        self.chain_ready = 0
+        self.chained = 0
+        self.conf = 0
+        self.unconfirmed = deque()
+        self.offer = None          # position ready to offer
+        self.offer_ready = 0
+        self.move_ready = 0
+        self.hop_pending = False
+
+    @property
+    def stream(self):
+        return self.owner & 0x7F
+
+
+class Model:
+    def __init__(self, filter_depth=40, timing=None):
+        self.filter_depth = filter_depth
+        self.timing = timing or Timing()
+        self.registers = dict(REGISTER_RESET)
+        self.counters = [0] * len(COUNTER_NAMES)
+
+        self.table = {}
+        self.slots = []
+        self.quiet = []
+        self.history = {}
+        self.index = [[None] * 256 for _ in range(4)]
+        self.insert_way = 0
+        self.chain = [[None] * 256 for _ in range(2)]
+        self.hop_log = deque(maxlen=HOP_LOG)
+
+        self.contexts = [None] * CONTEXTS
+        self.arbiter_last = CONTEXTS - 1
+        self.filter = deque()
+        self.credits = CREDITS
+        self.credit_returns = {}
+
+        self.history_queue = deque()
+        self.insert_queue = deque()
+        self.learn_queue = deque()
+        self.pending = {}
+        self.requests = []
+        self.cycle = 0
+
+    # configuration
+
+    def write(self, address, data):
+        if address == 0x01C:
+            for index in range(len(self.counters)):
+                if data >> index & 1:
+                    self.counters[index] = 0
+        elif address in REGISTER_MASK:
+            self.registers[address] = data & REGISTER_MASK[address]
+
+    def read(self, address):
+        if address == 0x018:
+            return 0x51545046
+        if 0x040 <= address < 0x080 and address % 4 == 0:
+            return self.counters[(address - 0x040) // 4] & 0xFFFFFFFF
+        return self.registers.get(address, 0)
+
+    @property
+    def enable(self):
+        return self.registers[0x000] & 1
+
+    @property
+    def chain_enable(self):
+        return self.registers[0x000] >> 1 & 1
+
+    @property
+    def degree(self):
+        value = self.registers[0x004]
+        return 1 if value == 0 else min(value, 8)
+
+    @property
+    def quiet_cycles(self):
+        return max(self.registers[0x008], 1)
+
+    @property
+    def learn_window(self):
+        return self.registers[0x00C]
+
+    @property
+    def timeout(self):
+        return max(self.registers[0x010], 1)
+
+    @property
+    def conf_min(self):
+        return self.registers[0x014]
+
+    def count(self, name):
+        self.counters[EV[name]] += 1
+
+    def schedule(self, cycle, action, *args):
+        self.pending.setdefault(cycle, []).append((action, args))
+
+    # history and index
+
+    def history_word(self, stream, word):
+        return self.history.get((stream, word), SWEPT_WORD)
+
+    def queue_word(self, stream, state):
+        lines = tuple(state.partial + [state.partial[-1]] * (3 - len(state.partial)))
+        owner_bits = state.owner >> 7 & 0x7F
+        if len(self.history_queue) >= QUEUE_DEPTH:
+            self.count("HIST_DROPS")
+        else:
+            ready = self.cycle + self.timing.history_write
+            self.history_queue.append((ready, stream, state.word, HistoryWord(lines, owner_bits, state.lap)))
+        if len(self.insert_queue) >= QUEUE_DEPTH:
+            self.count("INSERT_DROPS")
+        else:
+            ready = self.cycle + self.timing.insert_write
+            self.insert_queue.append((ready, lines[0], state.owner, state.word))
+        state.partial = []
+        state.word += 1
+        if state.word == 8:
+            state.word = 0
+            state.lap ^= 1
+
+    def lookup(self, line):
+        line_set = index_set(line)
+        for way in range(4):
+            entry = self.index[way][line_set]
+            if entry is not None and entry[0] == line >> 8:
+                return entry[1], entry[2]
+        return None
+
+    def index_port(self, lookup_line):
+        urgent = len(self.insert_queue) >= QUEUE_DEPTH
+        ready = self.insert_queue and self.insert_queue[0][0] <= self.cycle
+        if lookup_line is not None and not urgent:
+            hit = self.lookup(lookup_line)
+            if hit is not None:
+                self.count("LOOKUP_HITS")
+                self.schedule(self.cycle + self.timing.trigger, self.trigger, lookup_line, hit[0], hit[1])
+            return
+        if lookup_line is not None:
+            self.count("LOOKUP_DROPS")
+        if ready:
+            _, line, owner, word = self.insert_queue.popleft()
+            self.index[self.insert_way][index_set(line)] = (line >> 8, owner, word)
+            self.insert_way = (self.insert_way + 1) % 4
+            self.count("INSERTS")
+
+    # training front end
+
+    def record(self, data):
+        line = data >> 24 & LINE_MASK
+        pc = data >> 2 & HASH_MASK
+        hit = data >> 1 & 1
+        prefetch_hit = data & 1
+        if hit and not prefetch_hit:
+            return
+        self.count("RECORDS")
+        if not hit:
+            self.count("MISSES")
+            self.schedule(self.cycle + self.timing.lookup, self.index_lookup, line)
+        if prefetch_hit:
+            self.schedule(self.cycle + self.timing.confirm, self.confirm, pc & 0x7F)
+
+        stream = pc & 0x7F
+        slot = next((entry for entry in self.slots if entry.stream == stream), None)
+        if slot is None:
+            slot = self.allocate(stream, pc)
+        elif slot.state.owner != pc:
+            slot.state = StreamState(pc)
+        slot.latest = self.cycle
+        slot.note = None
+
+        state = slot.state
+        if line == state.last:
+            return
+        state.partial.append(line)
+        state.last = line
+        if len(state.partial) == 3:
+            self.queue_word(stream, state)
+
+    def allocate(self, stream, pc):
+        returning = next((entry for entry in self.quiet if entry.stream == stream), None)
+        if returning is not None:
+            self.quiet.remove(returning)
+            state = returning.state
+        elif stream in self.table:
+            state = replace(self.table[stream], partial=list(self.table[stream].partial))
+        else:
+            state = StreamState(pc)
+        if state.owner != pc:
+            state = StreamState(pc)
+
+        # every active or quiet stream without a note notes the newcomer, the one it displaces included
+        for entry in self.slots + self.quiet:
+            if entry.note is None and entry.latest < self.cycle:
+                entry.note = (pc, state.tail(), self.cycle)
+
+        if len(self.slots) >= SLOTS:
+            victim = min(self.slots, key=lambda entry: entry.latest)
+            self.slots.remove(victim)
+            self.quiet.append(victim)
+            if len(self.quiet) > QUIET_LIST:
+                oldest = self.quiet.pop(0)
+                self.table[oldest.stream] = oldest.state
+        slot = ActiveStream(stream, state, self.cycle)
+        self.slots.append(slot)
+        return slot
+
+    def flush_quiet(self):
+        for entry in list(self.slots) + list(self.quiet):
+            if self.cycle - entry.latest < self.quiet_cycles:
+                continue
+            state = entry.state
+            if entry.note is not None and entry.note[2] - entry.latest <= self.learn_window:
+                self.queue_learn(state.owner, state.end(), entry.note[0], entry.note[1])
+            if state.partial:
+                self.queue_word(entry.stream, state)
+            self.table[entry.stream] = state
+            if entry in self.slots:
+                self.slots.remove(entry)
+            else:
+                self.quiet.remove(entry)
+
+    def drain_history(self):
+        if self.history_queue and self.history_queue[0][0] <= self.cycle:
+            _, stream, word, content = self.history_queue.popleft()
+            self.history[(stream, word)] = content
+            self.count("HIST_WRITES")
+
+    # chain table
+
+    def queue_learn(self, pred, end, succ, start):
+        if len(self.learn_queue) >= QUEUE_DEPTH:
+            self.count("CHAIN_DROPS")
+        else:
+            self.learn_queue.append((pred, end, succ, start))
+
+    def apply_learn(self):
+        if not self.learn_queue:
+            return
+        pred, end, succ, start = self.learn_queue.popleft()
+        self.count("CHAIN_LEARNS")
+        ways = self.chain
+        chain_set = pred & 0xFF
+        for way in range(2):
+            entry = ways[way][chain_set]
+            if entry is not None and entry.pred == pred and entry.succ == succ:
+                entry.end = end
+                entry.start = start
+                return
+        for way in range(2):
+            if ways[way][chain_set] is None:
+                ways[way][chain_set] = ChainEntry(pred, end, succ, start, 1)
+                return
+        weaker = 0 if ways[0][chain_set].conf <= ways[1][chain_set].conf else 1
+        if ways[weaker][chain_set].conf <= 1:
+            ways[weaker][chain_set] = ChainEntry(pred, end, succ, start, 1)
+        else:
+            ways[weaker][chain_set].conf -= 1
+
+    def select(self, owner):
+        chain_set = owner & 0xFF
+        best = None
+        for way in range(2):
+            entry = self.chain[way][chain_set]
+            if entry is None or entry.pred != owner or entry.conf < self.conf_min:
+                continue
+            if best is None or entry.conf > best[0].conf:
+                best = (replace(entry), chain_set, way)
+        return best
+
+    def feedback(self, data):
+        used = data & 1
+        stream = data >> 1 & 0x7F
+        self.count("FB_USED" if used else "FB_UNUSED")
+        for position in range(len(self.hop_log) - 1, -1, -1):
+            hop = self.hop_log[position]
+            if hop[0] != stream:
+                continue
+            del self.hop_log[position]
+            entry = self.chain[hop[2]][hop[1]]
+            if entry is not None:
+                entry.conf = min(entry.conf + 1, 3) if used else max(entry.conf - 1, 0)
+            return
+
+    # replay
+
+    def index_lookup(self, line):
+        self.lookup_line = line
+
+    def trigger(self, line, owner, word):
+        if not self.enable:
+            return
+        stream = owner & 0x7F
+        for context in self.contexts:
+            if context is not None and context.offer is not None and context.offer[0] == stream and context.offer[1][0] == word:
+                return
+        free = [number for number, context in enumerate(self.contexts) if context is None]
+        if free:
+            number = free[0]
+        else:
+            number = min(range(CONTEXTS), key=lambda n: self.contexts[n].allocated)
+        context = Context(number, self.cycle)
+        self.contexts[number] = context
+        self.count("CONTEXTS")
+
+        content = self.history_word(stream, word)
+        if content.lines[0] != line or content.owner_bits != owner >> 7 & 0x7F:
+            self.contexts[number] = None
+            return
+        context.owner = owner
+        context.lap = content.lap
+        context.word = word
+        context.current = content
+        context.position = (word, 0)
+        self.fetch_next(context)
+        self.read_chain(context)
+        context.move_ready = self.cycle + self.timing.first_offer - 1
+        context.offer_ready = self.cycle + self.timing.first_offer
+        context.offer = (stream, (word, 0), None)
+
+    def fetch_next(self, context):
+        if self.timing.eager_next_word:
+            context.next_word = self.history_word(context.stream, (context.word + 1) % 8)
+        else:
+            context.next_word = None
+
+    def read_chain(self, context):
+        context.chain = self.select(context.owner)
+        context.chain_ready = self.cycle + self.timing.chain_read
+
+    def confirm(self, stream):
+        for context in self.contexts:
+            if context is not None and stream in context.unconfirmed:
+                context.unconfirmed.remove(stream)
+                context.last_confirm = self.cycle
+
+    def move(self, context):
+        """Find the position after the one last offered; False when the stream ends."""
+        if self.cycle < context.chain_ready:
+            return True
+        word, slot = context.position
+        if context.chain is not None and self.chain_enable and context.chain[0].end == (word, slot):
+            entry, chain_set, way = context.chain
+            successor = entry.succ
+            start_word, start_slot = entry.start
+            content = self.history_word(successor & 0x7F, start_word)
+            self.count("HOPS")
+            self.hop_log.append((successor & 0x7F, chain_set, way))
+            if content.owner_bits != successor >> 7 & 0x7F:
+                return False
+            context.owner = successor
+            context.lap = content.lap
+            context.word = start_word
+            context.current = content
+            context.chained = 1
+            context.conf = entry.conf
+            self.fetch_next(context)
+            self.read_chain(context)
+            context.offer = (successor & 0x7F, (start_word, start_slot), content.lines[start_slot])
+            context.offer_ready = self.cycle + self.timing.hop
+            return True
+
+        if slot < 2:
+            context.offer = (context.stream, (word, slot + 1), context.current.lines[slot + 1])
+            context.offer_ready = max(context.offer_ready, self.cycle)
+            return True
+
+        following = (word + 1) % 8
+        content = context.next_word
+        if content is None:
+            content = self.history_word(context.stream, following)
+        lap = context.lap ^ 1 if following == 0 else context.lap
+        if content.owner_bits != context.owner >> 7 & 0x7F or content.lap != lap:
+            return False
+        context.lap = lap
+        context.word = following
+        context.current = content
+        self.fetch_next(context)
+        context.offer = (context.stream, (following, 0), content.lines[0])
+        context.offer_ready = max(context.offer_ready, self.cycle)
+        return True
+
+    def step_contexts(self):
+        for number, context in enumerate(self.contexts):
+            if context is None:
+                continue
+            if not self.enable or self.cycle - context.last_confirm >= self.timeout:
+                self.contexts[number] = None
+                continue
+            if context.offer is not None and context.offer[2] is None and self.cycle >= context.move_ready:
+                if not self.move(context):
+                    self.contexts[number] = None
+
+    def arbitrate(self):
+        if self.credits == 0:
+            return
+        for step in range(1, CONTEXTS + 1):
+            number = (self.arbiter_last + step) % CONTEXTS
+            context = self.contexts[number]
+            if context is None or context.offer is None or context.offer[2] is None:
+                continue
+            if self.cycle < context.offer_ready or len(context.unconfirmed) >= self.degree:
+                continue
+            self.arbiter_last = number
+            stream, position, line = context.offer
+            context.position = position
+            context.offer = (stream, position, None)
+            context.move_ready = self.cycle + self.timing.advance
+            if line in self.filter:
+                self.count("FILTER_DROPS")
+                return
+            self.filter.append(line)
+            if len(self.filter) > self.filter_depth:
+                self.filter.popleft()
+            context.unconfirmed.append(stream)
+            self.credits -= 1
+            sent = self.cycle + self.timing.send
+            back = sent + self.timing.credit_return + self.timing.credit_count - self.timing.send
+            self.credit_returns[back] = self.credit_returns.get(back, 0) + 1
+            data = line << 10 | stream << 3 | context.chained << 2 | (context.conf if context.chained else 0)
+            self.requests.append((sent, data))
+            self.count("REQUESTS")
+            return
+
+    # main loop
+
+    def busy(self):
+        return bool(self.slots or self.quiet or self.history_queue or self.insert_queue
+                    or self.learn_queue or any(key >= self.cycle for key in self.pending))
+
+    def run(self, events, drain=2000):
+        """Play (cycle, kind, value) events; kind is 'T' or 'F'. Returns the requests."""
+        by_cycle = {}
+        for cycle, kind, value in events:
+            by_cycle.setdefault(cycle, []).append((kind, value))
+        last = max(by_cycle) if by_cycle else 0
+        self.cycle = 0
+        while self.cycle <= last + drain:
+            self.lookup_line = None
+            for action, args in self.pending.pop(self.cycle, []):
+                action(*args)
+            self.credits += self.credit_returns.pop(self.cycle, 0)
+            for kind, value in by_cycle.get(self.cycle, []):
+                if kind == "T":
+                    self.record(value)
+                else:
+                    self.schedule(self.cycle + self.timing.feedback, self.feedback, value)
+            self.index_port(self.lookup_line)
+            self.flush_quiet()
+            self.drain_history()
+            self.apply_learn()
+            self.step_contexts()
+            self.arbitrate()
+            self.cycle += 1
+        if self.busy():
+            raise RuntimeError("model still busy after the drain")
+        return [data for _, data in sorted(self.requests)]
+
+
+def train_record(line, pc, hit=0, prefetch_hit=0):
+    return (line & LINE_MASK) << 24 | (pc & HASH_MASK) << 2 | hit << 1 | prefetch_hit
+
+
+def feedback_record(line, stream, used):
+    return (line & LINE_MASK) << 8 | (stream & 0x7F) << 1 | used
+
+
+def request_fields(data):
+    return {
+        "line": data >> 10 & LINE_MASK,
+        "stream": data >> 3 & 0x7F,
+        "chained": data >> 2 & 1,
+        "conf": data & 3,
+    }
