@@ -333,7 +333,8 @@ Unused bits read 0. A write to a read-only register is ignored with OKAY.
      - learning requests applied to the chain table
    * - 9
      - CHAIN_DROPS
-     - learning requests dropped because the chain update queue was full
+     - learning requests and confidence updates dropped because the chain
+       update queue was full
    * - 10
      - HOPS
      - hops taken by contexts
@@ -403,9 +404,16 @@ offered (at once if the trigger position is the end position) and only while
 ``CTRL.CHAIN_ENABLE`` is 1. The selected entry is the valid way in the
 stream's chain set whose predecessor equals the stream's owner and whose
 confidence is at least ``CONF_MIN``, the higher confidence first and way 0 on
-a tie. The context reads it when it starts and after every hop, and waits at
-the end position until the answer is there. Every offered position goes
-through the filter and then counts against ``DEGREE`` if it is sent.
+a tie. The context reads it when it starts and after every hop, and waits
+for the answer before it moves past any position. Every offered position
+goes through the filter and then counts against ``DEGREE`` if it is sent.
+
+A context moves on as soon as it has offered a position, whether or not it
+may send the next one. So a hop is taken, counted and logged right after the
+end position is offered, even while the context holds ``DEGREE`` unconfirmed
+requests, and a context whose next word fails the check is freed right after
+it offers its last position. A hop into a start word with other owner bits
+is counted and logged, and the context then ends.
 
 Requests of a context's own stream carry chained = 0 and confidence 0.
 Requests after a hop carry chained = 1, the successor's stream, and the
@@ -483,8 +491,9 @@ position is sent, with the chain answer already there.
 Chain learning and feedback
 ---------------------------
 
-A stream is allocated when it claims an active slot: its first record after
-a reset, after a flush, or after it was written back from a full quiet list.
+A stream is allocated when it claims an active slot (its first record after
+a reset, after a flush, or after it was written back from a full quiet list)
+and when a record of another owner takes it over.
 Every active or quiet stream without a note notes the first stream allocated
 after its own latest record, that stream's start position (its tail when
 allocated) and the time, and the stream it displaces notes it too. A stream's
@@ -550,7 +559,8 @@ Where requests meet
    * - Feedback and a hop into the same stream in the same cycle
      - The feedback is applied first, so it cannot find that hop.
    * - A confirmation and a request of the same stream in the same cycle
-     - The request is held first, so it can be the one confirmed.
+     - Whether that request can be the one confirmed is free. Tests leave 20
+       cycles between a request and the record that confirms it.
    * - A credit returned while the credit count is 8
      - Not allowed (the L2 returns one per request).
    * - Two flushes or a flush and a full word in the same cycle
@@ -597,6 +607,19 @@ taken.
 
 Test vectors
 ------------
+
+The reference model (``model/tpf_model.py``) follows this page at the level
+of transactions, with time in ``core_clk`` cycles. Its latencies are
+assumptions gathered in one place: a trigger accepted in cycle 0 is looked up
+in cycle 1, allocates its context in cycle 3, offers in cycle 5 and sends in
+cycle 7, a context offers at most one position a cycle, the arbiter takes one
+offer a cycle, a confirmation or feedback takes effect one cycle after its
+record, and a credit comes back 8 cycles after its request. The model is
+exact where this page is exact, and approximate where the outcome depends on
+pipeline timing (queues that fill, order between contexts). Its generator
+writes only cases whose requests and counters stay the same when those
+latencies are varied, when the next history word is read early or late, and
+when ``FILTER_DEPTH`` is 32 or 48.
 
 The reference model writes directed vectors into ``tests/cases``. A
 ``.stim`` file has one event a line, ``GAP KIND HEX``, where ``GAP`` is the

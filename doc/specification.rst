@@ -132,7 +132,8 @@ Quiet streams and chain learning
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot and quiet-list entry notes the first stream allocated after its own
-latest record (allocated means that it claimed a slot), with that stream's
+latest record (allocated means that it claimed a slot or was taken over by a
+new owner), with that stream's
 start position (its tail position when it claimed the slot) and the time. A
 new record of the stream clears its note. A stream that sees no record for
 ``QUIET`` cycles, in a slot or in the quiet list, is flushed:

@@ -1,12 +1,4 @@
-"""Transaction-level reference model of quartzsite_tpf, timed in core_clk cycles.
-
-The model is exact for what the specification makes exact (history contents,
-which lines a context offers and in what order, chain learning, hops,
-confidences, confirmations, DEGREE, TIMEOUT, the filter and the counters) as
-long as records are spaced so that no queue fills and no two contexts compete.
-Its pipeline timing is a set of explicit assumptions in Timing, and the
-generator checks that its vectors do not change when they are varied.
-"""
+"""Transaction-level reference model of quartzsite_tpf, timed in core_clk cycles."""
 
 from collections import deque
 from dataclasses import dataclass, field, replace
@@ -50,7 +42,12 @@ REGISTER_MASK = {
 
 @dataclass(frozen=True)
 class Timing:
-    """Pipeline latencies in core_clk cycles (a trigger in cycle 0 sends in cycle 7)."""
+    """Pipeline latencies in core_clk cycles (a trigger in cycle 0 sends in cycle 7).
+
+    These are assumptions, not the RTL's exact pipeline. The model is exact only
+    where the outcome does not depend on them: records spaced so that no queue
+    fills and no two contexts compete for the arbiter.
+    """
 
     lookup: int = 1           # record to index read
     trigger: int = 2          # index read to context allocation (cycle 3)
@@ -303,6 +300,7 @@ class Model:
             slot = self.allocate(stream, pc)
         elif slot.state.owner != pc:
             slot.state = StreamState(pc)
+            self.note_allocation(pc, slot)
         slot.latest = self.cycle
         slot.note = None
 
@@ -326,10 +324,7 @@ class Model:
         if state.owner != pc:
             state = StreamState(pc)
 
-        # every active or quiet stream without a note notes the newcomer, the one it displaces included
-        for entry in self.slots + self.quiet:
-            if entry.note is None and entry.latest < self.cycle:
-                entry.note = (pc, state.tail(), self.cycle)
+        self.note_allocation(pc, None, state.tail())
 
         if len(self.slots) >= SLOTS:
             victim = min(self.slots, key=lambda entry: entry.latest)
@@ -341,6 +336,12 @@ class Model:
         slot = ActiveStream(stream, state, self.cycle)
         self.slots.append(slot)
         return slot
+
+    def note_allocation(self, pc, own_entry, start=(0, 0)):
+        # every active or quiet stream without a note notes the newcomer, the one it displaces included
+        for entry in self.slots + self.quiet:
+            if entry is not own_entry and entry.note is None and entry.latest < self.cycle:
+                entry.note = (pc, start, self.cycle)
 
     def flush_quiet(self):
         for entry in list(self.slots) + list(self.quiet):
