@@ -17,7 +17,7 @@ cycles later, so a credit goes round a loop of at most 8 cycles, which is what
 8 credits need for one request a cycle. A later return costs throughput: at 7
 cycles the block sends at most 8 requests in 9 cycles. The L2 must never
 return more credits than it has received, and it must drop the credits of
-requests sent before a core reset (its request queue shares ``core_rst_n``).
+requests sent before a core reset (its request queue is reset by ``core_rst_n`` too).
 
 The L2 sends each prefetched line's feedback on ``fb_*`` with the stream
 number from the request (``pf_data[9:3]``), used = 1 when a demand access
@@ -100,7 +100,7 @@ and both clocks must run while they are low.
      - Rule
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - Shared with the L2 request queue. After it rises, ``train_ready``
+     - Also resets the L2 request queue. After it rises, ``train_ready``
        stays low for the 256-cycle sweep and a few cycles more, and the
        records and accesses offered meanwhile are refused (AHB accesses get
        ERROR). It may be given alone.

@@ -12,7 +12,7 @@ interleaved program phases. The chip carries 96 of these blocks, one per L2.
 The block is built flat in ASAP7 with about 48,000 standard cells and twelve
 SRAM macros. ``core_clk`` runs at 850 MHz (1.176 ns) at the SS corner (0.63 V,
 100 C). Because the design is flat, its own timing is its flat timing and no
-budget is shared with a lower level.
+budget is split with a lower level.
 
 What is seen at the ports and registers, to the level a testbench needs, is in
 :doc:`interface`. What the chip must provide is in :doc:`integration`. How the
