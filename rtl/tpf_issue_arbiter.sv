@@ -12,6 +12,7 @@ module tpf_issue_arbiter
   input  logic [CONTEXTS-1:0]                cand_chained,
   input  logic [CONTEXTS-1:0][CONF_W-1:0]    cand_conf,
   input  logic [CONTEXTS-1:0]                cand_gen,
+  input  logic [CONTEXTS-1:0]                cand_first,
   output logic [CONTEXTS-1:0]                sel,
 
   // issue register
@@ -20,6 +21,7 @@ module tpf_issue_arbiter
   output logic                               issue_valid,
   output logic [CTX_W-1:0]                   issue_ctx,
   output logic                               issue_gen,
+  output logic                               issue_first,
   output logic [LINE_W-1:0]                  issue_line,
   output logic [STREAM_W-1:0]                issue_stream,
   output logic                               issue_chained,
@@ -54,6 +56,7 @@ module tpf_issue_arbiter
   // selected candidate
   logic [CTX_W-1:0]    grant_ctx;
   logic                grant_gen;
+  logic                grant_first;
   logic [LINE_W-1:0]   grant_line;
   logic [STREAM_W-1:0] grant_stream;
   logic                grant_chained;
@@ -62,6 +65,7 @@ module tpf_issue_arbiter
   always_comb begin
     grant_ctx = '0;
     grant_gen = 1'b0;
+    grant_first = 1'b0;
     grant_line = '0;
     grant_stream = '0;
     grant_chained = 1'b0;
@@ -69,6 +73,7 @@ module tpf_issue_arbiter
     for (int c = 0; c < CONTEXTS; c++) begin
       grant_ctx = grant_ctx | ({CTX_W{grant[c]}} & CTX_W'(c));
       grant_gen = grant_gen | (grant[c] & cand_gen[c]);
+      grant_first = grant_first | (grant[c] & cand_first[c]);
       grant_line = grant_line | ({LINE_W{grant[c]}} & cand_line[c]);
       grant_stream = grant_stream | ({STREAM_W{grant[c]}} & cand_stream[c]);
       grant_chained = grant_chained | (grant[c] & cand_chained[c]);
@@ -91,6 +96,7 @@ module tpf_issue_arbiter
     if (take) begin
       issue_ctx <= grant_ctx;
       issue_gen <= grant_gen;
+      issue_first <= grant_first;
       issue_line <= grant_line;
       issue_stream <= grant_stream;
       issue_chained <= grant_chained;

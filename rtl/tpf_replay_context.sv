@@ -45,6 +45,9 @@ module tpf_replay_context
   input  logic [7:0]          rsp_set,
   input  logic                rsp_way,
 
+  output logic                chain_ready_now,
+  output logic                first_cancel,
+
   // hops
   output logic                hop_req,
   input  logic                hop_gnt,
@@ -53,6 +56,7 @@ module tpf_replay_context
 
   // issue
   output logic                cand_valid,
+  output logic                cand_first,
   output logic [LINE_W-1:0]   cand_line,
   output logic                cand_chained,
   output logic [CONF_W-1:0]   cand_conf,
@@ -79,6 +83,7 @@ module tpf_replay_context
   logic                trig_check;
   logic                started;
   logic                hop_pending;
+  logic                trig_hop;
 
   // word buffers; buffer 1 slot 0 holds the trigger line until the trigger word is checked
   logic [1:0][2:0][LINE_W-1:0] line_buf;
@@ -129,9 +134,10 @@ module tpf_replay_context
   assign next_state = buf_state[!cur];
   assign pos = {word, slot};
   assign prev_pos = (slot == 2'd0) ? {word - 3'd1, 2'd2} : {word, slot - 2'd1};
-  assign at_end = answer_known && answer_hit && pos == answer_end;
-  assign end_in_cur = answer_known && answer_hit && answer_end[4:2] == word && answer_end[1:0] >= slot;
-  assign next_wrong = busy && end_in_cur && !next_succ && next_state != W_EMPTY;
+  assign at_end = answer_known && answer_hit && cfg_chain_enable && pos == answer_end;
+  assign end_in_cur = answer_known && answer_hit && cfg_chain_enable
+                   && answer_end[4:2] == word && answer_end[1:0] >= slot;
+  assign next_wrong = busy && !hop_pending && next_state != W_EMPTY && end_in_cur != next_succ;
   assign flip = sel && !at_end && slot == 2'd2;
 
   // history read request
@@ -175,19 +181,31 @@ module tpf_replay_context
   logic rsp_skip;
   logic capture;
   logic capture_hop;
+  logic hop_at_trigger;
 
   assign rsp_skip = rsp_valid && ignore != 2'd0;
   assign rsp_take = rsp_valid && ignore == 2'd0;
   assign capture = rsp_take && chain_wait;
-  assign capture_hop = rsp_hit && cfg_chain_enable
-                    && ((started && prev_pos == rsp_end) || (sel && pos == rsp_end));
+  // Before the answer a context has offered at most the first position after the trigger,
+  // and that offer is still held in the issue register, where it is cancelled when the
+  // trigger position itself is the end position.
+  assign hop_at_trigger = rsp_hit && cfg_chain_enable && !cand_chained_q
+                       && rsp_end == {word, 2'd0} && slot == (started ? 2'd2 : 2'd1);
+  assign capture_hop = hop_at_trigger
+                    || (rsp_hit && cfg_chain_enable
+                        && ((started && prev_pos == rsp_end) || (sel && pos == rsp_end)));
+  assign chain_ready_now = answer_known || capture;
+  assign first_cancel = trig_hop || (capture && hop_at_trigger);
 
   // confirmations and the degree limit
   logic [MAX_DEGREE-1:0] confirm_match;
   logic [MAX_DEGREE-1:0] confirm_pick;
   logic [MAX_DEGREE-1:0] free_pick;
+  logic                  confirm_held;
+  logic                  confirm_new;
   logic                  confirmed;
   logic                  push;
+  logic                  hold;
   logic [3:0]            in_flight;
 
   always_comb begin
@@ -198,8 +216,12 @@ module tpf_replay_context
     free_pick = ~pend_valid & (pend_valid + MAX_DEGREE'(1));
   end
 
-  assign confirmed = busy && confirm_valid && confirm_match != '0;
+  // a request sent in this cycle is already held, so it can be the one confirmed
   assign push = busy && sent;
+  assign confirm_held = busy && confirm_valid && confirm_match != '0;
+  assign confirm_new = busy && confirm_valid && confirm_match == '0 && push && sent_stream == confirm_stream;
+  assign confirmed = confirm_held || confirm_new;
+  assign hold = push && !confirm_new;
   assign in_flight = pend_count + {3'd0, issue_pending} + {3'd0, sent};
 
   // candidate
@@ -208,6 +230,7 @@ module tpf_replay_context
   assign chain_ready = !started || answer_known || !cfg_chain_enable;
   assign cand_valid = busy && cur_state == W_GOOD && !hop_pending && chain_ready && in_flight < degree;
   assign cand_chained = cand_chained_q;
+  assign cand_first = !started && !cand_chained_q;
   assign cand_conf = cand_conf_q;
 
   always_comb begin
@@ -284,18 +307,21 @@ module tpf_replay_context
       trig_check <= 1'b0;
       started <= 1'b0;
       hop_pending <= 1'b0;
+      trig_hop <= 1'b0;
       next_succ <= 1'b0;
     end else if (alloc) begin
       first_word <= 1'b1;
       trig_check <= 1'b1;
       started <= 1'b0;
       hop_pending <= 1'b0;
+      trig_hop <= 1'b0;
       next_succ <= 1'b0;
     end else if (hop_gnt) begin
       first_word <= !next_succ;
       trig_check <= 1'b0;
       started <= 1'b0;
       hop_pending <= 1'b0;
+      trig_hop <= 1'b0;
       next_succ <= 1'b0;
     end else begin
       if (land && rd_adopt && !rd_succ) begin
@@ -308,7 +334,12 @@ module tpf_replay_context
       if ((capture && capture_hop) || (sel && at_end)) begin
         hop_pending <= 1'b1;
       end
-      if (rd_gnt && !want_cur && end_in_cur) begin
+      if (capture && hop_at_trigger) begin
+        trig_hop <= 1'b1;
+      end
+      if (next_wrong || (flip && next_succ)) begin
+        next_succ <= 1'b0;
+      end else if (rd_gnt && !want_cur && end_in_cur) begin
         next_succ <= 1'b1;
       end
     end
@@ -329,6 +360,9 @@ module tpf_replay_context
     end
     if (flip) begin
       buf_state_next[cur] = W_EMPTY;
+      if (next_succ) begin
+        buf_state_next[!cur] = W_EMPTY;
+      end
       cur_next = !cur;
     end
     if (next_wrong) begin
@@ -441,7 +475,7 @@ module tpf_replay_context
       chain_hash <= rsp_succ;
     end
     if (capture) begin
-      answer_hit <= rsp_hit && cfg_chain_enable;
+      answer_hit <= rsp_hit;
       answer_end <= rsp_end;
       answer_start <= rsp_start;
       answer_conf <= rsp_conf;
@@ -466,14 +500,14 @@ module tpf_replay_context
       pend_valid <= '0;
       pend_count <= 4'd0;
     end else begin
-      pend_valid <= (pend_valid & ~(confirmed ? confirm_pick : '0)) | (push ? free_pick : '0);
-      pend_count <= pend_count + {3'd0, push} - {3'd0, confirmed};
+      pend_valid <= (pend_valid & ~(confirm_held ? confirm_pick : '0)) | (hold ? free_pick : '0);
+      pend_count <= pend_count + {3'd0, hold} - {3'd0, confirm_held};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < MAX_DEGREE; j++) begin
-      if (push && free_pick[j]) begin
+      if (hold && free_pick[j]) begin
         pend_stream[j] <= sent_stream;
       end
     end

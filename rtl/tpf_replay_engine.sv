@@ -92,10 +92,13 @@ module tpf_replay_engine
   logic [CONTEXTS-1:0]                ctx_rd_req;
   logic [CONTEXTS-1:0][STREAM_W-1:0]  ctx_rd_stream;
   logic [CONTEXTS-1:0][WORD_W-1:0]    ctx_rd_word;
+  logic [CONTEXTS-1:0]                chain_ready_now;
+  logic [CONTEXTS-1:0]                first_cancel;
   logic [CONTEXTS-1:0]                hop_req;
   logic [CONTEXTS-1:0][7:0]           ctx_hop_set;
   logic [CONTEXTS-1:0]                ctx_hop_way;
   logic [CONTEXTS-1:0]                cand_valid;
+  logic [CONTEXTS-1:0]                cand_first;
   logic [CONTEXTS-1:0][LINE_W-1:0]    cand_line;
   logic [CONTEXTS-1:0]                cand_chained;
   logic [CONTEXTS-1:0][CONF_W-1:0]    cand_conf;
@@ -206,6 +209,7 @@ module tpf_replay_engine
   logic                issue_valid;
   logic [CTX_W-1:0]    issue_ctx;
   logic                issue_gen;
+  logic                issue_first;
   logic [LINE_W-1:0]   issue_line;
   logic [STREAM_W-1:0] issue_stream;
   logic                issue_chained;
@@ -260,11 +264,14 @@ module tpf_replay_engine
       .rsp_conf         (chain_rsp_conf),
       .rsp_set          (chain_rsp_set),
       .rsp_way          (chain_rsp_way),
+      .chain_ready_now  (chain_ready_now[c]),
+      .first_cancel     (first_cancel[c]),
       .hop_req          (hop_req[c]),
       .hop_gnt          (hop_gnt[c]),
       .hop_set          (ctx_hop_set[c]),
       .hop_way          (ctx_hop_way[c]),
       .cand_valid       (cand_valid[c]),
+      .cand_first       (cand_first[c]),
       .cand_line        (cand_line[c]),
       .cand_chained     (cand_chained[c]),
       .cand_conf        (cand_conf[c]),
@@ -279,6 +286,7 @@ module tpf_replay_engine
 
   // issue register, filter and credit check
   logic discard;
+  logic first_hold;
   logic live;
   logic dup;
   logic avail;
@@ -286,12 +294,18 @@ module tpf_replay_engine
   logic drop;
   logic take;
 
-  assign discard = issue_valid && !(busy[issue_ctx] && gen[issue_ctx] == issue_gen);
-  assign live = issue_valid && !discard;
+  // The first offer after a trigger leaves the issue register only with the chain answer,
+  // which may say that the trigger position is the end position; the answer arriving in
+  // this cycle is used directly so that the first request keeps its latency.
+  assign first_hold = issue_first && cfg_chain_enable && !chain_ready_now[issue_ctx];
+  assign discard = issue_valid
+                && (!busy[issue_ctx] || gen[issue_ctx] != issue_gen
+                    || (issue_first && first_cancel[issue_ctx]));
+  assign live = issue_valid && !discard && !first_hold;
   assign drop = live && dup;
 
   // the arbiter waits while a candidate holds the issue register without a credit
-  assign take = !issue_valid || avail;
+  assign take = !issue_valid || (avail && !first_hold);
 
   tpf_issue_arbiter u_arbiter (
     .clk           (clk),
@@ -302,12 +316,14 @@ module tpf_replay_engine
     .cand_chained  (cand_chained),
     .cand_conf     (cand_conf),
     .cand_gen      (gen),
+    .cand_first    (cand_first),
     .sel           (sel),
     .take          (take),
-    .clear         (dup || discard),
+    .clear         (discard || load || drop),
     .issue_valid   (issue_valid),
     .issue_ctx     (issue_ctx),
     .issue_gen     (issue_gen),
+    .issue_first   (issue_first),
     .issue_line    (issue_line),
     .issue_stream  (issue_stream),
     .issue_chained (issue_chained),
@@ -326,15 +342,16 @@ module tpf_replay_engine
   );
 
   tpf_request_port u_port (
-    .clk        (clk),
-    .rst        (rst),
-    .offer      (live && !dup),
-    .offer_data ({issue_line, issue_stream, issue_chained, issue_conf}),
-    .avail      (avail),
-    .load       (load),
-    .pf_valid   (pf_valid),
-    .pf_data    (pf_data),
-    .pf_credit  (pf_credit)
+    .clk          (clk),
+    .rst          (rst),
+    .sweep_active (sweep_active),
+    .offer        (live && !dup),
+    .offer_data   ({issue_line, issue_stream, issue_chained, issue_conf}),
+    .avail        (avail),
+    .load         (load),
+    .pf_valid     (pf_valid),
+    .pf_data      (pf_data),
+    .pf_credit    (pf_credit)
   );
 
   // sent requests become unconfirmed in their context one cycle later

@@ -4,6 +4,7 @@ module tpf_request_port
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        sweep_active,
 
   // candidate that passed the filter
   input  logic        offer,
@@ -18,20 +19,33 @@ module tpf_request_port
 );
 
   logic       credit_q;
+  logic       ignore_credit;
+  logic       credit_back;
   logic [3:0] credits;
 
+  // port register without logic in front; credits seen during reset or the sweep are dropped
+  always_ff @(posedge clk) begin
+    credit_q <= pf_credit;
+    ignore_credit <= rst || sweep_active;
+  end
+
   // a credit returned in this cycle can be spent in this cycle
-  assign avail = credits != 4'd0 || credit_q;
+  assign credit_back = credit_q && !ignore_credit;
+  assign avail = credits != 4'd0 || credit_back;
   assign load = offer && avail;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_q <= 1'b0;
+    if (rst || ignore_credit) begin
       credits <= 4'(CREDITS);
+    end else begin
+      credits <= credits + {3'd0, credit_back} - {3'd0, load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       pf_valid <= 1'b0;
     end else begin
-      credit_q <= pf_credit;
-      credits <= credits + {3'd0, credit_q} - {3'd0, load};
       pf_valid <= load;
     end
   end
