@@ -247,7 +247,8 @@ module tpf_replay_context
   logic release_now;
 
   assign expire = busy && timer == 16'd1 && !confirmed;
-  assign stream_end = busy && cur_state == W_STOP && !hop_pending && chain_ready;
+  // a stream that ends keeps its context until its last offer has left the issue register
+  assign stream_end = busy && cur_state == W_STOP && !hop_pending && chain_ready && !issue_pending;
   assign release_now = flush || expire || stream_end;
 
   assign hop_req = busy && hop_pending && !(next_succ && next_state == W_READ);
