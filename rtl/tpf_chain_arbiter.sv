@@ -6,16 +6,21 @@ module tpf_chain_arbiter #(
   input  logic         rst,
   input  logic         enable,
   input  logic [N-1:0] req,
+  output logic [N-1:0] pick,
   output logic [N-1:0] gnt
 );
 
   logic [N-1:0] after_last;
   logic [N-1:0] masked;
-  logic [N-1:0] pick;
+  logic [N-1:0] first_masked;
+  logic [N-1:0] first_any;
 
+  // both lowest-bit searches run side by side
   assign masked = req & after_last;
-  assign pick = (masked != '0) ? masked : req;
-  assign gnt = enable ? (pick & (~pick + N'(1))) : '0;
+  assign first_masked = masked & (~masked + N'(1));
+  assign first_any = req & (~req + N'(1));
+  assign pick = (masked != '0) ? first_masked : first_any;
+  assign gnt = enable ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,6 +1,7 @@
-// Log of the latest chain hops, newest in entry 0. Feedback for a stream takes the newest
-// hop whose successor is that stream and removes it. A hop reported in the same cycle is
-// logged after the search, so that feedback does not see it.
+// Log of the 8 latest chain hops, newest in entry 0. Feedback for a stream takes the newest
+// valid hop whose successor is that stream and invalidates it, and the invalid entry keeps its
+// place until newer hops push it out. A hop reported in the same cycle is logged after the
+// search, so that feedback does not see it.
 module tpf_chain_hop_log
   import tpf_pkg::*;
 #(

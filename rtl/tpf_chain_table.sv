@@ -59,9 +59,11 @@ module tpf_chain_table
   assign busy = rst | sweep_active;
 
   // context read grant
-  logic              grant;
-  logic [HASH_W-1:0] grant_hash;
-  logic [CTX_W-1:0]  grant_ctx;
+  logic                grant;
+  logic                any_req;
+  logic [CONTEXTS-1:0] pick;
+  logic [HASH_W-1:0]   grant_hash;
+  logic [CTX_W-1:0]    grant_ctx;
 
   tpf_chain_arbiter #(
     .N (CONTEXTS)
@@ -70,17 +72,21 @@ module tpf_chain_table
     .rst    (rst),
     .enable (!busy),
     .req    (rd_req),
+    .pick   (pick),
     .gnt    (rd_gnt)
   );
 
   assign grant = rd_gnt != '0;
+  assign any_req = rd_req != '0;
 
+  // The address takes the ungated pick, so that reset and sweep stay off the path from
+  // rd_req to the macros. A pick during reset or sweep never reaches a macro.
   always_comb begin
     grant_hash = '0;
     grant_ctx = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      grant_hash = grant_hash | ({HASH_W{rd_gnt[i]}} & rd_hash[i]);
-      grant_ctx = grant_ctx | ({CTX_W{rd_gnt[i]}} & CTX_W'(i));
+      grant_hash = grant_hash | ({HASH_W{pick[i]}} & rd_hash[i]);
+      grant_ctx = grant_ctx | ({CTX_W{pick[i]}} & CTX_W'(i));
     end
   end
 
@@ -257,7 +263,7 @@ module tpf_chain_table
   always_comb begin
     ram_ce = {2{grant || ram_read}};
     ram_we = 1'b0;
-    ram_addr = grant ? grant_hash[7:0] : ram_set;
+    ram_addr = any_req ? grant_hash[7:0] : ram_set;
     ram_wdata = {1'b1, ram_pred, ram_end, ram_succ, ram_start, ram_conf, 15'd0};
     if (sweep_active) begin
       ram_ce = {2{!rst}};
