@@ -1,0 +1,124 @@
+# Placement: global placement, scan stitch, repair at the slow corner and detailed placement
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+read_physical_views
+read_stage 2_2_scan_swap
+read_sdc $::env(LAYOUT_SDC)
+source [file join $platform_dir setRC.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# ECO corridor
+#
+# The later revision buffers the 52 request nets from the east port registers to pins on the west
+# half of the south edge. Partial blockages keep room for those buffers along the way: west across
+# the logic band just above the south row's halo, then south along the chain ways' west side.
+set south_top [$core yMin]
+set chain_west [$core xMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { continue }
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin]} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+    set chain_west [expr {min($chain_west, [$box xMin])}]
+  }
+}
+set corridor_bottom [expr {$south_top + [dbu $macro_halo]}]
+set corridor_top [expr {$corridor_bottom + [dbu $corridor_width]}]
+set corridor_east [expr {$chain_west - [dbu $macro_halo]}]
+set corridor_west [expr {$corridor_east - [dbu $corridor_width]}]
+set corridor [list \
+  [odb::dbBlockage_create $block $corridor_west $corridor_bottom [$core xMax] $corridor_top] \
+  [odb::dbBlockage_create $block $corridor_west [$core yMin] $corridor_east $corridor_bottom]]
+foreach blockage $corridor {
+  $blockage setMaxDensity $corridor_max_density
+}
+
+# First placement, for the scan stitch
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
+
+source [file join $flow_dir scan_stitch.tcl]
+
+# Placement with the chains, from where the cells stand
+global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
+
+# The corridor guides the global placer only: detailed placement would take the partial
+# blockages for hard ones over the taps.
+set corridor_boxes {}
+foreach blockage $corridor {
+  set box [$blockage getBBox]
+  lappend corridor_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
+# Repair at the slow corner with ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 3_place
+
+# Reports
+set reports [file join $layout_dir reports]
+file mkdir $reports
+estimate_parasitics -placement
+
+set scan_en_net [$block findNet scan_en]
+puts "scan_en fanout after repair: [llength [$scan_en_net getITerms]] pins"
+
+set cells 0
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set summary [open [file join $reports place_summary.txt] w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
+puts $summary [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+puts $summary [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
+
+# Density of the corridor, cells over free rows
+foreach box $corridor_boxes {
+  lassign $box x0 y0 x1 y1
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set cell [$inst getBBox]
+    set dx [expr {min([$cell xMax], $x1) - max([$cell xMin], $x0)}]
+    set dy [expr {min([$cell yMax], $y1) - max([$cell yMin], $y0)}]
+    if {$dx > 0 && $dy > 0} { set used [expr {$used + double($dx) * $dy}] }
+  }
+  puts $summary [format "corridor_density_pct %.1f" [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]]
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end \
+  > [file join $reports place_endpoints.txt]
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -fields {fanout capacitance slew} -digits 3 > [file join $reports place_paths.txt]
+check_setup -verbose > [file join $reports place_check_setup.txt]
+report_design_area
+
+# Congestion from a global route
+global_route -allow_congestion -verbose -congestion_report_file [file join $reports place_congestion.rpt]

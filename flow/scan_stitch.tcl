@@ -1,0 +1,180 @@
+# Scan stitch by location, after a global placement. Sourced by the placement stage.
+#
+# Chains 0 to 14 take the core_clk flops and chain 15 the fabric_clk flops. Each chain follows a
+# serpentine over the die, so neighbours in a chain are neighbours on the die. SDFH has QN only,
+# so every stage inverts the data that it shifts.
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Clock port of a flop: back through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next ""
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm CLK] getNet]
+    } else {
+      set inputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { lappend inputs $term }
+      }
+      if {[llength $inputs] == 1} { set next [[lindex $inputs 0] getNet] }
+    }
+    if {$next eq "" || $next eq "NULL"} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order: strips of serpentine_strip um from south to north, west to east in even
+# strips and east to west in odd ones
+proc serpentine {insts} {
+  set strip [expr {round($::serpentine_strip * $::dbu)}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+  return [lmap item $keyed {lindex $item 3}]
+}
+
+proc is_first_stage {inst} {
+  foreach pattern $::synchronizer_first_stages {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# A chain never ends on a synchronizer's first stage, whose output would then reach scan_out
+# untimed: the last such flop trades places with the nearest flop before it.
+proc fix_chain_end {chain} {
+  set last [expr {[llength $chain] - 1}]
+  if {![is_first_stage [lindex $chain $last]]} { return $chain }
+  for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_first_stage [lindex $chain $index]]} {
+      set end [lindex $chain $last]
+      lset chain $last [lindex $chain $index]
+      lset chain $index $end
+      return $chain
+    }
+  }
+  error "chain of synchronizer first stages only"
+}
+
+# Output port: the netlist drives it from a tie cell, directly or through a buffer. Those cells
+# go, and the port takes the last flop's QN.
+proc remove_driver {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} { return }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      error "scan output net [$net getName] is driven by logic ([$inst getName])"
+    }
+    set source "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { set source [$input getNet] }
+    }
+    odb::dbInst_destroy $inst
+    if {$source ne "NULL"} { remove_driver $source }
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc drive_port {port net} {
+  set bterm [$::block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_driver $old
+  }
+  $bterm connect $net
+}
+
+proc input_net {port} {
+  set bterm [$::block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Flops by clock domain
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  switch -- $root {
+    core_clk { lappend core_flops $inst }
+    fabric_clk { lappend fabric_flops $inst }
+    default { error "[$inst getName] is clocked from '$root'" }
+  }
+}
+
+# Balanced core chains along the serpentine, and the fabric chain
+set core_order [serpentine $core_flops]
+set total [llength $core_order]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [list $chain core_clk [fix_chain_end [lrange $core_order $first $last]]]
+}
+lappend chains [list $fabric_chain fabric_clk [fix_chain_end [serpentine $fabric_flops]]]
+
+set report [open [file join $layout_dir scan_chains.txt] w]
+puts $report "# Scan chains in shift order, from scan_in to scan_out, one flop instance a line."
+puts $report "# Every flop is an SDFH, which drives QN into the next scan input, so a bit shifted"
+puts $report "# through n flops leaves inverted n times. Heading: chain, clock, length."
+set wire_length 0
+foreach entry $chains {
+  lassign $entry chain clock flops
+  set net [input_net "scan_in\[$chain\]"]
+  set previous ""
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_[llength [$block getNets]]"]
+      $qn connect $net
+    }
+    if {$previous ne ""} {
+      lassign [location $previous] x0 y0
+      lassign [location $inst] x1 y1
+      set wire_length [expr {$wire_length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set previous $inst
+  }
+  drive_port "scan_out\[$chain\]" $net
+  puts $report "chain $chain $clock [llength $flops]"
+  foreach inst $flops {
+    puts $report [$inst getName]
+  }
+  puts "chain $chain: $clock, [llength $flops] flops"
+}
+close $report
+puts [format "scan chains: %d, flop-to-flop wire %.0f um" [llength $chains] [expr {double($wire_length) / $dbu}]]

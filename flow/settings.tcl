@@ -1,0 +1,81 @@
+# Layout settings by stage (um unless named otherwise)
+
+# Threads
+set threads 4
+
+# Floorplan outline
+#
+# The first synthesis gave 6,106 um2 of standard cells with 10,349 flip-flops. The scan flop is
+# 0.073 um2 larger than the plain one, so the cells come to 6,860 um2 with scan, and the twelve
+# macros to 10,393 um2 by their LEF outlines. At 52% the core needs (6,860 + 10,393) / 0.52 =
+# 33,179 um2, which is 230.4 by 144.0 um at 1.6:1. The south row needs 85 + 3 x 45.44 + 2 x 1.08
+# = 223.5 um, so the width holds. The height is 533 rows, because a row count of 8k + 5 puts the
+# 42 um and 33.6 um north macros within 0.4 um of the north edge with their pins on M4 tracks.
+set core_sites 4267
+set core_rows 533
+set core_margin 2.16
+set target_utilization 52.0
+set utilization_band 3.0
+
+# Macro rows
+set macro_halo 1.08
+set pin_channel 12.0
+set back_gap 1.08
+set south_free 85.0
+set logic_band_min 55.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pin_low 10.0
+set west_pin_high 100.0
+set east_pin_low 90.0
+set east_pin_high 140.0
+set north_pin_low 128.0
+set north_pin_high 227.0
+
+# M7 reservation for the fill buses
+set m7_band_tracks 64
+set m7_band_period_tracks 192
+
+# Taps
+set tap_distance 25
+
+# Power grid. M6 and M8 are both horizontal, so each M8 strap lies over an M6 strap of its net
+# (centres 1.2 um apart in both pairs) and the via stacks through M7 stand in their overlap.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 4.32
+set m5_offset 0.5
+set m6_width 0.288
+set m6_spacing 0.912
+set m6_pitch 12.288
+set m6_offset 3.0
+set m8_width 0.7
+set m8_spacing 0.5
+set m8_pitch 12.288
+set m8_offset 2.794
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 12.288
+set m9_offset 6.0
+set cut_pitch_m6_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set core_chains 15
+set fabric_chain 15
+set serpentine_strip 4.32
+set synchronizer_first_stages {*.stage1*}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set cell_pad 0
+set setup_margin 0
+
+# ECO corridor
+set corridor_width 12.0
+set corridor_max_density 50
