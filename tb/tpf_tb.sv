@@ -43,11 +43,12 @@ module tpf_tb;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
-  // training record kinds: DEMAND takes its hit flags from what was prefetched
-  localparam logic [1:0] DEMAND = 2'd0;
-  localparam logic [1:0] MISS   = 2'd1;
-  localparam logic [1:0] L2HIT  = 2'd2;
-  localparam logic [1:0] PFHIT  = 2'd3;
+  // training record kinds {reactive, hit, prefetch hit}: DEMAND takes its flags from what was
+  // prefetched, the others are sent as they are
+  localparam logic [2:0] DEMAND = 3'b100;
+  localparam logic [2:0] MISS   = 3'b000;
+  localparam logic [2:0] L2HIT  = 3'b010;
+  localparam logic [2:0] PFHIT  = 3'b011;
 
   // timing of the specification
   localparam int CREDITS          = 8;
@@ -61,7 +62,7 @@ module tpf_tb;
 
   typedef struct packed {
     logic [15:0] gap;
-    logic [1:0]  kind;
+    logic [2:0]  kind;
     logic [21:0] pc;
     logic [39:0] line;
   } record_t;
@@ -203,6 +204,10 @@ module tpf_tb;
     errors++;
   endfunction
 
+  string counter_name[16] = '{"RECORDS", "MISSES", "LOOKUP_HITS", "LOOKUP_DROPS", "INSERTS", "INSERT_DROPS",
+                              "HIST_WRITES", "HIST_DROPS", "CHAIN_LEARNS", "CHAIN_DROPS", "HOPS", "REQUESTS",
+                              "FILTER_DROPS", "FB_USED", "FB_UNUSED", "CONTEXTS"};
+
   function automatic void note(input string message);
     $display("INFO: core cycle %0d: %s", core_cycle, message);
   endfunction
@@ -261,7 +266,7 @@ module tpf_tb;
     return {line, pc, hit, pf_hit};
   endfunction
 
-  function automatic record_t make_record(input int gap, input logic [1:0] kind,
+  function automatic record_t make_record(input int gap, input logic [2:0] kind,
                                           input logic [21:0] pc, input logic [39:0] line);
     record_t r;
     r.gap = 16'(gap);
@@ -287,6 +292,7 @@ module tpf_tb;
 
   bit     train_busy = 1'b0;
   bit     train_flush = 1'b0;
+  bit     players_hold = 1'b0;
   longint train_offered = 0;
   longint train_accepted = 0;
   longint records_trained = 0;
@@ -318,6 +324,9 @@ module tpf_tb;
     data = '0;
     forever begin
       core_drive_point();
+      if (players_hold) begin
+        continue;
+      end
       if (train_flush) begin
         have = 1'b0;
         train_flush = 1'b0;
@@ -331,30 +340,19 @@ module tpf_tb;
       train_busy = have || (train_q.size() > 0);
       if (have && gap_left == 0) begin
         if (!built) begin
-          case (current.kind)
-            DEMAND: begin
-              pf_hit = prefetched.exists(current.line);
-              hit = pf_hit;
-              if (pf_hit) begin
-                prefetched[current.line]--;
-                if (prefetched[current.line] == 0) begin
-                  prefetched.delete(current.line);
-                end
+          if (current.kind[2]) begin
+            pf_hit = prefetched.exists(current.line);
+            hit = pf_hit;
+            if (pf_hit) begin
+              prefetched[current.line]--;
+              if (prefetched[current.line] == 0) begin
+                prefetched.delete(current.line);
               end
             end
-            MISS: begin
-              hit = 1'b0;
-              pf_hit = 1'b0;
-            end
-            L2HIT: begin
-              hit = 1'b1;
-              pf_hit = 1'b0;
-            end
-            default: begin
-              hit = 1'b1;
-              pf_hit = 1'b1;
-            end
-          endcase
+          end else begin
+            hit = current.kind[1];
+            pf_hit = current.kind[0];
+          end
           data = record_data(current.line, current.pc, hit, pf_hit);
           built = 1'b1;
         end
@@ -395,6 +393,9 @@ module tpf_tb;
     gap_left = 0;
     forever begin
       core_drive_point();
+      if (players_hold) begin
+        continue;
+      end
       if (!have && fb_q.size() > 0) begin
         current = fb_q.pop_front();
         have = 1'b1;
@@ -635,7 +636,8 @@ module tpf_tb;
     logic [31:0] data;
     counter_read(index, data);
     if (data !== 32'(expected)) begin
-      fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, index, data, expected));
+      fail($sformatf("%s: counter %0d %s reads %0d, expected %0d", what, index, counter_name[index % 16], data,
+                     expected));
     end
   endtask
 
@@ -649,23 +651,27 @@ module tpf_tb;
   endtask
 
   // Judges an access made across a core reset whose pin fell at fall_time. The bridge may
-  // still answer OKAY until it can have seen core_busy, then ERROR until the sweep has ended
-  // and core_busy has crossed back.
+  // still answer OKAY until it can have seen core_busy. An access taken before the sweep
+  // ended gets ERROR, and one taken after core_busy has crossed back gets OKAY.
   function automatic void judge_core_reset_access(input string what, input int index, input logic write,
                                                   input realtime fall_time, input realtime ready_time,
                                                   input logic [31:0] old_value, input logic [31:0] new_value);
     int          resp;
     logic [31:0] data;
     realtime     start_time;
+    realtime     taken_time;
     realtime     end_time;
     realtime     known;
+    realtime     sweep_end;
     realtime     cleared;
 
     resp = u_ahb.tr_resp[index];
     data = u_ahb.tr_rdata[index];
     start_time = u_ahb.tr_start_time[index];
+    taken_time = start_time - drive_skew + fabric_period;
     end_time = u_ahb.tr_end_time[index];
     known = fall_time + 3 * core_period + 4 * fabric_period;
+    sweep_end = ready_time - 3 * core_period;
     cleared = ready_time + 4 * fabric_period;
 
     if (resp == HUNG || resp == ABORTED) begin
@@ -678,17 +684,19 @@ module tpf_tb;
       if (end_time <= fall_time && resp != OKAY) begin
         fail($sformatf("%s: access ending at %0t, before the reset, got ERROR", what, end_time));
       end
-    end else if (start_time < ready_time) begin
+    end else if (taken_time < sweep_end) begin
       if (resp != ERROR) begin
-        fail($sformatf("%s: access from %0t to %0t, across the core reset or sweep (%0t to %0t), got OKAY",
-                       what, start_time, end_time, fall_time, ready_time));
+        fail($sformatf("%s: access taken at %0t, ending at %0t, across the core reset or sweep (%0t to %0t), got OKAY",
+                       what, taken_time, end_time, fall_time, ready_time));
       end
     end else if (resp == OKAY) begin
       if (!write && data !== new_value) begin
-        fail($sformatf("%s: read at %0t after the sweep returned %h, expected %h", what, start_time, data, new_value));
+        fail($sformatf("%s: read taken at %0t after the sweep returned %h, expected %h", what, taken_time, data,
+                       new_value));
       end
-    end else if (start_time >= cleared) begin
-      fail($sformatf("%s: access at %0t, after the sweep ended at %0t, got ERROR", what, start_time, ready_time));
+    end else if (taken_time >= cleared) begin
+      fail($sformatf("%s: access taken at %0t, after the sweep ended at %0t, got ERROR", what, taken_time,
+                     ready_time));
     end
   endfunction
 
@@ -898,6 +906,54 @@ module tpf_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // repeating pattern over interleaved streams
+
+  // Round 0 records the streams. In rounds 1 to slow an L2 hit follows every demand record, so
+  // replay gets DEGREE requests ahead; after that every record is a demand access.
+  function automatic void queue_pattern(input int first_stream, input int streams, input int lines,
+                                        input int salt, input int first_round, input int last_round,
+                                        input int slow);
+    for (int round = first_round; round <= last_round; round++) begin
+      for (int i = 0; i < lines; i++) begin
+        for (int s = 0; s < streams; s++) begin
+          train_q.push_back(make_record(0, round == 0 ? MISS : DEMAND,
+                                        pc_of(first_stream + s, first_stream + s),
+                                        line_of(first_stream + s, i, salt)));
+          if (round >= 1 && round <= slow) begin
+            train_q.push_back(make_record(0, L2HIT, pc_of(127, 127), line_of(127, i * 8 + s, salt + round)));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Requests and demand misses over the records accept_cycle[first] to the last one.
+  task automatic measure_window(input string what, input int first, output int requests, output int cycles,
+                                output int misses);
+    longint window_start;
+    longint window_end;
+
+    requests = 0;
+    cycles = 0;
+    misses = 0;
+    if (accept_cycle.size() <= first) begin
+      fail($sformatf("%s: records of the window missing", what));
+      return;
+    end
+    window_start = accept_cycle[first];
+    window_end = accept_cycle[accept_cycle.size() - 1];
+    cycles = int'(window_end - window_start) + 1;
+    requests = requests_in(window_start, cycles);
+    for (int i = first; i < accept_data.size(); i++) begin
+      if (!accept_data[i][1]) begin
+        misses++;
+      end
+    end
+    note($sformatf("%s: window of cycles %0d to %0d (%0.2f us): %0d requests in %0d cycles, %0d demand misses",
+                   what, window_start, window_end, cycles * core_period / 1000.0, requests, cycles, misses));
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // +test=workload: one record a cycle over interleaved streams, sustained replay
 
   int workload_streams = 6;
@@ -906,73 +962,1047 @@ module tpf_tb;
   int workload_slow    = 2;
 
   task automatic test_workload();
-    int     salt;
     longint offered_before;
     longint accepted_before;
-    int     first_record;
     int     window_first;
-    longint window_start;
-    longint window_end;
-    int     window_requests;
-    int     window_cycles;
-    int     window_misses;
-    int     round_records;
+    int     requests;
+    int     cycles;
+    int     misses;
 
-    salt = 3;
     offered_before = train_offered;
     accepted_before = train_accepted;
-    first_record = accept_cycle.size();
-    round_records = workload_streams * workload_lines;
-
-    // Round 0 records the streams. In the next rounds an L2 hit follows every demand record, so
-    // replay gets DEGREE requests ahead; after that every record is a demand access.
-    for (int round = 0; round < workload_rounds; round++) begin
-      for (int i = 0; i < workload_lines; i++) begin
-        for (int s = 0; s < workload_streams; s++) begin
-          train_q.push_back(make_record(0, round == 0 ? MISS : DEMAND, pc_of(40 + s, 40 + s),
-                                        line_of(40 + s, i, salt)));
-          if (round >= 1 && round <= workload_slow) begin
-            train_q.push_back(make_record(0, L2HIT, pc_of(70, 70), line_of(70, i * 8 + s, salt + round)));
-          end
-        end
-      end
-    end
-    train_drain(workload_rounds * round_records * 4);
 
     // the window starts with the second round of demand records alone
-    window_first = first_record + round_records * (2 + 2 * workload_slow);
-    if (accept_cycle.size() <= window_first) begin
-      fail("workload records missing");
-      return;
-    end
-    window_start = accept_cycle[window_first];
-    window_end = accept_cycle[accept_cycle.size() - 1];
-    window_cycles = int'(window_end - window_start) + 1;
-    window_requests = requests_in(window_start, window_cycles);
-    window_misses = 0;
-    for (int i = window_first; i < accept_data.size(); i++) begin
-      if (!accept_data[i][1]) begin
-        window_misses++;
-      end
-    end
+    window_first = accept_cycle.size() + workload_streams * workload_lines * (2 + 2 * workload_slow);
+    queue_pattern(40, workload_streams, workload_lines, 3, 0, workload_rounds - 1, workload_slow);
+    train_drain(workload_rounds * workload_streams * workload_lines * 4);
+    measure_window("workload", window_first, requests, cycles, misses);
 
     $display("FIGURE train_rate %0.4f", real'(train_accepted - accepted_before) / real'(train_offered - offered_before));
-    $display("FIGURE prefetch_rate %0.4f", real'(window_requests) / real'(window_cycles));
-    note($sformatf("window of cycles %0d to %0d (%0.2f us): %0d requests in %0d cycles, %0d demand misses",
-                   window_start, window_end, window_cycles * core_period / 1000.0, window_requests,
-                   window_cycles, window_misses));
+    $display("FIGURE prefetch_rate %0.4f", cycles > 0 ? real'(requests) / real'(cycles) : 0.0);
     if (train_accepted - accepted_before != train_offered - offered_before) begin
       fail($sformatf("%0d records offered, %0d accepted", train_offered - offered_before,
                      train_accepted - accepted_before));
     end
-    if (window_requests != window_cycles) begin
-      fail($sformatf("sustained replay sent %0d requests in %0d cycles", window_requests, window_cycles));
+    if (requests != cycles) begin
+      fail($sformatf("sustained replay sent %0d requests in %0d cycles", requests, cycles));
     end
-    if (window_misses != 0) begin
-      fail($sformatf("%0d demand records in the window were not prefetched", window_misses));
+    if (misses != 0) begin
+      fail($sformatf("%0d demand records in the window were not prefetched", misses));
     end
     core_wait(200);
     bench_counters_expect("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // +test=registers: reset values, read and write, read-only, errors, wait states, counters
+
+  logic [11:0] rw_addr[6]  = '{REG_CTRL, REG_DEGREE, REG_QUIET, REG_LEARN_WINDOW, REG_TIMEOUT, REG_CONF_MIN};
+  logic [31:0] rw_reset[6] = '{32'h3, 32'h4, 32'd64, 32'd32, 32'd1024, 32'h1};
+  logic [31:0] rw_mask[6]  = '{32'h3, 32'hf, 32'hffff, 32'hffff, 32'hffff, 32'h3};
+
+  task automatic expect_reset_values(input string what);
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(rw_addr[i], rw_reset[i], what);
+    end
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_COUNTER_CLEAR, 32'h0, what);
+  endtask
+
+  task automatic expect_response(input string what, input int index, input int resp, input logic [31:0] data,
+                                 input bit check_data);
+    if (u_ahb.tr_resp[index] != resp) begin
+      fail($sformatf("%s: transfer %0d to %h got response %0d, expected %0d", what, index,
+                     u_ahb.tr_addr[index], u_ahb.tr_resp[index], resp));
+    end else if (check_data && u_ahb.tr_rdata[index] !== data) begin
+      fail($sformatf("%s: transfer %0d read %h from %h, expected %h", what, index, u_ahb.tr_rdata[index],
+                     u_ahb.tr_addr[index], data));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] patterns[4];
+    logic [31:0] data;
+    logic [11:0] bad_offsets[10];
+    logic [2:0]  bad_sizes[5];
+    int          resp;
+    int          waits_read;
+    int          waits_write;
+    longint      clear_start;
+    longint      clear_end;
+    int          after_start;
+    int          after_end;
+
+    patterns = '{32'hffff_ffff, 32'h0, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
+    bad_offsets = '{12'h020, 12'h024, 12'h030, 12'h03c, 12'h080, 12'h084, 12'h100, 12'h400, 12'h7c0, 12'hffc};
+    bad_sizes = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b111};
+
+    // reset values
+    expect_reset_values("reset value");
+    for (int i = 0; i < 16; i++) begin
+      counter_expect(i, 0, "reset value");
+    end
+
+    // read and write with the unused bits reading 0
+    for (int i = 0; i < 6; i++) begin
+      foreach (patterns[p]) begin
+        reg_write(rw_addr[i], patterns[p]);
+        reg_expect(rw_addr[i], patterns[p] & rw_mask[i], "read back");
+      end
+      reg_write(rw_addr[i], rw_reset[i]);
+    end
+    expect_reset_values("restored");
+
+    // read-only registers ignore writes with OKAY
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    for (int i = 0; i < 16; i++) begin
+      reg_write(REG_COUNT + 12'(4 * i), 32'h1234_5678);
+      counter_expect(i, 0, "counter after a write");
+    end
+    reg_write(REG_COUNTER_CLEAR, 32'h0);
+    reg_expect(REG_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR reads 0");
+
+    // ERROR for offsets outside the map, sizes other than a word and misaligned addresses;
+    // a refused write changes nothing
+    u_ahb.clear();
+    foreach (bad_offsets[i]) begin
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, bad_offsets[i], 3'b010, 32'h0);
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, bad_offsets[i], 3'b010, 32'h9);
+    end
+    u_ahb.run();
+    for (int i = 0; i < u_ahb.count; i++) begin
+      expect_response("offset outside the map", i, ERROR, 32'h0, 1'b0);
+    end
+
+    u_ahb.clear();
+    foreach (bad_sizes[i]) begin
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_DEGREE, bad_sizes[i], 32'h0);
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_DEGREE, bad_sizes[i], 32'h9);
+    end
+    u_ahb.run();
+    for (int i = 0; i < u_ahb.count; i++) begin
+      expect_response("size other than a word", i, ERROR, 32'h0, 1'b0);
+    end
+
+    u_ahb.clear();
+    for (int i = 1; i < 4; i++) begin
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_DEGREE + 12'(i), 3'b010, 32'h0);
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_DEGREE + 12'(i), 3'b010, 32'h9);
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUIET + 12'(i), 3'b010, 32'h9);
+      u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_ID + 12'(i), 3'b010, 32'h0);
+    end
+    u_ahb.run();
+    for (int i = 0; i < u_ahb.count; i++) begin
+      expect_response("misaligned address", i, ERROR, 32'h0, 1'b0);
+    end
+    expect_reset_values("after refused writes");
+
+    // wait states: every NONSEQ or SEQ waits from its first data-phase cycle, IDLE and BUSY
+    // and transfers to another slave get a zero-wait OKAY
+    u_ahb.clear();
+    u_ahb.add(1'b1, HTRANS_IDLE, 1'b0, REG_ID, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_ID, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_BUSY, 1'b0, REG_ID, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_SEQ, 1'b0, REG_ID, 3'b010, 32'h0);
+    u_ahb.add(1'b0, HTRANS_NONSEQ, 1'b1, REG_DEGREE, 3'b010, 32'h9);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_LEARN_WINDOW, 3'b010, 32'd40);
+    u_ahb.add(1'b1, HTRANS_IDLE, 1'b1, REG_DEGREE, 3'b010, 32'h9);
+    u_ahb.add(1'b1, HTRANS_BUSY, 1'b1, REG_DEGREE, 3'b010, 32'h9);
+    u_ahb.add(1'b0, HTRANS_IDLE, 1'b0, REG_DEGREE, 3'b010, 32'h0);
+    u_ahb.run();
+    for (int i = 0; i < u_ahb.count; i++) begin
+      if (u_ahb.tr_sel[i] && u_ahb.tr_trans[i][1]) begin
+        expect_response("NONSEQ or SEQ", i, OKAY, ID_VALUE, !u_ahb.tr_write[i]);
+        if (u_ahb.tr_waits[i] == 0) begin
+          fail($sformatf("transfer %0d to %h completed without a wait state", i, u_ahb.tr_addr[i]));
+        end
+      end else begin
+        expect_response("IDLE, BUSY or not selected", i, OKAY, 32'h0, 1'b0);
+        if (u_ahb.tr_waits[i] != 0) begin
+          fail($sformatf("transfer %0d (htrans %b, hsel %b) took %0d wait states", i, u_ahb.tr_trans[i],
+                         u_ahb.tr_sel[i], u_ahb.tr_waits[i]));
+        end
+      end
+    end
+    waits_read = u_ahb.tr_waits[1];
+    waits_write = u_ahb.tr_waits[5];
+    note($sformatf("wait states: %0d for a read, %0d for a write", waits_read, waits_write));
+    reg_expect(REG_DEGREE, 32'h4, "writes that were not taken");
+    reg_expect(REG_LEARN_WINDOW, 32'd40, "write between IDLE transfers");
+
+    // back-to-back transfers, an ERROR among them
+    u_ahb.clear();
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_DEGREE, 3'b010, 32'h7);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_DEGREE, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUIET, 3'b010, 32'd100);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUIET, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_ID, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, 12'h020, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_CTRL, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_CONF_MIN, 3'b010, 32'h2);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_CONF_MIN, 3'b010, 32'h0);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, REG_TIMEOUT, 3'b001, 32'h5);
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_TIMEOUT, 3'b010, 32'h0);
+    u_ahb.run();
+    expect_response("back to back", 0, OKAY, 32'h0, 1'b0);
+    expect_response("back to back", 1, OKAY, 32'h7, 1'b1);
+    expect_response("back to back", 2, OKAY, 32'h0, 1'b0);
+    expect_response("back to back", 3, OKAY, 32'd100, 1'b1);
+    expect_response("back to back", 4, OKAY, ID_VALUE, 1'b1);
+    expect_response("back to back", 5, ERROR, 32'h0, 1'b0);
+    expect_response("back to back", 6, OKAY, 32'h3, 1'b1);
+    expect_response("back to back", 7, OKAY, 32'h0, 1'b0);
+    expect_response("back to back", 8, OKAY, 32'h2, 1'b1);
+    expect_response("back to back", 9, ERROR, 32'h0, 1'b0);
+    expect_response("back to back", 10, OKAY, 32'd1024, 1'b1);
+
+    // a transfer offered while another slave holds HREADY low is not taken
+    u_ahb.other_slave_waits = 1'b1;
+    u_ahb.drive_raw(1'b1, REG_DEGREE, 32'h9, 3);
+    u_ahb.other_slave_waits = 1'b0;
+    u_ahb.idle_cycles(2);
+    reg_expect(REG_DEGREE, 32'h7, "write offered while HREADY was low");
+
+    // counters that the bench can count: records that train, misses, feedback
+    for (int i = 0; i < 9; i++) begin
+      train_q.push_back(make_record(1, MISS, pc_of(80, 80), line_of(80, i, 7)));
+    end
+    for (int i = 0; i < 5; i++) begin
+      train_q.push_back(make_record(0, L2HIT, pc_of(80, 80), line_of(80, 20 + i, 7)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      train_q.push_back(make_record(2, PFHIT, pc_of(81, 81), line_of(81, i, 7)));
+    end
+    for (int i = 0; i < 2; i++) begin
+      train_q.push_back(make_record(0, 3'b001, pc_of(82, 82), line_of(82, i, 7)));
+    end
+    for (int i = 0; i < 5; i++) begin
+      fb_q.push_back({16'd3, line_of(80, i, 7), 7'd80, i < 3 ? 1'b1 : 1'b0});
+    end
+    train_drain(200);
+    core_wait(100);
+    bench_counters_expect("counting");
+    counter_expect(CNT_RECORDS, 15, "RECORDS of 9 misses, 4 prefetch hits and 2 misses with prefetch hit");
+    counter_expect(CNT_MISSES, 11, "MISSES of 9 misses and 2 misses with prefetch hit");
+
+    // COUNTER_CLEAR clears the counters named by its bits alone
+    reg_write(REG_COUNTER_CLEAR, 32'h1 << CNT_RECORDS);
+    records_trained = 0;
+    bench_counters_expect("RECORDS cleared");
+    reg_write(REG_COUNTER_CLEAR, (32'h1 << CNT_MISSES) | (32'h1 << CNT_FB_USED));
+    records_missed = 0;
+    fb_used_sent = 0;
+    bench_counters_expect("MISSES and FB_USED cleared");
+    reg_write(REG_COUNTER_CLEAR, 32'hffff_ffff);
+    fb_unused_sent = 0;
+    for (int i = 0; i < 16; i++) begin
+      counter_expect(i, 0, "all cleared");
+    end
+
+    // A clear during a record every cycle: the counter holds exactly the records accepted after
+    // the clear took effect, which lies between the start and the end of the write.
+    for (int i = 0; i < 600; i++) begin
+      train_q.push_back(make_record(0, MISS, pc_of(83 + i % 3, 83 + i % 3), line_of(83 + i % 3, i, 8)));
+    end
+    after_start = accept_cycle.size();
+    core_wait(100);
+    clear_start = core_cycle;
+    reg_write(REG_COUNTER_CLEAR, 32'h1 << CNT_RECORDS);
+    clear_end = core_cycle;
+    train_drain(1000);
+    core_wait(20);
+    after_start = 0;
+    after_end = 0;
+    for (int i = 0; i < accept_cycle.size(); i++) begin
+      if (accept_cycle[i] > clear_start) begin
+        after_start++;
+      end
+      if (accept_cycle[i] > clear_end) begin
+        after_end++;
+      end
+    end
+    counter_read(CNT_RECORDS, data);
+    note($sformatf("clear during records: RECORDS %0d, between %0d and %0d", data, after_end, after_start));
+    if (data < after_end || data > after_start) begin
+      fail($sformatf("RECORDS %0d after a clear during a record every cycle, expected %0d to %0d",
+                     data, after_end, after_start));
+    end
+    records_trained = data;
+    bench_counters_expect("after the clear");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // +test=core_reset: core reset alone in mid-traffic
+
+  // Reads a register over and over until stopped, keeping each access for judging.
+  bit          ahb_loop_stop;
+  int          ahb_loop_resp[$];
+  logic [31:0] ahb_loop_data[$];
+  realtime     ahb_loop_start[$];
+  realtime     ahb_loop_end[$];
+  logic        ahb_loop_write[$];
+
+  task automatic ahb_loop(input logic [11:0] addr);
+    logic write;
+    ahb_loop_resp.delete();
+    ahb_loop_data.delete();
+    ahb_loop_start.delete();
+    ahb_loop_end.delete();
+    ahb_loop_write.delete();
+    write = 1'b0;
+    while (!ahb_loop_stop) begin
+      u_ahb.clear();
+      u_ahb.add(1'b1, HTRANS_NONSEQ, write, addr, 3'b010, 32'h0);
+      u_ahb.run();
+      ahb_loop_resp.push_back(u_ahb.tr_resp[0]);
+      ahb_loop_data.push_back(u_ahb.tr_rdata[0]);
+      ahb_loop_start.push_back(u_ahb.tr_start_time[0]);
+      ahb_loop_end.push_back(u_ahb.tr_end_time[0]);
+      ahb_loop_write.push_back(write);
+      u_ahb.idle_cycles($urandom_range(1));
+    end
+  endtask
+
+  task automatic judge_ahb_loop(input string what, input realtime fall_time, input realtime ready_time,
+                                input logic [31:0] old_value, input logic [31:0] new_value);
+    int errors_seen;
+    errors_seen = 0;
+    for (int i = 0; i < ahb_loop_resp.size(); i++) begin
+      u_ahb.tr_resp[0] = ahb_loop_resp[i];
+      u_ahb.tr_rdata[0] = ahb_loop_data[i];
+      u_ahb.tr_start_time[0] = ahb_loop_start[i];
+      u_ahb.tr_end_time[0] = ahb_loop_end[i];
+      judge_core_reset_access($sformatf("%s, access %0d", what, i), 0, ahb_loop_write[i], fall_time, ready_time,
+                              old_value, new_value);
+      if (ahb_loop_resp[i] == ERROR) begin
+        errors_seen++;
+      end
+    end
+    note($sformatf("%s: %0d accesses across the reset, %0d answered ERROR", what, ahb_loop_resp.size(), errors_seen));
+    if (errors_seen == 0) begin
+      fail($sformatf("%s: no access was answered ERROR during the reset and sweep", what));
+    end
+  endtask
+
+  // Credits and feedback sent while the core domain is in reset or sweeping, to be ignored.
+  task automatic reset_noise(input int cycles);
+    repeat (RESET_REACTION) begin
+      core_drive_point();
+    end
+    for (int i = 0; i < cycles; i++) begin
+      noise_credit = (i % 2 == 0);
+      if (i % 3 == 0) begin
+        fb_q.push_back({16'd0, line_of(51, i, 5), 7'd51, i[2]});
+      end
+      core_drive_point();
+    end
+    noise_credit = 1'b0;
+  endtask
+
+  task automatic test_core_reset();
+    int          salt;
+    int          from;
+    longint      held_cycle;
+    logic [63:0] held_data;
+    bit          found;
+
+    salt = 5;
+    reg_write(REG_DEGREE, 8);
+
+    // stream 50 is trained one pass only, so its old words 2 to 7 keep lap 0 and its owner
+    queue_stream(50, 24, salt, 4);
+    queue_stream(51, 24, salt, 4);
+    queue_stream(52, 24, salt, 4);
+    train_drain(1000);
+    core_wait(300);
+
+    // traffic: streams 51 and 52 replay with demand records behind them, feedback, AHB reads
+    queue_trigger(51, 0, salt, 0);
+    queue_trigger(52, 0, salt, 0);
+    for (int i = 1; i < 24; i++) begin
+      train_q.push_back(make_record(1, DEMAND, pc_of(51, 51), line_of(51, i, salt)));
+      train_q.push_back(make_record(1, DEMAND, pc_of(52, 52), line_of(52, i, salt)));
+      fb_q.push_back({16'd3, line_of(51, i, salt), 7'd51, 1'b1});
+    end
+    from = u_l2.req_data.size();
+    ahb_loop_stop = 1'b0;
+    fork
+      ahb_loop(REG_DEGREE);
+      begin
+        core_wait(40);
+        if (requests_since(from) == 0) begin
+          fail("no requests before the core reset");
+        end
+
+        // the first record after the reset waits on the port through the reset and sweep
+        train_q.delete();
+        fb_q.delete();
+        train_flush = 1'b1;
+        held_data = record_data(line_of(50, 0, salt), pc_of(50, 50), 1'b0, 1'b0);
+        u_l2.returning = 1'b0;
+        fork
+          core_reset(CORE_RESET_MIN);
+          reset_noise(150);
+          begin
+            core_wait(RESET_REACTION + 1);
+            train_q.push_back(make_record(0, MISS, pc_of(50, 50), line_of(50, 0, salt)));
+          end
+        join
+        wait_train_ready(SWEEP_CYCLES * 2);
+        repeat (12) begin
+          fabric_drive_point();
+        end
+        ahb_loop_stop = 1'b1;
+      end
+    join
+    judge_ahb_loop("core reset", rst_fall_time, ready_rise_time, 32'h8, 32'h4);
+
+    // the held record is taken in the first cycle of train_ready
+    found = 1'b0;
+    held_cycle = -1;
+    for (int i = 0; i < accept_data.size(); i++) begin
+      if (accept_data[i] == held_data && accept_cycle[i] >= ready_rise_cycle) begin
+        found = 1'b1;
+        held_cycle = accept_cycle[i];
+        break;
+      end
+    end
+    if (!found || held_cycle != ready_rise_cycle) begin
+      fail($sformatf("record offered through the reset accepted in cycle %0d, train_ready rose in %0d",
+                     held_cycle, ready_rise_cycle));
+    end
+
+    // configuration and counters are back at their reset values, feedback was ignored
+    expect_reset_values("after core reset");
+    bench_counters_expect("after core reset");
+
+    // stream 50 again with two words, and stream 54 with four, far enough apart that no
+    // chain is learned
+    for (int i = 1; i < 6; i++) begin
+      train_q.push_back(make_record(0, MISS, pc_of(50, 50), line_of(50, i, salt)));
+    end
+    queue_stream(54, 12, salt, 100);
+    train_drain(200);
+    core_wait(300);
+    reg_write(REG_DEGREE, 8);
+
+    // 13 requests wait, but with no credit returned only 8 may leave
+    from = u_l2.req_data.size();
+    queue_trigger(50, 0, salt, 0);
+    queue_trigger(54, 0, salt, 0);
+    train_drain(100);
+    core_wait(300);
+    if (requests_since(from) != CREDITS) begin
+      fail($sformatf("after the core reset %0d requests left without a credit returned, expected %0d",
+                     requests_since(from), CREDITS));
+    end
+    u_l2.returning = 1'b1;
+    u_l2.release_held();
+    core_wait(200);
+
+    // the replay of stream 50 stops at the first word not written since the reset
+    expect_stream_requests("stream 50 after core reset", from, 50, 1, 5, salt);
+    expect_stream_requests("stream 54 after core reset", from, 54, 1, 8, salt);
+    bench_counters_expect("core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // +test=fabric_reset: fabric reset alone in mid-access, core traffic going on
+
+  // Starts a write, resets the fabric domain a number of cycles after its address phase and
+  // reads in the first cycle after the reset.
+  task automatic fabric_reset_during_write(input logic [11:0] addr, input logic [31:0] value, input int delay,
+                                           input logic [11:0] check_addr, input logic [31:0] check_value,
+                                           output logic [31:0] read_back);
+    logic [31:0] data;
+    int          resp;
+
+    fork
+      begin
+        u_ahb.clear();
+        u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b1, addr, 3'b010, value);
+        u_ahb.run();
+      end
+      begin
+        fabric_drive_point();
+        repeat (delay) begin
+          fabric_drive_point();
+        end
+        fabric_reset(FABRIC_RESET_MIN);
+      end
+    join
+
+    // first cycle after the internal reset has ended
+    fabric_drive_point();
+    u_ahb.read(check_addr, data, resp);
+    if (resp != OKAY || data !== check_value) begin
+      fail($sformatf("fabric reset %0d cycles into a write: first access read %h with response %0d, expected %h",
+                     delay, data, resp, check_value));
+    end
+    reg_read(addr, read_back);
+  endtask
+
+  task automatic test_fabric_reset();
+    int          window_first;
+    int          requests;
+    int          cycles;
+    int          misses;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] quiet_value;
+    bit          ahb_done;
+
+    reg_write(REG_DEGREE, 6);
+    reg_write(REG_QUIET, 32'd100);
+
+    // core traffic: the workload pattern runs until the AHB part is over
+    window_first = accept_cycle.size() + 4 * 24 * (2 + 2 * 2);
+    queue_pattern(40, 4, 24, 6, 0, 5, 2);
+    ahb_done = 1'b0;
+    fork
+      begin
+        int round;
+        round = 6;
+        while (!ahb_done) begin
+          if (train_q.size() < 200) begin
+            queue_pattern(40, 4, 24, 6, round, round, 2);
+            round++;
+          end
+          core_wait(20);
+        end
+      end
+      begin
+        core_wait(700);
+
+        // a write cut by the reset may or may not be performed; other registers keep their values
+        fabric_reset_during_write(REG_QUIET, 32'h55, 2, REG_DEGREE, 32'h6, quiet_value);
+        if (quiet_value !== 32'd100 && quiet_value !== 32'h55) begin
+          fail($sformatf("QUIET reads %h after a write cut by a fabric reset, expected 64 or 55", quiet_value));
+        end
+        reg_expect(REG_ID, ID_VALUE, "after fabric reset");
+
+        // the reset in each cycle of a transfer
+        previous = 32'd32;
+        for (int delay = 0; delay < 16; delay++) begin
+          fabric_reset_during_write(REG_LEARN_WINDOW, 32'h100 + delay, delay, REG_DEGREE, 32'h6, data);
+          if (data !== previous && data !== 32'h100 + delay) begin
+            fail($sformatf("LEARN_WINDOW reads %h after a write cut %0d cycles in, expected %h or %h",
+                           data, delay, previous, 32'h100 + delay));
+          end
+          previous = data;
+        end
+
+        // no transfer is taken while the bridge is in reset
+        fork
+          fabric_reset(FABRIC_RESET_MIN);
+          u_ahb.drive_raw(1'b1, REG_DEGREE, 32'h3, FABRIC_RESET_MIN + 2);
+        join
+        u_ahb.idle_cycles(4);
+        reg_expect(REG_DEGREE, 32'h6, "write offered during the fabric reset");
+        reg_expect(REG_QUIET, quiet_value, "QUIET unchanged by later fabric resets");
+        ahb_done = 1'b1;
+      end
+    join
+    train_drain(2000);
+
+    // the core side never noticed
+    measure_window("core traffic during fabric resets", window_first, requests, cycles, misses);
+    if (requests != cycles || misses != 0) begin
+      fail($sformatf("core traffic during fabric resets: %0d requests in %0d cycles, %0d misses",
+                     requests, cycles, misses));
+    end
+    core_wait(200);
+    bench_counters_expect("fabric reset");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // +test=resets: both resets at their minimum length, from random port states and across
+  // transfers
+
+  bit random_inputs = 1'b0;
+  bit random_ahb = 1'b0;
+
+  // Random values on every input while random_inputs is set.
+  task automatic input_noise();
+    fork
+      forever begin
+        core_drive_point();
+        if (random_inputs) begin
+          train_valid = 1'($urandom);
+          train_data = {$urandom, $urandom};
+          fb_valid = 1'($urandom);
+          fb_data = {16'($urandom), $urandom};
+          noise_credit = 1'($urandom);
+        end
+      end
+      forever begin
+        fabric_drive_point();
+        if (random_ahb) begin
+          u_ahb.hsel = 1'($urandom);
+          u_ahb.htrans = 2'($urandom);
+          u_ahb.haddr = 12'($urandom);
+          u_ahb.hwrite = 1'($urandom);
+          u_ahb.hsize = 3'($urandom);
+          u_ahb.hwdata = $urandom;
+        end
+      end
+    join_none
+  endtask
+
+  // Waits past the drive point, so no random value lands after it.
+  task automatic quiet_inputs();
+    #(drive_skew / 2.0);
+    random_inputs = 1'b0;
+    random_ahb = 1'b0;
+    train_valid = 1'b0;
+    fb_valid = 1'b0;
+    noise_credit = 1'b0;
+    u_ahb.drive_idle();
+    players_hold = 1'b0;
+  endtask
+
+  // After both resets: the first access is refused while the core sweeps, then everything is
+  // at its reset value and a replay works.
+  task automatic check_after_both(input string what, input int stream, input int salt);
+    logic [31:0] data;
+    int          resp;
+    int          from;
+
+    fabric_drive_point();
+    u_ahb.read(REG_ID, data, resp);
+    if (resp != ERROR) begin
+      fail($sformatf("%s: access in the first cycle after the fabric reset, core sweeping, got %0d", what, resp));
+    end
+    wait_train_ready(SWEEP_CYCLES * 2);
+    repeat (6) begin
+      fabric_drive_point();
+    end
+    expect_reset_values(what);
+    for (int i = 0; i < 16; i++) begin
+      counter_expect(i, 0, what);
+    end
+
+    reg_write(REG_DEGREE, 8);
+    for (int i = 0; i < 6; i++) begin
+      train_q.push_back(make_record(0, MISS, pc_of(stream, stream), line_of(stream, i, salt)));
+    end
+    train_drain(100);
+    core_wait(300);
+    from = u_l2.req_data.size();
+    queue_trigger(stream, 0, salt, 0);
+    train_drain(100);
+    core_wait(200);
+    expect_stream_requests(what, from, stream, 1, 5, salt);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int          resp;
+    realtime     fall_time;
+    longint      start_cycle;
+
+    // random port states while both resets are low from time 0, then their minimum lengths
+    input_noise();
+    players_hold = 1'b1;
+    random_inputs = 1'b1;
+    random_ahb = 1'b1;
+    core_wait(6);
+    both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
+    quiet_inputs();
+    u_check.core_armed = 1'b1;
+    u_check.fabric_armed = 1'b1;
+    ready_checks_on = 1'b1;
+    check_after_both("both resets from a random start", 92, 9);
+
+    // stream 93 trained one pass before both resets in mid-traffic
+    reg_write(REG_DEGREE, 8);
+    queue_stream(93, 24, 9, 4);
+    train_drain(200);
+    core_wait(200);
+    queue_pattern(40, 4, 24, 9, 0, 2, 2);
+    ahb_loop_stop = 1'b0;
+    fork
+      ahb_loop(REG_DEGREE);
+      begin
+        core_wait(500);
+        train_q.delete();
+        train_flush = 1'b1;
+        players_hold = 1'b1;
+        random_inputs = 1'b1;
+        both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
+        quiet_inputs();
+        ahb_loop_stop = 1'b1;
+      end
+    join
+    check_after_both("both resets in mid-traffic", 93, 9);
+
+    // the core reset alone in each cycle of a transfer, reads and writes in turn
+    reg_write(REG_DEGREE, 7);
+    for (int delay = 0; delay < 28; delay++) begin
+      bit write;
+      write = delay[0];
+      fork
+        begin
+          u_ahb.clear();
+          u_ahb.add(1'b1, HTRANS_NONSEQ, write, REG_DEGREE, 3'b010, 32'h7);
+          u_ahb.run();
+        end
+        begin
+          wait (u_ahb.busy);
+          core_wait(delay);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      wait_train_ready(SWEEP_CYCLES * 2);
+      judge_core_reset_access($sformatf("core reset %0d cycles into a %s", delay, write ? "write" : "read"),
+                              0, write, rst_fall_time, ready_rise_time, 32'h7, 32'h4);
+      repeat (6) begin
+        fabric_drive_point();
+      end
+      reg_expect(REG_DEGREE, 32'h4, $sformatf("DEGREE after a core reset %0d cycles into an access", delay));
+      reg_write(REG_DEGREE, 7);
+    end
+
+    // both resets in each cycle of a transfer
+    for (int delay = 0; delay < 12; delay++) begin
+      fork
+        begin
+          u_ahb.clear();
+          u_ahb.add(1'b1, HTRANS_NONSEQ, delay[0], REG_DEGREE, 3'b010, 32'h5);
+          u_ahb.run();
+        end
+        begin
+          wait (u_ahb.busy);
+          repeat (delay) begin
+            fabric_drive_point();
+          end
+          both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
+        end
+      join
+      fabric_drive_point();
+      u_ahb.read(REG_DEGREE, data, resp);
+      if (resp != ERROR) begin
+        fail($sformatf("both resets %0d cycles into an access: next access got %0d during the sweep", delay, resp));
+      end
+      wait_train_ready(SWEEP_CYCLES * 2);
+      repeat (6) begin
+        fabric_drive_point();
+      end
+      reg_expect(REG_DEGREE, 32'h4, $sformatf("DEGREE after both resets %0d cycles into an access", delay));
+      reg_write(REG_DEGREE, 7);
+    end
+    bench_counters_expect("resets");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // +test=random: random traffic, loose scoreboard
+
+  task automatic test_random();
+    int          seed;
+    int          pcs;
+    int          stream_of[12];
+    int          owner_of[12];
+    int          length_of[12];
+    int          position[12];
+    int          current;
+    int          roll;
+    logic [2:0]  kind;
+    logic [31:0] shadow[6];
+    logic [31:0] data;
+    int          resp;
+    bit          traffic_done;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("random seed %0d", seed));
+
+    // twelve PCs over nine streams, so three take a stream over from another owner
+    pcs = 12;
+    for (int i = 0; i < pcs; i++) begin
+      stream_of[i] = 100 + i % 9;
+      owner_of[i] = 200 + i;
+      length_of[i] = 4 + $urandom_range(26);
+      position[i] = 0;
+    end
+    for (int i = 0; i < 6; i++) begin
+      shadow[i] = rw_reset[i];
+    end
+    u_l2.latency = 1;
+    u_l2.latency_max = 10;
+
+    current = 0;
+    for (int n = 0; n < 5000; n++) begin
+      if ($urandom_range(99) < 20) begin
+        current = $urandom_range(pcs - 1);
+      end
+      roll = $urandom_range(99);
+      kind = roll < 70 ? DEMAND : roll < 85 ? MISS : roll < 95 ? L2HIT : roll < 98 ? PFHIT : 3'b001;
+      if ($urandom_range(99) < 2) begin
+        train_q.push_back(make_record($urandom_range(3), MISS, pc_of(stream_of[current], owner_of[current]),
+                                      line_of(stream_of[current], 200 + $urandom_range(50), 11)));
+      end else begin
+        train_q.push_back(make_record($urandom_range(99) < 60 ? 0 : $urandom_range(3), kind,
+                                      pc_of(stream_of[current], owner_of[current]),
+                                      line_of(stream_of[current], position[current], 10 + owner_of[current] % 2)));
+        position[current] = (position[current] + 1) % length_of[current];
+      end
+      if ($urandom_range(99) < 5) begin
+        fb_q.push_back({16'($urandom_range(30)), line_of(100 + $urandom_range(8), $urandom_range(30), 10),
+                        7'(100 + $urandom_range(8)), 1'($urandom)});
+      end
+    end
+
+    traffic_done = 1'b0;
+    fork
+      begin
+        train_drain(40000);
+        traffic_done = 1'b1;
+      end
+      while (!traffic_done) begin
+        int choice;
+        int index;
+        choice = $urandom_range(9);
+        index = $urandom_range(5);
+        if (choice < 4) begin
+          case (index)
+            0: data = $urandom_range(99) < 80 ? 32'h3 : 32'($urandom_range(3));
+            1: data = $urandom_range(15);
+            2: data = 1 + $urandom_range(300);
+            3: data = $urandom_range(100);
+            4: data = 20 + $urandom_range(2000);
+            default: data = $urandom_range(3);
+          endcase
+          data = data | ($urandom & ~rw_mask[index]);
+          reg_write(rw_addr[index], data);
+          shadow[index] = data & rw_mask[index];
+        end else if (choice < 7) begin
+          reg_expect(rw_addr[index], shadow[index], "random read back");
+        end else if (choice < 8) begin
+          reg_expect(REG_ID, ID_VALUE, "random ID");
+        end else if (choice < 9) begin
+          counter_read($urandom_range(15), data);
+        end else begin
+          u_ahb.read(12'h080 + 12'(4 * $urandom_range(15)), data, resp);
+          if (resp != ERROR) begin
+            fail("random access outside the map not answered ERROR");
+          end
+        end
+        u_ahb.idle_cycles($urandom_range(20));
+      end
+    join
+    core_wait(2000);
+    note($sformatf("%0d records accepted, %0d trained, %0d requests, most outstanding %0d",
+                   train_accepted, records_trained, pf_total, u_l2.max_outstanding));
+    if (pf_total == 0) begin
+      fail("random traffic made no request");
+    end
+    bench_counters_expect("random");
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // +test=vectors: every case of the reference model
+
+  task automatic play_case(input string name, output bit passed);
+    int          stim;
+    int          expect_file;
+    string       text;
+    int          gap;
+    string       kind;
+    logic [63:0] value;
+    logic [31:0] value2;
+    int          fields;
+    longint      cycle_now;
+    longint      last_train;
+    longint      last_fb;
+    logic [49:0] expected[$];
+    int          counter_index[$];
+    longint      counter_value[$];
+    bit          order_free;
+    int          from;
+    int          count_before;
+    int          errors_before;
+    logic [31:0] data;
+    record_t     case_records[$];
+    feedback_t   case_feedback[$];
+
+    passed = 1'b0;
+    errors_before = errors;
+    stim = $fopen({"tests/cases/", name, ".stim"}, "r");
+    expect_file = $fopen({"tests/cases/", name, ".exp"}, "r");
+    if (stim == 0 || expect_file == 0) begin
+      fail($sformatf("case %s: cannot open its .stim or .exp", name));
+      return;
+    end
+
+    // fresh core domain for every case
+    core_reset(CORE_RESET_MIN);
+    wait_train_ready(SWEEP_CYCLES * 2);
+    repeat (6) begin
+      fabric_drive_point();
+    end
+
+    // register writes first, then the timeline of records and feedback
+    cycle_now = 0;
+    last_train = 0;
+    last_fb = 0;
+    while (!$feof(stim)) begin
+      text = "";
+      void'($fgets(text, stim));
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n") begin
+        continue;
+      end
+      fields = $sscanf(text, "%d %s", gap, kind);
+      if (fields != 2) begin
+        fail($sformatf("case %s: unreadable line: %s", name, text));
+        continue;
+      end
+      if (kind == "W") begin
+        fields = $sscanf(text, "%d %s %h %h", gap, kind, value, value2);
+        if (fields != 4) begin
+          fail($sformatf("case %s: unreadable write: %s", name, text));
+          continue;
+        end
+        reg_write(value[11:0], value2);
+      end else if (kind == "T" && $sscanf(text, "%d %s %h", gap, kind, value) == 3) begin
+        cycle_now += gap + 1;
+        case_records.push_back(make_record(int'(cycle_now - last_train - 1), {1'b0, value[1:0]}, value[23:2],
+                                           value[63:24]));
+        last_train = cycle_now;
+      end else if (kind == "F" && $sscanf(text, "%d %s %h", gap, kind, value) == 3) begin
+        cycle_now += gap + 1;
+        case_feedback.push_back({16'(cycle_now - last_fb - 1), value[47:0]});
+        last_fb = cycle_now;
+      end else begin
+        fail($sformatf("case %s: unreadable event: %s", name, text));
+      end
+    end
+    $fclose(stim);
+
+    order_free = 1'b0;
+    while (!$feof(expect_file)) begin
+      text = "";
+      void'($fgets(text, expect_file));
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n") begin
+        continue;
+      end
+      if (text.substr(0, 9) == "ORDER FREE") begin
+        order_free = 1'b1;
+      end else if (text[0] == "P") begin
+        void'($sscanf(text, "P %h", value));
+        expected.push_back(value[49:0]);
+      end else if (text[0] == "C") begin
+        void'($sscanf(text, "C %d %d", gap, value));
+        counter_index.push_back(gap);
+        counter_value.push_back(longint'(value));
+      end else begin
+        fail($sformatf("case %s: unreadable expectation: %s", name, text));
+      end
+    end
+    $fclose(expect_file);
+
+    // Both queues are filled in mid-cycle, so the players pick them up at the same drive point
+    // and the timeline holds between them.
+    from = u_l2.req_data.size();
+    count_before = accept_cycle.size();
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    foreach (case_records[i]) begin
+      train_q.push_back(case_records[i]);
+    end
+    foreach (case_feedback[i]) begin
+      fb_q.push_back(case_feedback[i]);
+    end
+    core_wait(4);
+    train_drain(int'(cycle_now) + 1000);
+    while (fb_q.size() > 0) begin
+      core_wait(1);
+    end
+    core_wait(2000);
+
+    // requests in order, or as a multiset
+    if (requests_since(from) != expected.size()) begin
+      fail($sformatf("case %s: %0d requests, expected %0d", name, requests_since(from), expected.size()));
+    end
+    if (!order_free) begin
+      for (int i = 0; i < expected.size() && from + i < u_l2.req_data.size(); i++) begin
+        if (u_l2.req_data[from + i] !== expected[i]) begin
+          fail($sformatf("case %s: request %0d in cycle %0d is %h, expected %h", name, i,
+                         u_l2.req_cycle[from + i], u_l2.req_data[from + i], expected[i]));
+          break;
+        end
+      end
+    end else begin
+      for (int i = from; i < u_l2.req_data.size(); i++) begin
+        int position;
+        position = -1;
+        foreach (expected[j]) begin
+          if (expected[j] === u_l2.req_data[i]) begin
+            position = j;
+            break;
+          end
+        end
+        if (position < 0) begin
+          fail($sformatf("case %s: request %h in cycle %0d is not expected", name, u_l2.req_data[i],
+                         u_l2.req_cycle[i]));
+        end else begin
+          expected.delete(position);
+        end
+      end
+      foreach (expected[j]) begin
+        fail($sformatf("case %s: expected request %h never sent", name, expected[j]));
+      end
+    end
+
+    for (int i = 0; i < counter_index.size(); i++) begin
+      counter_read(counter_index[i], data);
+      if (data !== 32'(counter_value[i])) begin
+        fail($sformatf("case %s: counter %0d %s reads %0d, expected %0d", name, counter_index[i],
+                       counter_name[counter_index[i] % 16], data, counter_value[i]));
+      end
+    end
+    passed = (errors == errors_before);
+  endtask
+
+  task automatic test_vectors();
+    int    list;
+    string text;
+    string name;
+    string names[$];
+    bit    passed;
+    int    failed;
+
+    list = $fopen("tb/cases.list", "r");
+    if (list == 0) begin
+      fail("cannot open tb/cases.list");
+      return;
+    end
+    while (!$feof(list)) begin
+      text = "";
+      void'($fgets(text, list));
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n") begin
+        continue;
+      end
+      void'($sscanf(text, "%s", name));
+      names.push_back(name);
+    end
+    $fclose(list);
+    if (names.size() == 0) begin
+      fail("no cases listed");
+    end
+
+    // each case's own lines spread the filter far from the next case's, but the reset empties it
+    scoreboard_on = 1'b1;
+    failed = 0;
+    foreach (names[i]) begin
+      play_case(names[i], passed);
+      $display("CASE %s %s", names[i], passed ? "pass" : "FAIL");
+      if (!passed) begin
+        failed++;
+      end
+    end
+    note($sformatf("%0d cases, %0d failed", names.size(), failed));
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1006,6 +2036,12 @@ module tpf_tb;
     u_ahb.sample_delay = fabric_period - drive_skew - sample_skew;
     u_check.core_sample_delay = core_period - sample_skew;
     u_check.fabric_sample_delay = fabric_period - sample_skew;
+
+    // the resets run starts out of reset, from whatever state the design powers up in
+    if (test_name == "resets") begin
+      core_rst_n = 1'b1;
+      fabric_rst_n = 1'b1;
+    end
 
     $display("INFO: test %s, core_clk %0.3f ns, fabric_clk %0.3f ns with phase %0.3f ns",
              test_name, core_period, fabric_period, fabric_phase);
@@ -1050,9 +2086,15 @@ module tpf_tb;
       start_up();
     end
     case (test_name)
+      "workload":     test_workload();
       "latency":      test_latency();
       "credits":      test_credits();
-      "workload":     test_workload();
+      "vectors":      test_vectors();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
