@@ -1,0 +1,31 @@
+# Tool commands and their common options; everything else calls them through these variables
+
+THREADS ?= 4
+
+# synthesis
+SYNTH ?= gatesyn
+SYNTH_OPTIONS = --no-guess
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_OPTIONS) $(SYNTH_SCRIPT) -threads $(THREADS)
+SYNTH_LINT = $(SYNTH) lint --rules chip
+
+# place and route, OpenROAD commands
+PNR ?= laypnr
+PNR_OPTIONS = -exit -no_splash -threads $(THREADS)
+PNR_VERSION = $(shell $(PNR) --version)
+PNR_RUN = $(PNR) $(PNR_OPTIONS)
+
+# four-state simulation
+SIM ?= poppy
+SIM_VERSION = $(shell $(SIM) --version)
+SIM_RUN = $(SIM) sim
+
+# equivalence
+EQUIV ?= eqcheck
+EQUIV_VERSION = $(shell $(EQUIV) --version)
+EQUIV_RUN = python3 tools/eqcheck/run.py --checker $(EQUIV) --synth $(SYNTH) --threads $(THREADS)
+
+# RTL lint, an open tool
+LINT ?= verilator
+LINT_RUN = $(LINT) --lint-only -Wall
