@@ -303,6 +303,17 @@ module tpf_tb;
   longint accept_cycle[$];
   logic [63:0] accept_data[$];
 
+  // reset windows
+  longint  rst_fall_cycle = -1;
+  longint  rst_rise_cycle = -1;
+  longint  ready_rise_cycle = -1;
+  realtime rst_fall_time = 0.0;
+  realtime ready_rise_time = 0.0;
+  int      sweep_cycles = -1;
+  bit      reset_pending = 1'b0;
+  bit      core_rst_seen_low = 1'b0;
+  bit      ready_checks_on = 1'b0;
+
   // {stream, line} of every line recorded since the last core reset
   bit recorded[logic [46:0]];
   // prefetched lines not yet used by a demand record
@@ -436,16 +447,6 @@ module tpf_tb;
     #(drive_skew);
   endtask
 
-  // requests and the reset windows
-  longint  rst_fall_cycle = -1;
-  longint  rst_rise_cycle = -1;
-  longint  ready_rise_cycle = -1;
-  realtime rst_fall_time = 0.0;
-  realtime ready_rise_time = 0.0;
-  int      sweep_cycles = -1;
-  bit      reset_pending = 1'b0;
-  bit      core_rst_seen_low = 1'b0;
-  bit      ready_checks_on = 1'b0;
 
   task automatic core_monitor();
     forever begin
