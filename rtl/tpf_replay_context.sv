@@ -95,7 +95,8 @@ module tpf_replay_context
   // read in flight
   logic       rd_q;
   logic       rd_buf;
-  logic [1:0] rd_bank;
+  logic [3:0] rd_bank_data;
+  logic [3:0] rd_bank_check;
   logic       rd_lap;
   logic       rd_adopt;
   logic       rd_trig;
@@ -164,17 +165,28 @@ module tpf_replay_context
   end
 
   // read data check
-  logic [127:0]        read_word;
+  logic [119:0]        read_lines;
+  logic [47:0]         read_check;
   logic [STREAM_W-1:0] read_owner;
   logic                land;
   logic                word_good;
 
-  assign read_word = bank_data[rd_bank];
+  // The checked fields (lap, owner, slot 0) take their own copy of the bank select, so that
+  // the compare after the SRAM does not wait for the select of all 120 line bits.
+  always_comb begin
+    read_lines = '0;
+    read_check = '0;
+    for (int b = 0; b < 4; b++) begin
+      read_lines = read_lines | ({120{rd_bank_data[b]}} & bank_data[b][119:0]);
+      read_check = read_check | ({48{rd_bank_check[b]}} & {bank_data[b][127:120], bank_data[b][39:0]});
+    end
+  end
+
   assign read_owner = rd_succ ? chain_hash[13:7] : owner_bits;
   assign land = rd_q && buf_state[rd_buf] == W_READ;
-  assign word_good = read_word[126:120] == read_owner
-                  && (rd_adopt || read_word[127] == rd_lap)
-                  && (!rd_trig || read_word[39:0] == line_buf[1][0]);
+  assign word_good = read_check[46:40] == read_owner
+                  && (rd_adopt || read_check[47] == rd_lap)
+                  && (!rd_trig || read_check[39:0] == line_buf[1][0]);
 
   // chain answer
   logic rsp_take;
@@ -201,12 +213,9 @@ module tpf_replay_context
   logic [MAX_DEGREE-1:0] confirm_match;
   logic [MAX_DEGREE-1:0] confirm_pick;
   logic [MAX_DEGREE-1:0] free_pick;
-  logic                  confirm_held;
-  logic                  confirm_new;
   logic                  confirmed;
   logic                  push;
-  logic                  hold;
-  logic [3:0]            in_flight;
+  logic                  room;
 
   always_comb begin
     for (int j = 0; j < MAX_DEGREE; j++) begin
@@ -216,19 +225,23 @@ module tpf_replay_context
     free_pick = ~pend_valid & (pend_valid + MAX_DEGREE'(1));
   end
 
-  // a request sent in this cycle is already held, so it can be the one confirmed
+  assign confirmed = busy && confirm_valid && confirm_match != '0;
   assign push = busy && sent;
-  assign confirm_held = busy && confirm_valid && confirm_match != '0;
-  assign confirm_new = busy && confirm_valid && confirm_match == '0 && push && sent_stream == confirm_stream;
-  assign confirmed = confirm_held || confirm_new;
-  assign hold = push && !confirm_new;
-  assign in_flight = pend_count + {3'd0, issue_pending} + {3'd0, sent};
+  always_comb begin
+    if (issue_pending && sent) begin
+      room = pend_count + 4'd2 < degree;
+    end else if (issue_pending || sent) begin
+      room = pend_count + 4'd1 < degree;
+    end else begin
+      room = pend_count < degree;
+    end
+  end
 
   // candidate
   logic chain_ready;
 
   assign chain_ready = !started || answer_known || !cfg_chain_enable;
-  assign cand_valid = busy && cur_state == W_GOOD && !hop_pending && chain_ready && in_flight < degree;
+  assign cand_valid = busy && cur_state == W_GOOD && !hop_pending && chain_ready && room;
   assign cand_chained = cand_chained_q;
   assign cand_first = !started && !cand_chained_q;
   assign cand_conf = cand_conf_q;
@@ -293,12 +306,12 @@ module tpf_replay_context
     if (hop_gnt && next_succ) begin
       lap <= succ_lap;
     end else if (land && rd_adopt && !rd_succ) begin
-      lap <= read_word[127];
+      lap <= read_check[47];
     end else if (flip) begin
       lap <= lap ^ (word == 3'd7);
     end
     if (land && rd_succ) begin
-      succ_lap <= read_word[127];
+      succ_lap <= read_check[47];
     end
   end
 
@@ -397,7 +410,7 @@ module tpf_replay_context
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (land && rd_buf == 1'(b)) begin
-        line_buf[b] <= read_word[119:0];
+        line_buf[b] <= read_lines;
       end
     end
     if (alloc) begin
@@ -419,14 +432,16 @@ module tpf_replay_context
   always_ff @(posedge clk) begin
     if (alloc) begin
       rd_buf <= 1'b0;
-      rd_bank <= alloc_bank;
+      rd_bank_data <= 4'b0001 << alloc_bank;
+      rd_bank_check <= 4'b0001 << alloc_bank;
       rd_lap <= 1'b0;
       rd_adopt <= 1'b1;
       rd_trig <= 1'b1;
       rd_succ <= 1'b0;
     end else if (rd_gnt) begin
       rd_buf <= read_buf;
-      rd_bank <= rd_stream[1:0] + rd_word[1:0];
+      rd_bank_data <= 4'b0001 << (rd_stream[1:0] + rd_word[1:0]);
+      rd_bank_check <= 4'b0001 << (rd_stream[1:0] + rd_word[1:0]);
       rd_lap <= want_cur ? lap : lap ^ (word == 3'd7);
       rd_adopt <= want_cur ? first_word : end_in_cur;
       rd_trig <= want_cur && trig_check;
@@ -501,14 +516,14 @@ module tpf_replay_context
       pend_valid <= '0;
       pend_count <= 4'd0;
     end else begin
-      pend_valid <= (pend_valid & ~(confirm_held ? confirm_pick : '0)) | (hold ? free_pick : '0);
-      pend_count <= pend_count + {3'd0, hold} - {3'd0, confirm_held};
+      pend_valid <= (pend_valid & ~(confirmed ? confirm_pick : '0)) | (push ? free_pick : '0);
+      pend_count <= pend_count + {3'd0, push} - {3'd0, confirmed};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < MAX_DEGREE; j++) begin
-      if (hold && free_pick[j]) begin
+      if (push && free_pick[j]) begin
         pend_stream[j] <= sent_stream;
       end
     end

@@ -22,6 +22,8 @@ module tpf_request_port
   logic       ignore_credit;
   logic       credit_back;
   logic [3:0] credits;
+  logic [3:0] credits_kept;
+  logic [3:0] credits_spent;
 
   // port register without logic in front; credits seen during reset or the sweep are dropped
   always_ff @(posedge clk) begin
@@ -34,11 +36,15 @@ module tpf_request_port
   assign avail = credits != 4'd0 || credit_back;
   assign load = offer && avail;
 
+  // the late load only picks between two counts prepared from registers
+  assign credits_kept = credits + {3'd0, credit_back};
+  assign credits_spent = credits_kept - 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst || ignore_credit) begin
       credits <= 4'(CREDITS);
     end else begin
-      credits <= credits + {3'd0, credit_back} - {3'd0, load};
+      credits <= load ? credits_spent : credits_kept;
     end
   end
 
