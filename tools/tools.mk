@@ -27,5 +27,5 @@ EQUIV_VERSION = $(shell $(EQUIV) --version)
 EQUIV_RUN = python3 tools/eqcheck/run.py --checker $(EQUIV) --synth $(SYNTH) --threads $(THREADS)
 
 # RTL lint, an open tool
-LINT ?= verilator
+LINT = verilator
 LINT_RUN = $(LINT) --lint-only -Wall
