@@ -264,7 +264,7 @@ module tpf_replay_context
   assign stream_end = busy && cur_state == W_STOP && !hop_pending && chain_ready && !issue_pending;
   assign release_now = flush || expire || stream_end;
 
-  assign hop_req = busy && hop_pending && !(next_succ && next_state == W_READ);
+  assign hop_req = busy && hop_pending && !flush && !expire && !(next_succ && next_state == W_READ);
   assign hop_set = hop_set_q;
   assign hop_way = hop_way_q;
 

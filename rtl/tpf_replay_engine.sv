@@ -200,10 +200,12 @@ module tpf_replay_engine
     end
   end
 
-  // one hop report a cycle, lowest context first
+  // one hop report a cycle, lowest context first; a context taken by a trigger does not hop
+  logic [CONTEXTS-1:0] hop_ask;
   logic [CONTEXTS-1:0] hop_gnt;
 
-  assign hop_gnt = hop_req & ~(hop_req - CONTEXTS'(1));
+  assign hop_ask = hop_req & ~alloc;
+  assign hop_gnt = hop_ask & ~(hop_ask - CONTEXTS'(1));
 
   // issue register state seen by the contexts
   logic                issue_valid;
