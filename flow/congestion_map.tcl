@@ -1,4 +1,4 @@
-# Placement picture and congestion map from the DEF, run in openroad without a window
+# Congestion map (RUDY) of a placed DEF, run in openroad without a window
 
 set lef_dir [file join $::env(PLATFORM_DIR) lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
@@ -8,15 +8,11 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
   read_lef [file join $lef_dir $macro.lef]
 }
-read_def [file normalize $::env(PICTURE_DEF)]
+read_def [file normalize $::env(MAP_DEF)]
 
-set plain {}
+set options {}
 foreach control {Layers/* Nets/* Instances/Physical/* Misc/Instances/Names} {
-  lappend plain -display_option [list $control false]
+  lappend options -display_option [list $control false]
 }
-save_image -width 1200 {*}$plain [file normalize $::env(PICTURE_PNG)]
-
-if {[info exists ::env(CONGESTION_PNG)]} {
-  save_image -width 1200 {*}$plain -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    [file normalize $::env(CONGESTION_PNG)]
-}
+lappend options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true}
+save_image -width 1200 {*}$options [file normalize $::env(MAP_PNG)]

@@ -32,18 +32,21 @@ $(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) 
 	$(call layout_stage,flow/place.tcl,3_place)
 	@cat $(LAYOUT_DIR)/reports/place_summary.txt
 
-$(LAYOUT_DIR)/3_place.png: flow/picture.tcl $(LAYOUT_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/3_place.def \
-	  PICTURE_PNG=$@ CONGESTION_PNG=$(LAYOUT_DIR)/3_place_rudy.png \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+$(LAYOUT_DIR)/3_place.png: scripts/layout_picture.py scripts/layout_def.py $(LAYOUT_DIR)/3_place.odb
+	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/3_place.def $@
 
-.PHONY: floorplan pdn scan-swap place layout-picture check-floorplan
+$(LAYOUT_DIR)/3_place_congestion.png: flow/congestion_map.tcl $(LAYOUT_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MAP_DEF=$(LAYOUT_DIR)/3_place.def MAP_PNG=$@ \
+	  $(OPENROAD) -no_splash -exit flow/congestion_map.tcl > $(LAYOUT_DIR)/congestion_map.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/congestion_map.log; exit 1; }
+
+.PHONY: floorplan pdn scan-swap place layout-picture congestion-map check-floorplan
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_1_pdn.odb
 scan-swap: $(LAYOUT_DIR)/2_2_scan_swap.odb
 place: $(LAYOUT_DIR)/3_place.odb
 layout-picture: $(LAYOUT_DIR)/3_place.png
+congestion-map: $(LAYOUT_DIR)/3_place_congestion.png
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \

@@ -76,13 +76,18 @@ set scan_en_net [$block findNet scan_en]
 puts "scan_en fanout after repair: [llength [$scan_en_net getITerms]] pins"
 
 set cells 0
+set taps 0
 set cell_area 0
+set tap_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+    set tap_area [expr {$tap_area + $area}]
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -91,8 +96,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open [file join $reports place_summary.txt] w]
 puts $summary [format "cells %d" $cells]
+puts $summary [format "taps %d" $taps]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
-puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $summary [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
 puts $summary [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $summary [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]

@@ -146,9 +146,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [list $fabric_chain fabric_clk [fix_chain_end [serpentine $fabric_flops]]]
 
 set report [open [file join $layout_dir scan_chains.txt] w]
-puts $report "# Scan chains in shift order, from scan_in to scan_out, one flop instance a line."
+puts $report "# Scan chains in shift order, from scan_in to scan_out. Each chain opens with a line"
+puts $report "# 'chain INDEX CLOCK LENGTH' and lists its flop instances, one a line."
 puts $report "# Every flop is an SDFH, which drives QN into the next scan input, so a bit shifted"
-puts $report "# through n flops leaves inverted n times. Heading: chain, clock, length."
+puts $report "# through n flops leaves inverted n times. Names are hierarchical, without escapes."
 set wire_length 0
 foreach entry $chains {
   lassign $entry chain clock flops
@@ -172,7 +173,7 @@ foreach entry $chains {
   drive_port "scan_out\[$chain\]" $net
   puts $report "chain $chain $clock [llength $flops]"
   foreach inst $flops {
-    puts $report [$inst getName]
+    puts $report [string map {\\ {}} [$inst getName]]
   }
   puts "chain $chain: $clock, [llength $flops] flops"
 }
