@@ -1,7 +1,5 @@
-// History buffer: four single-port banks shared by the history writer and the replay reads.
-// Word w of stream s lies in bank (s + w) mod 4 at row {s, w[2]}. A write always takes its
-// bank; each other bank serves the lowest-numbered reader that asks for it. Read data is
-// valid in the cycle after the grant.
+// History buffer: four single-port banks, where a write always takes its bank and each other
+// bank serves the lowest-numbered reader that asks for it
 module tpf_history_buffer
   import tpf_pkg::*;
 #(

@@ -1,8 +1,7 @@
-// One replay context. A trigger starts it on a history word of a stream; it checks the word
-// against the trigger line and then offers the following lines one at a time, holding the
-// current word and the next one in two buffers so that it can offer a line every cycle.
-// With a chain answer it hops to the successor's region after its end position. Every sent
-// request stays unconfirmed with its stream until a prefetch hit of that stream confirms it.
+// A replay context checks the trigger's history word and then offers the lines that follow
+// it, one at a time, keeping the current word and the next one in two buffers so that it can
+// offer a line every cycle. With a chain answer it hops to the successor's region after its
+// end position. Each sent request stays unconfirmed, with its stream, until confirmed.
 module tpf_replay_context
   import tpf_pkg::*;
 (
