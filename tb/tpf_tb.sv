@@ -827,6 +827,25 @@ module tpf_tb;
     core_wait(100);
     expect_stream_requests("DEGREE 2 and one confirmation", from, 13, 1, 3, salt);
 
+    // A quiet stream's partial word is padded with its last line, written and inserted: a
+    // trigger on its first line replays that line once (the filter drops the pad), and a
+    // trigger on the full word before it runs on into the padded word.
+    reg_write(REG_DEGREE, 8);
+    queue_stream(14, 4, salt, 100);
+    queue_stream(15, 4, salt, 100);
+    train_drain(300);
+    core_wait(300);
+    from = u_l2.req_data.size();
+    queue_trigger(14, 3, salt, 0);
+    train_drain(100);
+    core_wait(200);
+    expect_stream_requests("trigger on a padded word", from, 14, 3, 1, salt);
+    from = u_l2.req_data.size();
+    queue_trigger(15, 0, salt, 0);
+    train_drain(100);
+    core_wait(200);
+    expect_stream_requests("replay into a padded word", from, 15, 1, 3, salt);
+
     bench_counters_expect("latency");
   endtask
 
