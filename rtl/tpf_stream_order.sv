@@ -14,8 +14,15 @@ module tpf_stream_order #(
   output logic [ENTRIES-1:0] oldest_active
 );
 
-  // earlier[i][j] for i < j: entry i was used before entry j
-  logic [ENTRIES-1:0][ENTRIES-1:0] earlier;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // bit of the pair i < j, row by row
+  function automatic int pair(int i, int j);
+    return i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  // earlier[pair(i, j)]: entry i was used before entry j
+  logic [PAIRS-1:0]                earlier;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
 
   always_ff @(posedge clk) begin
@@ -25,9 +32,9 @@ module tpf_stream_order #(
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
           if (use_entry[i]) begin
-            earlier[i][j] <= 1'b0;
+            earlier[pair(i, j)] <= 1'b0;
           end else if (use_entry[j]) begin
-            earlier[i][j] <= 1'b1;
+            earlier[pair(i, j)] <= 1'b1;
           end
         end
       end
@@ -40,9 +47,9 @@ module tpf_stream_order #(
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
         if (i < j) begin
-          older[i][j] = earlier[i][j];
+          older[i][j] = earlier[pair(i, j)];
         end else if (i > j) begin
-          older[i][j] = ~earlier[j][i];
+          older[i][j] = ~earlier[pair(j, i)];
         end
       end
     end

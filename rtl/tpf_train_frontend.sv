@@ -1,9 +1,9 @@
 // Training front end. In cycle 1 a record is matched against 16 stream entries (8 active
 // slots and the quiet list) and the write-back register, and the stream table is read for a
-// stream found in none of them; in cycle 2 the record's line is appended to its entry and
+// stream found in none of them. In cycle 2 the record's line is appended to its entry, and
 // completed words go to the history writer. The oldest entry leaves through the write-back
-// register when it has been quiet long enough (a flush, which may learn a chain transition)
-// or when an eviction finds the quiet list full; the register writes the stream table.
+// register, which writes the stream table, when it has been quiet long enough (a flush, which
+// may learn a chain transition) or when an eviction finds the quiet list full.
 module tpf_train_frontend
   import tpf_pkg::*;
 (
@@ -104,7 +104,8 @@ module tpf_train_frontend
   assign ev_records = record_valid;
   assign ev_misses = lookup_valid;
 
-  // quiet limit, QUIET 0 acting as 1; an entry has been idle for one cycle more than its count
+  // QUIET less one, with 0 acting as 1, because an entry's idle count starts a cycle after its
+  // record
   logic [IDLE_W-1:0] quiet_limit;
 
   always_ff @(posedge clk) begin
@@ -164,7 +165,7 @@ module tpf_train_frontend
   assign hit_active = |(hit & entry_active);
   assign hit_quiet = |(hit & ~entry_active);
 
-  // age order: every quiet entry is older than every active one
+  // age order, in which every quiet entry is older than every active one
   logic [ENTRIES-1:0] oldest;
   logic [ENTRIES-1:0] least_recent_slot;
   logic [ENTRIES-1:0] use_entry;
@@ -235,7 +236,7 @@ module tpf_train_frontend
   assign free_entry = (&entry_valid) ? oldest : free_lowest;
   assign use_entry = hit_any ? hit : free_entry;
 
-  // append stage: state before the record
+  // stream state before the appended line
   stream_state_t entry_base;
   stream_state_t table_state;
   stream_state_t base;
@@ -290,7 +291,8 @@ module tpf_train_frontend
     end
   end
 
-  // successor noting: every other entry without one takes the stream allocated a cycle ago
+  // successor noting, in which every other entry without a successor takes the stream
+  // allocated a cycle ago
   assign note_event = append_valid & (append_allocated | fresh);
   assign note_start = {tail_word, tail_slot};
 
@@ -439,7 +441,7 @@ module tpf_train_frontend
     writeback_stream <= oldest_stream;
     writeback_state <= (append_valid && |(append_entry & oldest)) ? append_state : oldest_state;
     writeback_successor <= oldest_successor;
-    writeback_in_window <= oldest_idle <= cfg_learn_window;
+    writeback_in_window <= (oldest_idle <= cfg_learn_window);
   end
 
   // stream table, zeroed by the sweep
@@ -468,7 +470,7 @@ module tpf_train_frontend
     .wdata (table_write_data[127:64])
   );
 
-  // flush: chain transition and padded partial word
+  // chain transition and padded partial word of a flush
   successor_t        flush_successor;
   logic [POS_W-1:0]  flush_end;
   logic              pad_valid;
