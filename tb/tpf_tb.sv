@@ -835,16 +835,24 @@ module tpf_tb;
     queue_stream(15, 4, salt, 100);
     train_drain(300);
     core_wait(300);
+    reg_write(REG_COUNTER_CLEAR, (32'h1 << CNT_HIST_WRITES) | (32'h1 << CNT_INSERTS));
     from = u_l2.req_data.size();
     queue_trigger(14, 3, salt, 0);
     train_drain(100);
     core_wait(200);
     expect_stream_requests("trigger on a padded word", from, 14, 3, 1, salt);
+
+    // That trigger repeats the stream's last line, so it is not appended and no word follows
+    // at the next flush. The trigger of stream 15 is appended and flushed as one padded word.
+    counter_expect(CNT_HIST_WRITES, 0, "miss on the last line after a flush");
+    counter_expect(CNT_INSERTS, 0, "miss on the last line after a flush");
     from = u_l2.req_data.size();
     queue_trigger(15, 0, salt, 0);
     train_drain(100);
     core_wait(200);
     expect_stream_requests("replay into a padded word", from, 15, 1, 3, salt);
+    counter_expect(CNT_HIST_WRITES, 1, "miss on another line after a flush");
+    counter_expect(CNT_INSERTS, 1, "miss on another line after a flush");
 
     bench_counters_expect("latency");
   endtask
