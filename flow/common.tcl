@@ -2,6 +2,11 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+
+# A trial may change settings from a file of its own, without touching the flow's
+if {[info exists ::env(LAYOUT_TRIAL_SETTINGS)]} {
+  source $::env(LAYOUT_TRIAL_SETTINGS)
+}
 set_thread_count $threads
 
 set platform_dir $::env(PLATFORM_DIR)

@@ -40,6 +40,27 @@ foreach blockage $corridor {
   $blockage setMaxDensity $corridor_max_density
 }
 
+# Pin channels between facing macros stay partly free for the hold buffers of the SRAM inputs,
+# and the wires at their mouths
+set channels {}
+foreach west [$block getInsts] {
+  if {![[$west getMaster] isBlock] || [$west getOrient] ne "MY"} { continue }
+  set west_box [$west getBBox]
+  foreach east [$block getInsts] {
+    if {![[$east getMaster] isBlock] || [$east getOrient] ne "R0"} { continue }
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$gap > 0 && $gap < 2 * [dbu $pin_channel] && [$east_box yMin] == [$west_box yMin]} {
+      set bottom [expr {[$west_box yMin] == [$core yMin] ? [$core yMin] : min([$west_box yMin], [$east_box yMin])}]
+      set top [expr {[$west_box yMin] == [$core yMin] ? max([$west_box yMax], [$east_box yMax]) : [$core yMax]}]
+      set channel [odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] $top]
+      $channel setMaxDensity $channel_max_density
+      lappend channels $channel
+    }
+  }
+}
+puts "pin channels held to $channel_max_density%: [llength $channels]"
+
 # First placement, for the scan stitch
 global_placement -timing_driven -routability_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
 
@@ -48,12 +69,18 @@ source [file join $flow_dir scan_stitch.tcl]
 # Placement with the chains, from where the cells stand
 global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
 
-# The corridor guides the global placer only: detailed placement would take the partial
-# blockages for hard ones over the taps.
+# The corridor and channel limits guide the global placer only: detailed placement would take
+# the partial blockages for hard ones over the taps.
 set corridor_boxes {}
 foreach blockage $corridor {
   set box [$blockage getBBox]
   lappend corridor_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+set channel_boxes {}
+foreach blockage $channels {
+  set box [$blockage getBBox]
+  lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
 
@@ -103,19 +130,24 @@ puts $summary [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.
 puts $summary [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $summary [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
 
-# Density of the corridor, cells over free rows
-foreach box $corridor_boxes {
+# Density of the corridor and the pin channels: cell area over the area of the box
+proc box_density {box} {
   lassign $box x0 y0 x1 y1
   set used 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} { continue }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
     set cell [$inst getBBox]
     set dx [expr {min([$cell xMax], $x1) - max([$cell xMin], $x0)}]
     set dy [expr {min([$cell yMax], $y1) - max([$cell yMin], $y0)}]
     if {$dx > 0 && $dy > 0} { set used [expr {$used + double($dx) * $dy}] }
   }
-  puts $summary [format "corridor_density_pct %.1f" [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]]
+  return [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+foreach box $corridor_boxes {
+  puts $summary [format "corridor_density_pct %.1f" [box_density $box]]
+}
+foreach box $channel_boxes {
+  puts $summary [format "channel_density_pct %.1f" [box_density $box]]
 }
 close $summary
 

@@ -79,3 +79,6 @@ set setup_margin 0
 # ECO corridor
 set corridor_width 12.0
 set corridor_max_density 50
+
+# SRAM pin channels
+set channel_max_density 60
