@@ -42,9 +42,10 @@ equal.
 
 The placer keeps a channel far below the limit that it is given, because the blockage also
 lowers the density that it aims at nearby. A limit of 60% already clears the channel mouths, and
-40% only costs more slack, so 60% is kept. The 25 ps of setup slack that it costs come from the
-SRAM-side logic standing a few microns further from the pins, and the worst endpoint still keeps
-66 ps::
+40% only costs more slack, so 60% is kept. It costs 25 ps of setup slack, because the replay
+logic that the channels held moves out into the band above. The worst path is now one of 21
+logic levels from one replay context to another (context 2's word to context 3's buffer state),
+and it still keeps 66 ps::
 
     u_replay.g_ctx[3].u_context.buf_state[2]  65.70 (MET)
     u_regs.counts[255]                        69.37 (MET)
