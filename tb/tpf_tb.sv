@@ -827,33 +827,6 @@ module tpf_tb;
     core_wait(100);
     expect_stream_requests("DEGREE 2 and one confirmation", from, 13, 1, 3, salt);
 
-    // A quiet stream's partial word is padded with its last line, written and inserted: a
-    // trigger on its first line replays that line once (the filter drops the pad), and a
-    // trigger on the full word before it runs on into the padded word.
-    reg_write(REG_DEGREE, 8);
-    queue_stream(14, 4, salt, 100);
-    queue_stream(15, 4, salt, 100);
-    train_drain(300);
-    core_wait(300);
-    reg_write(REG_COUNTER_CLEAR, (32'h1 << CNT_HIST_WRITES) | (32'h1 << CNT_INSERTS));
-    from = u_l2.req_data.size();
-    queue_trigger(14, 3, salt, 0);
-    train_drain(100);
-    core_wait(200);
-    expect_stream_requests("trigger on a padded word", from, 14, 3, 1, salt);
-
-    // That trigger repeats the stream's last line, so it is not appended and no word follows
-    // at the next flush. The trigger of stream 15 is appended and flushed as one padded word.
-    counter_expect(CNT_HIST_WRITES, 0, "miss on the last line after a flush");
-    counter_expect(CNT_INSERTS, 0, "miss on the last line after a flush");
-    from = u_l2.req_data.size();
-    queue_trigger(15, 0, salt, 0);
-    train_drain(100);
-    core_wait(200);
-    expect_stream_requests("replay into a padded word", from, 15, 1, 3, salt);
-    counter_expect(CNT_HIST_WRITES, 1, "miss on another line after a flush");
-    counter_expect(CNT_INSERTS, 1, "miss on another line after a flush");
-
     bench_counters_expect("latency");
   endtask
 
@@ -1060,6 +1033,7 @@ module tpf_tb;
     longint      clear_end;
     int          after_start;
     int          after_end;
+    int          from;
 
     patterns = '{32'hffff_ffff, 32'h0, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
     bad_offsets = '{12'h020, 12'h024, 12'h030, 12'h03c, 12'h080, 12'h084, 12'h100, 12'h400, 12'h7c0, 12'hffc};
@@ -1258,6 +1232,41 @@ module tpf_tb;
     end
     records_trained = data;
     bench_counters_expect("after the clear");
+
+    // History writes and inserts at a quiet flush. A quiet stream's partial word is padded
+    // with its last line, written and inserted: a trigger on its first line replays that line
+    // once (the filter drops the pad), and a trigger on the full word before it runs on into
+    // the padded word.
+    reg_write(REG_DEGREE, 8);
+    reg_write(REG_COUNTER_CLEAR, 32'hffff_ffff);
+    records_trained = 0;
+    records_missed = 0;
+    fb_used_sent = 0;
+    fb_unused_sent = 0;
+    pf_total = 0;
+    queue_stream(14, 4, 1, 100);
+    queue_stream(15, 4, 1, 100);
+    train_drain(300);
+    core_wait(300);
+    reg_write(REG_COUNTER_CLEAR, (32'h1 << CNT_HIST_WRITES) | (32'h1 << CNT_INSERTS));
+    from = u_l2.req_data.size();
+    queue_trigger(14, 3, 1, 0);
+    train_drain(100);
+    core_wait(200);
+    expect_stream_requests("trigger on a padded word", from, 14, 3, 1, 1);
+
+    // That trigger repeats the stream's last line, so it is not appended and no word follows
+    // at the next flush. The trigger of stream 15 is appended and flushed as one padded word.
+    counter_expect(CNT_HIST_WRITES, 0, "miss on the last line after a flush");
+    counter_expect(CNT_INSERTS, 0, "miss on the last line after a flush");
+    from = u_l2.req_data.size();
+    queue_trigger(15, 0, 1, 0);
+    train_drain(100);
+    core_wait(200);
+    expect_stream_requests("replay into a padded word", from, 15, 1, 3, 1);
+    counter_expect(CNT_HIST_WRITES, 1, "miss on another line after a flush");
+    counter_expect(CNT_INSERTS, 1, "miss on another line after a flush");
+    bench_counters_expect("after the flushes");
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1627,8 +1636,7 @@ module tpf_tb;
   task automatic test_resets();
     logic [31:0] data;
     int          resp;
-    realtime     fall_time;
-    longint      start_cycle;
+    int          swept_errors;
 
     // random port states while both resets are low from time 0, then their minimum lengths
     input_noise();
@@ -1667,6 +1675,7 @@ module tpf_tb;
 
     // the core reset alone in each cycle of a transfer, reads and writes in turn
     reg_write(REG_DEGREE, 7);
+    swept_errors = 0;
     for (int delay = 0; delay < 28; delay++) begin
       bit write;
       write = delay[0];
@@ -1685,11 +1694,21 @@ module tpf_tb;
       wait_train_ready(SWEEP_CYCLES * 2);
       judge_core_reset_access($sformatf("core reset %0d cycles into a %s", delay, write ? "write" : "read"),
                               0, write, rst_fall_time, ready_rise_time, 32'h7, 32'h4);
+      if (u_ahb.tr_resp[0] == ERROR) begin
+        swept_errors++;
+      end
+      note($sformatf("core reset %0d cycles into a %s taking %0d wait states: response %0d",
+                     delay, write ? "write" : "read", u_ahb.tr_waits[0], u_ahb.tr_resp[0]));
       repeat (6) begin
         fabric_drive_point();
       end
       reg_expect(REG_DEGREE, 32'h4, $sformatf("DEGREE after a core reset %0d cycles into an access", delay));
       reg_write(REG_DEGREE, 7);
+    end
+
+    note($sformatf("core reset swept over 28 cycles of a transfer: %0d answered ERROR", swept_errors));
+    if (swept_errors == 0 || swept_errors == 28) begin
+      fail("the core reset sweep did not cross the end of the transfer");
     end
 
     // both resets in each cycle of a transfer
