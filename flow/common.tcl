@@ -40,6 +40,10 @@ proc read_stage {name} {
   read_db [file join $::layout_dir $name.odb]
 }
 
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
 proc save_stage {name} {
   write_db [file join $::layout_dir $name.odb]
   write_def [file join $::layout_dir $name.def]

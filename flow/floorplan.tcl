@@ -10,7 +10,6 @@ read_sdc $::env(LAYOUT_SDC)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # Outline
 foreach lib [[ord::get_db] getLibs] {

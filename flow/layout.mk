@@ -40,13 +40,18 @@ $(LAYOUT_DIR)/3_place_congestion.png: flow/congestion_map.tcl $(LAYOUT_DIR)/3_pl
 	  $(OPENROAD) -no_splash -exit flow/congestion_map.tcl > $(LAYOUT_DIR)/congestion_map.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/congestion_map.log; exit 1; }
 
-.PHONY: floorplan pdn scan-swap place layout-picture congestion-map check-floorplan
+$(LAYOUT_DIR)/eco_trial.odb: flow/eco_trial.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
+	$(call layout_stage,flow/eco_trial.tcl,eco_trial)
+	@cat $(LAYOUT_DIR)/reports/eco_trial_summary.txt
+
+.PHONY: floorplan pdn scan-swap place layout-picture congestion-map check-floorplan eco-trial
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_1_pdn.odb
 scan-swap: $(LAYOUT_DIR)/2_2_scan_swap.odb
 place: $(LAYOUT_DIR)/3_place.odb
 layout-picture: $(LAYOUT_DIR)/3_place.png
 congestion-map: $(LAYOUT_DIR)/3_place_congestion.png
+eco-trial: $(LAYOUT_DIR)/eco_trial.odb
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \

@@ -11,7 +11,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # ECO corridor
 #

@@ -80,5 +80,10 @@ set setup_margin 0
 set corridor_width 12.0
 set corridor_max_density 50
 
+# ECO trial: request pins over the west part of the south edge, and their later output budget (ps)
+set eco_pin_low 2.0
+set eco_pin_high 83.0
+set eco_output_delay 647
+
 # SRAM pin channels
 set channel_max_density 60

@@ -4,3 +4,5 @@ place_1,place,0.096,0.000,-0.007,0,,7148.5
 place_2_channels_free,place,0.091,0.000,-0.007,0,,7312.6
 place_2_channels_40,place,0.057,0.000,-0.006,0,,7261.0
 place_2,place,0.066,0.000,-0.006,0,,7258.1
+place_3,place,0.056,0.000,-0.007,0,,7261.9
+eco_trial_1,place,0.056,0.000,,,,
