@@ -13,7 +13,7 @@ south edge on M5, and sets the output delay to 647 ps from the mean clock arriva
 repair_design, and repair_timing with buffering alone. Clocks are ideal, as at placement.
 
 The base placement is place_3, the synthesis of 23:14 (38,647 cells), placed with setup WNS
-+0.056 ns and the ECO corridor at 19.9% and 15.9% density.
++0.056 ns and the ECO corridor at 19.9% and 18.2% density.
 
 .. list-table::
    :header-rows: 1
