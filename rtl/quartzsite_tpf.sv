@@ -12,8 +12,11 @@ module quartzsite_tpf
   input  logic        fabric_clk,
   input  logic        core_rst_n,
   input  logic        fabric_rst_n,
+  // scan_en and scan_in are connected when the scan flip-flops are swapped in after the floorplan
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic [15:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out,
 
   // training
