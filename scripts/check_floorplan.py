@@ -2,6 +2,7 @@
 """Holds the placed design to the floorplan and scan targets of the plan."""
 
 import argparse
+import fnmatch
 import math
 import os
 import sys
@@ -278,6 +279,7 @@ def check_chains(design, masters, settings, chains_file, check):
 
     if chains_file:
         listed = {}
+        last = {}
         with open(chains_file) as handle:
             chain = None
             for line in handle:
@@ -289,7 +291,12 @@ def check_chains(design, masters, settings, chains_file, check):
                     listed[chain] = 0
                 else:
                     listed[chain] += 1
+                    last[chain] = words[0]
         check.expect(listed == lengths, "the chain list does not match the placed design")
+        patterns = settings["synchronizer_first_stages"]
+        for chain, name in sorted(last.items()):
+            check.expect(not any(fnmatch.fnmatchcase(name, p) for p in patterns),
+                         f"chain {chain} ends on the synchronizer stage {name}")
 
 
 def main():
