@@ -284,6 +284,11 @@ module tpf_tb;
     return data[9:3];
   endfunction
 
+  function automatic string describe(input logic [49:0] data);
+    return $sformatf("%h (line %h stream %0d chained %b confidence %0d)", data, data[49:10], data[9:3], data[2],
+                     data[1:0]);
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // training and feedback players, request monitor, scoreboard
 
@@ -1870,6 +1875,7 @@ module tpf_tb;
     int          from;
     int          count_before;
     int          errors_before;
+    longint      case_start;
     logic [31:0] data;
     record_t     case_records[$];
     feedback_t   case_feedback[$];
@@ -1955,6 +1961,7 @@ module tpf_tb;
     count_before = accept_cycle.size();
     @(posedge core_clk);
     #(core_period / 2.0);
+    case_start = core_cycle;
     foreach (case_records[i]) begin
       train_q.push_back(case_records[i]);
     end
@@ -1975,8 +1982,9 @@ module tpf_tb;
     if (!order_free) begin
       for (int i = 0; i < expected.size() && from + i < u_l2.req_data.size(); i++) begin
         if (u_l2.req_data[from + i] !== expected[i]) begin
-          fail($sformatf("case %s: request %0d in cycle %0d is %h, expected %h", name, i,
-                         u_l2.req_cycle[from + i], u_l2.req_data[from + i], expected[i]));
+          fail($sformatf("case %s: request %0d in cycle %0d of the case is %s, expected %s", name, i,
+                         u_l2.req_cycle[from + i] - case_start, describe(u_l2.req_data[from + i]),
+                         describe(expected[i])));
           break;
         end
       end
@@ -1991,14 +1999,14 @@ module tpf_tb;
           end
         end
         if (position < 0) begin
-          fail($sformatf("case %s: request %h in cycle %0d is not expected", name, u_l2.req_data[i],
-                         u_l2.req_cycle[i]));
+          fail($sformatf("case %s: request %s in cycle %0d of the case is not expected", name,
+                         describe(u_l2.req_data[i]), u_l2.req_cycle[i] - case_start));
         end else begin
           expected.delete(position);
         end
       end
       foreach (expected[j]) begin
-        fail($sformatf("case %s: expected request %h never sent", name, expected[j]));
+        fail($sformatf("case %s: expected request %s never sent", name, describe(expected[j])));
       end
     end
 
