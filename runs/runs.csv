@@ -6,3 +6,6 @@ place_2_channels_40,place,0.057,0.000,-0.006,0,,7261.0
 place_2,place,0.066,0.000,-0.006,0,,7258.1
 place_3,place,0.056,0.000,-0.007,0,,7261.9
 eco_trial_1,place,0.056,0.000,,,,
+place_density_50,place,0.052,0.000,-0.006,0,,7305.5
+place_density_70,place,0.113,0.000,-0.007,0,,7255.1
+place_density_70_b,place,0.052,0.000,-0.006,0,,7261.1
