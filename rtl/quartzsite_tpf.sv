@@ -5,7 +5,7 @@
 module quartzsite_tpf
   import tpf_pkg::*;
 #(
-  parameter int FILTER_DEPTH = 40
+  parameter int FILTER_DEPTH = 48
 ) (
   // clocks, resets and scan
   input  logic        core_clk,
