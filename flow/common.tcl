@@ -47,6 +47,7 @@ proc dbu {value} {
 proc save_stage {name} {
   write_db [file join $::layout_dir $name.odb]
   write_def [file join $::layout_dir $name.def]
+  write_verilog [file join $::layout_dir $name.v]
 }
 
 # Cells that repair never picks: the kit's weak sizes and the Q-output flop without a scan twin
