@@ -29,3 +29,10 @@ EQUIV_RUN = python3 tools/eqcheck/run.py --checker $(EQUIV) --synth $(SYNTH) --t
 # RTL lint, an open tool
 LINT = verilator
 LINT_RUN = $(LINT) --lint-only -Wall
+
+# the four tools must be on the path before any stage runs
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
