@@ -82,3 +82,8 @@ clean:
 
 # layout stages
 include flow/layout.mk
+
+# landing checks, as CI runs them
+.PHONY: ci
+ci:
+	python3 scripts/ci_steps.py

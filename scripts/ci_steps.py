@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Runs the landing checks in order and prints one line per check and a closing count."""
+
+import subprocess
+import sys
+import time
+
+SIGNOFF_CONFIG = "signoff/quartzsite_tpf.toml"
+
+STEPS = [
+    ("lint", "make lint"),
+    ("model", "python3 model/test_model.py"),
+    ("case list", "python3 tests/tb_cases.py --check"),
+    ("lock, design, bench, mutants",
+     f"signoff run {SIGNOFF_CONFIG} --only lock,design,bench,mutants --out build/signoff/ci-function"),
+    ("four-state reset check", "bash tools/sim_fourstate.sh"),
+    ("synthesis", "make synth"),
+    ("placement", "make place"),
+    ("floorplan and scan targets", "make check-floorplan"),
+    ("equivalence of the placed netlist", "make equiv NETLIST=build/layout/3_place.v"),
+    ("early sign-off of the placed design",
+     f"signoff run {SIGNOFF_CONFIG} --early build/layout/3_place.def --out build/signoff/ci-early"),
+]
+
+
+def main():
+    passed = 0
+    failed = 0
+    skip_rest = False
+    for name, command in STEPS:
+        start = time.time()
+        print(f"=== {name}: {command}", flush=True)
+        if skip_rest and name not in ("lint", "model", "case list"):
+            # a later step needs the build that failed, so it counts as failed, not skipped
+            print(f"FAIL {name}: not run, an earlier build step failed", flush=True)
+            failed += 1
+            continue
+        result = subprocess.run(command, shell=True)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            print(f"PASS {name} ({seconds:.0f} s)", flush=True)
+            passed += 1
+        else:
+            print(f"FAIL {name} (exit {result.returncode}, {seconds:.0f} s)", flush=True)
+            failed += 1
+            if name in ("synthesis", "placement"):
+                skip_rest = True
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
