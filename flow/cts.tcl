@@ -124,6 +124,9 @@ foreach inst [$block getInsts] {
 set cts_setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin
+# The RVT delay cells are freed for hold: most hold misses are scan shift hops from one flop's
+# output straight into its neighbour's scan input, where one delay cell replaces two buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
