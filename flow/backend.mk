@@ -1,0 +1,69 @@
+# Clock tree, routing, final database and GDS, each from the database of the stage before, and
+# the checks of skew, SLVT share and IR feed points. Included after flow/layout.mk; $(PNR_RUN)
+# comes from tools/tools.mk.
+
+KLAYOUT ?= klayout
+BACKEND_SETTINGS = flow/settings.tcl
+BACKEND_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef \
+  fakeregfile_128x64.lef)
+CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+# The kit ships its SRAMs as abstracts without a layout; their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY = fake.*
+REPORTS = $(LAYOUT_DIR)/reports
+
+# One stage: extra environment, script, log beside the database, and the log's tail on failure
+define backend_stage
+	@mkdir -p $(REPORTS)
+	$(LAYOUT_ENV) $(1) $(PNR_RUN) $(2) > $(LAYOUT_DIR)/$(3).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(3).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_FILES)
+	$(call backend_stage,,flow/cts.tcl,4_cts)
+	@cat $(REPORTS)/cts_summary.txt
+
+$(LAYOUT_DIR)/5_1_global.odb: flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/4_cts.odb
+	$(call backend_stage,ROUTE_STEP=global,flow/route.tcl,5_1_global)
+	@cat $(REPORTS)/global_route_summary.txt
+
+$(LAYOUT_DIR)/5_route.odb: flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/5_1_global.odb
+	$(call backend_stage,ROUTE_STEP=detailed,flow/route.tcl,5_route)
+	@cat $(REPORTS)/detailed_route_summary.txt
+
+$(LAYOUT_DIR)/6_final.odb: flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/5_route.odb
+	$(call backend_stage,,flow/finish.tcl,6_final)
+	@cat $(REPORTS)/finish_summary.txt
+
+$(LAYOUT_DIR)/6_final.gds: flow/stream_gds.py $(LAYOUT_DIR)/6_final.odb
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(BACKEND_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	@grep '^stream_gds' $(LAYOUT_DIR)/6_final_gds.log
+
+.PHONY: cts global-route route finish gds clock-skew slvt-share ir-sources backend-checks
+cts: $(LAYOUT_DIR)/4_cts.odb
+global-route: $(LAYOUT_DIR)/5_1_global.odb
+route: $(LAYOUT_DIR)/5_route.odb
+finish: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+
+# core_clk skew over every sink at SS, TT and FF, on the stage named (extracted once routed)
+SKEW_STAGE ?= 6_final
+SKEW_REPORT = $(REPORTS)/clock_skew_$(SKEW_STAGE).txt
+clock-skew: $(LAYOUT_DIR)/$(SKEW_STAGE).odb scripts/clock_skew.tcl scripts/clock_skew.py
+	@mkdir -p $(REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SKEW_DESIGN=$< SKEW_SDC=constraints/func.sdc SKEW_REPORT=$(SKEW_REPORT) \
+	  $(PNR_RUN) scripts/clock_skew.tcl > $(LAYOUT_DIR)/clock_skew_$(SKEW_STAGE).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/clock_skew_$(SKEW_STAGE).log; rm -f $(SKEW_REPORT); exit 1; }
+	$(PYTHON) scripts/clock_skew.py $(SKEW_REPORT)
+
+slvt-share: $(LAYOUT_DIR)/6_final.odb scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/6_final.def
+
+ir-sources: $(REPORTS)/power_sources.toml
+$(REPORTS)/power_sources.toml: scripts/ir_sources.py $(LAYOUT_DIR)/6_final.odb
+	$(PYTHON) scripts/ir_sources.py $(LAYOUT_DIR)/6_final.def --output $@
+
+backend-checks: clock-skew slvt-share ir-sources
