@@ -16,7 +16,7 @@ TIMING_VARIANTS = (
     Timing(),
     Timing(eager_next_word=False),
     Timing(trigger=3, first_offer=3, chain_read=4, hop=4, advance=2,
-           history_write=3, insert_write=3, confirm=2, feedback=3),
+           history_write=3, insert_write=3, confirm=2, feedback=3, update=4),
     Timing(lookup=2, chain_read=1, hop=1, history_write=2, insert_write=2,
            eager_next_word=False),
 )
@@ -79,7 +79,7 @@ class Case:
             timed.append((cycle, kind, value))
         return timed
 
-    def simulate(self, timing=None, filter_depth=40):
+    def simulate(self, timing=None, filter_depth=48):
         model = Model(filter_depth=filter_depth, timing=timing)
         for address, data in self.writes:
             model.write(address, data)
@@ -187,11 +187,15 @@ def hazard_return_after_evict():
 def rotation(count):
     case = Case(f"rotation_{count}", f"{count} streams missing in turn, then replays")
     case.write(DEGREE, 8)
+    case.write(QUIET, 200)
     pcs = [case.pc() for _ in range(count)]
     lines = [case.lines(7) for _ in range(count)]
+
+    # The last round is spaced 6 cycles apart, so that the quiet flushes and their chain learns come
+    # slower than one read-modify-write each. QUIET is raised to keep every stream live until then.
     for number in range(7):
         for stream in range(count):
-            case.miss(1, lines[stream][number], pcs[stream])
+            case.miss(1 if number < 6 else 5, lines[stream][number], pcs[stream])
 
     for stream in (0, count // 2, count - 1):
         case.miss(300 if stream == 0 else 100, lines[stream][0], pcs[stream])

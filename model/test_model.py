@@ -102,8 +102,69 @@ def test_feedback_uses_newest_logged_hop_once():
     model.hop_log.append((PC_B & 0x7F, PC_A & 0xFF, 0))
     model.feedback(feedback_record(0x1234, PC_B, 1))
     model.feedback(feedback_record(0x1234, PC_B, 1))
+    assert len(model.confidence_queue) == 1
+    model.apply_confidence()
     assert model.chain[0][PC_A & 0xFF].conf == 2
     assert model.counters[EV["FB_USED"]] == 2
+
+    # the used hop keeps its place: 7 newer hops leave it in the log, an 8th pushes it out
+    for number in range(7):
+        model.hop_log.append((number, 0, 0))
+    assert len(model.hop_log) == 8 and model.hop_log[0] is None
+    model.hop_log.append((7, 0, 0))
+    assert None not in model.hop_log
+
+
+def test_feedback_needs_the_successor_still_in_the_way():
+    model = Model()
+    model.learn_queue.append((PC_A, (0, 2), PC_B, (0, 0)))
+    model.apply_learn()
+    entry = model.chain[0][PC_A & 0xFF]
+    entry.succ = 0x00111
+    model.hop_log.append((PC_B & 0x7F, PC_A & 0xFF, 0))
+    model.feedback(feedback_record(0x1234, PC_B, 0))
+    model.apply_confidence()
+    assert entry.conf == 1
+
+    # an invalid way is not written either
+    model.chain[1][PC_A & 0xFF] = None
+    model.hop_log.append((PC_B & 0x7F, PC_A & 0xFF, 1))
+    model.feedback(feedback_record(0x1234, PC_B, 1))
+    model.apply_confidence()
+    assert model.chain[1][PC_A & 0xFF] is None
+
+
+def test_confidence_queue_drops_the_third_update():
+    model = Model()
+    for way in (0, 1, 0):
+        model.hop_log.append((PC_B & 0x7F, PC_A & 0xFF, way))
+    for _ in range(3):
+        model.feedback(feedback_record(0x1234, PC_B, 1))
+    assert len(model.confidence_queue) == 2
+    assert model.counters[EV["CHAIN_DROPS"]] == 1
+    assert model.hop_log.count(None) == 3
+
+
+def test_chain_updates_take_three_cycles_each():
+    model = Model()
+    for number in range(6):
+        model.queue_learn(PC_A + (number << 8), (0, 2), PC_B, (0, 0))
+    assert len(model.learn_queue) == 4 and model.counters[EV["CHAIN_DROPS"]] == 2
+    written = []
+    for cycle in range(12):
+        model.cycle = cycle
+        model.step_updates()
+        written.append(model.counters[EV["CHAIN_LEARNS"]])
+    assert written == [0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 4]
+
+    # a chain read in the write cycle holds the write back
+    model = Model()
+    model.queue_learn(PC_A, (0, 2), PC_B, (0, 0))
+    model.chain_read_cycles.update({0, 2, 3})
+    for cycle in range(6):
+        model.cycle = cycle
+        model.step_updates()
+    assert model.counters[EV["CHAIN_LEARNS"]] == 1 and model.update is None
 
 
 def test_full_quiet_list_writes_back_unflushed():
@@ -112,7 +173,25 @@ def test_full_quiet_list_writes_back_unflushed():
     records = [(10 + 2 * number, "T", train_record(base + number * 0x101, pc)) for number, pc in enumerate(pcs)]
     model, _ = play(records)
     assert model.counters[EV["HIST_WRITES"]] == 16
+    assert model.counters[EV["INSERTS"]] == 16
     assert model.table[pcs[0] & 0x7F].partial == [base]
+
+    # only the written-back stream lost its successor, so 15 learns are asked for; they come every
+    # 2 cycles against one read-modify-write per 3, so the queue of 4 drops two
+    assert model.counters[EV["CHAIN_LEARNS"]] == 13
+    assert model.counters[EV["CHAIN_DROPS"]] == 2
+
+
+def test_last_line_is_never_recorded_twice():
+    records = [(10, "T", train_record(0x60_0000_0000, PC_A)),
+               (200, "T", train_record(0x60_0000_0000, PC_A)),
+               (210, "T", train_record(0x60_0000_1111, PC_A))]
+    model, _ = play(records)
+    assert model.counters[EV["RECORDS"]] == 3
+    state = model.table[PC_A & 0x7F]
+    assert model.history[(PC_A & 0x7F, 0)].lines == (0x60_0000_0000,) * 3
+    assert (state.word, state.partial) == (2, [])
+    assert model.history[(PC_A & 0x7F, 1)].lines == (0x60_0000_1111,) * 3
 
 
 def test_confirmations_follow_each_request_stream():
@@ -126,7 +205,7 @@ def test_cases_do_not_depend_on_latency_or_filter_depth():
     for factory in gen_cases.CASES:
         case = factory()
         requests, counters = gen_cases.check_timing(case)
-        for depth in (32, 48):
+        for depth in (32, 40):
             assert case.simulate(filter_depth=depth) == (requests, counters), case.name
 
 
@@ -137,7 +216,7 @@ def test_latency_check_fails_on_a_race():
     stream = case.lines(9)
     case.misses(stream, pc, gap=3)
     case.miss(300, stream[0], pc)
-    case.prefetch_hit(5, stream[1], pc)
+    case.prefetch_hit(6, stream[1], pc)
     try:
         gen_cases.check_timing(case)
     except AssertionError:

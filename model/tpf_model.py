@@ -12,6 +12,7 @@ QUIET_LIST = 8
 CONTEXTS = 8
 CREDITS = 8
 QUEUE_DEPTH = 4
+CONFIDENCE_QUEUE = 2
 HOP_LOG = 8
 
 COUNTER_NAMES = (
@@ -59,6 +60,7 @@ class Timing:
     hop: int = 2              # hop to the successor's first offer
     advance: int = 1          # offer to the next position being known
     history_write: int = 1    # queue entry to bank write
+    update: int = 3           # chain read-modify-write, read to write inclusive
     insert_write: int = 1     # queue entry to index write
     eager_next_word: bool = True   # read word w+1 when w becomes current
     credit_return: int = 6    # pf_valid to pf_credit at the pins
@@ -149,7 +151,7 @@ class Context:
 
 
 class Model:
-    def __init__(self, filter_depth=40, timing=None):
+    def __init__(self, filter_depth=48, timing=None):
         self.filter_depth = filter_depth
         self.timing = timing or Timing()
         self.registers = dict(REGISTER_RESET)
@@ -173,6 +175,11 @@ class Model:
         self.history_queue = deque()
         self.insert_queue = deque()
         self.learn_queue = deque()
+        self.confidence_queue = deque()
+        self.update = None          # (queue, write cycle) of the update in flight
+        self.prefer_confidence = False
+        self.chain_read_cycles = set()
+        self.flushed_this_cycle = False
         self.pending = {}
         self.requests = []
         self.cycle = 0
@@ -292,7 +299,7 @@ class Model:
             self.count("MISSES")
             self.schedule(self.cycle + self.timing.lookup, self.index_lookup, line)
         if prefetch_hit:
-            self.schedule(self.cycle + self.timing.confirm, self.confirm, pc & 0x7F)
+            self.schedule(self.cycle + self.timing.confirm, self.confirm, pc & 0x7F, self.cycle)
 
         stream = pc & 0x7F
         slot = next((entry for entry in self.slots if entry.stream == stream), None)
@@ -328,11 +335,20 @@ class Model:
 
         if len(self.slots) >= SLOTS:
             victim = min(self.slots, key=lambda entry: entry.latest)
-            self.slots.remove(victim)
-            self.quiet.append(victim)
-            if len(self.quiet) > QUIET_LIST:
-                oldest = self.quiet.pop(0)
-                self.table[oldest.stream] = oldest.state
+            if victim is self.next_flush():
+                self.flush(victim)
+                self.flushed_this_cycle = True
+            else:
+                self.slots.remove(victim)
+                if len(self.quiet) >= QUIET_LIST:
+                    oldest = self.quiet[0]
+                    if self.expired(oldest):
+                        self.flush(oldest)
+                    else:
+                        # written back unflushed: the partial word stays, the noted successor is lost
+                        self.quiet.remove(oldest)
+                        self.table[oldest.stream] = oldest.state
+                self.quiet.append(victim)
         slot = ActiveStream(stream, state, self.cycle)
         self.slots.append(slot)
         return slot
@@ -343,20 +359,31 @@ class Model:
             if entry is not own_entry and entry.note is None and entry.latest < self.cycle:
                 entry.note = (pc, start, self.cycle)
 
+    def expired(self, entry):
+        return self.cycle - entry.latest >= self.quiet_cycles
+
+    def next_flush(self):
+        """The entry that leaves this cycle: the expired one with the oldest latest record."""
+        expired = [entry for entry in self.slots + self.quiet if self.expired(entry)]
+        return min(expired, key=lambda entry: entry.latest) if expired else None
+
+    def flush(self, entry):
+        state = entry.state
+        if entry.note is not None and entry.note[2] - entry.latest <= self.learn_window:
+            self.queue_learn(state.owner, state.end(), entry.note[0], entry.note[1])
+        if state.partial:
+            self.queue_word(entry.stream, state)
+        self.table[entry.stream] = state
+        if entry in self.slots:
+            self.slots.remove(entry)
+        else:
+            self.quiet.remove(entry)
+
     def flush_quiet(self):
-        for entry in list(self.slots) + list(self.quiet):
-            if self.cycle - entry.latest < self.quiet_cycles:
-                continue
-            state = entry.state
-            if entry.note is not None and entry.note[2] - entry.latest <= self.learn_window:
-                self.queue_learn(state.owner, state.end(), entry.note[0], entry.note[1])
-            if state.partial:
-                self.queue_word(entry.stream, state)
-            self.table[entry.stream] = state
-            if entry in self.slots:
-                self.slots.remove(entry)
-            else:
-                self.quiet.remove(entry)
+        # at most one entry leaves a cycle
+        entry = self.next_flush()
+        if entry is not None and not self.flushed_this_cycle:
+            self.flush(entry)
 
     def drain_history(self):
         if self.history_queue and self.history_queue[0][0] <= self.cycle:
@@ -371,6 +398,32 @@ class Model:
             self.count("CHAIN_DROPS")
         else:
             self.learn_queue.append((pred, end, succ, start))
+
+    def step_updates(self):
+        """One read-modify-write at a time, in cycles without a chain read; the queues take turns."""
+        if self.update is None:
+            if self.cycle in self.chain_read_cycles or not (self.learn_queue or self.confidence_queue):
+                return
+            use_confidence = bool(self.confidence_queue) and (not self.learn_queue or self.prefer_confidence)
+            self.prefer_confidence = not use_confidence
+            self.update = (self.confidence_queue if use_confidence else self.learn_queue,
+                           self.cycle + self.timing.update - 1)
+            return
+        queue, write_cycle = self.update
+        if self.cycle < write_cycle or self.cycle in self.chain_read_cycles:
+            return
+        self.update = None
+        if queue is self.learn_queue:
+            self.apply_learn()
+        else:
+            self.apply_confidence()
+
+    def apply_confidence(self):
+        stream, chain_set, way, used = self.confidence_queue.popleft()
+        entry = self.chain[way][chain_set]
+        if entry is None or entry.succ & 0x7F != stream:
+            return
+        entry.conf = min(entry.conf + 1, 3) if used else max(entry.conf - 1, 0)
 
     def apply_learn(self):
         if not self.learn_queue:
@@ -410,14 +463,16 @@ class Model:
         used = data & 1
         stream = data >> 1 & 0x7F
         self.count("FB_USED" if used else "FB_UNUSED")
+        # a used hop keeps its place in the log until 8 newer hops push it out
         for position in range(len(self.hop_log) - 1, -1, -1):
             hop = self.hop_log[position]
-            if hop[0] != stream:
+            if hop is None or hop[0] != stream:
                 continue
-            del self.hop_log[position]
-            entry = self.chain[hop[2]][hop[1]]
-            if entry is not None:
-                entry.conf = min(entry.conf + 1, 3) if used else max(entry.conf - 1, 0)
+            self.hop_log[position] = None
+            if len(self.confidence_queue) >= CONFIDENCE_QUEUE:
+                self.count("CHAIN_DROPS")
+            else:
+                self.confidence_queue.append((stream, hop[1], hop[2], used))
             return
 
     # replay
@@ -463,13 +518,18 @@ class Model:
             context.next_word = None
 
     def read_chain(self, context):
+        self.chain_read_cycles.add(self.cycle)
         context.chain = self.select(context.owner)
         context.chain_ready = self.cycle + self.timing.chain_read
 
-    def confirm(self, stream):
+    def confirm(self, stream, accepted):
+        # a record accepted in cycle r sees only requests whose pf_valid was in cycle r or earlier
         for context in self.contexts:
-            if context is not None and stream in context.unconfirmed:
-                context.unconfirmed.remove(stream)
+            if context is None:
+                continue
+            held = next((request for request in context.unconfirmed if request[0] == stream), None)
+            if held is not None and held[1] <= accepted:
+                context.unconfirmed.remove(held)
                 context.last_confirm = self.cycle
 
     def move(self, context):
@@ -522,7 +582,7 @@ class Model:
         for number, context in enumerate(self.contexts):
             if context is None:
                 continue
-            if not self.enable or self.cycle - context.last_confirm >= self.timeout:
+            if not self.enable or self.cycle - context.last_confirm > self.timeout:
                 self.contexts[number] = None
                 continue
             if context.offer is not None and context.offer[2] is None and self.cycle >= context.move_ready:
@@ -550,9 +610,9 @@ class Model:
             self.filter.append(line)
             if len(self.filter) > self.filter_depth:
                 self.filter.popleft()
-            context.unconfirmed.append(stream)
             self.credits -= 1
             sent = self.cycle + self.timing.send
+            context.unconfirmed.append((stream, sent))
             back = sent + self.timing.credit_return + self.timing.credit_count - self.timing.send
             self.credit_returns[back] = self.credit_returns.get(back, 0) + 1
             data = line << 10 | stream << 3 | context.chained << 2 | (context.conf if context.chained else 0)
@@ -564,7 +624,8 @@ class Model:
 
     def busy(self):
         return bool(self.slots or self.quiet or self.history_queue or self.insert_queue
-                    or self.learn_queue or any(key >= self.cycle for key in self.pending))
+                    or self.learn_queue or self.confidence_queue or self.update is not None
+                    or any(key >= self.cycle for key in self.pending))
 
     def run(self, events, drain=2000):
         """Play (cycle, kind, value) events; kind is 'T' or 'F'. Returns the requests."""
@@ -575,6 +636,7 @@ class Model:
         self.cycle = 0
         while self.cycle <= last + drain:
             self.lookup_line = None
+            self.flushed_this_cycle = False
             for action, args in self.pending.pop(self.cycle, []):
                 action(*args)
             self.credits += self.credit_returns.pop(self.cycle, 0)
@@ -586,9 +648,9 @@ class Model:
             self.index_port(self.lookup_line)
             self.flush_quiet()
             self.drain_history()
-            self.apply_learn()
             self.step_contexts()
             self.arbitrate()
+            self.step_updates()
             self.cycle += 1
         if self.busy():
             raise RuntimeError("model still busy after the drain")
