@@ -1,4 +1,4 @@
-# Kit views and settings shared by every layout stage
+# Kit views and settings for every layout stage
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]

@@ -33,7 +33,7 @@ $(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) 
 	@cat $(LAYOUT_DIR)/reports/place_summary.txt
 
 $(LAYOUT_DIR)/3_place.png: scripts/layout_picture.py scripts/layout_def.py $(LAYOUT_DIR)/3_place.odb
-	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/3_place.def $@
+	$(PYTHON) scripts/layout_picture.py --lef-dir $(PLATFORM_DIR)/lef $(LAYOUT_DIR)/3_place.def $@
 
 $(LAYOUT_DIR)/3_place_congestion.png: flow/congestion_map.tcl $(LAYOUT_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MAP_DEF=$(LAYOUT_DIR)/3_place.def MAP_PNG=$@ \
@@ -54,6 +54,6 @@ congestion-map: $(LAYOUT_DIR)/3_place_congestion.png
 eco-trial: $(LAYOUT_DIR)/eco_trial.odb
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	  --floorplan $(LAYOUT_DIR)/2_2_scan_swap.def --placed $(LAYOUT_DIR)/3_place.def \
 	  --chains $(LAYOUT_DIR)/scan_chains.txt

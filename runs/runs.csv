@@ -9,3 +9,4 @@ eco_trial_1,place,0.056,0.000,,,,
 place_density_50,place,0.052,0.000,-0.006,0,,7305.5
 place_density_70,place,0.113,0.000,-0.007,0,,7255.1
 place_density_70_b,place,0.052,0.000,-0.006,0,,7261.1
+place_4,place,0.053,0.000,-0.007,0,,7498.5
