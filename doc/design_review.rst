@@ -111,24 +111,27 @@ Second review
 -------------
 
 A second review worked four more cases through the plan. All four held and
-were accepted, and the plan was changed before the RTL.
+were accepted, the plan was changed before the RTL, and the design as built
+carries every fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 33 25
+   :widths: 4 32 29 10 25
 
    * - #
      - Case
      - Fix
+     - Status
      - Covered by
    * - 1
      - At ``DEGREE`` 4 a context sends A's last four lines and hops to B.
        The core's hits on those lines carry A's PC, and only hits of the
        stream being replayed (B) counted, so the context sat at four
        unconfirmed requests until ``TIMEOUT`` and blocked B's own trigger.
-     - Each request is held with its stream, and a prefetch hit of stream
-       ``s`` confirms the oldest unconfirmed ``s`` request in every context
-       that holds one.
+     - Confirmations follow each request's stream. Each request is held with
+       its stream, and a prefetch hit of stream ``s`` confirms the oldest
+       unconfirmed ``s`` request in every context that holds one.
+     - fixed
      - ``vectors`` (chain_degree4)
    * - 2
      - A and B run in turn. Pass 2 is recorded in words 3 to 5, but the
@@ -136,7 +139,9 @@ were accepted, and the plan was changed before the RTL.
        only weakens the other way, so on pass 3 the context runs past the
        real end and never hops.
      - Learning over a way that holds the same predecessor and successor
-       overwrites the end and start positions and keeps the confidence.
+       overwrites the end and start positions in place and keeps the
+       confidence.
+     - fixed
      - ``vectors`` (chain_retrain)
    * - 3
      - With every AHB input registered, ``ahb_hreadyout`` could first fall
@@ -145,6 +150,7 @@ were accepted, and the plan was changed before the RTL.
      - The next ``ahb_hreadyout`` is computed from the unregistered
        ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, and the output
        stays a flip-flop. These inputs keep about 1.46 ns.
+     - fixed
      - ``registers`` (wait state in the first data phase, back-to-back and
        IDLE transfers), port timing at sign-off
    * - 4
@@ -153,6 +159,7 @@ were accepted, and the plan was changed before the RTL.
        slots, so no transition of a phase change was ever learned.
      - Evicted streams go to a quiet list of 8 entries that keeps the state,
        partial word, noted successor and latest time, and flushes and learns
-       after ``QUIET`` unless the stream returns. A full list writes its
-       oldest entry back unflushed.
-     - ``vectors`` (phase_change)
+       after ``QUIET`` unless the stream returns. An eviction that finds the
+       list full writes its oldest entry back unflushed.
+     - fixed
+     - ``vectors`` (phase_change, rotation_16)

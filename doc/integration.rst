@@ -101,11 +101,13 @@ and both clocks must run while they are low.
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
      - Also resets the L2 request queue. After it rises, ``train_ready``
-       stays low for the 256-cycle sweep and a few cycles more, and the
+       stays low for the 256-cycle sweep, until the 259th ``core_clk`` edge,
+       and the
        records and accesses offered meanwhile are refused (AHB accesses get
        ERROR). It may be given alone.
    * - ``fabric_rst_n``
-     - 4 ``fabric_clk`` cycles
+     - the longer of 4 ``fabric_clk`` cycles and 1 ``fabric_clk`` + 5
+       ``core_clk`` cycles
      - Normally the AHB bus reset. Given alone, it loses the response of an
        access that was open, and the bridge waits for the core side's
        acknowledge to fall before it takes the next access.

@@ -3,9 +3,8 @@ Interface
 
 This page gives what ``quartzsite_tpf`` does at its ports and registers,
 fully enough to verify from. The design itself is described in
-:doc:`specification`. Where a cycle-level rule still has to be read from the
-RTL, the place is marked "Pending from the RTL" and the testbench must not
-depend on it until it is filled in.
+:doc:`specification`. Cycle numbers count ``core_clk`` cycles from the cycle
+in which a record is accepted (cycle 0), unless a rule says otherwise.
 
 Ports
 -----
@@ -47,7 +46,8 @@ each way against the 10 ns clock.
      - in
      - async
      - -
-     - bridge reset, active low, at least 4 ``fabric_clk`` cycles
+     - bridge reset, active low, at least the longer of 4 ``fabric_clk``
+       cycles and 1 ``fabric_clk`` + 5 ``core_clk`` cycles
    * - ``scan_en``
      - 1
      - in
@@ -225,8 +225,12 @@ A training record is accepted in a cycle with ``train_valid`` and
      - no
 
 A record that trains appends its line to its stream unless the line equals
-the stream's last appended line. A record whose PC hash[21:7] differs from its
-stream's owner takes the stream over and starts it at (0,0), lap 0.
+the last line recorded for that stream, a rule that holds across flushes,
+write-backs and returns from the quiet list. Such a record is still counted
+and is the stream's latest record for every other rule. A record whose PC
+hash[21:7] differs from its stream's owner takes the stream over and starts it
+at (0,0), lap 0. The old owner's partial word and noted successor are dropped
+without a flush, and the new owner's first line is always recorded.
 
 Registers
 ---------
@@ -373,8 +377,39 @@ high) when:
 * the core domain is in reset or sweeping, or a core reset arrived while the
   access was open.
 
-Pending from the RTL: the number of wait states of a read and of a write,
-and the cycle of the error response after the address phase.
+The number of wait states depends on where the two synchronizers of the
+handshake resolve, so the testbench must accept any count in the ranges
+below. A simulation of the RTL gives 5 for a read and 6 for a write.
+
+.. list-table:: Wait states at 1.176 and 2.5 ns
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Access
+     - Wait states
+     - Response
+   * - IDLE or BUSY transfer, or ``ahb_hsel`` low
+     - 0
+     - OKAY
+   * - register access that finds the handshake idle
+     - 4 or 5, at most 6
+     - OKAY
+   * - register access right after another one
+     - 5 to 7, at most 9
+     - OKAY
+   * - first access after a fabric reset
+     - 2 more than above
+     - OKAY
+   * - ``ahb_hsize`` not 3'b010, or the core domain in reset or sweeping
+     - 1
+     - then the two-cycle ERROR
+   * - offset not in the map, or ``ahb_haddr[1:0]`` not 0
+     - as a register access
+     - then the two-cycle ERROR
+
+A write to ID or a counter is ignored with OKAY after the usual wait states.
+An acknowledge left over from an access that a fabric reset cut off never
+completes an access. It only adds wait states to the next one.
 
 Prefetch requests
 -----------------
@@ -386,7 +421,8 @@ A demand miss whose line hits the index is a trigger, with the owner and word
 of the lowest hitting way. It allocates a context unless ``CTRL.ENABLE`` is 0
 or a context already replays that stream and word (the word that holds the
 next position that context will offer). A free context is taken first, or
-else the one allocated longest ago, which then stops.
+else the one allocated longest ago, which then stops and drops any position
+it had waiting.
 
 The context checks slot 0 of the trigger word against the trigger line and
 the word's owner bits against the trigger's owner PC hash[13:7], and ends at
@@ -400,11 +436,13 @@ once on a difference. It then offers, in this order:
    under the same rules, with the lap of the successor's start word.
 
 A hop happens right after the end position of the selected chain entry is
-offered (at once if the trigger position is the end position) and only while
-``CTRL.CHAIN_ENABLE`` is 1. The selected entry is the valid way in the
+offered (at once if the trigger position is the end position) and only if
+``CTRL.CHAIN_ENABLE`` is 1 in the cycle in which the end position is
+offered. The selected entry is the valid way in the
 stream's chain set whose predecessor equals the stream's owner and whose
-confidence is at least ``CONF_MIN``, the higher confidence first and way 0 on
-a tie. The context reads it when it starts and after every hop, and waits
+confidence is at least ``CONF_MIN`` (as it is in the cycle after the read is
+granted), the higher confidence first and way 0 on a tie. The context reads
+it when it starts and after every hop, and waits
 for the answer before it moves past any position. Every offered position
 goes through the filter and then counts against ``DEGREE`` if it is sent.
 
@@ -441,30 +479,27 @@ is confirmed, and it sends nothing while it holds ``DEGREE`` unconfirmed
 requests. A training record with prefetch hit = 1 from stream ``s`` confirms
 the oldest unconfirmed request of stream ``s`` in every context that holds
 one, whichever stream the context replays now. A record from a stream with no
-unconfirmed request confirms nothing and is not remembered. The confirmation
-takes effect in the cycle after the record is accepted.
+unconfirmed request confirms nothing and is not remembered. A record accepted
+in cycle ``r`` sees only requests whose ``pf_valid`` was high in cycle ``r``
+or earlier, and its confirmation takes effect in cycle ``r + 1``. A context
+held at ``DEGREE`` can send its next request in cycle ``r + 4`` at the
+earliest. A position waiting in the issue register counts against
+``DEGREE`` too, so a context never has more than ``DEGREE`` requests sent and
+unconfirmed.
 
-Pending from the RTL: the first cycle in which a context may send after a
-confirmation.
-
-A context is freed when its stream ends without a hop, when ``TIMEOUT``
-cycles pass without a confirmation (counted from its allocation or its latest
-confirmation), or when ``CTRL.ENABLE`` is written 0. Its unconfirmed requests
-are forgotten.
+A context is freed when its stream ends without a hop, when ``CTRL.ENABLE``
+is written 0, or at the end of cycle ``a + TIMEOUT``, where ``a`` is the
+cycle of its allocation or of its latest confirmation. Its unconfirmed requests are forgotten.
 
 Filter
 ~~~~~~
 
 An offered position is dropped (and counted) if its line equals the line of
-one of the last ``FILTER_DEPTH`` requests that passed the filter, and that
-includes a request still waiting in the output register. A line that passes
-enters the filter, the oldest entry leaving. The filter holds lines only, so a
-line is dropped whatever its stream or chained bit. It is emptied by a core
-reset only.
-
-Pending from the RTL: whether a line that passed exactly ``FILTER_DEPTH``
-requests ago is still compared. Tests keep repeats at least 10 requests away
-from that boundary.
+one of the last ``FILTER_DEPTH`` requests sent, where ``FILTER_DEPTH`` is 48.
+The line of the 48th most recent request still drops it, and that of the 49th
+does not. A line enters the filter when its request is sent, the oldest entry
+leaving. The filter holds lines only, so a line is dropped whatever its
+stream or chained bit. It is emptied by a core reset only.
 
 Credits
 ~~~~~~~
@@ -474,9 +509,16 @@ credit in hand. Every cycle with ``pf_credit`` high returns one credit. A
 credit returned in cycle ``c`` can be used by a request that leaves in cycle
 ``c + 2``, so the L2 must return each credit at most 6 cycles after its
 ``pf_valid`` to keep 1.0 requests a cycle (see :doc:`integration`). The L2
-must never return more credits than it has received. A request that has
-passed the filter waits in the output register for a credit, and the issue
-arbiter stops while it waits.
+must never return more credits than it has received.
+
+A position taken by the issue arbiter without a credit in hand waits in the
+issue register, ahead of the filter, and the arbiter takes nothing else
+meanwhile. It is compared with the filter again in every cycle. If it becomes
+a duplicate it is dropped and counted at once, credit or not, and the arbiter
+then stays idle for one cycle. If its context is freed while it waits
+(``TIMEOUT``, ``CTRL.ENABLE`` written 0, or taken over by a new trigger) it
+is discarded without being counted. A context whose stream ends stays until
+its last position has left the issue register.
 
 Latency
 ~~~~~~~
@@ -485,39 +527,84 @@ A trigger accepted in cycle 0 raises ``pf_valid`` with its first request in
 cycle 7 when no other context is sending and a credit is in hand. The limit is
 8 cycles.
 
-Pending from the RTL: the cycle of a hop's first request after the end
-position is sent, with the chain answer already there.
+After a context's first request there is one idle cycle before its second. A
+hop sends the successor's start position 2 cycles after the request of the
+end position, and the next position 3 cycles after that, when the successor's
+chain entry has been read. A trigger whose position is itself the end
+position hops at once, and its first request (the successor's start
+position) leaves in cycle 12. One hop is taken a cycle over all contexts,
+lowest context first, whatever ``DEGREE`` allows.
 
 Chain learning and feedback
 ---------------------------
 
-A stream is allocated when it claims an active slot (its first record after
-a reset, after a flush, or after it was written back from a full quiet list)
-and when a record of another owner takes it over.
-Every active or quiet stream without a note notes the first stream allocated
-after its own latest record, that stream's start position (its tail when
-allocated) and the time, and the stream it displaces notes it too. A stream's
-own record clears its note.
+A stream is allocated by every training record that does not find it in an
+active slot under the same owner: a claim from the stream table, a return
+from the quiet list, or an owner change. Every active or quiet stream without
+a note notes the first stream allocated after its own latest record, with
+that stream's start position and the allocation cycle. The start position is
+where the successor will record its next line, (0,0) for a new owner. The
+stream that the newcomer displaces notes it too, and a stream's own record
+clears its note.
 
-A stream that sees no record for ``QUIET`` cycles is flushed. If its noted
-successor was allocated at most ``LEARN_WINDOW`` cycles after the stream's
-latest record, the chain table learns (owner, end position, successor,
-start position), the end position being that of its last appended line. Its
-partial word is padded with its last line, written and inserted, and the
-tail moves to the next word. An entry pushed out of a full quiet list is not
-flushed and learns nothing.
+Every training record makes its stream the most recently used, a repeated
+line and a return from the quiet list included. A stream that is not in a
+slot takes a free slot if fewer than 8 are active, or the slot of the least
+recently used stream if that stream is flushed in the same cycle. Otherwise
+the least recently used stream moves to the quiet list. When this eviction
+finds the quiet list full, the list's oldest entry is written back to the
+stream table without a flush, or flushed if it has already expired. A return
+from the quiet list in the same cycle makes room. A written-back stream keeps
+its partial word in the table and loses its note, so it learns nothing until
+it returns.
+
+With Q = max(``QUIET``, 1), a stream whose latest record was accepted in
+cycle ``t`` and that has no record in cycles ``t + 1`` to ``t + Q`` is
+flushed, whether it is in a slot or in the quiet list. A record in cycle
+``t + Q`` keeps it. At most one stream is flushed a cycle, the one with the
+oldest latest record first, and its learning request and padded word leave
+at the earliest in cycle ``t + Q + 3``. At the flush:
+
+* the chain table learns (owner, end position, successor's owner, start
+  position) if the successor was allocated before the flush cycle and at most
+  ``LEARN_WINDOW`` cycles after ``t``, the end position being that of the
+  stream's last recorded line;
+* a partial word is padded with its last line, one line L as {L, L, L} and
+  two lines A, L as {A, L, L}, written to history with the stream's owner
+  bits and lap, and its first line is inserted into the index, after which
+  the tail moves to slot 0 of the next word (a wrap from word 7 flips the
+  lap); a stream without a partial word writes nothing;
+* the stream leaves its slot or list entry, so its next record allocates it
+  again.
 
 Learning follows the rules in :doc:`specification`: the same predecessor and
 successor overwrite their positions and keep their confidence, an invalid way
 takes a new entry at confidence 1, and otherwise the weaker way is replaced
-if at most 1 or lowered by one.
+if at most 1 or lowered by one. ``CHAIN_LEARNS`` counts every learning
+request written, one that only lowers a stronger way included.
 
-A feedback record for stream ``s`` finds the newest of the last 8 logged hops
-into ``s``, raises (used = 1) or lowers (used = 0) the confidence of the chain
-entry in that set and way, saturating at 3 and 0, and removes the hop from
-the log. Feedback that finds no hop changes no entry and is still counted.
-The line address of a feedback record is not used. A hop enters the log when
-the context takes it, whether or not any of the successor's lines is sent.
+The chain table applies one read-modify-write at a time, and each takes at
+least 3 cycles. Its read and its write each need a cycle in which no context
+read is granted, so context reads go first and can hold an update back. A
+learning request in cycle ``L`` is written in cycle ``L + 3`` when the table
+is idle. Learning requests wait in a queue of 4 and confidence updates in a
+queue of 2, each entry counting until its write is done, and the two queues
+take turns when both hold work. A request that meets a full queue is dropped
+and counted in ``CHAIN_DROPS``, even if an entry leaves in that cycle.
+Learning requests that come at most once every 3 cycles are therefore never
+dropped while no context reads the chain table.
+
+The chain unit logs the last 8 hops that contexts take (successor stream,
+set and way). A feedback record for stream ``s`` takes the newest logged hop
+into ``s`` that has not been used yet, marks it used and queues a confidence
+update of that set and way, up for used = 1 and down for used = 0,
+saturating at 3 and 0. The update is written only if the way is still valid
+and its successor's hash[6:0] equals ``s``, and otherwise nothing is written.
+A used hop keeps its place in the log until 8 newer hops push it out, and it
+stays used even if its update is dropped. Feedback that finds no hop changes
+nothing. Every feedback record is counted in ``FB_USED`` or ``FB_UNUSED``,
+and its line address is not used. A hop enters the log when the context
+takes it, whether or not any of the successor's lines is sent.
 
 Where requests meet
 -------------------
@@ -536,36 +623,50 @@ Where requests meet
        state it was evicted with, its partial word included.
    * - A lookup of a line whose word completes in the same or a recent
        cycle
-     - The lookup hits only if the insert was written before the lookup
-       reads the index. Pending from the RTL: the least number of cycles
-       from the record that completes a word to a lookup that sees its
-       insert. Tests leave 20 cycles.
+     - A lookup sees every insert written in an earlier cycle, and an insert
+       never shares a cycle with a lookup. The insert of a word completed by
+       the record of cycle ``t`` is written in cycle ``t + 3`` at the
+       earliest, and later while lookups take the index, so a miss accepted
+       in cycle ``t + 3`` or later on an otherwise idle index hits it.
    * - A lookup and an insert in the same cycle
      - The lookup takes the index, unless the insert queue is full, in which
-       case the insert takes it and the lookup is dropped and counted.
-   * - A history write and a replay read of the same word
-     - The write wins the bank and the read is retried, so a context sees
-       the word either before or after the write, and which one is free.
-       Tests leave 20 cycles between the record that completes a word and
-       any read of it.
+       case the insert takes it and the lookup is dropped and counted. Each
+       insert writes one way, chosen by a counter that starts at way 0 after
+       a core reset and advances on every insert written.
+   * - A history write and a replay read of the same bank
+     - A write always wins the bank, then the trigger's read, then the
+       contexts' reads, lowest context first. A losing read is retried in the
+       next cycle. A context keeps a word as it read it and does not see a
+       later write, so which version it replays is free. Tests leave 20
+       cycles between the record that completes a word and any read of it.
    * - Two contexts that offer the same line
-     - One request is sent and the other is dropped by the filter; which
-       context sends it is free.
+     - Whichever reaches the issue register first is sent, and the other is
+       dropped and counted by the filter.
    * - A trigger for a stream and word that a context replays now
-     - No context is allocated, and the lookup hit is counted.
-   * - A chain learning update and a chain read of the same set
-     - Reads go first. A read sees the entry either before or after the
-       update, and which one is free.
+     - No context is allocated, and the lookup hit is counted. The trigger is
+       compared with the stream and the word of the next position that each
+       busy context will offer, which is still the old stream's end word
+       while a hop is pending. Two identical triggers in consecutive cycles
+       allocate one context.
+   * - A chain update and a chain read of the same set
+     - A read sees the set as it is in its grant cycle. An update writes only
+       in a cycle without a grant, so a read granted between an update's read
+       and its write returns the entry from before the update. Reads that
+       never pause hold an update back but never lose it.
    * - Feedback and a hop into the same stream in the same cycle
-     - The feedback is applied first, so it cannot find that hop.
-   * - A confirmation and a request of the same stream in the same cycle
-     - Whether that request can be the one confirmed is free. Tests leave 20
-       cycles between a request and the record that confirms it.
+     - The feedback searches the log first, so it cannot find that hop.
+   * - A confirmation and a request of the same stream
+     - A record accepted in cycle ``r`` can confirm a request whose
+       ``pf_valid`` was high in cycle ``r`` or earlier, and no later one.
    * - A credit returned while the credit count is 8
      - Not allowed (the L2 returns one per request).
-   * - Two flushes or a flush and a full word in the same cycle
-     - Both are queued, in an order that is free. A full queue drops and
-       counts.
+   * - Two streams expiring in the same cycle
+     - One is flushed a cycle, the one with the older latest record first.
+   * - A flush and a full word in the same cycle
+     - The history queue takes the full word first and then the padded word,
+       and writes one word a cycle. Only a padded word can be dropped, when
+       both arrive while 4 words are queued. An insert is dropped when 4 are
+       queued and none leaves in that cycle. Each drop is counted.
    * - An AHB access against a core reset
      - Answered ERROR, whether it was open when the reset arrived or started
        during the reset or the sweep. A write is not performed.
@@ -581,45 +682,56 @@ Resets at the ports
 -------------------
 
 ``core_rst_n`` and ``fabric_rst_n`` are sampled by two-flop synchronizers.
-The internal reset of a domain starts at the second clock edge after its pin
-falls and ends at the second edge after its pin rises, and every port of the
-domain acts on it from the next cycle.
+Edges are counted on the domain's own clock, the first being the first edge
+that samples the new pin value. The internal reset of a domain starts at the
+second edge after its pin falls and ends at the second edge after its pin
+rises, and every port of the domain acts on it from the next edge.
 
-* Training: ``train_ready`` is low from the first cycle of the internal core
-  reset until the sweep ends, 256 cycles after the internal reset ends, and
-  nothing is accepted meanwhile. Records accepted before ``train_ready``
-  falls may be lost.
+* Training: ``train_ready`` falls at the third ``core_clk`` edge after
+  ``core_rst_n`` falls and rises at the 259th edge after ``core_rst_n``
+  rises, when the 256-cycle sweep has ended. Records offered before
+  ``train_ready`` falls may be lost. The first record is accepted in the
+  first cycle with ``train_ready`` high.
 * Feedback and credits: ignored from the first cycle of the internal core
-  reset until the sweep ends. The credit count is 8 when the sweep ends, and
-  the L2 (which shares ``core_rst_n``) must not return credits for requests
-  sent before the reset.
+  reset until ``train_ready`` rises. The credit count stays 8 through the
+  reset and the sweep, and the L2 (which shares ``core_rst_n``) must not
+  return credits for requests sent before the reset.
 * Requests: ``pf_valid`` is low from the first cycle of the internal core
   reset until the first trigger after the sweep.
-* AHB-Lite: while the bridge is in reset, ``ahb_hreadyout`` is high,
-  ``ahb_hresp`` is OKAY and no transfer is taken. After a fabric reset alone
-  the bridge inserts wait states on a new access until the acknowledge of a
-  handshake that was open has fallen. While the core domain is in reset or
-  sweeping, every access gets ERROR.
-
-Pending from the RTL: the exact cycle after ``train_ready`` rises and the
-first ``fabric_clk`` edge after ``fabric_rst_n`` rises at which an access is
-taken.
+* AHB-Lite, core reset alone: every access gets ERROR once the core's busy
+  flag reaches the bridge, at most 4 ``core_clk`` edges and 3 ``fabric_clk``
+  edges after ``core_rst_n`` falls. The flag falls at the 259th ``core_clk``
+  edge after ``core_rst_n`` rises, and an access is served again when its
+  first data-phase cycle ends at least 3 ``fabric_clk`` edges after that.
+  Registers and counters are back at their reset values.
+* AHB-Lite, fabric reset alone: while the bridge is in reset,
+  ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and every transfer is
+  ignored, so the master must be idle (it normally shares the reset). The
+  first address phase may end at the fourth ``fabric_clk`` edge after
+  ``fabric_rst_n`` rises at the earliest. That access waits until 3 settling
+  cycles have passed and the synchronized acknowledge of a handshake that the
+  reset cut off is low, which gives it 2 more wait states than usual.
+  Configuration and counters keep their values.
+* Both resets: each does what it does alone. Once the fabric reset has
+  ended, accesses get ERROR until the sweep ends.
 
 Test vectors
 ------------
 
 The reference model (``model/tpf_model.py``) follows this page at the level
-of transactions, with time in ``core_clk`` cycles. Its latencies are
-assumptions gathered in one place: a trigger accepted in cycle 0 is looked up
-in cycle 1, allocates its context in cycle 3, offers in cycle 5 and sends in
-cycle 7, a context offers at most one position a cycle, the arbiter takes one
-offer a cycle, a confirmation or feedback takes effect one cycle after its
-record, and a credit comes back 8 cycles after its request. The model is
-exact where this page is exact, and approximate where the outcome depends on
-pipeline timing (queues that fill, order between contexts). Its generator
-writes only cases whose requests and counters stay the same when those
-latencies are varied, when the next history word is read early or late, and
-when ``FILTER_DEPTH`` is 32 or 48.
+of transactions, with time in ``core_clk`` cycles and ``FILTER_DEPTH`` at
+48. Its latencies are assumptions gathered in one place: a trigger accepted
+in cycle 0 is looked up in cycle 1, allocates its context in cycle 3, offers
+in cycle 5 and sends in cycle 7, a context offers at most one position a
+cycle, the arbiter takes one offer a cycle, a confirmation or feedback takes
+effect one cycle after its record, a chain update takes 3 cycles, and a
+credit comes back 8 cycles after its request. The model is exact where this
+page is exact, and approximate where the outcome depends on pipeline timing
+(queues that fill, order between contexts). Its generator writes only cases
+whose requests and counters stay the same when those latencies are varied
+(chain updates of 4 cycles included), when the next history word is read
+early or late, and when ``FILTER_DEPTH`` is 32 or 40. Cases space their
+quiet flushes so that no chain update is dropped.
 
 The reference model writes directed vectors into ``tests/cases``. A
 ``.stim`` file has one event a line, ``GAP KIND HEX``, where ``GAP`` is the

@@ -76,8 +76,10 @@ the quiet list returns to a slot from there and leaves the list. An entry
 whose stream sees no record for ``QUIET`` cycles is flushed as a quiet slot
 is: chain learning if the noted successor came within ``LEARN_WINDOW``, the
 partial word padded with its last line and written, and the state written
-back to the table. When the list is full, its oldest entry is written back
-to the table without a flush (its partial word stays in the entry).
+back to the table. At most one entry is flushed a cycle, the one with the
+oldest latest record. When an eviction finds the list full, its oldest entry
+is written back to the table without a flush (its partial word stays in the
+entry and its noted successor is lost), or flushed if it has expired.
 A flushed stream leaves its slot or list entry, so its next record
 allocates it again and the other streams can note it as a successor.
 
@@ -104,8 +106,11 @@ next-stream selector picks a way in the following cycle, and the registered
 a valid way whose predecessor hash[21:8] matches and whose confidence is at
 least ``CONF_MIN``, the higher confidence first and way 0 on a tie.
 
-Learning is a read-modify-write through a queue of 4; a full queue drops
-and counts. If a way holds the same predecessor and successor, its end and
+Learning requests and confidence updates wait in queues of 4 and 2, which
+take turns, and a full queue drops and counts. One read-modify-write is in
+flight at a time: it reads the set, decides in the next cycle and writes in
+the third, and its read and write each wait for a cycle without a granted
+context read. If a way holds the same predecessor and successor, its end and
 start positions are overwritten and its confidence kept. Otherwise an
 invalid way takes the new entry at confidence 1; otherwise the way with the
 lower confidence (way 0 on a tie) is replaced if its confidence is at most
@@ -113,11 +118,11 @@ lower confidence (way 0 on a tie) is replaced if its confidence is at most
 
 The chain unit registers the feedback port. It keeps the last 8 hops that
 contexts report (``hop_stream``, ``hop_set``, ``hop_way``). Feedback for a
-stream finds the newest hop with that successor stream, raises its entry's
-confidence (used = 1) or lowers it (used = 0), saturating at 3 and 0, and
-removes the hop from the log. Feedback that finds no hop changes nothing.
-Reads from contexts go first; a confidence or learning update takes the
-macros in a cycle with no read granted.
+stream finds the newest unused hop with that successor stream, marks it
+used and queues a confidence update, which raises (used = 1) or lowers
+(used = 0) the confidence, saturating at 3 and 0, only if the way is still
+valid and its successor hash[6:0] is that stream. A used hop keeps its place
+until 8 newer hops push it out. Feedback that finds no hop changes nothing.
 
 Replay engine (``tpf_replay_engine``)
 -------------------------------------
@@ -149,10 +154,12 @@ now. A context is freed when its stream ends without a hop or when it has
 had no confirmation for ``TIMEOUT`` cycles.
 
 The issue arbiter takes one candidate a cycle, round-robin over the
-contexts. The filter drops a candidate equal to one of its entries or to
-the request in the output register; a candidate that passes the filter
-enters it, the oldest entry leaving. The output register is loaded when a
-credit is left, counting the registered ``pf_credit`` of the same cycle.
+contexts, into the issue register. The filter drops a candidate equal to one
+of its entries. A candidate is sent to the output register when a credit is
+left, counting the registered ``pf_credit`` of the same cycle, and only then
+enters the filter, the oldest entry leaving, so the output register's line is
+always the newest entry. Without a credit the candidate waits in the issue
+register and is compared again in every cycle.
 
 Register block and bridge
 -------------------------

@@ -52,7 +52,7 @@ Units
      - 8 contexts, issue arbiter
    * - Issue filter
      - core_clk
-     - ``FILTER_DEPTH`` recent line addresses (40, with 32 to 48 allowed)
+     - ``FILTER_DEPTH`` recent line addresses (48)
    * - Request port
      - core_clk
      - output registers and the credit counter (8 credits)
@@ -122,8 +122,9 @@ there to a slot.
 
 A stream in a slot appends its line at its tail position. A full word goes to
 the history write queue, and its first line, with the owner and word, to the
-index insert queue. A line equal to the stream's last line is not appended
-(the record still counts, looks up and confirms). A record whose PC
+index insert queue. A line equal to the last line recorded for the stream is
+not appended, even after a flush or a return from the quiet list (the record
+still counts, looks up and confirms). A record whose PC
 hash[21:7] differs from the owner of its stream takes the stream over as a new
 stream: the old owner's partial word is dropped and the new owner starts at
 (0,0) with lap 0.
@@ -136,7 +137,8 @@ latest record (allocated means that it claimed a slot or was taken over by a
 new owner), with that stream's
 start position (its tail position when it claimed the slot) and the time. A
 new record of the stream clears its note. A stream that sees no record for
-``QUIET`` cycles, in a slot or in the quiet list, is flushed:
+``QUIET`` cycles, in a slot or in the quiet list, is flushed, one stream a
+cycle and the oldest first:
 
 * if its noted successor was allocated at most ``LEARN_WINDOW`` cycles after
   the stream's latest record, the transition (this owner, its end position,
@@ -148,9 +150,10 @@ new record of the stream clears its note. A stream that sees no record for
 * its state is written back to the stream table and the slot or entry is
   freed.
 
-When the quiet list is full, its oldest entry is written back to the stream
-table without a flush. Its partial word stays in the table entry and it takes
-no part in learning until it returns.
+When an eviction finds the quiet list full, the list's oldest entry is
+written back to the stream table without a flush (or flushed, if it has
+already expired). Its partial word stays in the table entry, its noted
+successor is lost, and it takes no part in learning until it returns.
 
 The chain table learns by read-modify-write. If a way already holds the same
 predecessor and successor, its end and start positions are overwritten and
@@ -192,17 +195,20 @@ held with its stream. A training record with prefetch hit = 1 from stream
 ``s`` confirms the oldest unconfirmed request of stream ``s`` in every context
 that holds one, whichever stream that context replays now. A context is freed
 when its stream ends without a hop, when ``TIMEOUT`` cycles pass without a
-confirmation (counted from allocation), or when ``CTRL.ENABLE`` is cleared.
+confirmation (counted from allocation or the latest confirmation), or when
+``CTRL.ENABLE`` is cleared.
 
 Issue
 ~~~~~
 
 The issue arbiter takes one offered position a cycle, round-robin over the
-contexts. The filter drops it if its line equals one of the last
-``FILTER_DEPTH`` requests that passed the filter, and otherwise the line
-enters the filter (the oldest leaving) and the request is loaded into the
-output register when a credit is left. A dropped position costs the context
-no ``DEGREE`` budget. The L2 returns one credit per request on ``pf_credit``.
+contexts, into the issue register. The filter drops it if its line equals one
+of the last ``FILTER_DEPTH`` requests sent. Otherwise it is sent when a
+credit is left, and its line then enters the filter (the oldest leaving).
+Without a credit the position waits in the issue register and is compared
+with the filter again in every cycle, while the arbiter takes nothing else.
+A dropped position costs the context no ``DEGREE`` budget. The L2 returns one
+credit per request on ``pf_credit``.
 
 Feedback
 ~~~~~~~~
@@ -210,9 +216,12 @@ Feedback
 The chain unit keeps its last 8 hops (successor stream, set, way) apart from
 the contexts, because feedback for a prefetched line can arrive long after its
 context is gone. A feedback record for stream ``s`` finds the newest logged
-hop into ``s``, raises that entry's confidence (used = 1) or lowers it
-(used = 0), saturating at 3 and 0, and removes the hop from the log. Feedback
-that finds no hop changes nothing.
+hop into ``s`` that has not been used, marks it used, and raises the entry's
+confidence (used = 1) or lowers it (used = 0), saturating at 3 and 0. The
+entry is changed only if its way is still valid and its successor's
+hash[6:0] is still ``s``, because the way may have been replaced since the
+hop. Feedback that finds no hop, or a way that no longer matches, changes
+nothing.
 
 Special cases
 -------------
@@ -230,6 +239,12 @@ the next lookup's cycle, and that lookup is dropped and counted. In sustained
 replay most records are prefetch hits, which need no lookup, so the index has
 room. History writes come at most once per three appended lines, so four
 banks leave reads ample room.
+
+The chain table makes one read-modify-write at a time, of at least 3 cycles,
+and only in cycles in which no context reads it. Learning requests wait in a
+queue of 4 and confidence updates in a queue of 2. Quiet flushes come at most
+one a cycle, so a burst of phase changes faster than one every 3 cycles can
+overflow the learning queue, and the requests that are lost are counted.
 
 Register changes
 ~~~~~~~~~~~~~~~~
@@ -517,10 +532,13 @@ every row of all twelve macros (256 cycles, all macros at once).
        high through the sweep (256 cycles, about 300 ns), far longer than
        the bridge's 2-stage synchronizer (5 ns).
    * - fabric_rst_n
-     - 4 fabric_clk cycles
+     - the longer of 4 fabric_clk cycles and 1 fabric_clk + 5 core_clk
+       cycles
      - 2 synchronizer stages and 2 cycles of internal reset for the bridge.
-       The core side needs no reset, because the bridge waits for the
-       acknowledge to fall before it takes the next access.
+       The reset drops an open request, and the core side must see it fall
+       and lower its acknowledge before the bridge leaves reset, which takes
+       1 fabric_clk and 5 core_clk cycles. At 2.5 and 1.176 ns this is
+       8.4 ns, so 4 fabric_clk cycles (10 ns) cover it.
 
 .. list-table:: What each reset does at the ports
    :header-rows: 1
@@ -586,7 +604,9 @@ SRAMs, clock gates and synchronizers sit behind wrapper modules.
 Parameters
 ----------
 
-``FILTER_DEPTH`` (default 40, 32 to 48 allowed after trial synthesis) is the
-one sizing parameter. It moves the area most and throughput does not depend
-on it. The level is ``quartzsite_tpf`` and the later revision's configuration
+``FILTER_DEPTH`` is the one sizing parameter. It moves the area most and
+throughput does not depend on it. The plan took 40 and allowed 32 to 48
+after trial synthesis. The first synthesis gave about 38,600 cells, and
+41,300 as placed, short of the planned 48,000 placed cells, so the design is
+built with 48, the largest depth allowed and the one nearest the plan. The level is ``quartzsite_tpf`` and the later revision's configuration
 is ``quartzsite_tpf_eco``.
