@@ -310,6 +310,28 @@ def filter_duplicates():
     return case
 
 
+def quiet_padding():
+    case = Case("quiet_padding", "partial words padded at quiet flushes, completed later, replayed and hopped into")
+    case.write(DEGREE, 8)
+    a, b, c = case.pc(), case.pc(), case.pc()
+    a_lines, b_lines = case.lines(4), case.lines(8)
+
+    # B's word 1 is padded as {b3,b3,b3}; a miss repeating b3 replays it but appends nothing
+    case.misses(b_lines[:4], b, gap=3)
+    case.miss(300, b_lines[3], b)
+
+    # B resumes in the middle of its word 1 right after A, so A learns B at (1,1)
+    case.misses(a_lines, a, gap=3, first_gap=300)
+    case.misses(b_lines[4:], b, gap=3)
+
+    # A's first line replays A's padded word 1, then hops into B's rewritten word 1 and word 2
+    case.miss(300, a_lines[0], a)
+
+    # b3 now has two index entries, both for B's word 1; every line they lead to is still filtered
+    case.miss(300, b_lines[3], c)
+    return case
+
+
 CASES = (
     first_prefetch,
     chain_back_to_back,
@@ -323,6 +345,7 @@ CASES = (
     phase_change,
     late_feedback,
     filter_duplicates,
+    quiet_padding,
 )
 
 

@@ -185,13 +185,46 @@ def test_full_quiet_list_writes_back_unflushed():
 def test_last_line_is_never_recorded_twice():
     records = [(10, "T", train_record(0x60_0000_0000, PC_A)),
                (200, "T", train_record(0x60_0000_0000, PC_A)),
-               (210, "T", train_record(0x60_0000_1111, PC_A))]
+               (400, "T", train_record(0x60_0000_1111, PC_A))]
     model, _ = play(records)
     assert model.counters[EV["RECORDS"]] == 3
     state = model.table[PC_A & 0x7F]
-    assert model.history[(PC_A & 0x7F, 0)].lines == (0x60_0000_0000,) * 3
-    assert (state.word, state.partial) == (2, [])
-    assert model.history[(PC_A & 0x7F, 1)].lines == (0x60_0000_1111,) * 3
+    assert (state.word, state.partial) == (0, [0x60_0000_0000, 0x60_0000_1111])
+    assert model.history[(PC_A & 0x7F, 0)].lines == (0x60_0000_0000, 0x60_0000_1111, 0x60_0000_1111)
+
+    # the flush after the repeated line finds nothing new and writes nothing
+    assert model.counters[EV["HIST_WRITES"]] == 2
+    assert model.counters[EV["INSERTS"]] == 2
+
+
+def test_padded_word_is_completed_in_place():
+    line = 0x70_0000_0000
+    records = [(10, "T", train_record(line, PC_A)),
+               (200, "T", train_record(line + 0x1111, PC_A)),
+               (204, "T", train_record(line + 0x2222, PC_A)),
+               (208, "T", train_record(line + 0x3333, PC_A))]
+    model, _ = play(records)
+    stream = PC_A & 0x7F
+    assert model.history[(stream, 0)].lines == (line, line + 0x1111, line + 0x2222)
+    assert model.history[(stream, 1)].lines == (line + 0x3333,) * 3
+    assert model.counters[EV["HIST_WRITES"]] == 3
+
+    # the padded word and the completed one both inserted their first line, for the same word
+    copies = [model.index[way][gen_cases.index_set(line)] for way in range(4)]
+    assert copies.count((line >> 8, PC_A, 0)) == 2
+
+
+def test_successor_starts_where_it_records_next():
+    a_lines = lines(0x80_0000_0000, 2)
+    b_lines = lines(0x90_0000_0000, 3)
+    records = [(10, "T", train_record(b_lines[0], PC_B)),
+               (200, "T", train_record(a_lines[0], PC_A)),
+               (204, "T", train_record(a_lines[1], PC_A)),
+               (208, "T", train_record(b_lines[1], PC_B)),
+               (212, "T", train_record(b_lines[2], PC_B))]
+    model, _ = play(records)
+    entry = model.chain[0][PC_A & 0xFF]
+    assert (entry.succ, entry.end, entry.start) == (PC_B, (0, 1), (0, 1))
 
 
 def test_confirmations_follow_each_request_stream():

@@ -87,6 +87,7 @@ class StreamState:
     lap: int = 0
     partial: list = field(default_factory=list)
     last: int = None
+    pending: bool = False     # lines added to the partial word since it was last written
 
     def tail(self):
         return self.word, len(self.partial)
@@ -242,6 +243,11 @@ class Model:
         return self.history.get((stream, word), SWEPT_WORD)
 
     def queue_word(self, stream, state):
+        """Queue the partial word, padded with its last line, and the insert of its first line.
+
+        Only a full word moves the tail. A padded word stays partial, so later lines complete it
+        and it is written and inserted again.
+        """
         lines = tuple(state.partial + [state.partial[-1]] * (3 - len(state.partial)))
         owner_bits = state.owner >> 7 & 0x7F
         if len(self.history_queue) >= QUEUE_DEPTH:
@@ -254,6 +260,9 @@ class Model:
         else:
             ready = self.cycle + self.timing.insert_write
             self.insert_queue.append((ready, lines[0], state.owner, state.word))
+        state.pending = False
+        if len(state.partial) < 3:
+            return
         state.partial = []
         state.word += 1
         if state.word == 8:
@@ -316,6 +325,7 @@ class Model:
             return
         state.partial.append(line)
         state.last = line
+        state.pending = True
         if len(state.partial) == 3:
             self.queue_word(stream, state)
 
@@ -371,7 +381,7 @@ class Model:
         state = entry.state
         if entry.note is not None and entry.note[2] - entry.latest <= self.learn_window:
             self.queue_learn(state.owner, state.end(), entry.note[0], entry.note[1])
-        if state.partial:
+        if state.pending:
             self.queue_word(entry.stream, state)
         self.table[entry.stream] = state
         if entry in self.slots:
