@@ -53,8 +53,10 @@ Plan review
      - high
      - An evicted partial word stays with its stream. History and index are
        written only for full words and quiet flushes, and the index budget
-       and the lookup that loses are stated and counted.
-     - ``vectors`` (rotation_9, rotation_16), ``workload``
+       and the lookup that loses are stated and counted. A flush pads the
+       partial word but leaves it in place, so a stream that goes quiet
+       often does not spend a word at every flush.
+     - ``vectors`` (rotation_9, rotation_16, quiet_padding), ``workload``
    * - 5
      - After a hop only prefetch hits of the triggering stream confirmed, so
        the context stopped at ``DEGREE`` requests.

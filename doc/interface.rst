@@ -374,8 +374,9 @@ high) when:
 
 * its offset is not in the table above,
 * ``ahb_hsize`` is not 3'b010, or ``ahb_haddr[1:0]`` is not 0,
-* the core domain is in reset or sweeping, or a core reset arrived while the
-  access was open.
+* the core domain is in reset or sweeping, or a core reset reached the
+  register block before it acknowledged the access (see Resets at the
+  ports).
 
 The number of wait states depends on where the two synchronizers of the
 handshake resolve, so the testbench must accept any count in the ranges
@@ -569,13 +570,22 @@ at the earliest in cycle ``t + Q + 3``. At the flush:
   position) if the successor was allocated before the flush cycle and at most
   ``LEARN_WINDOW`` cycles after ``t``, the end position being that of the
   stream's last recorded line;
-* a partial word is padded with its last line, one line L as {L, L, L} and
-  two lines A, L as {A, L, L}, written to history with the stream's owner
-  bits and lap, and its first line is inserted into the index, after which
-  the tail moves to slot 0 of the next word (a wrap from word 7 flips the
-  lap); a stream without a partial word writes nothing;
+* a partial word that has gained a line since it was last written is
+  padded with its last line, one line L as {L, L, L} and two lines A, L as
+  {A, L, L}, written to history with the stream's owner bits and lap, and
+  its first line is inserted into the index;
 * the stream leaves its slot or list entry, so its next record allocates it
   again.
+
+The tail does not move at a flush (the reason is given in
+:doc:`specification`). The partial word stays in the stream's state, so the
+stream's next lines complete the same word, which is then written and
+inserted again like any full word. For example, a stream with word 0 full
+and A in word 1 is flushed and writes {A, A, A}. If it returns with A only,
+nothing is appended and its next flush writes nothing. Its next lines B and
+C complete word 1 as {A, B, C}, and the index then holds two entries for A,
+both pointing at word 1. A successor noted by another stream when it returns
+has the start position (1,1).
 
 Learning follows the rules in :doc:`specification`: the same predecessor and
 successor overwrite their positions and keep their confidence, an invalid way
@@ -668,8 +678,13 @@ Where requests meet
        both arrive while 4 words are queued. An insert is dropped when 4 are
        queued and none leaves in that cycle. Each drop is counted.
    * - An AHB access against a core reset
-     - Answered ERROR, whether it was open when the reset arrived or started
-       during the reset or the sweep. A write is not performed.
+     - An access is open until the register block acknowledges it. One
+       acknowledged before the core reset reaches the register block
+       completes with its result, and one not yet acknowledged gets ERROR
+       and is not performed, as does every access while the core domain is
+       in reset or sweeping. Which of the two an access open at the reset
+       gets depends on where the synchronizers resolve, so the testbench
+       must accept both inside the window given under Resets at the ports.
    * - An AHB access against a fabric reset
      - An access open when the fabric reset arrives may or may not have been
        performed in the core domain, and its response is lost. No transfer
@@ -703,7 +718,13 @@ rises, and every port of the domain acts on it from the next edge.
   edges after ``core_rst_n`` falls. The flag falls at the 259th ``core_clk``
   edge after ``core_rst_n`` rises, and an access is served again when its
   first data-phase cycle ends at least 3 ``fabric_clk`` edges after that.
-  Registers and counters are back at their reset values.
+  Registers and counters are back at their reset values. An access that is
+  open when ``core_rst_n`` falls gets ERROR if ``core_rst_n`` fell no later
+  than the ``fabric_clk`` edge on which the bridge raised the handshake
+  request (``req``) for it. An access whose request rose earlier can end
+  OKAY only if the register block had already acknowledged it, and then a
+  read returns the value from before the reset and a write took effect and
+  was then cleared by the reset. Otherwise it gets ERROR too.
 * AHB-Lite, fabric reset alone: while the bridge is in reset,
   ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and every transfer is
   ignored, so the master must be idle (it normally shares the reset). The

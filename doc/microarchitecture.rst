@@ -75,9 +75,13 @@ its noted successor and the time of its latest record. A stream found in
 the quiet list returns to a slot from there and leaves the list. An entry
 whose stream sees no record for ``QUIET`` cycles is flushed as a quiet slot
 is: chain learning if the noted successor came within ``LEARN_WINDOW``, the
-partial word padded with its last line and written, and the state written
-back to the table. At most one entry is flushed a cycle, the one with the
-oldest latest record. When an eviction finds the list full, its oldest entry
+partial word padded with its last line, written and its first line queued
+for insert if it has gained a line since it was last written, and the state
+written back to the table. The tail stays where it is, so the stream's next
+lines complete the padded word. The state carries a pending bit for this,
+set by an append that leaves the word partial and cleared by the flush.
+At most one entry is flushed a cycle, the one with the oldest latest
+record. When an eviction finds the list full, its oldest entry
 is written back to the table without a flush (its partial word stays in the
 entry and its noted successor is lost), or flushed if it has expired.
 A flushed stream leaves its slot or list entry, so its next record

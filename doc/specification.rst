@@ -135,7 +135,7 @@ Quiet streams and chain learning
 Each slot and quiet-list entry notes the first stream allocated after its own
 latest record (allocated means that it claimed a slot or was taken over by a
 new owner), with that stream's
-start position (its tail position when it claimed the slot) and the time. A
+start position (where it will record its next line) and the time. A
 new record of the stream clears its note. A stream that sees no record for
 ``QUIET`` cycles, in a slot or in the quiet list, is flushed, one stream a
 cycle and the oldest first:
@@ -144,11 +144,23 @@ cycle and the oldest first:
   the stream's latest record, the transition (this owner, its end position,
   the successor's owner, its start position) is sent to the chain table to be
   learned, where the end position is that of the stream's last appended line;
-* its partial word, if any, is padded with its last line and written to
-  history, and its first line is inserted into the index, after which the
-  tail moves to slot 0 of the next word;
+* its partial word, if it has gained a line since it was last written, is
+  padded with its last line ({L, L, L} for one line, {first, last, last} for
+  two) and written to history, and its first line is inserted into the
+  index;
 * its state is written back to the stream table and the slot or entry is
   freed.
+
+The tail does not move at a flush. The partial word stays in the stream's
+state, so later lines complete the same word, which is then written and
+inserted again. We keep the tail because a stream that goes quiet often
+would otherwise spend a history word at every flush and break its replay
+into padded fragments. The start position noted for a successor is where
+the successor will record its next line, so it can lie inside a padded
+word. The
+index then holds two entries for the word's first line, both pointing at the
+same word, which is harmless. An empty partial word is not written, and
+neither is one that has not changed since the last flush.
 
 When an eviction finds the quiet list full, the list's oldest entry is
 written back to the stream table without a flush (or flushed, if it has
@@ -232,13 +244,13 @@ Load beyond the budget
 ``train_ready`` is high in every cycle outside reset and the sweep, and
 nothing inside stalls the port. Work that finds its queue full is dropped and
 counted: history writes, index inserts and chain updates. The index needs one
-lookup per demand miss and one insert per three appended lines, which is more
-than one access a cycle when every record misses. An insert takes the macros
-in a cycle without a lookup. While the insert queue is full, the insert takes
+lookup per demand miss and one insert per three appended lines and per
+flush, which is more than one access a cycle when every record misses. An
+insert takes the macros in a cycle without a lookup. While the insert queue is full, the insert takes
 the next lookup's cycle, and that lookup is dropped and counted. In sustained
 replay most records are prefetch hits, which need no lookup, so the index has
-room. History writes come at most once per three appended lines, so four
-banks leave reads ample room.
+room. History writes come once per three appended lines and at most once per
+flush, so four banks leave reads ample room.
 
 The chain table makes one read-modify-write at a time, of at least 3 cycles,
 and only in cycles in which no context reads it. Learning requests wait in a
@@ -365,10 +377,10 @@ width is the square root of 1.6 times the area:
      - 235 x 147
 
 The plan takes 225 by 141 um. The outline is set from the first synthesis
-and fixed at RTL freeze. The stream table entry uses about 104 of its 128
-bits: valid (1), PC tag [21:7] (15), last line (40), the earlier line of a
-partial word (40, the later one being the last line), tail position (5), lap
-(1) and quiet state (2).
+and fixed at RTL freeze. The stream table entry uses 103 of its 128 bits:
+valid (1), PC tag [21:7] (15), last line (40), the earlier line of a partial
+word (40, the later one being the last line), tail position (5), lap (1) and
+a pending bit (1) that marks a partial word with lines not yet written.
 
 The SRAM views are abstracts with one Liberty view each, typical at 0.7 V,
 with read data 218 ps after the clock and 50 ps of setup and hold on every
@@ -561,8 +573,9 @@ every row of all twelve macros (256 cycles, all macros at once).
      - unaffected
      - as core reset
    * - AHB-Lite
-     - every access answered ERROR until the sweep ends, including one
-       open when the reset arrived
+     - every access answered ERROR until the sweep ends, and so is an open
+       access that the register block had not acknowledged when the reset
+       reached it
      - no transfer taken while the bridge is in reset; after it the bridge
        waits for the acknowledge to fall before the next access
      - no transfer taken while the bridge is in reset, then ERROR until the
