@@ -20,7 +20,17 @@ source [file join $constraints_dir ports.sdc]
 
 source [file join $constraints_dir asynchronous.sdc]
 
-# scan_en is static in each sign-off mode, where case analysis holds it. Here it is bounded, with
-# the scan enable tree allowed 5 ns of the 10 ns shift cycle after the 3 ns tester budget.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+# Reset and scan enable pins. Each takes an input delay on the clock of the flops that it reaches
+# first, so that the timer starts a path there and its set_max_delay bounds that path. Without one
+# their endpoints stay unconstrained. The resets take 0, so that their bound of one period covers
+# the route inside the block alone, as it does in the sign-off modes.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_edge 0 [get_ports fabric_rst_n]
+
+# scan_en is static in each sign-off mode, where case analysis holds it. Here it takes the 3 ns
+# tester budget as its input delay, and the bound of 8 ns leaves the scan enable tree 5 ns of the
+# 10 ns shift cycle. It is bounded rather than timed in one core cycle because it changes only
+# between shift and capture.
+set_input_delay {*}$core_edge 3000 [get_ports scan_en]
+set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
