@@ -52,3 +52,117 @@ proc save_stage {name} {
 
 # Cells that repair never picks: the kit's weak sizes and the Q-output flop without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
+
+# Constraints, read so that a name that matches nothing stops the stage: the timer only warns of it
+proc read_constraints {} {
+  set text ""
+  tee -variable text [list read_sdc $::env(LAYOUT_SDC)]
+  set warnings [regexp -all -inline -line {^.*(WARNING|Warning).*$} $text]
+  if {[llength $warnings] > 0} {
+    error "[llength $warnings] warnings in the constraints, the first: [lindex $warnings 0]"
+  }
+}
+
+# Constraint check: no unconstrained endpoint, unclocked register, loop or other finding
+proc check_constraints {report} {
+  set text ""
+  tee -variable text -quiet {check_setup -verbose}
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  set findings [regexp -all -inline -line {^.*(WARNING|Warning).*$} $text]
+  foreach finding $findings {
+    puts $finding
+  }
+  if {[llength $findings] > 0} {
+    error "check_setup: [llength $findings] findings, listed in $report"
+  }
+  puts "check_setup: clean"
+}
+
+# Macro grid: rows and M4 tracks meet every lcm(row height, M4 pitch), which is 2.16 um
+proc macro_step_y {} {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  set a $row_height
+  set b $pitch
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return [expr {$row_height * $pitch / $a}]
+}
+
+# Macros: placed and fixed, inside the core, on the site and macro grids, in R0 or MY, and each
+# clear of the others' halos
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set step_y [macro_step_y]
+  set halo [dbu $::macro_halo]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $step_y != 0} {
+      lappend faults "$name is off the macro grid at ([$box xMin], [$box yMin])"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend faults "$name is in orientation [$inst getOrient]"
+    }
+  }
+  foreach first $macros {
+    set a [$first getBBox]
+    foreach second $macros {
+      if {$first eq $second} { continue }
+      set b [$second getBBox]
+      if {[$a xMin] - $halo < [$b xMax] && [$b xMin] < [$a xMax] + $halo
+          && [$a yMin] - $halo < [$b yMax] && [$b yMin] < [$a yMax] + $halo} {
+        lappend faults "[$second getName] lies within the halo of [$first getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "macro fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro faults"
+  }
+  puts "macros: [llength $macros] legal"
+}
+
+# Supplies: every supply pin on the net of its kind after global_connect, and both grids whole
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      set kind [$term getSigType]
+      if {$kind ni {POWER GROUND}} { continue }
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        if {$open < 10} {
+          puts "supply pin open: [$inst getName]/[[$term getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected to a supply net of their kind"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "supplies: every supply pin connected, VDD and VSS whole"
+}

@@ -5,7 +5,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_physical_views
 read_verilog $::env(NETLIST)
 link_design quartzsite_tpf
-read_sdc $::env(LAYOUT_SDC)
+read_constraints
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -40,10 +40,8 @@ puts [format "core %.3f x %.3f um, die %.3f x %.3f um" \
 # Macro grid
 #
 # A macro origin sits on a row boundary and on an M4 track, so that its pins, all on M4, are on
-# track. Both grids meet every lcm(row height, M4 pitch), which is 2.16 um.
-proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
-set m4_pitch [[$tech findLayer M4] getPitch]
-set macro_step_y [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
+# track.
+set macro_step_y [macro_step_y]
 if {$core_bottom % $macro_step_y != 0} {
   error "core origin [expr {double($core_bottom) / $dbu}] um is off the macro grid"
 }
@@ -135,6 +133,8 @@ foreach inst [concat $stream_table $index_ways $chain_ways $history_banks] {
     [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
+
+check_macros
 
 # Narrowest logic band: the least clearance between a north macro and the south row below it
 set band [expr {$core_top - $core_bottom}]

@@ -79,9 +79,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name {VDD VSS} {
-  check_power_grid -net $name
-}
+check_supplies
 
 # Grid vias through M7 stand only between the reserved bands
 set bands {}

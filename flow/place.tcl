@@ -4,7 +4,8 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 read_physical_views
 read_stage 2_2_scan_swap
-read_sdc $::env(LAYOUT_SDC)
+check_macros
+read_constraints
 source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -90,12 +91,16 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose
+check_macros
+check_supplies
+
+set reports [file join $layout_dir reports]
+file mkdir $reports
+check_constraints [file join $reports place_check_setup.txt]
 
 save_stage 3_place
 
 # Reports
-set reports [file join $layout_dir reports]
-file mkdir $reports
 estimate_parasitics -placement
 
 set scan_en_net [$block findNet scan_en]
@@ -154,7 +159,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
   > [file join $reports place_endpoints.txt]
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
   -sort_by_slack -fields {fanout capacitance slew} -digits 3 > [file join $reports place_paths.txt]
-check_setup -verbose > [file join $reports place_check_setup.txt]
 report_design_area
 
 # Congestion from a global route
