@@ -1,7 +1,8 @@
 // History write queue and index insert queue of the front end. Both are shift queues of
-// 4 whose head sits in flip-flops at the outputs. The history queue takes up to two words a
-// cycle (a completed word, then a flushed partial word) and writes one a cycle, so only the
-// second word of a cycle can be dropped.
+// 4 whose head sits in flip-flops at the outputs. Each takes up to two words a cycle (a
+// completed word, then a flushed partial word), and every word queued for history also
+// queues the insert of its first line. The history queue writes one word a cycle, so only
+// the second word of a cycle can be dropped there.
 module tpf_history_writer
   import tpf_pkg::*;
 (
@@ -10,21 +11,15 @@ module tpf_history_writer
 
   // completed word
   input  logic                word_valid,
-  input  logic [STREAM_W-1:0] word_stream,
+  input  logic [HASH_W-1:0]   word_owner,
   input  logic [WORD_W-1:0]   word_index,
   input  logic [127:0]        word_data,
 
   // padded partial word of a flushed stream
   input  logic                pad_valid,
-  input  logic [STREAM_W-1:0] pad_stream,
+  input  logic [HASH_W-1:0]   pad_owner,
   input  logic [WORD_W-1:0]   pad_index,
   input  logic [127:0]        pad_data,
-
-  // index insert of a completed word
-  input  logic                insert_valid,
-  input  logic [LINE_W-1:0]   insert_line,
-  input  logic [HASH_W-1:0]   insert_owner,
-  input  logic [WORD_W-1:0]   insert_word,
 
   output logic                hist_wr_valid,
   output logic [STREAM_W-1:0] hist_wr_stream,
@@ -60,10 +55,15 @@ module tpf_history_writer
   logic                         hist_drop;
   int                           hist_count;
 
+  logic [HIST_W-1:0]            hist_word;
+  logic [HIST_W-1:0]            hist_pad;
+
+  assign hist_word = {word_owner[STREAM_W-1:0], word_index, word_data};
+  assign hist_pad = {pad_owner[STREAM_W-1:0], pad_index, pad_data};
   assign hist_first_valid = word_valid | pad_valid;
   assign hist_second_valid = word_valid & pad_valid;
-  assign hist_first = word_valid ? {word_stream, word_index, word_data} : {pad_stream, pad_index, pad_data};
-  assign hist_second = {pad_stream, pad_index, pad_data};
+  assign hist_first = word_valid ? hist_word : hist_pad;
+  assign hist_second = hist_pad;
 
   // the head leaves every cycle, then new words fill in behind the rest
   always_comb begin
@@ -119,18 +119,25 @@ module tpf_history_writer
   assign hist_wr_valid = hist_full[0];
   assign {hist_wr_stream, hist_wr_word, hist_wr_data} = hist_entry[0];
 
-  // insert queue
+  // insert queue, in the order of the history queue
   logic [DEPTH-1:0]               insert_full;
   logic [DEPTH-1:0][INSERT_W-1:0] insert_entry;
   logic [DEPTH-1:0]               insert_full_next;
   logic [DEPTH-1:0][INSERT_W-1:0] insert_entry_next;
   logic [DEPTH-1:0]               insert_load;
+  logic [INSERT_W-1:0]            insert_first;
+  logic [INSERT_W-1:0]            insert_second;
   logic                           insert_pop;
   logic                           insert_drop;
   int                             insert_count;
 
+  assign insert_first = word_valid ? {word_data[LINE_W-1:0], word_owner, word_index}
+                                   : {pad_data[LINE_W-1:0], pad_owner, pad_index};
+  assign insert_second = {pad_data[LINE_W-1:0], pad_owner, pad_index};
   assign insert_pop = insert_full[0] & ins_ready;
 
+  // Outside the sweep the index takes an insert in every cycle in which the queue is full
+  // (ins_urgent), so at most one insert is dropped a cycle and one event bit counts it.
   always_comb begin
     insert_count = 0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -152,13 +159,18 @@ module tpf_history_writer
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      if (insert_valid && i == insert_count) begin
+      if (hist_first_valid && i == insert_count) begin
         insert_full_next[i] = 1'b1;
-        insert_entry_next[i] = {insert_line, insert_owner, insert_word};
+        insert_entry_next[i] = insert_first;
+        insert_load[i] = 1'b1;
+      end
+      if (hist_second_valid && i == insert_count + 1) begin
+        insert_full_next[i] = 1'b1;
+        insert_entry_next[i] = insert_second;
         insert_load[i] = 1'b1;
       end
     end
-    insert_drop = insert_valid & (insert_count == DEPTH);
+    insert_drop = (hist_first_valid && insert_count == DEPTH) || (hist_second_valid && insert_count + 1 >= DEPTH);
   end
 
   always_ff @(posedge clk) begin

@@ -55,7 +55,9 @@ module tpf_train_frontend
   localparam int IDLE_W = 16;
   localparam int COUNT_W = 4;
 
-  // state of a stream between records, as kept in an entry and in the stream table
+  // State of a stream between records, as kept in an entry and in the stream table. A flush
+  // leaves the partial word in place, so that later lines complete it, and clears pending, so
+  // that a stream which records nothing more is not padded again at its next flush.
   typedef struct packed {
     logic [TAG_W-1:0]  tag;
     logic [LINE_W-1:0] last;
@@ -63,6 +65,7 @@ module tpf_train_frontend
     logic [WORD_W-1:0] word;
     logic [1:0]        slot;
     logic              lap;
+    logic              pending;
   } stream_state_t;
 
   // first stream allocated after an entry's latest record
@@ -138,7 +141,7 @@ module tpf_train_frontend
   logic [LINE_W-1:0]   append_line;
   logic [HASH_W-1:0]   append_hash;
 
-  // stream table, whose entry leaves the top 26 bits unused
+  // stream table, whose entry leaves the top 25 bits unused
   logic                table_read;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0]        table_data;
@@ -261,7 +264,7 @@ module tpf_train_frontend
     end
   end
 
-  assign table_state = stream_state_t'(table_data[101:1]);
+  assign table_state = stream_state_t'(table_data[102:1]);
   assign base = append_from_table ? table_state : entry_base;
   assign base_valid = ~append_from_table | table_data[0];
   assign fresh = ~base_valid | (base.tag != append_hash[HASH_W-1:STREAM_W]);
@@ -280,6 +283,7 @@ module tpf_train_frontend
       append_state.slot = tail_slot + 2'd1;
       append_state.lap = tail_lap;
       append_state.last = append_line;
+      append_state.pending = tail_slot != 2'd2;
       if (tail_slot == 2'd0) begin
         append_state.first = append_line;
       end
@@ -409,6 +413,9 @@ module tpf_train_frontend
   // write-back register
   logic [IDLE_W-1:0] oldest_idle;
   stream_state_t     oldest_state;
+  stream_state_t     leave_state;
+  stream_state_t     writeback_next;
+  logic              writeback_pad;
   successor_t        oldest_successor;
   logic [STREAM_W-1:0] oldest_stream;
 
@@ -436,10 +443,18 @@ module tpf_train_frontend
   end
 
   // with QUIET 1 the only entry can leave in its append cycle, so it leaves with the append
+  assign leave_state = (append_valid && |(append_entry & oldest)) ? append_state : oldest_state;
+
+  always_comb begin
+    writeback_next = leave_state;
+    writeback_next.pending = leave_state.pending & ~oldest_expired;
+  end
+
   always_ff @(posedge clk) begin
     writeback_flush <= oldest_expired;
+    writeback_pad <= oldest_expired & leave_state.pending;
     writeback_stream <= oldest_stream;
-    writeback_state <= (append_valid && |(append_entry & oldest)) ? append_state : oldest_state;
+    writeback_state <= writeback_next;
     writeback_successor <= oldest_successor;
     writeback_in_window <= (oldest_idle <= cfg_learn_window);
   end
@@ -448,7 +463,7 @@ module tpf_train_frontend
   assign table_read = table_claim;
   assign table_write = sweep_active | writeback_valid;
   assign table_write_address = sweep_active ? sweep_row[6:0] : writeback_stream;
-  assign table_write_data = sweep_active ? '0 : {26'd0, writeback_state, 1'b1};
+  assign table_write_data = sweep_active ? '0 : {25'd0, writeback_state, 1'b1};
 
   tpf_regfile_128x64 u_table_low (
     .clk   (clk),
@@ -474,6 +489,7 @@ module tpf_train_frontend
   successor_t        flush_successor;
   logic [POS_W-1:0]  flush_end;
   logic              pad_valid;
+  logic [HASH_W-1:0] pad_owner;
   logic [127:0]      pad_data;
 
   always_comb begin
@@ -510,7 +526,8 @@ module tpf_train_frontend
   end
 
   // a slot 1 word has its last line equal to its first, so both pads repeat the last line
-  assign pad_valid = writeback_valid & writeback_flush & (writeback_state.slot != 2'd0);
+  assign pad_valid = writeback_valid & writeback_pad;
+  assign pad_owner = {writeback_state.tag, writeback_stream};
   assign pad_data = {writeback_state.lap,
                      writeback_state.tag[STREAM_W-1:0],
                      writeback_state.last,
@@ -522,17 +539,13 @@ module tpf_train_frontend
     .clk             (clk),
     .rst             (rst),
     .word_valid      (word_done),
-    .word_stream     (append_hash[STREAM_W-1:0]),
+    .word_owner      (append_hash),
     .word_index      (tail_word),
     .word_data       ({tail_lap, append_hash[2*STREAM_W-1:STREAM_W], append_line, base.last, base.first}),
     .pad_valid       (pad_valid),
-    .pad_stream      (writeback_stream),
+    .pad_owner       (pad_owner),
     .pad_index       (writeback_state.word),
     .pad_data        (pad_data),
-    .insert_valid    (word_done),
-    .insert_line     (base.first),
-    .insert_owner    (append_hash),
-    .insert_word     (tail_word),
     .hist_wr_valid   (hist_wr_valid),
     .hist_wr_stream  (hist_wr_stream),
     .hist_wr_word    (hist_wr_word),
