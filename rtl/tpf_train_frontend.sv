@@ -81,6 +81,7 @@ module tpf_train_frontend
   logic [LINE_W-1:0]   record_line;
   logic [HASH_W-1:0]   record_hash;
   logic [STREAM_W-1:0] record_stream;
+  logic [STREAM_W-1:0] search_stream [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,9 +97,13 @@ module tpf_train_frontend
     end
   end
 
+  // The search compares take two copies of the stream of their own, each for half of the
+  // entries, because the claim enable that follows them fans out to every bit of an entry.
   always_ff @(posedge clk) begin
     record_line <= train_data[63:24];
     record_hash <= train_data[23:2];
+    search_stream[0] <= train_data[8:2];
+    search_stream[1] <= train_data[8:2];
   end
 
   assign record_stream = record_hash[STREAM_W-1:0];
@@ -159,11 +164,11 @@ module tpf_train_frontend
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      hit[e] = entry_valid[e] & (entry_stream[e] == record_stream);
+      hit[e] = entry_valid[e] & (entry_stream[e] == search_stream[e / SLOTS]);
     end
   end
 
-  assign writeback_hit = writeback_valid & (writeback_stream == record_stream);
+  assign writeback_hit = writeback_valid & (writeback_stream == search_stream[1]);
   assign hit_any = |hit;
   assign hit_active = |(hit & entry_active);
   assign hit_quiet = |(hit & ~entry_active);
