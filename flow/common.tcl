@@ -57,7 +57,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 proc read_constraints {} {
   set text ""
   tee -variable text [list read_sdc $::env(LAYOUT_SDC)]
-  set warnings [regexp -all -inline -line {^.*(WARNING|Warning).*$} $text]
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning).*$} $text]
   if {[llength $warnings] > 0} {
     error "[llength $warnings] warnings in the constraints, the first: [lindex $warnings 0]"
   }
@@ -70,7 +70,7 @@ proc check_constraints {report} {
   set file [open $report w]
   puts -nonewline $file $text
   close $file
-  set findings [regexp -all -inline -line {^.*(WARNING|Warning).*$} $text]
+  set findings [regexp -all -inline -line {^.*(?:WARNING|Warning).*$} $text]
   foreach finding $findings {
     puts $finding
   }
