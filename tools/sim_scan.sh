@@ -19,7 +19,7 @@ $SIM sim -f "$DIR/files.f" -f "$DIR/chains.args" --top scan_shift_tb -nospecify 
 status=$?
 end=$(date +%s)
 
-grep -E '^(chain|MISMATCH)' "$LOG" | head -40
+grep -E '^(chain|MISMATCH|ORDER)' "$LOG" | head -60
 last=$(grep -E '^(SCAN|chains:)' "$LOG" | tail -1)
 echo "scan shift: $((end - start)) s, simulator exit $status"
 
