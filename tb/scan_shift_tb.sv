@@ -76,6 +76,22 @@ module scan_shift_tb;
     return sent[source][first] ^ inverted;
   endfunction
 
+  // Flop n of a chain shows at QN the bit that went in n - 1 edges before, inverted n times.
+  int misplaced [CHAINS];
+
+  task automatic check_flop(int chain, int position, logic value, int edge_index, string name);
+    logic want = expected(chain, edge_index, position, position[0]);
+
+    if (value !== want) begin
+      if (misplaced[chain] < REPORTED) begin
+        $display("ORDER chain %0d flop %0d (%s): QN %b, expected %b", chain, position, name, value, want);
+      end
+      misplaced[chain]++;
+    end
+  endtask
+
+  `include "scan_order.svh"
+
   // Which input, lag and polarity a failed output carries, among the listed lengths
   function automatic string diagnose(int chain);
     for (int source = 0; source < CHAINS; source++) begin
@@ -121,6 +137,7 @@ module scan_shift_tb;
       if (length[chain] > longest) longest = length[chain];
       state[chain] = 32'h9e37_79b9 * (chain + 1) ^ 32'h5a5a_0f0f;
       errors[chain] = 0;
+      misplaced[chain] = 0;
     end
 
     // Load every chain and unload it again, so each flop carries a known bit to scan_out.
@@ -142,6 +159,7 @@ module scan_shift_tb;
             errors[chain]++;
           end
         end
+        if (edge_index - 1 == longest) check_order(longest);
       end
       if (edge_index <= cycles) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -153,14 +171,21 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int checked = cycles - length[chain] + 1;
-      if (errors[chain] == 0) begin
+
+      if (errors[chain] == 0 && misplaced[chain] == 0) begin
         $display("chain %2d: %0d flops, %0s, %0d bits checked", chain, length[chain],
                  invert[chain] ? "inverting" : "non-inverting", checked);
-      end else begin
+        continue;
+      end
+      if (errors[chain] > 0) begin
         $display("chain %2d: %0d flops, %0d of %0d bits wrong, %s", chain, length[chain], errors[chain], checked,
                  diagnose(chain));
-        failed++;
       end
+      if (misplaced[chain] > 0) begin
+        $display("chain %2d: %0d of %0d flops hold another bit than their place in the chain list gives", chain,
+                 misplaced[chain], length[chain]);
+      end
+      failed++;
     end
 
     $display("chains: %0d passed, %0d failed", CHAINS - failed, failed);
