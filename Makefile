@@ -82,6 +82,8 @@ clean:
 
 # layout stages
 include flow/layout.mk
+include flow/backend.mk
+include flow/test.mk
 
 # landing checks, as CI runs them
 .PHONY: ci

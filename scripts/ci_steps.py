@@ -17,6 +17,7 @@ STEPS = [
     ("synthesis", "make synth"),
     ("placement", "make place"),
     ("floorplan and scan targets", "make check-floorplan"),
+    ("scan shift through every chain", "make scan-shift"),
     ("equivalence of the placed netlist", "make equiv NETLIST=build/layout/3_place.v"),
     ("early sign-off of the placed design",
      f"signoff run {SIGNOFF_CONFIG} --early build/layout/3_place.def --out build/signoff/ci-early"),
