@@ -51,11 +51,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set block [ord::get_db_block]
 
-# Global route
-#
-# Capacity is cut by a quarter on every layer, as the platform does, for the detailed router's
-# pin access and vias. The M7 bands of the fill buses are routing obstructions from the
-# floorplan, so global and detailed routing leave them free without an adjustment of their own.
+# Report helpers
 proc count_violations {report} {
   set count 0
   if {![file exists $report]} {
@@ -80,7 +76,15 @@ proc write_timing_summary {file} {
 }
 
 if {$step eq "global"} {
-  set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.25}
+  # Global route
+  #
+  # The pin layers M2 to M4 keep the platform's cut of a quarter of their capacity for the detailed
+  # router's pin access. M5 to M7 hold no cell pins and keep less. With a quarter everywhere, the
+  # congestion map overflowed by one track on a few edges of M3, M5 and M6 at the north-west corner
+  # of the history banks, where the macros' obstruction of M1 to M4 leaves M6 the only horizontal
+  # layer, while no layer used over a quarter of its capacity. The M7 bands of the fill buses are
+  # routing obstructions from the floorplan and need no adjustment of their own.
+  set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
