@@ -10,3 +10,9 @@ place_density_50,place,0.052,0.000,-0.006,0,,7305.5
 place_density_70,place,0.113,0.000,-0.007,0,,7255.1
 place_density_70_b,place,0.052,0.000,-0.006,0,,7261.1
 place_4,place,0.053,0.000,-0.007,0,,7498.5
+cts_1,cts,0.0325,0.000,0.0098,,,7513.6
+cts_1_hold_at_route,global_route,0.0237,0.000,0.0103,1,,7616.4
+route_1_m6,global_route,0.0229,0.000,0.0104,4,,7625.3
+route_1_m6,route,0.0317,0.000,0.0065,4,0,7625.3
+route_1,global_route,0.0241,0.000,0.0104,0,,7625.6
+route_1,route,0.0310,0.000,0.0068,0,0,7625.6
