@@ -89,6 +89,8 @@ foreach vt {R L SL} {
   }
 }
 write_verilog -remove_cells $physical_cells [file join $layout_dir 6_final.v]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $layout_dir 6_final.spef]
 
 set summary [open [file join $reports finish_summary.txt] w]
 puts $summary "late_fillers $late_fillers"

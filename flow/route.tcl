@@ -186,8 +186,10 @@ if {[file exists $drc_report]} {
 write_db [file join $layout_dir 5_route.odb]
 write_def [file join $layout_dir 5_route.def]
 
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing
+set spef [file join $layout_dir 5_route.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $spef
+read_spef $spef
 set summary [open [file join $reports detailed_route_summary.txt] w]
 write_timing_summary $summary
 puts $summary "router_violations $violations"

@@ -61,8 +61,10 @@ if {$parasitics eq "auto"} {
   }
 }
 if {$parasitics eq "extract"} {
-  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-  extract_parasitics -for_timing
+  set spef [file rootname $report_file].spef
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
 } elseif {$parasitics eq "estimate"} {
   estimate_parasitics -placement
 } else {
