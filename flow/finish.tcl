@@ -19,6 +19,19 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 read_db [file join $layout_dir 5_route.odb]
 set block [ord::get_db_block]
 
+# A route with violations stops here, and its database stays for a look
+set violations ""
+set file [open [file join $reports detailed_route_summary.txt]]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "router_violations"} {
+    set violations [lindex $line 1]
+  }
+}
+close $file
+if {![string is integer -strict $violations] || $violations > 0} {
+  error "detailed route left '$violations' violations"
+}
+
 # Fill
 #
 # The rows were filled before detailed routing. Any gap left is closed with plain fillers, which

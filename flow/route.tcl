@@ -52,6 +52,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set block [ord::get_db_block]
 
 # Report helpers
+# The global router writes its congestion report only when some edge overflows.
 proc count_violations {report} {
   set count 0
   if {![file exists $report]} {
@@ -177,11 +178,12 @@ check_placement -verbose
 
 # Detailed route
 set drc_report [file join $reports detailed_route_drc.rpt]
+file delete $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set violations [count_violations $drc_report]
+if {![file exists $drc_report]} {
+  error "the router wrote no report of its violations"
 }
+set violations [count_violations $drc_report]
 
 write_db [file join $layout_dir 5_route.odb]
 write_def [file join $layout_dir 5_route.def]
@@ -198,6 +200,3 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
   > [file join $reports detailed_route_setup_paths.txt]
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 \
   > [file join $reports detailed_route_hold_paths.txt]
-if {$violations > 0} {
-  puts "router violations: $violations, listed in $drc_report"
-}
