@@ -51,7 +51,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set block [ord::get_db_block]
 
-# Report helpers
+# Reading and writing reports
 # The global router writes its congestion report only when some edge overflows.
 proc count_violations {report} {
   set count 0
