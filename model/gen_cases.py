@@ -48,11 +48,20 @@ class Case:
     def lines(self, count):
         return [self.line() for _ in range(count)]
 
-    def pc(self):
+    def pc(self, chain_set_bit0=None):
         while True:
             value = self.random.getrandbits(22)
+            if chain_set_bit0 is not None and value & 1 != chain_set_bit0:
+                continue
             if value & 0x7F not in self.streams and value >> 7 & 0x7F:
                 self.streams.add(value & 0x7F)
+                return value
+
+    def other_owner(self, pc):
+        """A PC of the same stream whose owner bits differ, so that it takes the stream over."""
+        while True:
+            value = self.random.getrandbits(15) << 7 | pc & 0x7F
+            if value >> 7 & 0x7F not in (0, pc >> 7 & 0x7F):
                 return value
 
     def write(self, address, data):
@@ -60,6 +69,10 @@ class Case:
 
     def miss(self, gap, line, pc):
         self.events.append((gap, "T", train_record(line, pc)))
+
+    def prefetch_hits(self, count, gap, line, pc):
+        for _ in range(count):
+            self.prefetch_hit(gap, line, pc)
 
     def prefetch_hit(self, gap, line, pc):
         self.events.append((gap, "T", train_record(line, pc, hit=1, prefetch_hit=1)))
@@ -264,11 +277,11 @@ def phase_change():
     return case
 
 
-def late_feedback():
-    case = Case("late_feedback", "feedback 250 cycles after each hop trains the confidence until the hop stops")
+def late_feedback(name="late_feedback", chain_set_bit0=None):
+    case = Case(name, "feedback 250 cycles after each hop trains the confidence until the hop stops")
     case.write(DEGREE, 4)
     case.write(TIMEOUT, 200)
-    a, b = case.pc(), case.pc()
+    a, b = case.pc(chain_set_bit0), case.pc()
     a_lines, b_lines = case.lines(3), case.lines(12)
     case.misses(a_lines, a, gap=3)
     case.misses(b_lines, b, gap=3)
@@ -281,6 +294,121 @@ def late_feedback():
     case.miss(100, a_lines[0], a)
     case.feedback(250, b_lines[6], b, used=0)
     case.miss(100, a_lines[0], a)
+    return case
+
+
+def chain_two_ways():
+    case = Case("chain_two_ways", "A learns B in way 0 and C in way 1; feedback lifts B, which then wins the tie")
+    case.write(DEGREE, 8)
+    case.write(TIMEOUT, 300)
+    a, b, c = case.pc(), case.pc(), case.pc()
+    a_lines, b_lines, c_lines = case.lines(10), case.lines(6), case.lines(6)
+
+    # A ends at (2,2) before B and at (3,0) before C, both at confidence 1
+    case.misses(a_lines[:9], a, gap=3)
+    case.misses(b_lines, b, gap=3)
+    case.miss(300, a_lines[9], a)
+    case.misses(c_lines, c, gap=3)
+
+    # The tie goes to way 0, so A hops into B after (2,2); feedback then raises B to 2. The
+    # confirmations repeat A's last line, which is not appended again, and let B's lines go.
+    case.miss(300, a_lines[0], a)
+    case.prefetch_hits(8, 20, a_lines[0], a)
+    case.feedback(250, b_lines[0], b, used=1)
+
+    # 48 requests of other streams push A and B out of the filter
+    others = [(case.pc(), case.lines(9)) for _ in range(6)]
+    for pc, lines in others:
+        case.misses(lines, pc, gap=3, first_gap=100)
+    for pc, lines in others:
+        case.miss(100, lines[0], pc)
+
+    # B at 2 beats C at 1
+    case.miss(300, a_lines[0], a)
+    case.prefetch_hits(8, 20, a_lines[0], a)
+    return case
+
+
+def filter_every_entry():
+    case = Case("filter_every_entry", "48 requests fill the filter; each line offered again is dropped, the 49th back is not")
+    case.write(DEGREE, 8)
+
+    # A trigger appends its own line after the stream's third word. QUIET is raised so that the
+    # word is not flushed before the last trigger, and the index holds only word 0 for each first line.
+    case.write(QUIET, 600)
+    streams = [(case.pc(), case.lines(9)) for _ in range(7)]
+    for pc, lines in streams:
+        case.misses(lines, pc, gap=3, first_gap=100)
+
+    # 6 streams send 8 requests each, then offer the same 48 lines again
+    for pc, lines in streams[:6]:
+        case.miss(30, lines[0], pc)
+    for pc, lines in streams[:6]:
+        case.miss(30, lines[0], pc)
+
+    # 8 new requests push the first stream's lines out of the filter
+    pc, lines = streams[6]
+    case.miss(30, lines[0], pc)
+    pc, lines = streams[0]
+    case.miss(30, lines[0], pc)
+    return case
+
+
+def contexts_busy():
+    case = Case("contexts_busy", "8 contexts at once: plain, hopping, hop at the trigger, taken-over stream, wrap of laps")
+    case.order_free = True
+    case.write(DEGREE, 8)
+    case.write(TIMEOUT, 4000)
+
+    # each context's stream, trained far enough apart that only the wanted chains are learned
+    plain = [(case.pc(), case.lines(12)) for _ in range(3)]
+    s1, t1 = case.pc(), case.pc()
+    s1_lines, t1_lines = case.lines(6), case.lines(12)
+    s2, t2 = case.pc(), case.pc()
+    s2_lines, t2_lines = case.lines(4), case.lines(12)
+    p3 = case.pc()
+    q3 = case.other_owner(p3)
+    p3_lines, q3_lines = case.lines(18), case.lines(12)
+    s5, t5 = case.pc(), case.pc()
+    s5_lines, t5_lines = case.lines(6), case.lines(12)
+    s7 = case.pc()
+    s7_lines = case.lines(18)
+    late = [(case.pc(), case.lines(12)) for _ in range(2)]
+    probe = case.pc()
+
+    for pc, lines in plain + late:
+        case.misses(lines, pc, gap=3, first_gap=100)
+    case.misses(s7_lines, s7, gap=3, first_gap=100)
+
+    # S1 learns T1 at (1,1), where T1 resumes after a padded word
+    case.misses(t1_lines[:4], t1, gap=3, first_gap=100)
+    case.misses(s1_lines, s1, gap=3, first_gap=300)
+    case.misses(t1_lines[4:], t1, gap=3)
+
+    # S2 ends at (1,0), so a trigger on its fourth line hops at once
+    case.misses(s2_lines, s2, gap=3, first_gap=100)
+    case.misses(t2_lines, t2, gap=3)
+    case.misses(s5_lines, s5, gap=3, first_gap=100)
+    case.misses(t5_lines, t5, gap=3)
+
+    # Q takes P's stream over: Q's words 0 to 3 are followed by P's words 4 and 5 at the same lap
+    case.misses(p3_lines, p3, gap=3, first_gap=100)
+    case.misses(q3_lines, q3, gap=3, first_gap=100)
+
+    # Triggers in consecutive cycles, so contexts 0 to 7 are taken in order. They come from one
+    # probe stream, because the index entry gives the trigger's stream and the probe learns nothing.
+    triggers = [plain[0][1][0], s1_lines[0], s2_lines[3], q3_lines[0], plain[1][1][0], s5_lines[0],
+                plain[2][1][0], s7_lines[9]]
+    for number, line in enumerate(triggers):
+        case.miss(300 if number == 0 else 0, line, probe)
+
+    # Q's context is freed after its 12th line; the next trigger takes it and the one after takes S7's
+    case.prefetch_hits(8, 3, q3_lines[11], q3)
+    for pc, lines in late:
+        case.miss(300, lines[0], pc)
+
+    # the first context still holds its stream, so confirmations let it go on
+    case.prefetch_hits(3, 100, plain[0][1][11], plain[0][0])
     return case
 
 
@@ -346,6 +474,10 @@ CASES = (
     late_feedback,
     filter_duplicates,
     quiet_padding,
+    lambda: late_feedback("late_feedback_even_set", chain_set_bit0=0),
+    chain_two_ways,
+    filter_every_entry,
+    contexts_busy,
 )
 
 
