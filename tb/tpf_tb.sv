@@ -52,6 +52,7 @@ module tpf_tb;
 
   // timing of the specification
   localparam int CREDITS          = 8;
+  localparam int CONTEXTS         = 8;
   localparam int SWEEP_CYCLES     = 256;
   localparam int SWEEP_SLACK      = 16;
   localparam int RESET_REACTION   = 3;
@@ -859,6 +860,7 @@ module tpf_tb;
     for (int s = 0; s < 8; s++) begin
       expect_stream_requests($sformatf("return at %0d cycles", latency), from, first_stream + s, 1, 8, salt);
     end
+    round_robin_check($sformatf("return at %0d cycles", latency), from, first_stream, 8);
     if (requests_since(from) > 0) begin
       start = u_l2.req_cycle[from];
       count = requests_in(start, window);
@@ -870,6 +872,47 @@ module tpf_tb;
       end
     end
   endtask
+
+  // The arbiter goes round the contexts, so a context that keeps offering waits for at most
+  // CONTEXTS - 1 other requests. We allow twice that, for a turn missed while a word is read.
+  function automatic void round_robin_check(input string what, input int from, input int first_stream,
+                                            input int streams);
+    int others[int];
+    int longest;
+    int stream;
+    int last_index[int];
+
+    longest = 0;
+    for (int s = first_stream; s < first_stream + streams; s++) begin
+      last_index[s] = from - 1;
+    end
+    for (int i = from; i < u_l2.req_data.size(); i++) begin
+      stream = int'(pf_stream(u_l2.req_data[i]));
+      if (last_index.exists(stream)) begin
+        last_index[stream] = i;
+      end
+      foreach (last_index[s]) begin
+        if (s != stream && requests_left(s, i) && i - last_index[s] > longest) begin
+          longest = i - last_index[s];
+        end
+      end
+    end
+    note($sformatf("%s: at most %0d requests of others while a stream waited", what, longest));
+    if (longest > 2 * (CONTEXTS - 1)) begin
+      fail($sformatf("%s: a stream with requests left waited through %0d requests of others, limit %0d",
+                     what, longest, 2 * (CONTEXTS - 1)));
+    end
+  endfunction
+
+  // Whether the stream sends again after log index 'at'.
+  function automatic bit requests_left(input int stream, input int at);
+    for (int i = at + 1; i < u_l2.req_data.size(); i++) begin
+      if (int'(pf_stream(u_l2.req_data[i])) == stream) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic test_credits();
     int salt;
@@ -1272,6 +1315,116 @@ module tpf_tb;
     counter_expect(CNT_HIST_WRITES, 1, "miss on another line after a flush");
     counter_expect(CNT_INSERTS, 1, "miss on another line after a flush");
     bench_counters_expect("after the flushes");
+
+    learn_burst();
+    lookup_burst();
+    clear_one_at_a_time();
+  endtask
+
+  task automatic counters_read_all(output logic [31:0] values[16]);
+    for (int i = 0; i < 16; i++) begin
+      counter_read(i, values[i]);
+    end
+  endtask
+
+  // Ten new streams one a cycle: each notes the next as its successor, and all go quiet
+  // together, so nine learning requests leave one a cycle. The queue of 4 cannot take them
+  // all, and each request is either applied or dropped.
+  task automatic learn_burst();
+    logic [31:0] values[16];
+
+    core_wait(300);
+    reg_write(REG_COUNTER_CLEAR, (32'h1 << CNT_CHAIN_LEARNS) | (32'h1 << CNT_CHAIN_DROPS));
+    for (int s = 0; s < 10; s++) begin
+      train_q.push_back(make_record(0, MISS, pc_of(60 + s, 60 + s), line_of(60 + s, 0, 13)));
+    end
+    train_drain(100);
+    core_wait(400);
+    counters_read_all(values);
+    note($sformatf("learning burst of 9: CHAIN_LEARNS %0d, CHAIN_DROPS %0d", values[CNT_CHAIN_LEARNS],
+                   values[CNT_CHAIN_DROPS]));
+    if (values[CNT_CHAIN_LEARNS] + values[CNT_CHAIN_DROPS] != 9) begin
+      fail($sformatf("learning burst of 9: %0d applied and %0d dropped", values[CNT_CHAIN_LEARNS],
+                     values[CNT_CHAIN_DROPS]));
+    end
+    if (values[CNT_CHAIN_DROPS] == 0 || values[CNT_CHAIN_LEARNS] < 4) begin
+      fail($sformatf("learning burst of 9 one a cycle: %0d applied, %0d dropped, expected at least 4 and 1",
+                     values[CNT_CHAIN_LEARNS], values[CNT_CHAIN_DROPS]));
+    end
+  endtask
+
+  // Sixty misses one a cycle need a lookup each and an insert every third, more than the index
+  // takes, so the insert queue fills and inserts take lookups' cycles.
+  task automatic lookup_burst();
+    logic [31:0] earlier[16];
+    logic [31:0] later[16];
+
+    counters_read_all(earlier);
+    for (int i = 0; i < 60; i++) begin
+      train_q.push_back(make_record(0, MISS, pc_of(70, 70), line_of(70, i, 14)));
+    end
+    train_drain(200);
+    core_wait(300);
+    counters_read_all(later);
+    note($sformatf("60 misses a cycle: %0d lookups dropped, %0d inserts written, %0d dropped",
+                   later[CNT_LOOKUP_DROPS] - earlier[CNT_LOOKUP_DROPS], later[CNT_INSERTS] - earlier[CNT_INSERTS],
+                   later[CNT_INSERT_DROPS] - earlier[CNT_INSERT_DROPS]));
+    if (later[CNT_LOOKUP_DROPS] == earlier[CNT_LOOKUP_DROPS]) begin
+      fail("60 misses a cycle dropped no lookup");
+    end
+    if (later[CNT_INSERTS] + later[CNT_INSERT_DROPS] - earlier[CNT_INSERTS] - earlier[CNT_INSERT_DROPS] != 20) begin
+      fail($sformatf("60 misses a cycle: %0d inserts written and %0d dropped, expected 20 in all",
+                     later[CNT_INSERTS] - earlier[CNT_INSERTS], later[CNT_INSERT_DROPS] - earlier[CNT_INSERT_DROPS]));
+    end
+    if (later[CNT_HIST_WRITES] + later[CNT_HIST_DROPS] - earlier[CNT_HIST_WRITES] - earlier[CNT_HIST_DROPS] != 20) begin
+      fail($sformatf("60 misses a cycle: %0d history words written and %0d dropped, expected 20 in all",
+                     later[CNT_HIST_WRITES] - earlier[CNT_HIST_WRITES], later[CNT_HIST_DROPS] - earlier[CNT_HIST_DROPS]));
+    end
+  endtask
+
+  // With the core idle, each COUNTER_CLEAR bit clears its own counter and no other.
+  task automatic clear_one_at_a_time();
+    logic [31:0] earlier[16];
+    logic [31:0] later[16];
+    int          from;
+
+    // a replay and feedback, so that more counters are not zero
+    queue_stream(71, 9, 15, 100);
+    train_drain(200);
+    core_wait(300);
+    from = u_l2.req_data.size();
+    queue_trigger(71, 0, 15, 0);
+    fb_q.push_back({16'd0, line_of(71, 1, 15), 7'd71, 1'b1});
+    fb_q.push_back({16'd0, line_of(71, 2, 15), 7'd71, 1'b0});
+    train_drain(100);
+    core_wait(300);
+    expect_stream_requests("before the clears", from, 71, 1, 8, 15);
+
+    counters_read_all(earlier);
+    for (int i = 0; i < 16; i++) begin
+      if (i != CNT_INSERT_DROPS && i != CNT_HIST_DROPS && i != CNT_HOPS && i != CNT_FILTER_DROPS && earlier[i] == 0) begin
+        fail($sformatf("counter %0d %s is 0 before the clears", i, counter_name[i]));
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      reg_write(REG_COUNTER_CLEAR, 32'h1 << i);
+      counters_read_all(later);
+      for (int j = 0; j < 16; j++) begin
+        if (j <= i && later[j] != 0) begin
+          fail($sformatf("COUNTER_CLEAR bit %0d: counter %0d %s reads %0d, cleared before", i, j, counter_name[j],
+                         later[j]));
+        end else if (j > i && later[j] != earlier[j]) begin
+          fail($sformatf("COUNTER_CLEAR bit %0d: counter %0d %s changed from %0d to %0d", i, j, counter_name[j],
+                         earlier[j], later[j]));
+        end
+      end
+    end
+    records_trained = 0;
+    records_missed = 0;
+    fb_used_sent = 0;
+    fb_unused_sent = 0;
+    pf_total = 0;
+    bench_counters_expect("after clearing one at a time");
   endtask
 
   // ---------------------------------------------------------------------------------------
