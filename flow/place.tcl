@@ -84,6 +84,10 @@ foreach blockage $channels {
   odb::dbBlockage_destroy $blockage
 }
 
+# Port buffers: the AHB inputs feed the bridge's response logic directly, and sign-off wants a
+# buffer between every switching port and its logic
+buffer_ports -inputs -outputs
+
 # Repair at the slow corner with ideal clocks
 estimate_parasitics -placement
 repair_design
