@@ -112,4 +112,23 @@ routing, LVS, slack (36 items, both modes and corners) and clocks (skew 26.6 ps,
   The M7 markers are the stacks' M7 landings, 7.75 by 0.27 um between the reserved bands, and
   every V6 marker lies on an M6 strap (y modulo 12.288 um at 5.0 to 5.3 and 6.2 to 6.5 um).
 
-Not checked: static IR drop and power, which need the workload, and the ECO revision.
+Static IR drop
+--------------
+
+The IR feed points come from the project's script: each rail's bumps on a 50 um array, VSS half
+a pitch off VDD in both axes, 15 pads of 16 um for each rail over the block, and three points on
+every M9 strap under a pad (45 for VDD, 72 for VSS). Sign-off's power check passes at 87.0 mW,
+and its IR check fails on both rails, worst at the same register file of the stream table. The
+same check fed over all 19 M9 pin shapes of each rail shows that the VSS fault is local to the
+grid around that macro and not the bumps' doing, since it hardly moves::
+
+    bumps:     fail drop/VDD: 5.487 % (at most 3), 38.4 mV at u_frontend.u_table_low.u_macro (26.752, 129.264)
+               fail drop/VSS: 31.239 % (at most 3), 219 mV at u_frontend.u_table_low.u_macro (26.752, 128.88)
+    M9 pins:   pass drop/VDD: 2.7049 % (at most 3), 18.9 mV at u_frontend.u_table_low.u_macro (26.752, 129.264)
+               fail drop/VSS: 28.481 % (at most 3), 199 mV at u_frontend.u_table_low.u_macro (26.752, 128.88)
+
+The other register file drops 42 mV on VSS and every other macro 16 mV or less, and the cells in
+the row under the failing macro's south-east corner (30.9, 111.2 um) drop 165 mV. Both register
+files have 88 vias from their M4 supply stripes to the M5 straps on each rail.
+
+Not checked: the ECO revision.
