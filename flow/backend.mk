@@ -19,23 +19,47 @@ define backend_stage
 	$(LAYOUT_ENV) $(1) $(PNR_RUN) $(2) > $(LAYOUT_DIR)/$(3).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(3).log; exit 1; }
 endef
 
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_FILES)
+# Each stage reruns when the hash of its inputs changes, as the layout stages do
+CTS_INPUTS = flow/cts.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_FILES)
+$(LAYOUT_DIR)/4_cts.sha256: $(CTS_INPUTS) FORCE
+	$(call layout_stamp,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha256
 	$(call backend_stage,,flow/cts.tcl,4_cts)
 	@cat $(REPORTS)/cts_summary.txt
 
-$(LAYOUT_DIR)/5_1_global.odb: flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/4_cts.odb
+GLOBAL_ROUTE_INPUTS = flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_FILES)
+$(LAYOUT_DIR)/5_1_global.sha256: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call layout_stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/5_1_global.sha256
 	$(call backend_stage,ROUTE_STEP=global,flow/route.tcl,5_1_global)
 	@cat $(REPORTS)/global_route_summary.txt
 
-$(LAYOUT_DIR)/5_route.odb: flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/5_1_global.odb
+DETAILED_ROUTE_INPUTS = flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_1_global.odb $(LAYOUT_SDC_FILES)
+$(LAYOUT_DIR)/5_route.sha256: $(DETAILED_ROUTE_INPUTS) FORCE
+	$(call layout_stamp,$(DETAILED_ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256
 	$(call backend_stage,ROUTE_STEP=detailed,flow/route.tcl,5_route)
 	@cat $(REPORTS)/detailed_route_summary.txt
 
-$(LAYOUT_DIR)/6_final.odb: flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT_DIR)/5_route.odb
+FINISH_INPUTS = flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC_FILES)
+$(LAYOUT_DIR)/6_final.sha256: $(FINISH_INPUTS) FORCE
+	$(call layout_stamp,$(FINISH_INPUTS))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
 	$(call backend_stage,,flow/finish.tcl,6_final)
 	@cat $(REPORTS)/finish_summary.txt
 
-$(LAYOUT_DIR)/6_final.gds: flow/stream_gds.py $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb
+	@test -s $@
+
+GDS_INPUTS = flow/stream_gds.py $(LAYOUT_DIR)/6_final.def
+$(LAYOUT_DIR)/6_final_gds.sha256: $(GDS_INPUTS) FORCE
+	$(call layout_stamp,$(GDS_INPUTS))
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha256 $(LAYOUT_DIR)/6_final.odb
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(LAYOUT_DIR)/6_final.def -rd gds_file=$@ \
 	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(BACKEND_LEFS)" -rd cell_gds="$(CELL_GDS)" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
