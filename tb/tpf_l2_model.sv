@@ -20,6 +20,9 @@ module tpf_l2_model (
   int latency_max = 6;
   bit returning   = 1'b1;
 
+  // first cycle in which pf_valid is defined, set by the bench when core_rst_n first falls
+  longint judge_from = -1;
+
   // queue state as the L2 sees it
   int     outstanding;
   int     held;
@@ -115,7 +118,7 @@ module tpf_l2_model (
       outstanding = 0;
       held = 0;
       returned_now = 1'b0;
-    end else if (pf_valid === 1'b1) begin
+    end else if (pf_valid === 1'b1 && judge_from >= 0 && cycle >= judge_from) begin
       if (outstanding + int'(returned_now) + int'(returned_before) >= CREDITS) begin
         report($sformatf("request %h sent without a credit in hand (%0d outstanding, %0d returned in the last two cycles)",
                          pf_data, outstanding, int'(returned_now) + int'(returned_before)));

@@ -24,9 +24,10 @@ module tpf_port_checker (
   real core_sample_delay   = 1.0;
   real fabric_sample_delay = 2.4;
 
-  // Outputs are judged only once the first reset has acted.
-  bit core_armed   = 1'b0;
-  bit fabric_armed = 1'b0;
+  // Outputs are judged only once the first reset has acted: the core side from the cycle that
+  // the bench gives (-1 until its reset pin first falls), the AHB side once armed.
+  longint core_judge_from = -1;
+  bit     fabric_armed    = 1'b0;
 
   int    errors;
   string first_error;
@@ -61,7 +62,7 @@ module tpf_port_checker (
   // core outputs
   always @(posedge core_clk) begin
     #(core_sample_delay);
-    if (core_armed) begin
+    if (core_judge_from >= 0 && core_cycle >= core_judge_from) begin
       if ($isunknown(train_ready)) begin
         report($sformatf("core cycle %0d: train_ready unknown", core_cycle));
       end

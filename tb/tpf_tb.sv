@@ -86,6 +86,7 @@ module tpf_tb;
   logic fabric_clk = 1'b0;
   longint core_cycle   = 0;
   longint fabric_cycle = 0;
+  realtime core_edge_time = 0.0;
 
   logic        core_rst_n   = 1'b0;
   logic        fabric_rst_n = 1'b0;
@@ -318,7 +319,15 @@ module tpf_tb;
   int      sweep_cycles = -1;
   bit      reset_pending = 1'b0;
   bit      core_rst_seen_low = 1'b0;
-  bit      ready_checks_on = 1'b0;
+
+  // The core outputs are defined from the third core_clk edge after core_rst_n falls, counting
+  // the first edge that samples the pin. Nothing on them is judged before the first reset.
+  longint  core_reset_acts = -1;
+  longint  core_judge_from = -1;
+
+  function automatic bit core_judged();
+    return core_judge_from >= 0 && core_cycle >= core_judge_from;
+  endfunction
 
   // {stream, line} of every line recorded since the last core reset
   bit recorded[logic [46:0]];
@@ -481,30 +490,30 @@ module tpf_tb;
       // From the cycle after the internal reset starts until the sweep ends, the training
       // and request ports are idle.
       if (reset_pending) begin
-        if (core_cycle >= rst_fall_cycle + RESET_REACTION) begin
+        if (core_reset_acts >= 0 && core_cycle >= core_reset_acts) begin
           if (train_ready === 1'b1 && core_rst_n === 1'b1 && rst_rise_cycle > rst_fall_cycle) begin
             reset_pending = 1'b0;
             ready_rise_cycle = core_cycle;
             ready_rise_time = $realtime;
             sweep_cycles = int'(core_cycle - rst_rise_cycle);
-            if (ready_checks_on && (sweep_cycles < SWEEP_CYCLES || sweep_cycles > SWEEP_CYCLES + SWEEP_SLACK)) begin
+            if (sweep_cycles < SWEEP_CYCLES || sweep_cycles > SWEEP_CYCLES + SWEEP_SLACK) begin
               fail($sformatf("train_ready rose %0d cycles after core_rst_n, not %0d to %0d",
                              sweep_cycles, SWEEP_CYCLES, SWEEP_CYCLES + SWEEP_SLACK));
             end
           end else begin
-            if (ready_checks_on && train_ready !== 1'b0) begin
+            if (train_ready !== 1'b0) begin
               fail($sformatf("train_ready %b during core reset or sweep", train_ready));
             end
-            if (ready_checks_on && pf_valid !== 1'b0) begin
+            if (pf_valid !== 1'b0) begin
               fail($sformatf("pf_valid %b during core reset or sweep", pf_valid));
             end
           end
         end
-      end else if (ready_checks_on && train_ready !== 1'b1) begin
+      end else if (core_judged() && train_ready !== 1'b1) begin
         fail($sformatf("train_ready %b outside reset", train_ready));
       end
 
-      if (pf_valid === 1'b1 && core_rst_n === 1'b1) begin
+      if (pf_valid === 1'b1 && core_rst_n === 1'b1 && core_judged()) begin
         pf_total++;
         if (scoreboard_on && !recorded.exists({pf_stream(pf_data), pf_line(pf_data)})) begin
           fail($sformatf("request %h: line %h never recorded for stream %0d since reset",
@@ -524,6 +533,25 @@ module tpf_tb;
 
   // ---------------------------------------------------------------------------------------
   // resets
+
+  function automatic void core_reset_falls(input longint first_edge);
+    core_reset_acts = first_edge + RESET_REACTION - 1;
+    if (core_judge_from < 0) begin
+      core_judge_from = core_reset_acts;
+      u_check.core_judge_from = core_reset_acts;
+      u_l2.judge_from = core_reset_acts;
+    end
+  endfunction
+
+  // A fall at the instant of an edge that has not run yet may be sampled by that edge or the
+  // next, so the later one is taken.
+  always @(negedge core_rst_n) begin
+    if ($realtime >= core_edge_time + core_period - 0.0005) begin
+      core_reset_falls(core_cycle + 2);
+    end else begin
+      core_reset_falls(core_cycle + 1);
+    end
+  end
 
   task automatic core_reset(input int cycles);
     core_drive_point();
@@ -601,9 +629,7 @@ module tpf_tb;
         fabric_rst_n = 1'b1;
       end
     join
-    u_check.core_armed = 1'b1;
     u_check.fabric_armed = 1'b1;
-    ready_checks_on = 1'b1;
     wait_train_ready(SWEEP_CYCLES * 2);
     note($sformatf("train_ready rose %0d cycles after core_rst_n", sweep_cycles));
   endtask
@@ -1804,9 +1830,7 @@ module tpf_tb;
     core_wait(6);
     both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
     quiet_inputs();
-    u_check.core_armed = 1'b1;
     u_check.fabric_armed = 1'b1;
-    ready_checks_on = 1'b1;
     check_after_both("both resets from a random start", 92, 9);
 
     // stream 93 trained one pass before both resets in mid-traffic
@@ -2245,10 +2269,14 @@ module tpf_tb;
     u_check.core_sample_delay = core_period - sample_skew;
     u_check.fabric_sample_delay = fabric_period - sample_skew;
 
-    // the resets run starts out of reset, from whatever state the design powers up in
+    // The resets run starts out of reset, from whatever state the design powers up in. The
+    // other runs hold core_rst_n low from time 0, so the first edge samples it.
+    core_edge_time = -core_period / 2.0;
     if (test_name == "resets") begin
       core_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
+    end else begin
+      core_reset_falls(1);
     end
 
     $display("INFO: test %s, core_clk %0.3f ns, fabric_clk %0.3f ns with phase %0.3f ns",
@@ -2260,6 +2288,7 @@ module tpf_tb;
         core_clk = ~core_clk;
         if (core_clk) begin
           core_cycle++;
+          core_edge_time = $realtime;
         end
       end
       begin

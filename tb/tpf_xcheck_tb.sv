@@ -222,7 +222,8 @@ module tpf_xcheck_tb;
     fork
       begin
         core_wait(3);
-        u_check.core_armed = 1'b1;
+        u_check.core_judge_from = core_cycle;
+        u_l2.judge_from = core_cycle;
         core_wait(1);
         core_rst_n = 1'b1;
       end
