@@ -91,3 +91,11 @@ $(REPORTS)/power_sources.toml: scripts/ir_sources.py $(LAYOUT_DIR)/6_final.odb
 	$(PYTHON) scripts/ir_sources.py $(LAYOUT_DIR)/6_final.def --output $@
 
 backend-checks: clock-skew slvt-share ir-sources
+
+# picture of the routed layout
+.PHONY: final-picture
+final-picture: $(LAYOUT_DIR)/6_final.png
+$(LAYOUT_DIR)/6_final.png: flow/layout_image.tcl $(LAYOUT_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LAYOUT_DIR)/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 \
+	  $(OPENROAD) -no_splash -exit flow/layout_image.tcl > $(LAYOUT_DIR)/6_final_png.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final_png.log; exit 1; }
