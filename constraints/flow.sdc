@@ -16,6 +16,12 @@ set request_output_delay 470
 set ahb_delay 1000
 set scan_input_delay 530
 set scan_output_delay 470
+
+# Inputs are repaired for hold against 20 ps less than the sign-off modes give them. The port
+# budgets count from a reference register at the mean clock arrival, and sign-off's extraction
+# placed that register 10 ps from where the layout's estimate had it, which left one scan input
+# 3 ps short at FF.
+set input_hold_delay -20
 source [file join $constraints_dir ports.sdc]
 
 source [file join $constraints_dir asynchronous.sdc]

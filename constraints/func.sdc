@@ -20,6 +20,7 @@ set request_output_delay 470
 set ahb_delay 1000
 set scan_input_delay 530
 set scan_output_delay 470
+set input_hold_delay 0
 source [file join $constraints_dir ports.sdc]
 
 source [file join $constraints_dir asynchronous.sdc]

@@ -7,17 +7,19 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set fabric_edge [at_mean_arrival fabric_clk]
 
+# hold side of the input budgets, 0 in the sign-off modes
+
 # training
 set train_inputs [get_ports {train_valid train_data[*]}]
 set_input_delay {*}$core_edge -max $train_input_delay $train_inputs
-set_input_delay {*}$core_edge -min 0 $train_inputs
+set_input_delay {*}$core_edge -min $input_hold_delay $train_inputs
 set_output_delay {*}$core_edge -max $train_output_delay [get_ports train_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports train_ready]
 
 # feedback and credit return
 set side_inputs [get_ports {fb_valid fb_data[*] pf_credit}]
 set_input_delay {*}$core_edge -max $side_input_delay $side_inputs
-set_input_delay {*}$core_edge -min 0 $side_inputs
+set_input_delay {*}$core_edge -min $input_hold_delay $side_inputs
 
 # prefetch request
 set request_outputs [get_ports {pf_valid pf_data[*]}]
@@ -28,7 +30,7 @@ set_output_delay {*}$core_edge -min 0 $request_outputs
 set ahb_inputs [get_ports ahb_* -filter "direction == input"]
 set ahb_outputs [get_ports ahb_* -filter "direction == output"]
 set_input_delay {*}$fabric_edge -max $ahb_delay $ahb_inputs
-set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
+set_input_delay {*}$fabric_edge -min $input_hold_delay $ahb_inputs
 set_output_delay {*}$fabric_edge -max $ahb_delay $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
@@ -42,11 +44,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
 set_input_delay {*}$core_edge -max $scan_input_delay $core_scan_inputs
-set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_input_delay {*}$core_edge -min $input_hold_delay $core_scan_inputs
 set_output_delay {*}$core_edge -max $scan_output_delay $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 
 set_input_delay {*}$fabric_edge -max $scan_input_delay [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_edge -min $input_hold_delay [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_edge -max $scan_output_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]

@@ -18,6 +18,7 @@ set request_output_delay 3000
 set ahb_delay 3000
 set scan_input_delay 3000
 set scan_output_delay 3000
+set input_hold_delay 0
 source [file join $constraints_dir ports.sdc]
 
 source [file join $constraints_dir asynchronous.sdc]
