@@ -42,12 +42,17 @@ set m7_band_period_tracks 192
 set tap_distance 25
 
 # Power grid. M6 and M8 are both horizontal, so each M8 strap lies over an M6 strap of its net
-# (centres 1.2 um apart in both pairs) and the via stacks through M7 stand in their overlap.
+# (centres 1.2 um apart in both pairs) and the via stacks through M7 stand in their overlap, every
+# 1.024 um (16 M7 tracks) and at least 0.2 um clear of a band. A V6 bar cut is as wide as the M6
+# strap, and its rows stand 48 nm apart, since the deck wants 45 nm between V6 cuts. The M5 straps
+# over the macros are twice as dense as the core's, because a macro's current enters its M4 stripes.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 4.32
 set m5_offset 0.5
+set sram_m5_pitch 2.16
+set sram_m5_offset 0.5
 set m6_width 0.288
 set m6_spacing 0.912
 set m6_pitch 12.288
@@ -60,7 +65,10 @@ set m9_width 1.6
 set m9_spacing 1.0
 set m9_pitch 12.288
 set m9_offset 6.0
-set cut_pitch_m6_m8 0.078
+set v6_row_pitch 0.08
+set v7_cut_pitch 0.078
+set m7_stack_pitch 1.024
+set stack_band_margin 0.2
 set cut_pitch_m8_m9 0.114
 
 # Scan
