@@ -377,7 +377,19 @@ width is the square root of 1.6 times the area:
      - 235 x 147
 
 The plan takes 225 by 141 um. The outline is set from the first synthesis
-and fixed at RTL freeze. The stream table entry uses 103 of its 128 bits:
+and fixed at RTL freeze. The first synthesis gave 6,106 um2 of cells, or
+6,860 um2 once the flip-flops are scan flip-flops, so the core is
+(6,860 + 10,393) / 0.52 = 33,180 um2. On the placement grid (0.054 um sites,
+0.27 um rows) that is a core of 230.418 by 143.910 um (4,267 sites by 533
+rows), and with a margin of 2.16 um on every side the die is 234.738 by
+148.230 um (34,795 um2).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 4b16120 (the last change to ``rtl/``), together
+with the outline above. Later RTL changes need a reason from a report, a
+review or a failing test. The stream table entry uses 103 of its 128 bits:
 valid (1), PC tag [21:7] (15), last line (40), the earlier line of a partial
 word (40, the later one being the last line), tail position (5), lap (1) and
 a pending bit (1) that marks a partial word with lines not yet written.
