@@ -41,11 +41,15 @@ set m7_band_period_tracks 192
 # Taps
 set tap_distance 25
 
-# Power grid. M6 and M8 are both horizontal, so each M8 strap lies over an M6 strap of its net
-# (centres 1.2 um apart in both pairs) and the via stacks through M7 stand in their overlap, every
+# Power grid. M6 and M8 are both horizontal, so each M6 strap lies under an M8 strap of its net
+# (centres 2.8 um apart in both pairs) and the via stacks through M7 stand in their overlap, every
 # 1.024 um (16 M7 tracks) and at least 0.2 um clear of a band. A V6 bar cut is as wide as the M6
 # strap, and its rows stand 48 nm apart, since the deck wants 45 nm between V6 cuts. The M5 straps
 # over the macros are twice as dense as the core's, because a macro's current enters its M4 stripes.
+# M8 and M9 carry no signals and spread the bumps' current, so they run at half the M6 pitch and
+# near their widest (M8 1.8 um of at most 2 um, 1 um apart as wide M8 needs). The first M9 pair
+# starts at the core's west edge, because the generator trims M8 to its last via from M9 and the
+# stream-table register files in the north-west corner would lose the stacks beside them.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
@@ -54,17 +58,17 @@ set m5_offset 0.5
 set sram_m5_pitch 2.16
 set sram_m5_offset 0.5
 set m6_width 0.288
-set m6_spacing 0.912
+set m6_spacing 2.512
 set m6_pitch 12.288
 set m6_offset 3.0
-set m8_width 0.7
-set m8_spacing 0.5
-set m8_pitch 12.288
-set m8_offset 2.794
+set m8_width 1.8
+set m8_spacing 1.0
+set m8_pitch 6.144
+set m8_offset 2.244
 set m9_width 1.6
 set m9_spacing 1.0
-set m9_pitch 12.288
-set m9_offset 6.0
+set m9_pitch 6.144
+set m9_offset 0.0
 set v6_row_pitch 0.08
 set v7_cut_pitch 0.078
 set m7_stack_pitch 1.024
