@@ -84,8 +84,18 @@ clean:
 include flow/layout.mk
 include flow/backend.mk
 include flow/test.mk
+include flow/views.mk
 
 # landing checks, as CI runs them
 .PHONY: ci
 ci:
 	python3 scripts/ci_steps.py
+
+# Sign-off from a clean checkout: every stage to GDS and the hand-off views, the sign-off command,
+# then the project's own checks on the final layout. Each part runs even when one before it
+# failed, and the summary lists them all. Only SIGNOFF PASS with every own check passing exits 0;
+# SIGNOFF OPEN (all failures pending), PARTIAL, FAIL or a missing verdict exit 1, because none of
+# them is signed off.
+.PHONY: signoff
+signoff: views
+	SIM=$(SIM) BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT_DIR) scripts/signoff_all.sh

@@ -48,8 +48,12 @@ $(VIEWS_BASE).lef $(VIEWS_BASE).spef &: flow/views.tcl $(BACKEND_SETTINGS) $(FIN
 $(VIEWS_BASE)_%.lib: flow/views.tcl $(BACKEND_SETTINGS) $(FINAL_DB) $(VIEWS_BASE).spef $(LAYOUT_SDC_FILES)
 	$(call views_session,timing,VIEWS_CORNER=$*,timing_$*)
 
-$(VIEWS_BASE)_%.sdc: flow/views.tcl $(BACKEND_SETTINGS) $(FINAL_DB) $(VIEWS_BASE).spef $(LAYOUT_SDC_FILES)
-	$(call views_session,mode,VIEWS_MODE=$*,mode_$*)
+# Mode constraints, each one file with its pieces written in place. The port budgets still count
+# from the mean clock arrival through the sign-off helper that ports.sdc sources.
+$(VIEWS_BASE)_%.sdc: constraints/%.sdc scripts/flatten_sdc.py $(LAYOUT_SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/flatten_sdc.py $< $@ --header "Quartzsite-TPF $* mode, copied from constraints/$*.sdc with its pieces"
+	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
 # Read back: the abstract and netlist in the open timer and router, each model's pins against the
 # netlist's ports, the SPEF on the netlist, and the clock-to-output falling from SS to TT to FF

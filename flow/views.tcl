@@ -1,4 +1,4 @@
-# Hand-off views of the final database, one step a session: abstract, timing or mode
+# Hand-off views of the final database, one step a session: abstract or timing
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
@@ -95,23 +95,4 @@ if {$step eq "timing"} {
   write_timing_model -library_name ${top}_$corner -cell_name $top $model
   require_output $model
   report_checks -path_delay max -to [get_ports {pf_valid pf_data[*]}] -format end -group_path_count 3
-}
-
-# Mode constraints as the timer reads them on the final layout at SS, clocks propagated
-if {$step eq "mode"} {
-  set mode $::env(VIEWS_MODE)
-  set sta_propagate_all_clocks 1
-  read_spef $spef
-  read_sdc [file join $flow_dir .. constraints $mode.sdc]
-  set written [file join $views_dir $top.$mode.sdc.body]
-  write_sdc -map_hpins $written
-  set input [open $written]
-  set body [read $input]
-  close $input
-  file delete $written
-  set output [open [file join $views_dir ${top}_$mode.sdc] w]
-  puts $output "# Quartzsite-TPF $mode mode, from constraints/$mode.sdc on the final layout at SS, clocks propagated"
-  puts -nonewline $output $body
-  close $output
-  require_output [file join $views_dir ${top}_$mode.sdc]
 }
