@@ -241,7 +241,7 @@ def check_chains(design, masters, settings, chains_file, check):
                     continue
                 if component in flops and pin == "SI":
                     found.append((component, pin))
-                elif design.components[component].master.startswith(("BUF", "INV", "HB")):
+                elif design.components[component].master.startswith(("BUF", "INV", "CKINV", "HB")):
                     queue.extend(n for p, n in cells[component].items() if direction(component, p) == "OUTPUT")
         return found
 
