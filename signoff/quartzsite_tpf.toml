@@ -1,4 +1,4 @@
-include = "signoff/quartzsite_tpf.limits.toml"
+include = ["signoff/quartzsite_tpf.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
