@@ -234,12 +234,20 @@ def test_confirmations_follow_each_request_stream():
     assert len(set(streams)) == 3
 
 
+# filter_every_entry measures the filter's depth itself, so it must change with the depth
+DEPTH_CASES = {"filter_every_entry"}
+
+
 def test_cases_do_not_depend_on_latency_or_filter_depth():
     for factory in gen_cases.CASES:
         case = factory()
         requests, counters = gen_cases.check_timing(case)
         for depth in (32, 40):
-            assert case.simulate(filter_depth=depth) == (requests, counters), case.name
+            result = case.simulate(filter_depth=depth)
+            if case.name in DEPTH_CASES:
+                assert result != (requests, counters), case.name
+            else:
+                assert result == (requests, counters), case.name
 
 
 def test_latency_check_fails_on_a_race():
