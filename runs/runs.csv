@@ -17,3 +17,5 @@ route_1_m6,route,0.0317,0.000,0.0065,4,0,7625.3
 route_1,global_route,0.0241,0.000,0.0104,0,,7625.6
 route_1,route,0.0310,0.000,0.0068,0,0,7625.6
 pdn_2,route,0.0337,0.000,0.0089,0,0,
+signoff_0,signoff,0.0359,0.000,0.0043,0,8374,7625.6
+signoff_1,signoff,0.0392,0.000,0.0084,0,0,7923.8
