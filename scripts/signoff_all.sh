@@ -5,7 +5,7 @@ set -uo pipefail
 # Sub-makes take no flags of the caller: a dry run's -n would let every check pass unrun.
 MAKE="make ${CHECK_MAKE_OPTIONS:-}"
 unset MAKEFLAGS MFLAGS
-SIM=${SIM:-poppy}
+SIM=${SIM:?the simulator comes from tools/tools.mk through make signoff}
 BUILD=${BUILD:-build}
 LAYOUT_DIR=${LAYOUT_DIR:-$BUILD/layout}
 SIGNOFF=${SIGNOFF:-signoff}
