@@ -89,3 +89,9 @@ min = 1.0
 [[goal]]
 figure = "bench_first_prefetch_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 234.738 x 148.230 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 34796
