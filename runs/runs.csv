@@ -1,21 +1,21 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
-pdn_m7_vias,pdn,,,,,,
-place_1,place,0.096,0.000,-0.007,0,,7148.5
-place_2_channels_free,place,0.091,0.000,-0.007,0,,7312.6
-place_2_channels_40,place,0.057,0.000,-0.006,0,,7261.0
-place_2,place,0.066,0.000,-0.006,0,,7258.1
-place_3,place,0.056,0.000,-0.007,0,,7261.9
-eco_trial_1,place,0.056,0.000,,,,
-place_density_50,place,0.052,0.000,-0.006,0,,7305.5
-place_density_70,place,0.113,0.000,-0.007,0,,7255.1
-place_density_70_b,place,0.052,0.000,-0.006,0,,7261.1
-place_4,place,0.053,0.000,-0.007,0,,7498.5
-cts_1,cts,0.0325,0.000,0.0098,,,7513.6
-cts_1_hold_at_route,global_route,0.0237,0.000,0.0103,1,,7616.4
-route_1_m6,global_route,0.0229,0.000,0.0104,4,,7625.3
-route_1_m6,route,0.0317,0.000,0.0065,4,0,7625.3
-route_1,global_route,0.0241,0.000,0.0104,0,,7625.6
-route_1,route,0.0310,0.000,0.0068,0,0,7625.6
-pdn_2,route,0.0337,0.000,0.0089,0,0,
-signoff_0,signoff,0.0359,0.000,0.0043,0,8374,7625.6
-signoff_1,signoff,0.0392,0.000,0.0084,0,0,7923.8
+revision,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+quartzsite_tpf,pdn_m7_vias,pdn,,,,,,
+quartzsite_tpf,place_1,place,0.096,0.000,-0.007,0,,7148.5
+quartzsite_tpf,place_2_channels_free,place,0.091,0.000,-0.007,0,,7312.6
+quartzsite_tpf,place_2_channels_40,place,0.057,0.000,-0.006,0,,7261.0
+quartzsite_tpf,place_2,place,0.066,0.000,-0.006,0,,7258.1
+quartzsite_tpf,place_3,place,0.056,0.000,-0.007,0,,7261.9
+quartzsite_tpf,eco_trial_1,place,0.056,0.000,,,,
+quartzsite_tpf,place_density_50,place,0.052,0.000,-0.006,0,,7305.5
+quartzsite_tpf,place_density_70,place,0.113,0.000,-0.007,0,,7255.1
+quartzsite_tpf,place_density_70_b,place,0.052,0.000,-0.006,0,,7261.1
+quartzsite_tpf,place_4,place,0.053,0.000,-0.007,0,,7498.5
+quartzsite_tpf,cts_1,cts,0.0325,0.000,0.0098,,,7513.6
+quartzsite_tpf,cts_1_hold_at_route,global_route,0.0237,0.000,0.0103,1,,7616.4
+quartzsite_tpf,route_1_m6,global_route,0.0229,0.000,0.0104,4,,7625.3
+quartzsite_tpf,route_1_m6,route,0.0317,0.000,0.0065,4,0,7625.3
+quartzsite_tpf,route_1,global_route,0.0241,0.000,0.0104,0,,7625.6
+quartzsite_tpf,route_1,route,0.0310,0.000,0.0068,0,0,7625.6
+quartzsite_tpf,pdn_2,route,0.0337,0.000,0.0089,0,0,
+quartzsite_tpf,signoff_0,signoff,0.0359,0.000,0.0043,0,8374,7625.6
+quartzsite_tpf,signoff_1,signoff,0.0392,0.000,0.0084,0,0,7923.8
