@@ -1,8 +1,10 @@
 # Scan stitch by location, after a global placement. Sourced by the placement stage.
 #
-# Chains 0 to 14 take the core_clk flops and chain 15 the fabric_clk flops. Each chain follows a
-# serpentine over the die, so neighbours in a chain are neighbours on the die. SDFH has QN only,
-# so every stage inverts the data that it shifts.
+# Chains 0 to 14 take the core_clk flops and chain 15 the fabric_clk flops. Flops are taken clock
+# gate by clock gate, each gate's flops along a serpentine and the gates in the serpentine order
+# of their centres, so that a hop's two flops share a branch of the tree. Hops between gates needed
+# hold buffers on 30% of them (the tree balances gated branches coarsely), hops under one gate on
+# 1%. SDFH has QN only, so every stage inverts the data that it shifts.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -53,6 +55,54 @@ proc serpentine {insts} {
   }
   set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
   return [lmap item $keyed {lindex $item 3}]
+}
+
+# Clock gate above a flop, or the clock port for an ungated one
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} { return [$gate getName] }
+    set input [$gate findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Gate by gate: each gate's flops in serpentine order, the gates in the serpentine order of their
+# flops' centre
+proc gated_serpentine {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set strip [expr {round($::serpentine_strip * $::dbu)}]
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [location $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set row [expr {$sum_y / [llength $members] / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $gate $members]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+  set order {}
+  foreach item $keyed {
+    lappend order {*}[serpentine [lindex $item 3]]
+  }
+  return $order
 }
 
 proc is_first_stage {inst} {
@@ -134,8 +184,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Balanced core chains along the serpentine, and the fabric chain
-set core_order [serpentine $core_flops]
+# Balanced core chains along the gated serpentine, and the fabric chain
+set core_order [gated_serpentine $core_flops]
 set total [llength $core_order]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -143,7 +193,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
   lappend chains [list $chain core_clk [fix_chain_end [lrange $core_order $first $last]]]
 }
-lappend chains [list $fabric_chain fabric_clk [fix_chain_end [serpentine $fabric_flops]]]
+lappend chains [list $fabric_chain fabric_clk [fix_chain_end [gated_serpentine $fabric_flops]]]
 
 set report [open [file join $layout_dir scan_chains.txt] w]
 puts $report "# Scan chains in shift order, from scan_in to scan_out. Each chain opens with a line"
@@ -151,6 +201,7 @@ puts $report "# 'chain INDEX CLOCK LENGTH' and lists its flop instances, one a l
 puts $report "# Every flop is an SDFH, which drives QN into the next scan input, so a bit shifted"
 puts $report "# through n flops leaves inverted n times. Names are hierarchical, without escapes."
 set wire_length 0
+set gate_hops 0
 foreach entry $chains {
   lassign $entry chain clock flops
   set net [input_net "scan_in\[$chain\]"]
@@ -167,6 +218,7 @@ foreach entry $chains {
       lassign [location $previous] x0 y0
       lassign [location $inst] x1 y1
       set wire_length [expr {$wire_length + abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {[clock_gate $previous] ne [clock_gate $inst]} { incr gate_hops }
     }
     set previous $inst
   }
@@ -178,4 +230,5 @@ foreach entry $chains {
   puts "chain $chain: $clock, [llength $flops] flops"
 }
 close $report
-puts [format "scan chains: %d, flop-to-flop wire %.0f um" [llength $chains] [expr {double($wire_length) / $dbu}]]
+puts [format "scan chains: %d, flop-to-flop wire %.0f um, %d hops between clock gates" [llength $chains] \
+  [expr {double($wire_length) / $dbu}] $gate_hops]
