@@ -460,6 +460,90 @@ def quiet_padding():
     return case
 
 
+def lap_wrap_last_context():
+    case = Case("lap_wrap_last_context", "seven contexts held at DEGREE, the last one replays across a wrap of laps")
+    case.order_free = True
+    case.write(DEGREE, 8)
+    case.write(TIMEOUT, 4000)
+    held = [(case.pc(), case.lines(12)) for _ in range(7)]
+    wrapped = case.pc()
+    wrapped_lines = case.lines(30)
+    probe = case.pc()
+    for pc, lines in held:
+        case.misses(lines, pc, gap=3, first_gap=100)
+
+    # 30 lines: words 0 and 1 are written again at lap 1, word 2 keeps lap 0
+    case.misses(wrapped_lines, wrapped, gap=3, first_gap=100)
+
+    # Seven triggers take contexts 0 to 6, each left holding 8 unconfirmed requests, and the
+    # eighth takes context 7 at word 7. It sends lines 22 to 29 across the wrap and stops at word 2.
+    triggers = [lines[0] for _, lines in held] + [wrapped_lines[21]]
+    for number, line in enumerate(triggers):
+        case.miss(300 if number == 0 else 0, line, probe)
+    return case
+
+
+def flush_beside_full_word():
+    case = Case("flush_beside_full_word", "a padded word flushed in or near the cycle of another stream's full word")
+    case.write(DEGREE, 8)
+    probe = case.pc()
+    padded = []
+
+    # B's two lines go quiet and are flushed as {b0, b1, b1} about QUIET cycles after b1. A's
+    # third line completes A's word at an offset that moves by one cycle from trial to trial, so
+    # that one trial puts both words into the history writer in the same cycle.
+    for offset in range(-4, 5):
+        a, b = case.pc(), case.pc()
+        a_lines, b_lines = case.lines(3), case.lines(2)
+        case.misses(a_lines[:2], a, gap=3, first_gap=100)
+        case.misses(b_lines, b, gap=3, first_gap=40)
+        case.miss(64 + offset - 1, a_lines[2], a)
+        padded.append(b_lines)
+
+    # each padded word's first line must be in the index and replay b1
+    for number, b_lines in enumerate(padded):
+        case.miss(300 if number == 0 else 100, b_lines[0], probe)
+    return case
+
+
+def feedback_burst():
+    case = Case("feedback_burst", "three feedback records in consecutive cycles meet a full confidence queue")
+    case.write(DEGREE, 4)
+    case.write(TIMEOUT, 200)
+    a, b = case.pc(), case.pc()
+    a_lines, b_lines = case.lines(3), case.lines(24)
+    case.misses(a_lines, a, gap=3)
+    case.misses(b_lines, b, gap=3)
+
+    # three replays of A each log a hop into B
+    for _ in range(3):
+        case.miss(300, a_lines[0], a)
+
+    # Two raise B from 1 to 3. The third finds both still waiting and is dropped, so B's last
+    # requests carry confidence 3 and not 2.
+    case.feedback(300, b_lines[0], b, used=1)
+    case.feedback(0, b_lines[1], b, used=1)
+    case.feedback(0, b_lines[2], b, used=0)
+    case.miss(300, a_lines[0], a)
+    return case
+
+
+def learn_burst():
+    case = Case("learn_burst", "six learning requests in consecutive cycles; the sixth meets a full queue")
+    case.write(DEGREE, 8)
+    pcs = [case.pc() for _ in range(7)]
+    lines = [case.lines(1) for _ in range(7)]
+
+    # each stream notes the next one, and all expire in consecutive cycles
+    for pc, stream_lines in zip(pcs, lines):
+        case.misses(stream_lines, pc, gap=0)
+
+    # Each stream ends where it starts, so a trigger on the first hops at once along the five
+    # transitions learned and stops in the sixth stream, whose own one was dropped.
+    case.miss(300, lines[0][0], pcs[0])
+    return case
+
+
 CASES = (
     first_prefetch,
     chain_back_to_back,
@@ -478,6 +562,10 @@ CASES = (
     chain_two_ways,
     filter_every_entry,
     contexts_busy,
+    lap_wrap_last_context,
+    flush_beside_full_word,
+    feedback_burst,
+    learn_burst,
 )
 
 
