@@ -2,6 +2,7 @@
 """Writes the directed vectors in tests/cases from the reference model."""
 
 import argparse
+import dataclasses
 import pathlib
 import random
 import sys
@@ -37,6 +38,8 @@ class Case:
         self.sets = set()
         self.streams = set()
         self.order_free = False
+        # the chain table stays idle, where a read-modify-write takes exactly 3 cycles
+        self.idle_chain_table = False
 
     def line(self):
         while True:
@@ -530,6 +533,7 @@ def feedback_burst():
 
 def learn_burst():
     case = Case("learn_burst", "six learning requests in consecutive cycles; the sixth meets a full queue")
+    case.idle_chain_table = True
     case.write(DEGREE, 8)
     pcs = [case.pc() for _ in range(7)]
     lines = [case.lines(1) for _ in range(7)]
@@ -579,6 +583,8 @@ def check_timing(case):
     """Raise if any latency variant changes the expected requests or counters."""
     requests, counters = case.simulate()
     for timing in TIMING_VARIANTS[1:]:
+        if case.idle_chain_table:
+            timing = dataclasses.replace(timing, update=3)
         other_requests, other_counters = case.simulate(timing)
         if comparable(case, other_requests) != comparable(case, requests) or other_counters != counters:
             raise AssertionError(f"{case.name}: outcome depends on latency ({timing})")

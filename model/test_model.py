@@ -151,11 +151,12 @@ def test_chain_updates_take_three_cycles_each():
         model.queue_learn(PC_A + (number << 8), (0, 2), PC_B, (0, 0))
     assert len(model.learn_queue) == 4 and model.counters[EV["CHAIN_DROPS"]] == 2
     written = []
-    for cycle in range(12):
+    for cycle in range(13):
         model.cycle = cycle
         model.step_updates()
+        model.queued_now = []
         written.append(model.counters[EV["CHAIN_LEARNS"]])
-    assert written == [0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 4]
+    assert written == [0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 4]
 
     # a chain read in the write cycle holds the write back
     model = Model()
@@ -164,6 +165,7 @@ def test_chain_updates_take_three_cycles_each():
     for cycle in range(6):
         model.cycle = cycle
         model.step_updates()
+        model.queued_now = []
     assert model.counters[EV["CHAIN_LEARNS"]] == 1 and model.update is None
 
 

@@ -181,6 +181,7 @@ class Model:
         self.prefer_confidence = False
         self.chain_read_cycles = set()
         self.flushed_this_cycle = False
+        self.queued_now = []        # update queues that took an entry in this cycle
         self.pending = {}
         self.requests = []
         self.cycle = 0
@@ -408,13 +409,21 @@ class Model:
             self.count("CHAIN_DROPS")
         else:
             self.learn_queue.append((pred, end, succ, start))
+            self.queued_now.append(self.learn_queue)
+
+    def update_ready(self, queue):
+        # a request is read at the earliest in the cycle after it was queued, so one that finds
+        # the table idle is written 3 cycles after it arrived
+        return len(queue) > sum(1 for other in self.queued_now if other is queue)
 
     def step_updates(self):
         """One read-modify-write at a time, in cycles without a chain read; the queues take turns."""
         if self.update is None:
-            if self.cycle in self.chain_read_cycles or not (self.learn_queue or self.confidence_queue):
+            learn_ready = self.update_ready(self.learn_queue)
+            confidence_ready = self.update_ready(self.confidence_queue)
+            if self.cycle in self.chain_read_cycles or not (learn_ready or confidence_ready):
                 return
-            use_confidence = bool(self.confidence_queue) and (not self.learn_queue or self.prefer_confidence)
+            use_confidence = confidence_ready and (not learn_ready or self.prefer_confidence)
             self.prefer_confidence = not use_confidence
             self.update = (self.confidence_queue if use_confidence else self.learn_queue,
                            self.cycle + self.timing.update - 1)
@@ -483,6 +492,7 @@ class Model:
                 self.count("CHAIN_DROPS")
             else:
                 self.confidence_queue.append((stream, hop[1], hop[2], used))
+                self.queued_now.append(self.confidence_queue)
             return
 
     # replay
@@ -647,6 +657,7 @@ class Model:
         while self.cycle <= last + drain:
             self.lookup_line = None
             self.flushed_this_cycle = False
+            self.queued_now = []
             for action, args in self.pending.pop(self.cycle, []):
                 action(*args)
             self.credits += self.credit_returns.pop(self.cycle, 0)
