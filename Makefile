@@ -85,6 +85,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/test.mk
 include flow/views.mk
+include eco/eco.mk
 
 # landing checks, as CI runs them
 .PHONY: ci
