@@ -153,9 +153,10 @@ def utilization(design, masters):
     return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
-def check_pins(design, settings, check):
+def check_pins(design, settings, check, pin_sides=()):
     die = design.die
     middle = (die[0] + die[2]) / 2
+    edges = list(pin_sides) + PIN_EDGES
     counts = {}
     for pin in design.pins.values():
         if pin.net in ("VDD", "VSS"):
@@ -172,16 +173,40 @@ def check_pins(design, settings, check):
                 edge = "north"
             elif abs(y0 - die[1]) <= GRID:
                 edge = "south"
-        wanted = next((side for prefix, side in PIN_EDGES if pin.name.startswith(prefix)), None)
-        check.expect(wanted is not None, f"pin {pin.name} has no edge in the plan")
-        check.expect(edge == wanted, f"pin {pin.name} is on the {edge} edge, wanted {wanted}")
-        layer = settings["pin_layer_vertical"] if wanted == "north" else settings["pin_layer_horizontal"]
+        wanted = next((side for prefix, side in edges if pin.name.startswith(prefix)), None)
+        if not check.expect(wanted is not None, f"pin {pin.name} has no edge in the plan"):
+            continue
+        # a side may name the half of its edge, such as south-west
+        side, _, half = wanted.partition("-")
+        check.expect(edge == side, f"pin {pin.name} is on the {edge} edge, wanted {side}")
+        if half and edge == side:
+            if side in ("north", "south"):
+                centre, low, high = pin.x, die[0], die[2]
+            else:
+                centre, low, high = pin.y, die[1], die[3]
+            first_half = centre < (low + high) / 2
+            check.expect(first_half == (half in ("west", "south")),
+                         f"pin {pin.name} is not in the {half} half of the {side} edge")
+        layer = settings["pin_layer_vertical"] if side in ("north", "south") else settings["pin_layer_horizontal"]
         check.expect(pin.layer == layer, f"pin {pin.name} is on {pin.layer}, wanted {layer}")
         counts[edge] = counts.get(edge, 0) + 1
     clock = design.pins.get("core_clk")
     if check.expect(clock is not None and clock.x is not None, "core_clk is not placed"):
         check.expect(abs(clock.x - middle) <= 1.0, f"core_clk at x {clock.x:.2f}, middle {middle:.2f}")
     print(f"pins: {counts}")
+
+
+SIDES = ("west", "east", "north", "south")
+HALVES = {"west": ("south", "north"), "east": ("south", "north"), "north": ("west", "east"),
+          "south": ("west", "east")}
+
+
+def pin_side(text):
+    prefix, _, side = text.partition("=")
+    edge, _, half = side.partition("-")
+    if not prefix or edge not in SIDES or (half and half not in HALVES[edge]):
+        raise argparse.ArgumentTypeError(f"'{text}' is not PREFIX=SIDE, with a side such as south or south-west")
+    return prefix, side
 
 
 def check_layers(design, settings, check):
@@ -305,6 +330,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--chains", help="chain list written by the stitch")
+    parser.add_argument("--pin-side", type=pin_side, action="append", default=[],
+                        help="PREFIX=SIDE for pins whose side differs from the plan's, such as pf_=south-west")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
@@ -331,7 +358,7 @@ def main():
 
     placed = read_def(args.placed)
     check_macros(placed, masters, settings, check)
-    check_pins(placed, settings, check)
+    check_pins(placed, settings, check, args.pin_side)
     check_layers(placed, settings, check)
     check_chains(placed, masters, settings, args.chains, check)
 
