@@ -6,6 +6,7 @@ import sys
 import time
 
 SIGNOFF_CONFIG = "signoff/quartzsite_tpf.toml"
+ECO_CONFIG = "signoff/quartzsite_tpf_eco.toml"
 
 STEPS = [
     ("lint", "make lint"),
@@ -21,6 +22,10 @@ STEPS = [
     ("equivalence of the placed netlist", "make equiv NETLIST=build/layout/3_place.v"),
     ("early sign-off of the placed design",
      f"signoff run {SIGNOFF_CONFIG} --early build/layout/3_place.def --out build/signoff/ci-early"),
+    ("revision's pins on the placed design", "make eco-trial"),
+    ("revision's floorplan and pin sides", "make eco-trial-check"),
+    ("early sign-off of the revision's placed trial",
+     f"signoff run {ECO_CONFIG} --early build/eco_trial/1_pins.def --out build/signoff/eco_ci_early"),
 ]
 
 
