@@ -325,6 +325,92 @@ The chain loop (chain read, next-stream selection, next chain address) is one
 SRAM read plus one cycle of logic with a register between them, so a context
 can hop every 2 cycles.
 
+Chain updates
+~~~~~~~~~~~~~
+
+A chain update (a learning request or a confidence update) takes the chain
+macros twice, for its read and for its write, and each needs a cycle in which
+no context read is granted. With no context reads a request is written 3
+cycles after it arrives, and the next update starts in the cycle after that
+write. The two queues and their turns (see Load beyond the budget) then bound
+the wait. The worst case for a learning request is to find 3 requests ahead
+of it while a confidence update starts in its own cycle. It then waits for
+that update, the 3 learning requests and the 3 confidence updates that take
+turns with them, so its own write comes 8 x 3 - 1 = 23 cycles after it
+arrived. A confidence update waits at most 11 cycles (a learning update in
+flight, the one confidence update ahead, one learning turn and its own).
+Every cycle in which a context read is granted while the updater waits adds
+one cycle. Reads that never pause can therefore hold an update back without
+limit, and requests that arrive meanwhile meet a full queue and are dropped.
+
+We measure this with ``make -f tb/chain_load.mk chain-load``, which runs
+every testbench run in the four-state simulator (seed 1) with a probe bound
+into the design. The probe times each update from the cycle it arrives to its
+write and counts the cycles in which a read held it back. It checks that the
+``CHAIN_LEARNS`` and ``CHAIN_DROPS`` events match the writes and drops that
+it saw, that no update waits longer than 23 cycles, and that the workload,
+vectors and core_reset runs drop no chain update.
+
+.. list-table:: Chain updates in the testbench runs
+   :header-rows: 1
+   :widths: 16 20 22 20 22
+
+   * - Run
+     - Learning requests written, dropped
+     - Confidence updates written, not applicable, dropped
+     - Longest wait, learning and confidence (cycles)
+     - Cycles with a chain read granted
+   * - workload
+     - 0, 0
+     - 0, 0, 0
+     - none
+     - 6 of 3,708
+   * - credits
+     - 28, 4
+     - 0, 0, 0
+     - 11, none
+     - 18 of 1,979
+   * - registers
+     - 8, 3
+     - 0, 0, 0
+     - 11, none
+     - 3 of 13,480
+   * - vectors
+     - 8, 0
+     - 0, 0, 0
+     - 3, none
+     - 9 of 3,237
+   * - core_reset
+     - 1, 0
+     - 0, 0, 0
+     - 3, none
+     - 2 of 1,526
+   * - random
+     - 206, 2
+     - 36, 0, 0
+     - 12, 6
+     - 1,917 of 10,458
+
+The latency, fabric_reset and resets runs make no chain update. The workload
+run makes none either. Each of its 6 streams records at least every 12th
+cycle, so none goes quiet before the pattern ends, and each stream's own record clears its note
+of a successor, so the flushes after the pattern learn nothing. It takes no
+hop and sends no feedback, so the power figure, which comes from this run,
+carries no chain update activity. Its only dropped work is 44 lookups
+(``LOOKUP_DROPS``) in the first round, where all 144 records are demand
+misses and the inserts (one per 3 lines) find the insert queue full and take
+lookups' cycles. ``INSERT_DROPS``, ``HIST_DROPS``, ``CHAIN_DROPS`` and
+``FILTER_DROPS`` stay 0.
+
+Every learning request dropped in the other runs came in a burst of 6 to 9
+requests within 12 cycles, from streams that went quiet in consecutive
+cycles, and no context read was granted in those 12 cycles. These are the
+overflows described under Load beyond the budget, and no confidence update
+was dropped. The longest wait, 12 cycles in the random run, includes 1 cycle
+held back by a read. The random run in the two-state simulator that sign-off
+uses draws other stimulus (142 learning requests, all written), and there the
+longest wait is 15 cycles, 3 of them held back by reads.
+
 Sizes and margins
 -----------------
 
