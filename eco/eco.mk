@@ -87,13 +87,19 @@ $(ECO_DIR)/scan_chains.txt: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(ECO_BASE_DIR)/scan_chains.txt $@ || cp $(ECO_BASE_DIR)/scan_chains.txt $@
 
-.PHONY: eco eco-skew eco-check-floorplan eco-equiv eco-trial eco-trial-check
+.PHONY: eco eco-skew eco-count eco-check-floorplan eco-equiv eco-trial eco-trial-check
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/scan_chains.txt
 
 # Checks on the final layout. The skew check runs the base's rule on the revision's database, and
 # -o keeps make from tracing that database back through the base's stages.
 eco-skew: $(ECO_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/6_final.odb clock-skew LAYOUT_DIR=$(ECO_DIR)
+
+# The specification lets the revision add, resize or move at most 3% of the base's instances.
+ECO_CHANGE_LIMIT_PCT = 3
+eco-count: $(ECO_DIR)/6_final.def
+	$(PYTHON) eco/count_changes.py --base $(ECO_BASE_DIR)/6_final.def --revision $(ECO_DIR)/6_final.def \
+	  --limit-pct $(ECO_CHANGE_LIMIT_PCT)
 
 ECO_PIN_SIDES = --pin-side pf_=south-west
 eco-check-floorplan: $(ECO_DIR)/6_final.def $(ECO_DIR)/scan_chains.txt
