@@ -112,13 +112,9 @@ module tpf_l2_model (
 
     #(sample_delay);
 
-    // the L2 queue shares core_rst_n
-    if (!rst_n) begin
-      due.delete();
-      outstanding = 0;
-      held = 0;
-      returned_now = 1'b0;
-    end else if (pf_valid === 1'b1 && judge_from >= 0 && cycle >= judge_from) begin
+    // Requests still leave in the cycles before the internal reset acts, so they are logged
+    // and held to the credits before the queue, which shares core_rst_n, is cleared.
+    if (pf_valid === 1'b1 && judge_from >= 0 && cycle >= judge_from) begin
       if (outstanding + int'(returned_now) + int'(returned_before) >= CREDITS) begin
         report($sformatf("request %h sent without a credit in hand (%0d outstanding, %0d returned in the last two cycles)",
                          pf_data, outstanding, int'(returned_now) + int'(returned_before)));
@@ -135,6 +131,12 @@ module tpf_l2_model (
       end else begin
         held++;
       end
+    end
+    if (!rst_n) begin
+      due.delete();
+      outstanding = 0;
+      held = 0;
+      returned_now = 1'b0;
     end
   end
 

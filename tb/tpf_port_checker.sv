@@ -32,6 +32,12 @@ module tpf_port_checker (
   int    errors;
   string first_error;
 
+  // fabric_clk edges since fabric_rst_n last changed, counting the first edge that samples it
+  int fabric_low_edges  = 0;
+  int fabric_high_edges = 0;
+  int fabric_last_low   = 0;
+  bit fabric_reset_seen = 1'b0;
+
   // AHB bus state
   bit data_phase;
   bit data_phase_write;
@@ -75,10 +81,43 @@ module tpf_port_checker (
     end
   end
 
+  // The bridge's internal reset starts at the second edge after the pin falls and ends at the
+  // second edge after it rises, and the port acts on it from the next edge. From the third edge
+  // after the fall until the first address phase after the reset, the port must read as idle.
+  function automatic bit fabric_in_reset();
+    if (!fabric_reset_seen) begin
+      return 1'b0;
+    end
+    if (fabric_low_edges > 0) begin
+      return fabric_low_edges >= 3;
+    end
+    return fabric_last_low >= 3 && fabric_high_edges <= 2;
+  endfunction
+
   // AHB outputs and response shape
   always @(posedge fabric_clk) begin
+    if (fabric_rst_n === 1'b0) begin
+      fabric_low_edges++;
+      fabric_high_edges = 0;
+      fabric_reset_seen = 1'b1;
+    end else begin
+      if (fabric_low_edges > 0) begin
+        fabric_last_low = fabric_low_edges;
+      end
+      fabric_low_edges = 0;
+      fabric_high_edges++;
+    end
+
     #(fabric_sample_delay);
-    if (!fabric_rst_n) begin
+    if (fabric_in_reset()) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        report($sformatf("fabric cycle %0d: bridge in reset (%0d edges after the pin fell, %0d after it rose) but hreadyout %b hresp %b",
+                         fabric_cycle, fabric_low_edges, fabric_high_edges, ahb_hreadyout, ahb_hresp));
+      end
+    end
+
+    // An address phase that ends at the first or second edge after the rise is ignored.
+    if (!fabric_rst_n || (fabric_reset_seen && fabric_high_edges <= 1)) begin
       data_phase = 1'b0;
       error_first = 1'b0;
     end else if (fabric_armed) begin

@@ -320,6 +320,12 @@ module tpf_tb;
   bit      reset_pending = 1'b0;
   bit      core_rst_seen_low = 1'b0;
 
+  // Until the internal reset acts the ports run on, so a reset that falls while they are live
+  // leaves a window of requests and accepted records that is judged like any other cycle.
+  bit      window_live = 1'b0;
+  int      window_requests = 0;
+  int      window_records = 0;
+
   // The core outputs are defined from the third core_clk edge after core_rst_n falls, counting
   // the first edge that samples the pin. Nothing on them is judged before the first reset.
   longint  core_reset_acts = -1;
@@ -472,6 +478,9 @@ module tpf_tb;
         if (!core_rst_seen_low) begin
           rst_fall_cycle = core_cycle;
           rst_fall_time = $realtime;
+          window_live = !reset_pending && core_judged();
+          window_requests = 0;
+          window_records = 0;
           reset_pending = 1'b1;
         end
         core_rst_seen_low = 1'b1;
@@ -490,7 +499,15 @@ module tpf_tb;
       // From the cycle after the internal reset starts until the sweep ends, the training
       // and request ports are idle.
       if (reset_pending) begin
-        if (core_reset_acts >= 0 && core_cycle >= core_reset_acts) begin
+        if (in_reset_window()) begin
+          if (train_ready !== 1'b1) begin
+            fail($sformatf("train_ready %b in cycle %0d after core_rst_n fell, before the internal reset acts",
+                           train_ready, core_cycle - rst_fall_cycle));
+          end
+          if (train_valid === 1'b1 && train_ready === 1'b1) begin
+            window_records++;
+          end
+        end else if (core_reset_acts >= 0 && core_cycle >= core_reset_acts) begin
           if (train_ready === 1'b1 && core_rst_n === 1'b1 && rst_rise_cycle > rst_fall_cycle) begin
             reset_pending = 1'b0;
             ready_rise_cycle = core_cycle;
@@ -513,7 +530,10 @@ module tpf_tb;
         fail($sformatf("train_ready %b outside reset", train_ready));
       end
 
-      if (pf_valid === 1'b1 && core_rst_n === 1'b1 && core_judged()) begin
+      if (pf_valid === 1'b1 && core_judged() && (core_rst_n === 1'b1 || in_reset_window())) begin
+        if (in_reset_window()) begin
+          window_requests++;
+        end
         pf_total++;
         if (scoreboard_on && !recorded.exists({pf_stream(pf_data), pf_line(pf_data)})) begin
           fail($sformatf("request %h: line %h never recorded for stream %0d since reset",
@@ -530,6 +550,10 @@ module tpf_tb;
       end
     end
   endtask
+
+  function automatic bit in_reset_window();
+    return reset_pending && window_live && core_reset_acts >= 0 && core_cycle < core_reset_acts;
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // resets
@@ -681,6 +705,26 @@ module tpf_tb;
     counter_expect(CNT_REQUESTS, pf_total, {what, ": REQUESTS"});
     counter_expect(CNT_FB_USED, fb_used_sent, {what, ": FB_USED"});
     counter_expect(CNT_FB_UNUSED, fb_unused_sent, {what, ": FB_UNUSED"});
+  endtask
+
+  // Work is either done or dropped and counted, so once the queues are empty these hold
+  // whatever the pipeline timing. Only valid when no counter was cleared since the core reset.
+  task automatic drop_counters_expect(input string what);
+    logic [31:0] values[16];
+    counters_read_all(values);
+    if (values[CNT_HIST_WRITES] + values[CNT_HIST_DROPS] != values[CNT_INSERTS] + values[CNT_INSERT_DROPS]) begin
+      fail($sformatf("%s: %0d history words written and %0d dropped, but %0d inserts written and %0d dropped",
+                     what, values[CNT_HIST_WRITES], values[CNT_HIST_DROPS], values[CNT_INSERTS],
+                     values[CNT_INSERT_DROPS]));
+    end
+    if (values[CNT_LOOKUP_HITS] + values[CNT_LOOKUP_DROPS] > values[CNT_MISSES]) begin
+      fail($sformatf("%s: %0d lookup hits and %0d lookups dropped from %0d misses", what,
+                     values[CNT_LOOKUP_HITS], values[CNT_LOOKUP_DROPS], values[CNT_MISSES]));
+    end
+    if (values[CNT_CONTEXTS] > values[CNT_LOOKUP_HITS]) begin
+      fail($sformatf("%s: %0d contexts allocated from %0d lookup hits", what, values[CNT_CONTEXTS],
+                     values[CNT_LOOKUP_HITS]));
+    end
   endtask
 
   // Judges an access made across a core reset whose pin fell at fall_time. The bridge may
@@ -860,6 +904,7 @@ module tpf_tb;
     expect_stream_requests("DEGREE 2 and one confirmation", from, 13, 1, 3, salt);
 
     bench_counters_expect("latency");
+    drop_counters_expect("latency");
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -978,6 +1023,7 @@ module tpf_tb;
     credit_phase(28, 7, salt, 63, 56);
 
     bench_counters_expect("credits");
+    drop_counters_expect("credits");
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1067,6 +1113,7 @@ module tpf_tb;
     end
     core_wait(200);
     bench_counters_expect("workload");
+    drop_counters_expect("workload");
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1354,8 +1401,9 @@ module tpf_tb;
   endtask
 
   // Ten new streams one a cycle: each notes the next as its successor, and all go quiet
-  // together, so nine learning requests leave one a cycle. The queue of 4 cannot take them
-  // all, and each request is either applied or dropped.
+  // together, so nine learning requests leave one a cycle. With no context reading the chain
+  // table the updates are written every 3 cycles, so the queue of 4 takes the first five, drops
+  // two, takes one and drops the last.
   task automatic learn_burst();
     logic [31:0] values[16];
 
@@ -1373,14 +1421,17 @@ module tpf_tb;
       fail($sformatf("learning burst of 9: %0d applied and %0d dropped", values[CNT_CHAIN_LEARNS],
                      values[CNT_CHAIN_DROPS]));
     end
-    if (values[CNT_CHAIN_DROPS] == 0 || values[CNT_CHAIN_LEARNS] < 4) begin
-      fail($sformatf("learning burst of 9 one a cycle: %0d applied, %0d dropped, expected at least 4 and 1",
+    if (values[CNT_CHAIN_LEARNS] != 6 || values[CNT_CHAIN_DROPS] != 3) begin
+      fail($sformatf("learning burst of 9 one a cycle: %0d applied, %0d dropped, expected 6 and 3",
                      values[CNT_CHAIN_LEARNS], values[CNT_CHAIN_DROPS]));
     end
   endtask
 
   // Sixty misses one a cycle need a lookup each and an insert every third, more than the index
-  // takes, so the insert queue fills and inserts take lookups' cycles.
+  // takes, so the insert queue fills and inserts take lookups' cycles. Counting the first record
+  // as cycle 0, the insert of word j is ready in cycle 3j + 2 and the lookups run in cycles 1 to
+  // 60. Words 1 to 3 wait in the queue, words 4 to 19 each fill it and take a lookup, and word 20
+  // comes after the last lookup, so exactly 16 lookups are dropped and no insert or word is.
   task automatic lookup_burst();
     logic [31:0] earlier[16];
     logic [31:0] later[16];
@@ -1395,15 +1446,16 @@ module tpf_tb;
     note($sformatf("60 misses a cycle: %0d lookups dropped, %0d inserts written, %0d dropped",
                    later[CNT_LOOKUP_DROPS] - earlier[CNT_LOOKUP_DROPS], later[CNT_INSERTS] - earlier[CNT_INSERTS],
                    later[CNT_INSERT_DROPS] - earlier[CNT_INSERT_DROPS]));
-    if (later[CNT_LOOKUP_DROPS] == earlier[CNT_LOOKUP_DROPS]) begin
-      fail("60 misses a cycle dropped no lookup");
+    if (later[CNT_LOOKUP_DROPS] - earlier[CNT_LOOKUP_DROPS] != 16) begin
+      fail($sformatf("60 misses a cycle dropped %0d lookups, expected 16",
+                     later[CNT_LOOKUP_DROPS] - earlier[CNT_LOOKUP_DROPS]));
     end
-    if (later[CNT_INSERTS] + later[CNT_INSERT_DROPS] - earlier[CNT_INSERTS] - earlier[CNT_INSERT_DROPS] != 20) begin
-      fail($sformatf("60 misses a cycle: %0d inserts written and %0d dropped, expected 20 in all",
+    if (later[CNT_INSERTS] - earlier[CNT_INSERTS] != 20 || later[CNT_INSERT_DROPS] != earlier[CNT_INSERT_DROPS]) begin
+      fail($sformatf("60 misses a cycle: %0d inserts written and %0d dropped, expected 20 and 0",
                      later[CNT_INSERTS] - earlier[CNT_INSERTS], later[CNT_INSERT_DROPS] - earlier[CNT_INSERT_DROPS]));
     end
-    if (later[CNT_HIST_WRITES] + later[CNT_HIST_DROPS] - earlier[CNT_HIST_WRITES] - earlier[CNT_HIST_DROPS] != 20) begin
-      fail($sformatf("60 misses a cycle: %0d history words written and %0d dropped, expected 20 in all",
+    if (later[CNT_HIST_WRITES] - earlier[CNT_HIST_WRITES] != 20 || later[CNT_HIST_DROPS] != earlier[CNT_HIST_DROPS]) begin
+      fail($sformatf("60 misses a cycle: %0d history words written and %0d dropped, expected 20 and 0",
                      later[CNT_HIST_WRITES] - earlier[CNT_HIST_WRITES], later[CNT_HIST_DROPS] - earlier[CNT_HIST_DROPS]));
     end
   endtask
@@ -1571,6 +1623,11 @@ module tpf_tb;
           end
         join
         wait_train_ready(SWEEP_CYCLES * 2);
+        note($sformatf("%0d requests and %0d records in the cycles before the internal reset acted",
+                       window_requests, window_records));
+        if (window_requests == 0) begin
+          fail("no request left in the cycles before the internal reset acted, so none was judged there");
+        end
         repeat (12) begin
           fabric_drive_point();
         end
@@ -1626,6 +1683,7 @@ module tpf_tb;
     expect_stream_requests("stream 50 after core reset", from, 50, 1, 5, salt);
     expect_stream_requests("stream 54 after core reset", from, 54, 1, 8, salt);
     bench_counters_expect("core reset");
+    drop_counters_expect("core reset");
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1735,6 +1793,7 @@ module tpf_tb;
     end
     core_wait(200);
     bench_counters_expect("fabric reset");
+    drop_counters_expect("fabric reset");
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1846,9 +1905,18 @@ module tpf_tb;
         core_wait(500);
         train_q.delete();
         train_flush = 1'b1;
-        players_hold = 1'b1;
-        random_inputs = 1'b1;
-        both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
+
+        // Random inputs start once the internal core reset acts, because a stray credit before
+        // that would reach a live request port.
+        fork
+          both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
+          begin
+            @(negedge core_rst_n);
+            core_wait(RESET_REACTION);
+            players_hold = 1'b1;
+            random_inputs = 1'b1;
+          end
+        join
         quiet_inputs();
         ahb_loop_stop = 1'b1;
       end
@@ -2028,6 +2096,7 @@ module tpf_tb;
       fail("random traffic made no request");
     end
     bench_counters_expect("random");
+    drop_counters_expect("random");
   endtask
 
   // ---------------------------------------------------------------------------------------
