@@ -616,6 +616,39 @@ nothing. Every feedback record is counted in ``FB_USED`` or ``FB_UNUSED``,
 and its line address is not used. A hop enters the log when the context
 takes it, whether or not any of the successor's lines is sent.
 
+Dropped work
+------------
+
+Each drop counter is exact where the queue's inputs and the resource that
+drains it are known cycle by cycle, and only bounded elsewhere.
+
+* Lookups and inserts, with the index otherwise idle and the insert queue
+  empty: count the first of ``n`` misses of one stream, one a cycle, as
+  cycle 0. The insert of the stream's word ``j`` is ready in cycle
+  ``3j + 2`` and the lookups take cycles 1 to ``n``. Words 1 to 3 wait in the
+  queue, and every later word that is ready by cycle ``n`` fills the queue and
+  takes one lookup. For ``n = 60`` that is words 4 to 19, so ``LOOKUP_DROPS``
+  rises by exactly 16, while ``INSERTS`` and ``HIST_WRITES`` rise by 20 and
+  neither ``INSERT_DROPS`` nor ``HIST_DROPS`` moves, because no more than one
+  word a cycle arrives.
+* Chain updates, with no context reading the chain table: an update is
+  written 3 cycles after the request that found the table idle, and the next
+  one 3 cycles after that. A burst of ``n`` learning requests, one a cycle,
+  into an empty queue therefore applies ``min(n, 5 + (n - 5) // 3)`` of them
+  (6 of 9) and drops the rest, and three confidence updates in consecutive
+  cycles drop the third.
+
+Where contexts read the chain table, or misses, full words and flushes come
+at irregular times, the counts depend on how the pipeline lines them up. The
+testbench then checks only what holds for any timing, once the queues are
+empty and no counter was cleared since the core reset:
+
+* ``HIST_WRITES + HIST_DROPS = INSERTS + INSERT_DROPS``, because every word
+  queued for history also queues the insert of its first line,
+* ``LOOKUP_HITS + LOOKUP_DROPS <= MISSES``, because every miss asks one
+  lookup, which hits, misses or is dropped,
+* ``CONTEXTS <= LOOKUP_HITS``, because only a hit allocates a context.
+
 Where requests meet
 -------------------
 
@@ -735,6 +768,20 @@ rises, and every port of the domain acts on it from the next edge.
   Configuration and counters keep their values.
 * Both resets: each does what it does alone. Once the fabric reset has
   ended, accesses get ERROR until the sweep ends.
+
+Timing inside a cycle that no port shows
+----------------------------------------
+
+The stream table is read only for a record whose stream is in no slot, no
+quiet-list entry and not in the write-back register, and it is written only
+from the write-back register or by the sweep. A record of the stream that is
+being written back is served from the write-back register, and the sweep ends
+before ``train_ready`` rises, so no record reaches the table while it runs. A
+read and a write in one cycle therefore never address the same row. The write address and data come from
+registers and hold for the whole cycle. A write that lands half a cycle early
+(the lower register file's write clock inverted, for example) therefore
+changes no output, and the testbench cannot catch it. That mutant stays a
+survivor.
 
 Test vectors
 ------------
