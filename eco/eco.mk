@@ -108,7 +108,7 @@ eco-check-floorplan: $(ECO_DIR)/6_final.def $(ECO_DIR)/scan_chains.txt
 	  --chains $(ECO_DIR)/scan_chains.txt $(ECO_PIN_SIDES)
 
 eco-equiv: $(ECO_DIR)/6_final.v
-	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_DIR)/6_final.v EQUIV_DIR=$(BUILD)/eco_equiv
 
 # Trial of the pin stage on the base's placement, for the landing checks
 ECO_TRIAL_INPUTS = eco/pins.tcl flow/common.tcl flow/settings.tcl
