@@ -93,7 +93,17 @@ dict for {name net} $rerouted {
   }
 }
 puts "nets routed again: [dict size $rerouted]"
-global_route -end_incremental
+set congestion_report [file join $reports round_${round}_congestion.rpt]
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow 0
+if {[file exists $congestion_report]} {
+  set file [open $congestion_report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr overflow }
+  }
+  close $file
+}
 
 # Detailed route, with antenna repair and a new route while violations remain
 set drc_report [file join $reports round_${round}_drc.rpt]
@@ -143,6 +153,7 @@ foreach inst [$block getInsts] {
 }
 set summary [open [file join $reports round_${round}_summary.txt] w]
 puts $summary "router_violations $violations"
+puts $summary "overflow_gcell_edges $overflow"
 puts $summary "antenna_violations $antennas"
 puts $summary "antenna_repairs $antenna_rounds"
 puts $summary "cells_before [dict size $before]"
