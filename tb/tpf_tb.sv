@@ -1813,7 +1813,10 @@ module tpf_tb;
           train_data = {$urandom, $urandom};
           fb_valid = 1'($urandom);
           fb_data = {16'($urandom), $urandom};
-          noise_credit = 1'($urandom);
+
+          // A stray credit would reach a live request port, so none is sent until the
+          // internal core reset acts.
+          noise_credit = (core_judged() && !reset_pending) || in_reset_window() ? 1'b0 : 1'($urandom);
         end
       end
       forever begin
@@ -1906,17 +1909,9 @@ module tpf_tb;
         train_q.delete();
         train_flush = 1'b1;
 
-        // Random inputs start once the internal core reset acts, because a stray credit before
-        // that would reach a live request port.
-        fork
-          both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
-          begin
-            @(negedge core_rst_n);
-            core_wait(RESET_REACTION);
-            players_hold = 1'b1;
-            random_inputs = 1'b1;
-          end
-        join
+        players_hold = 1'b1;
+        random_inputs = 1'b1;
+        both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
         quiet_inputs();
         ahb_loop_stop = 1'b1;
       end
