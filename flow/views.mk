@@ -1,74 +1,139 @@
-# Hand-off views of the final database: GDS, abstract LEF, timing models, netlist, SPEF and the
-# mode constraints. Included after flow/backend.mk; $(PNR_RUN) comes from tools/tools.mk.
+# Hand-off views of both revisions: GDS, abstract LEF, a timing model per corner, netlist, SPEF
+# and the constraints of each mode at each corner. Included after flow/backend.mk; $(PNR_RUN)
+# comes from tools/tools.mk.
 
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_TOP := quartzsite_tpf
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
-FINAL_DB = $(LAYOUT_DIR)/6_final.odb
-VIEWS_BASE = $(VIEWS_DIR)/$(VIEWS_TOP)
+VIEWS_REVISIONS := base eco
+SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
+TCLSH ?= tclsh
 
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v $(VIEWS_BASE).spef \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc)
+# revisions: final database, mode files, file stem and the edge of the request port
+ECO_DIR ?= $(BUILD)/eco
+ECO_CONSTRAINTS ?= eco/constraints
+views_layout_base = $(LAYOUT_DIR)
+views_modes_base = constraints
+views_name_base = quartzsite_tpf
+views_request_edge_base = east
+views_layout_eco = $(ECO_DIR)
+views_modes_eco = $(ECO_CONSTRAINTS)
+views_name_eco = quartzsite_tpf_eco
+views_request_edge_eco = south
 
-# One session: step, extra environment, log beside the views, the log's tail on failure, and a
-# missing or empty output fails
-define views_session
-	@mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEWS_STEP=$(1) $(2) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$(3).log 2>&1 \
-	  || { tail -30 $(VIEWS_DIR)/$(3).log; exit 1; }
-	@for file in $@; do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
-endef
+# The finish stage writes its netlist beside its database.
+$(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
 define views_copy
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(@D)
 	@test -s $< || { echo "$< is missing or empty"; exit 1; }
 	cp $< $@
 endef
 
-$(VIEWS_BASE).gds: $(LAYOUT_DIR)/6_final.gds
-	$(views_copy)
+# One revision's rules, with $(1) the revision
+define views_revision
+$(1)_VIEWS = $(VIEWS_DIR)/$(1)
+$(1)_WORK = $(VIEWS_DIR)/$(1)/work
+$(1)_STEM = $(VIEWS_DIR)/$(1)/$(views_name_$(1))
+$(1)_LAYOUT = $(views_layout_$(1))
+$(1)_SDC_INPUTS = $$(wildcard $(views_modes_$(1))/*.sdc) $$(LAYOUT_SDC_FILES)
+$(1)_ENV = PLATFORM_DIR=$$(PLATFORM_DIR) LAYOUT_DIR=$$($(1)_LAYOUT) VIEWS_DIR=$$($(1)_VIEWS) \
+  VIEWS_NAME=$(views_name_$(1)) VIEWS_WORK_DIR=$$($(1)_WORK)
+$(1)_FILES = $$($(1)_STEM).gds $$($(1)_STEM).lef $$($(1)_STEM).v $$($(1)_STEM).spef \
+  $$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_STEM)_$$(corner).lib) \
+  $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_STEM)_$$(mode)_$$(corner).sdc))
+$(1)_WORK_FILES = $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
+  $$($(1)_WORK)/resolved_$$(mode)_$$(corner).sdc $$($(1)_WORK)/arrivals_$$(mode)_$$(corner).txt)) \
+  $$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_WORK)/model_$$(corner).sdc)
+$(1)_READBACKS = $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
+  $$($(1)_WORK)/readback_$$(mode)_$$(corner).txt))
 
-# The finish stage writes its netlist beside its database.
-$(LAYOUT_DIR)/6_final.v: $(FINAL_DB)
-	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
+# The steps' own outputs stay, for the read-back and for the record.
+.SECONDARY: $$($(1)_WORK_FILES)
 
-$(VIEWS_BASE).v: $(LAYOUT_DIR)/6_final.v
-	$(views_copy)
+$$($(1)_STEM).gds: $$($(1)_LAYOUT)/6_final.gds
+	$$(views_copy)
 
-$(VIEWS_BASE).lef $(VIEWS_BASE).spef &: flow/views.tcl $(BACKEND_SETTINGS) $(FINAL_DB)
-	$(call views_session,abstract,,abstract)
-	@grep -h '^views:' $(VIEWS_DIR)/abstract.log
+$$($(1)_STEM).v: $$($(1)_LAYOUT)/6_final.v
+	$$(views_copy)
+
+$$($(1)_STEM).lef: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final.odb
+	@mkdir -p $$($(1)_WORK)
+	$$($(1)_ENV) VIEWS_STEP=abstract $$(PNR_RUN) flow/views.tcl > $$($(1)_WORK)/abstract.log 2>&1 \
+	  || { tail -30 $$($(1)_WORK)/abstract.log; exit 1; }
+	@grep -h '^views:' $$($(1)_WORK)/abstract.log
+
+# Parasitics from the open extractor, which sign-off also uses, with the kit's via resistances, so
+# that the port budgets below resolve on the same wires as at sign-off.
+$$($(1)_STEM).spef: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final.def
+	@mkdir -p $$($(1)_WORK)
+	$$($(1)_ENV) VIEWS_STEP=parasitics $$(OPENROAD) -exit -no_splash -threads $$(THREADS) flow/views.tcl \
+	  > $$($(1)_WORK)/parasitics.log 2>&1 || { tail -30 $$($(1)_WORK)/parasitics.log; exit 1; }
+	@grep -h '^views:' $$($(1)_WORK)/parasitics.log
+
+# Each mode at each corner as sign-off reads it, then written to stand alone
+$$($(1)_WORK)/resolved_%.sdc $$($(1)_WORK)/arrivals_%.txt: flow/views.tcl $$($(1)_LAYOUT)/6_final.def \
+    $$($(1)_STEM).spef $$($(1)_SDC_INPUTS)
+	@mkdir -p $$($(1)_WORK)
+	$$($(1)_ENV) VIEWS_STEP=constraints VIEWS_MODE=$$(word 1,$$(subst _, ,$$*)) \
+	  VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_MODE_FILE=$(views_modes_$(1))/$$(word 1,$$(subst _, ,$$*)).sdc \
+	  $$(OPENROAD) -exit -no_splash -threads $$(THREADS) flow/views.tcl > $$($(1)_WORK)/constraints_$$*.log 2>&1 \
+	  || { tail -30 $$($(1)_WORK)/constraints_$$*.log; exit 1; }
+	@grep -h '^views:' $$($(1)_WORK)/constraints_$$*.log
+
+$$($(1)_STEM)_%.sdc: $$($(1)_WORK)/arrivals_%.txt scripts/handoff_sdc.tcl $$($(1)_SDC_INPUTS)
+	$$(TCLSH) scripts/handoff_sdc.tcl -mode $(views_modes_$(1))/$$(word 1,$$(subst _, ,$$*)).sdc \
+	  -arrivals $$< -helper $$(SIGNOFF_HELPER) -output $$@ \
+	  -header "$(views_name_$(1)), $$(word 1,$$(subst _, ,$$*)) mode at $$(word 2,$$(subst _, ,$$*)) on the final layout"
+
+# The timing models come from the functional mode without port drivers or derates.
+$$($(1)_WORK)/model_%.sdc: $$($(1)_WORK)/arrivals_func_%.txt scripts/handoff_sdc.tcl $$($(1)_SDC_INPUTS)
+	$$(TCLSH) scripts/handoff_sdc.tcl -model -mode $(views_modes_$(1))/func.sdc -arrivals $$< \
+	  -helper $$(SIGNOFF_HELPER) -output $$@ \
+	  -header "$(views_name_$(1)), timing model constraints at $$* on the final layout"
 
 # Timing models, one corner a session: with several loaded, every model takes the slow corner's
 # clock-to-output.
-$(VIEWS_BASE)_%.lib: flow/views.tcl $(BACKEND_SETTINGS) $(FINAL_DB) $(VIEWS_BASE).spef $(LAYOUT_SDC_FILES)
-	$(call views_session,timing,VIEWS_CORNER=$*,timing_$*)
+$$($(1)_STEM)_%.lib: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final.odb $$($(1)_STEM).spef \
+    $$($(1)_WORK)/model_%.sdc
+	$$($(1)_ENV) VIEWS_STEP=timing VIEWS_CORNER=$$* VIEWS_MODEL_SDC=$$($(1)_WORK)/model_$$*.sdc \
+	  $$(PNR_RUN) flow/views.tcl > $$($(1)_WORK)/timing_$$*.log 2>&1 || { tail -30 $$($(1)_WORK)/timing_$$*.log; exit 1; }
+	@grep -h '^views:' $$($(1)_WORK)/timing_$$*.log
 
-# Mode constraints, each one file with its pieces written in place. The port budgets still count
-# from the mean clock arrival through the sign-off helper that ports.sdc sources.
-$(VIEWS_BASE)_%.sdc: constraints/%.sdc scripts/flatten_sdc.py $(LAYOUT_SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/flatten_sdc.py $< $@ --header "Quartzsite-TPF $* mode, copied from constraints/$*.sdc with its pieces"
-	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
+# Read back each hand-off SDC alone: the netlist, the kit's Liberty and the file
+$$($(1)_WORK)/readback_%.txt: flow/views_check.tcl $$($(1)_STEM)_%.sdc $$($(1)_STEM).v $$($(1)_WORK)/resolved_%.sdc
+	PLATFORM_DIR=$$(PLATFORM_DIR) VIEWS_STEP=constraints VIEWS_NETLIST=$$($(1)_STEM).v \
+	  VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_SDC=$$($(1)_STEM)_$$*.sdc \
+	  VIEWS_RESOLVED=$$($(1)_WORK)/resolved_$$*.sdc VIEWS_REPORT=$$@ \
+	  $$(OPENROAD) -exit -no_splash -threads $$(THREADS) flow/views_check.tcl > $$($(1)_WORK)/readback_$$*.log 2>&1 \
+	  || { grep -E '^views|Error' $$($(1)_WORK)/readback_$$*.log | tail -20; rm -f $$@; exit 1; }
 
-# Read back: the abstract and netlist in the open timer and router, each model's pins against the
-# netlist's ports, the SPEF on the netlist, and the clock-to-output falling from SS to TT to FF
-VIEWS_REPORT = $(VIEWS_DIR)/views_check.txt
-$(VIEWS_REPORT): flow/views_check.tcl scripts/liberty_corners.py $(VIEWS_FILES)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views_check.tcl > $(VIEWS_DIR)/views_check.log 2>&1 \
-	  || { grep -E '^views|Error' $(VIEWS_DIR)/views_check.log | tail -20; exit 1; }
-	grep -h '^views:' $(VIEWS_DIR)/views_check.log > $@.new
-	$(PYTHON) scripts/liberty_corners.py --corners "$(VIEWS_CORNERS)" \
-	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib) >> $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
+# Read back the rest: the abstract's pins by edge against the netlist, the M7 bands, every model's
+# pins, the SPEF on the netlist, the GDS's top cell and outline, and the clock-to-output falling
+# from SS to TT to FF
+$$($(1)_VIEWS)/views_check.txt: flow/views_check.tcl scripts/liberty_corners.py scripts/views_gds.py \
+    $$($(1)_FILES) $$($(1)_READBACKS)
+	@for file in $$($(1)_FILES) $$($(1)_READBACKS); do \
+	  test -s $$$$file || { echo "$$$$file is missing or empty"; exit 1; }; done
+	PLATFORM_DIR=$$(PLATFORM_DIR) VIEWS_STEP=views VIEWS_DIR=$$($(1)_VIEWS) VIEWS_NAME=$(views_name_$(1)) \
+	  VIEWS_CORNERS="$$(VIEWS_CORNERS)" VIEWS_REQUEST_EDGE=$(views_request_edge_$(1)) \
+	  $$(OPENROAD) -exit -no_splash -threads $$(THREADS) flow/views_check.tcl > $$($(1)_WORK)/views_check.log 2>&1 \
+	  || { grep -E '^views|Error' $$($(1)_WORK)/views_check.log | tail -20; exit 1; }
+	grep -h '^views:' $$($(1)_WORK)/views_check.log > $$@.new
+	cat $$($(1)_READBACKS) >> $$@.new
+	$$(PYTHON) scripts/views_gds.py $$($(1)_STEM).gds $$($(1)_STEM).lef >> $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	$$(PYTHON) scripts/liberty_corners.py --corners "$$(VIEWS_CORNERS)" \
+	  $$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_STEM)_$$(corner).lib) >> $$@.new \
+	  || { cat $$@.new; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+
+.PHONY: views-$(1)
+views-$(1): $$($(1)_VIEWS)/views_check.txt
+	@cat $$<
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_revision,$(revision))))
 
 .PHONY: views
-views: $(VIEWS_REPORT)
-	@cat $(VIEWS_REPORT)
-	@ls -l $(VIEWS_FILES)
+views: $(addprefix views-,$(VIEWS_REVISIONS))

@@ -1,4 +1,5 @@
-# Hand-off views of the final database, one step a session: abstract or timing
+# Hand-off views of one revision's final database, one step a session: abstract and timing in
+# the router, parasitics and constraints in the open timer, as sign-off extracts and reads them
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
@@ -6,8 +7,8 @@ set_thread_count $threads
 set platform_dir $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 set step $::env(VIEWS_STEP)
-set top quartzsite_tpf
 file mkdir $views_dir
 
 proc require_output {path} {
@@ -43,11 +44,17 @@ foreach vt {R L SL} {
 foreach macro $macro_masters {
   read_lef [file join $lef_dir $macro.lef]
 }
-read_db [file join $layout_dir 6_final.odb]
-set block [ord::get_db_block]
-set spef [file join $views_dir $top.spef]
 
-# Abstract and parasitics
+# The open timer can't read the router's database, so its steps take the DEF.
+if {$step in {parasitics constraints}} {
+  read_def [file join $layout_dir 6_final.def]
+} else {
+  read_db [file join $layout_dir 6_final.odb]
+}
+set block [ord::get_db_block]
+set spef [file join $views_dir $views_name.spef]
+
+# Abstract
 #
 # The M7 bands are obstructions only for the block's own router. The top routes its fill buses
 # through them, so they are removed in this session before the abstract is written.
@@ -61,38 +68,69 @@ if {$step eq "abstract"} {
     }
   }
   puts "views: $bands M7 bands left open in the abstract"
-  write_abstract_lef [file join $views_dir $top.lef]
-  require_output [file join $views_dir $top.lef]
+  write_abstract_lef [file join $views_dir $views_name.lef]
+  require_output [file join $views_dir $views_name.lef]
+}
 
+# Parasitics, with the via resistances of the kit's wire settings, which its technology LEF lacks
+if {$step eq "parasitics"} {
+  set rc_settings [open [file join $platform_dir setRC.tcl]]
+  foreach line [split [read $rc_settings] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s} $line]} {
+      eval $line
+    }
+  }
+  close $rc_settings
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef $spef
   require_output $spef
 }
 
-# Timing model of one corner, in the functional mode without port driving cells
+# Mode constraints as sign-off reads them
 #
-# write_timing_model counts the clock port's driving cell into every arc (25 ps on ASAP7), which
-# the top counts again with its own driver, so the mode is read with set_driving_cell skipped. The
-# SPEF is read again after the constraints, because a port load set after it is otherwise timed
-# without the wire behind the port.
+# One mode at one corner on the extracted layout, with the tree built, so that each port budget
+# counts from the register nearest the mean clock arrival. The session writes the constraints in
+# effect and, for each clock, that register with its arrival and the mean.
+if {$step eq "constraints"} {
+  set mode_file $::env(VIEWS_MODE_FILE)
+  set work_dir $::env(VIEWS_WORK_DIR)
+  set label $::env(VIEWS_MODE)_$corner
+  read_spef $spef
+  set clock_tree_built 1
+  read_sdc $mode_file
+
+  set arrivals [open [file join $work_dir arrivals_$label.txt] w]
+  puts $arrivals "# clock, reference register's clock pin, mean arrival and the pin's arrival (ps), $label"
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set reference [at_mean_arrival $name]
+    if {[llength $reference] != 4} {
+      error "$name has no reference register: $reference"
+    }
+    set pin [lindex $reference 3]
+    set at [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set mean [mean_clock_arrival $name]
+    puts $arrivals [list $name [get_full_name $pin] [format %.3f $mean] [format %.3f $at]]
+    puts "views: $label $name counts from [get_full_name $pin] at [format %.2f $at] ps, mean [format %.2f $mean] ps"
+  }
+  close $arrivals
+  write_sdc -no_timestamp [file join $work_dir resolved_$label.sdc]
+  require_output [file join $work_dir resolved_$label.sdc]
+}
+
+# Timing model of one corner, from the functional mode without port drivers or derates
+#
+# write_timing_model counts the clock port's driving cell into every arc (25 ps on ASAP7), and the
+# block's derates into every delay, and the top applies both again with its own. The SPEF is read
+# again after the constraints, because a port load set after it is otherwise timed without the
+# wire behind the port.
 if {$step eq "timing"} {
   set sta_propagate_all_clocks 1
   read_spef $spef
-  rename set_driving_cell set_driving_cell_of_mode
-  proc set_driving_cell {args} {
-    incr ::skipped_drivers
-  }
-  set skipped_drivers 0
-  read_sdc [file join $flow_dir .. constraints func.sdc]
-  rename set_driving_cell {}
-  rename set_driving_cell_of_mode set_driving_cell
-  if {$skipped_drivers == 0} {
-    error "the functional mode set no driving cell to skip: the constraints have changed"
-  }
-  puts "views: $skipped_drivers set_driving_cell commands skipped"
+  read_sdc $::env(VIEWS_MODEL_SDC)
   read_spef $spef
-  set model [file join $views_dir ${top}_$corner.lib]
-  write_timing_model -library_name ${top}_$corner -cell_name $top $model
+  set model [file join $views_dir ${views_name}_$corner.lib]
+  write_timing_model -library_name ${views_name}_$corner -cell_name [$block getName] $model
   require_output $model
   report_checks -path_delay max -to [get_ports {pf_valid pf_data[*]}] -format end -group_path_count 3
 }
