@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off run and the project's own checks on the final layout, one summary line each
+# Sign-off runs and the project's own checks on both revisions' final layouts, one summary line each
 set -uo pipefail
 
 # Sub-makes take no flags of the caller: a dry run's -n would let every check pass unrun.
@@ -7,45 +7,86 @@ MAKE="make ${CHECK_MAKE_OPTIONS:-}"
 unset MAKEFLAGS MFLAGS
 SIM=${SIM:?the simulator comes from tools/tools.mk through make signoff}
 BUILD=${BUILD:-build}
-LAYOUT_DIR=${LAYOUT_DIR:-$BUILD/layout}
 SIGNOFF=${SIGNOFF:-signoff}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
-SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/quartzsite_tpf.toml}
-PARTS=${PARTS:-"signoff scan-shift four-state clock-skew slvt-share floorplan"}
+SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
+REVISIONS=${REVISIONS:-"base eco"}
+CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
+
+# revisions
+declare -A NAME LAYOUT CONFIG PARTS FLOORPLAN_GOAL
+NAME[base]=quartzsite_tpf
+LAYOUT[base]=${LAYOUT_DIR:-$BUILD/layout}
+CONFIG[base]=${SIGNOFF_CONFIG:-signoff/quartzsite_tpf.toml}
+PARTS[base]=$CHECKS
+FLOORPLAN_GOAL[base]=check-floorplan
+NAME[eco]=quartzsite_tpf_eco
+LAYOUT[eco]=${ECO_DIR:-$BUILD/eco}
+CONFIG[eco]=${ECO_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco.toml}
+PARTS[eco]="$CHECKS ${ECO_COUNT_GOAL:-eco-count}"
+FLOORPLAN_GOAL[eco]=${ECO_FLOORPLAN_GOAL:-eco-check-floorplan}
+
+# A whole run takes up to 20 GB, so it waits while another one is going on this machine.
+wait_for_other_runs() {
+  local waited=0
+  while pgrep -af "signoff run" | grep -v -e "--only" -e "--early" | grep -q .; do
+    [ "$waited" -ge "$SIGNOFF_WAIT_S" ] && return 1
+    sleep 60
+    waited=$((waited + 60))
+  done
+}
 
 failed=0
 summary=()
 
-# Only SIGNOFF PASS passes: OPEN exits 0 but is not signed off.
-for part in $PARTS; do
-  log=$LOG_DIR/$part.log
-  case $part in
-    signoff) $SIGNOFF run "$SIGNOFF_CONFIG" -j "$SIGNOFF_JOBS" > "$log" 2>&1 ;;
-    scan-shift) $MAKE --no-print-directory scan-shift SCAN_NETLIST="$LAYOUT_DIR/6_final.v" \
-                  SCAN_DIR="$BUILD/scan_shift_final" > "$log" 2>&1 ;;
-    four-state) SIM=$SIM tools/sim_fourstate.sh > "$log" 2>&1 ;;
-    clock-skew) $MAKE --no-print-directory clock-skew SKEW_STAGE=6_final > "$log" 2>&1 ;;
-    slvt-share) $MAKE --no-print-directory slvt-share > "$log" 2>&1 ;;
-    floorplan) $MAKE --no-print-directory check-floorplan > "$log" 2>&1 ;;
-    *) echo "unknown part $part" > "$log"; false ;;
-  esac
-  status=$?
-  if [ "$part" = signoff ]; then
-    verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
-    case $verdict in
-      "SIGNOFF PASS"*) result="pass: $verdict" ;;
-      "") result="FAIL: no verdict (exit $status)"; failed=1 ;;
-      *) result="FAIL: $verdict"; failed=1 ;;
+# The final database is never remade here: make takes it as it stands.
+for revision in $REVISIONS; do
+  layout=${LAYOUT[$revision]}
+  keep=()
+  for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do
+    keep+=(-o "$layout/$file")
+  done
+  for part in ${PARTS[$revision]}; do
+    log=$LOG_DIR/${revision}_$part.log
+    case $part in
+      views) $MAKE --no-print-directory "views-$revision" "${keep[@]}" > "$log" 2>&1 ;;
+      signoff)
+        if wait_for_other_runs; then
+          $SIGNOFF run "${CONFIG[$revision]}" -j "$SIGNOFF_JOBS" > "$log" 2>&1
+        else
+          echo "another whole sign-off run went on for $SIGNOFF_WAIT_S s" > "$log"
+          false
+        fi ;;
+      scan-shift) $MAKE --no-print-directory scan-shift SCAN_NETLIST="$layout/6_final.v" \
+                    SCAN_CHAINS="$layout/scan_chains.txt" SCAN_DIR="$BUILD/scan_shift_final_$revision" > "$log" 2>&1 ;;
+      four-state) SIM=$SIM tools/sim_fourstate.sh > "$log" 2>&1 ;;
+      clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final "${keep[@]}" \
+                    > "$log" 2>&1 ;;
+      slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
+      floorplan) $MAKE --no-print-directory "${FLOORPLAN_GOAL[$revision]}" LAYOUT_DIR="$layout" "${keep[@]}" \
+                   > "$log" 2>&1 ;;
+      *) $MAKE --no-print-directory "$part" "${keep[@]}" > "$log" 2>&1 ;;
     esac
-  elif [ $status -eq 0 ]; then
-    result="pass: $(grep -v '^\s*$' "$log" | tail -1)"
-  else
-    result="FAIL (exit $status): $(grep -v '^\s*$' "$log" | tail -1)"
-    failed=1
-  fi
-  summary+=("$part: $result")
+    status=$?
+
+    # Only SIGNOFF PASS passes: OPEN exits 0 but is not signed off.
+    if [ "$part" = signoff ]; then
+      verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
+      case $verdict in
+        "SIGNOFF PASS"*) result="pass: $verdict" ;;
+        "") result="FAIL: no verdict (exit $status): $(grep -v '^\s*$' "$log" | tail -1)"; failed=1 ;;
+        *) result="FAIL: $verdict"; failed=1 ;;
+      esac
+    elif [ $status -eq 0 ]; then
+      result="pass: $(grep -v '^\s*$' "$log" | tail -1)"
+    else
+      result="FAIL (exit $status): $(grep -v '^\s*$' "$log" | tail -1)"
+      failed=1
+    fi
+    summary+=("${NAME[$revision]} $part: $result")
+  done
 done
 
 echo "sign-off summary (logs in $LOG_DIR)"
