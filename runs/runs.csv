@@ -19,3 +19,7 @@ quartzsite_tpf,route_1,route,0.0310,0.000,0.0068,0,0,7625.6
 quartzsite_tpf,pdn_2,route,0.0337,0.000,0.0089,0,0,
 quartzsite_tpf,signoff_0,signoff,0.0359,0.000,0.0043,0,8374,7625.6
 quartzsite_tpf,signoff_1,signoff,0.0392,0.000,0.0084,0,0,7923.8
+quartzsite_tpf,stitch_by_gate,global_route,0.0273,0.000,0.0125,0,,
+quartzsite_tpf,stitch_by_gate,route,0.0477,0.000,0.0120,0,0,7745.9
+quartzsite_tpf,stitch_gate_walk,global_route,0.0115,0.000,0.0106,4,,
+quartzsite_tpf,signoff_2,signoff,0.0580,0.000,0.0118,0,0,7745.9
