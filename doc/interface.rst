@@ -761,7 +761,7 @@ rises, and every port of the domain acts on it from the next edge.
 * AHB-Lite, fabric reset alone: while the bridge is in reset,
   ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and every transfer is
   ignored, so the master must be idle (it normally shares the reset). The
-  first address phase may end at the fourth ``fabric_clk`` edge after
+  first address phase may end at the third ``fabric_clk`` edge after
   ``fabric_rst_n`` rises at the earliest. That access waits until 3 settling
   cycles have passed and the synchronized acknowledge of a handshake that the
   reset cut off is low, which gives it 2 more wait states than usual.

@@ -9,7 +9,7 @@ time as prefetch requests. Where one stream usually follows another, a chain
 table lets the replay run on into the next stream, so replay follows
 interleaved program phases. The chip carries 96 of these blocks, one per L2.
 
-The block is built flat in ASAP7 with about 48,000 standard cells and twelve
+The block is built flat in ASAP7 with about 45,000 standard cells and twelve
 SRAM macros. ``core_clk`` runs at 850 MHz (1.176 ns) at the SS corner (0.63 V,
 100 C). Because the design is flat, its own timing is its flat timing and no
 budget is split with a lower level.
@@ -444,7 +444,8 @@ Sizes and margins
      - 10,393.2
      -
 
-The standard cells come to about 6,000 to 7,500 um2 with scan (48,000 cells).
+The standard cells come to about 6,000 to 7,500 um2 with scan (about 45,000
+cells).
 Utilization counts cells and macros over the core area, so at 52% the core
 area is (cells + 10,393) / 0.52, that is 31,500 to 34,400 um2. At 1.6:1 the
 width is the square root of 1.6 times the area:
@@ -719,5 +720,11 @@ Parameters
 throughput does not depend on it. The plan took 40 and allowed 32 to 48
 after trial synthesis. The first synthesis gave about 38,600 cells, and
 41,300 as placed, short of the planned 48,000 placed cells, so the design is
-built with 48, the largest depth allowed and the one nearest the plan. The level is ``quartzsite_tpf`` and the later revision's configuration
-is ``quartzsite_tpf_eco``.
+built with 48, the largest depth allowed and the one nearest the plan. At
+that depth the design gives 40,073 cells from synthesis and 44,780 logic
+cells as routed (run signoff_2), which is the planned size from here on. The
+count fell from 47,001 when the scan chains were stitched by clock gate and
+most hold buffers went (run signoff_2); nothing is added to reach a size.
+
+The level is ``quartzsite_tpf`` and the later revision's configuration is
+``quartzsite_tpf_eco``.
