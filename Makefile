@@ -84,6 +84,7 @@ clean:
 include flow/layout.mk
 include flow/backend.mk
 include flow/test.mk
+include tb/chain_load.mk
 include flow/views.mk
 include eco/eco.mk
 
