@@ -343,7 +343,7 @@ Every cycle in which a context read is granted while the updater waits adds
 one cycle. Reads that never pause can therefore hold an update back without
 limit, and requests that arrive meanwhile meet a full queue and are dropped.
 
-We measure this with ``make -f tb/chain_load.mk chain-load``, which runs
+We measure this with ``make chain-load``, which runs
 every testbench run in the four-state simulator (seed 1) with a probe bound
 into the design. The probe times each update from the cycle it arrives to its
 write and counts the cycles in which a read held it back. It checks that the
