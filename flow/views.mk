@@ -21,6 +21,16 @@ views_modes_eco = $(ECO_CONSTRAINTS)
 views_name_eco = quartzsite_tpf_eco
 views_request_edge_eco = south
 
+# Sequential cells with the clock gates' rising clock arc unconditioned, for the constraints step
+VIEWS_SEQ_DIR = $(VIEWS_DIR)/liberty
+VIEWS_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+VIEWS_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+$(VIEWS_SEQ_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@grep -q '$(VIEWS_GATE_CONDITION)' $< || { echo "$< has no clock gate condition to drop"; exit 1; }
+	sed -e '/$(VIEWS_GATE_CONDITION)/d' $< > $@
+
 # The finish stage writes its netlist beside its database.
 $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
@@ -74,9 +84,9 @@ $$($(1)_STEM).spef: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final.
 
 # Each mode at each corner as sign-off reads it, then written to stand alone
 $$($(1)_WORK)/resolved_%.sdc $$($(1)_WORK)/arrivals_%.txt: flow/views.tcl $$($(1)_LAYOUT)/6_final.def \
-    $$($(1)_STEM).spef $$($(1)_SDC_INPUTS)
+    $$($(1)_STEM).spef $$($(1)_SDC_INPUTS) $$(VIEWS_SEQ_LIBS)
 	@mkdir -p $$($(1)_WORK)
-	$$($(1)_ENV) VIEWS_STEP=constraints VIEWS_MODE=$$(word 1,$$(subst _, ,$$*)) \
+	$$($(1)_ENV) VIEWS_SEQ_DIR=$$(VIEWS_SEQ_DIR) VIEWS_STEP=constraints VIEWS_MODE=$$(word 1,$$(subst _, ,$$*)) \
 	  VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_MODE_FILE=$(views_modes_$(1))/$$(word 1,$$(subst _, ,$$*)).sdc \
 	  $$(OPENROAD) -exit -no_splash -threads $$(THREADS) flow/views.tcl > $$($(1)_WORK)/constraints_$$*.log 2>&1 \
 	  || { tail -30 $$($(1)_WORK)/constraints_$$*.log; exit 1; }

@@ -23,14 +23,23 @@ set corner SS
 if {[info exists ::env(VIEWS_CORNER)]} {
   set corner $::env(VIEWS_CORNER)
 }
+#
+# The kit's clock gates pass a rising clock only under a condition on their enables, so with
+# scan_en held at 1 the timer loses the clock behind every gate. The constraints step reads a copy
+# of the sequential cells without that condition, so that the gated registers count towards the
+# mean clock arrival in the shift mode as they do at sign-off.
 set lib_dir [file join $platform_dir lib NLDM]
+set seq_dir $lib_dir
+if {$step eq "constraints"} {
+  set seq_dir $::env(VIEWS_SEQ_DIR)
+}
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 foreach vt {RVT LVT SLVT} {
   foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                   SEQ_${vt}_${corner}_nldm_220123.lib] {
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
     read_liberty [file join $lib_dir asap7sc7p5t_$group]
   }
+  read_liberty [file join $seq_dir asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 foreach macro $macro_masters {
   read_liberty [file join $lib_dir $macro.lib]
