@@ -3,9 +3,84 @@ Integration
 
 ``quartzsite_tpf`` sits beside one core's L2 controller. It takes the L2's
 access records on the west edge, sends prefetch requests to the L2's request
-queue on the east edge, and is configured over AHB-Lite from the north edge.
-This page lists what the chip must provide for the block to meet
-:doc:`specification`. Port behaviour is in :doc:`interface`.
+queue, and is configured over AHB-Lite from the north edge. It comes in two
+revisions, which are the same cell with the same logic and differ only in
+where the request port leaves the block:
+
+* the base revision ``quartzsite_tpf``, with the request port on the east
+  edge;
+* the floorplan revision ``quartzsite_tpf_eco``, with the request port on the
+  west half of the south edge, next to the L2 request queue of the next
+  top-level floorplan.
+
+Both are the cell ``quartzsite_tpf`` in every view, so either one drops into
+the same instance. This page lists what the chip must provide for the block
+to meet :doc:`specification`. Port behaviour is in :doc:`interface`.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base to ``build/views/base`` and those
+of the floorplan revision to ``build/views/eco``. Files carry the revision's
+name (``quartzsite_tpf`` or ``quartzsite_tpf_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - layout, with the SRAMs as empty cells of the kit's names
+   * - ``NAME.lef``
+     - abstract, with the M7 fill bands left open
+   * - ``NAME_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, written in a session of its own
+   * - ``NAME.v``
+     - routed netlist
+   * - ``NAME.spef``
+     - parasitics, extracted as sign-off extracts them; one set serves every
+       corner, because ASAP7 has one set of extraction rules
+   * - ``NAME_func_SS.sdc`` and so on
+     - constraints of each mode (``func``, ``shift``) at each corner
+
+``make views`` ends with a read-back of every file (see Checking the views
+below), and stops when it fails.
+
+Pins
+----
+
+Signal pins lie on M4 on the west and east edges and on M5 on the north and
+south edges. The counts below are those of the abstracts that ``make views``
+wrote.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Edge
+     - Base
+     - Revision
+     - Ports
+   * - West (M4)
+     - 115
+     - 115
+     - ``train_valid``, ``train_ready``, ``train_data[63:0]``, ``fb_valid``,
+       ``fb_data[47:0]``
+   * - North (M5)
+     - 123
+     - 123
+     - ``ahb_*``, ``core_clk`` (centre), ``fabric_clk``, ``core_rst_n``,
+       ``fabric_rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - East (M4)
+     - 52
+     - none
+     - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit`` in the base
+   * - South (M5)
+     - none
+     - 52
+     - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit`` in the revision, between
+       2 and 83 um from the west edge
 
 L2 request queue
 ----------------
@@ -17,7 +92,9 @@ cycles later, so a credit goes round a loop of at most 8 cycles, which is what
 8 credits need for one request a cycle. A later return costs throughput: at 7
 cycles the block sends at most 8 requests in 9 cycles. The L2 must never
 return more credits than it has received, and it must drop the credits of
-requests sent before a core reset (its request queue is reset by ``core_rst_n`` too).
+requests sent before a core reset (its request queue is reset by
+``core_rst_n`` too). The move of the port changes none of this, because the
+revision adds no register on the way.
 
 The L2 sends each prefetched line's feedback on ``fb_*`` with the stream
 number from the request (``pf_data[9:3]``), used = 1 when a demand access
@@ -25,65 +102,150 @@ hits the line and used = 0 when the line is evicted unused. Feedback may come
 any time later. Training records must mark hits on prefetched lines with both
 hit and prefetch hit set, because those confirm requests.
 
-Pins
-----
+Port budgets
+------------
+
+A budget is the delay outside the block in the functional mode, counted from
+the mean clock arrival at the block's registers. The training inputs are held
+to the revision's 0.612 ns in both revisions, so the move changes only the
+request outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Direction
+     - Base (ns)
+     - Revision (ns)
+   * - ``train_valid``, ``train_data``
+     - in
+     - 0.612
+     - 0.612
+   * - ``train_ready``
+     - out
+     - 0.470
+     - 0.470
+   * - ``fb_valid``, ``fb_data``, ``pf_credit``
+     - in
+     - 0.530
+     - 0.530
+   * - ``pf_valid``, ``pf_data``
+     - out
+     - 0.470
+     - 0.647
+   * - ``ahb_*``
+     - both
+     - 1.0
+     - 1.0
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - in, out
+     - 0.530, 0.470
+     - 0.530, 0.470
+
+Every hold budget is 0. In the shift mode every port has 3.0 ns each way
+against the 10 ns clocks.
+
+The hand-off constraints give each budget against one reference register,
+the one whose clock arrival lies nearest the mean at that corner, so there is
+one file for each mode and corner. The file names that register's clock pin
+and gives its arrival and the mean in a comment. The mean arrivals of the
+base (``make views`` on the layout of commit 08370e8) are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - West
-     - ``train_valid``, ``train_ready``, ``train_data[63:0]``, ``fb_valid``,
-       ``fb_data[47:0]``
-   * - East
-     - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit``
-   * - North
-     - ``ahb_*``, ``core_clk`` (centre), ``fabric_clk``, ``core_rst_n``,
-       ``fabric_rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-   * - South
-     - none in the base; the west 85 um is kept free of macros for the later
-       revision
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 233.3
+     - 173.8
+     - 141.0
+   * - ``fabric_clk``
+     - 78.2
+     - 56.1
+     - 44.2
 
-Port budgets are in :doc:`specification` and count from the mean clock
-arrival at the port registers. Drivers are taken as BUFx4_ASAP7_75t_R and
-loads as 10 fF.
+The revision's clock tree is the base's. On its database from ``make eco``
+(round 1) the ``core_clk`` means are 233.5, 174.0 and 141.2 ps, and the
+``fabric_clk`` means are the base's.
 
-Later revision of the request port
-----------------------------------
+Timing models
+-------------
 
-The next top-level floorplan moves the request port (``pf_valid``,
-``pf_data[49:0]`` and ``pf_credit``, 52 pins) from the east edge to the west
-half of the south edge, next to the L2 request queue. It tightens the request
-output budget from 0.470 to 0.647 ns and the training input budget from 0.530
-to 0.612 ns. The clock tree, macros, outline and every other pin stay as they
-are, and at most 3% of instances change.
+The models hold the block's own delays only. They are written from the
+functional mode without the port driving cells and without the block's
+derates, and each corner's model in a session of its own, so that the fast
+model does not take the slow corner's clock-to-output. The top must apply:
 
-The base is built for it. Its constraints already use 0.612 ns on the
-training inputs, the port registers stand alone, and a corridor from the east
-port registers to the south-west pin site is kept under 60% placement
-density. The port registers stay where they are in the later revision,
-because a register moved 240 um from its frozen clock leaf gains about 160 ps
-of clock latency. The buffered route of about 240 um leaves about 150 ps of
-the 0.647 ns budget (1.176 - 0.647 - 0.035 ns, less about 70 ps of clock to
-output and 190 ps of route with 5% OCV). Both revisions are delivered, the
-later one as ``quartzsite_tpf_eco``.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - What
+     - Value
+   * - Derates
+     - 5% on-chip variation on every arc of the model, as on its own cells:
+       early 0.95 and late 1.05, on cell and net delays
+   * - Drivers
+     - the top's own cells; the block was closed with BUFx4_ASAP7_75t_R on
+       every input, the clocks included
+   * - Loads
+     - the top's own wires and pins; the block was closed with 10 fF on every
+       output
+   * - Clock uncertainty
+     - 35 ps setup and 8 ps hold, or the top's own
+
+No port path of the block passes through an SRAM, because every port is
+registered at the boundary, so a uniform 5% on the model's arcs is what the
+block's sign-off applies to them (the SRAMs' 10% stays inside). The models
+give these clock-to-output ranges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Base, layout of commit 08370e8
+     - 205.9 to 598.2
+     - 139.1 to 419.0
+     - 101.7 to 315.5
+   * - Revision, ``make eco`` round 1
+     - 205.9 to 599.4
+     - 139.1 to 419.9
+     - 101.7 to 316.1
+
+The longest is ``scan_out[6]`` at every corner, and the shortest
+``ahb_hreadyout`` at SS and ``scan_out[15]`` at TT and FF.
 
 Routing and power
 -----------------
 
 The block leaves one third of the M7 tracks to the L2 fill buses that cross
-it: a band of 64 tracks in every 192 (4.096 um in every 12.288 um) over the
-full height. The block's own routing and its power vias stay out of these
-bands, and the chip may route anything in them. M8 and M9 carry the block's
-power, with its supply pins on M9.
+it: a band of 64 tracks in every 192 over the full height. Band k covers x
+from 12.288k to 12.288k + 4.096 um from the block's origin, for k = 0 to 19,
+the last one cut to 1.266 um by the east edge. The block's M7 tracks lie at x
+= 0.016 + 0.064j um from its origin. The block must be placed unmirrored in x
+(R0 or MX), with its origin on the top's M7 track grid (x at a multiple of
+0.064 um from the top's M7 track origin, when the top's tracks start 0.016 um
+in as the block's do), and the top's fill-bus bands must start at the block's
+origin plus a multiple of 12.288 um. The block's own routing and its power
+vias stay out of these bands, and the chip may route anything in them. M8 and
+M9 carry the block's power, with its supply pins on M9.
 
 Static IR drop was analysed with each rail fed from the chip's bumps, assumed
-as an array at a 50 um pitch for each rail, with 16 um pads over the block.
-If the chip's bump map over the block is sparser, the analysis must be
-repeated. The block's limit is 3% per rail from the bumps to its cells. The
-drop above the bumps belongs to the chip's share, because drops at the two
-levels add.
+as each rail's bumps on a 50 um array with 16 um pads over the block, VSS
+25 um off VDD in x and in y, and each pad feeding three points on every M9
+strap of its rail under it. If the chip's bump map over the block is sparser,
+the analysis must be repeated. The block takes 3% per rail, from the bumps to
+its cells, of the chip's IR budget. On the base's layout of commit 08370e8
+it used 2.05% (14.3 mV) on VDD and 1.69% on VSS, in the whole sign-off run
+base2. The drop above the bumps belongs to the chip's share, because drops at
+the two levels add.
 
 Resets
 ------
@@ -102,9 +264,8 @@ and both clocks must run while they are low.
      - 4 ``core_clk`` cycles
      - Also resets the L2 request queue. After it rises, ``train_ready``
        stays low for the 256-cycle sweep, until the 259th ``core_clk`` edge,
-       and the
-       records and accesses offered meanwhile are refused (AHB accesses get
-       ERROR). It may be given alone.
+       and the records and accesses offered meanwhile are refused (AHB
+       accesses get ERROR). It may be given alone.
    * - ``fabric_rst_n``
      - the longer of 4 ``fabric_clk`` cycles and 1 ``fabric_clk`` + 5
        ``core_clk`` cycles
@@ -123,5 +284,32 @@ of budget on every port. There are 16 chains: ``scan_in[14:0]`` to
 ``scan_out[14:0]`` in the ``core_clk`` domain and ``scan_in[15]`` to
 ``scan_out[15]`` in the ``fabric_clk`` domain, so each chain is shifted by its
 own clock. ``scan_en`` is also the test enable of every clock gate. Both reset
-pins must be held high while shifting. In the functional mode ``scan_in`` and
-``scan_out`` have 0.530 and 0.470 ns.
+pins must be held high while shifting. The revision keeps the base's chains.
+
+Checking the views
+------------------
+
+Each hand-off SDC is read alone in the open timer, with the netlist and the
+kit's cell views and nothing else. It may source no file and name no folder
+of the build machine, and every constraint that the timer then holds (909
+lines a file, 570 of them port delays) must equal those of the mode file as
+read on the final layout with the extracted parasitics and the tree built,
+the way sign-off reads it. On the base, sign-off's whole run base2 chose the
+same reference registers at every corner. The rest of the check reads the
+abstract, the three models, the netlist, the SPEF and the GDS, and fails on a
+missing or empty file, a model that can't be read, a pin that the netlist
+lacks or a netlist port that a view lacks, a request pin off its revision's
+edge, an M7 obstruction in a band, a loaded net without parasitics, a GDS
+whose top cell, outline or pin labels differ from the abstract, or a
+clock-to-output that does not fall from SS to TT to FF.
+
+The check was seen to fail on damaged copies of the base's views. An emptied
+FF model stopped ``make views`` with "quartzsite_tpf_FF.lib is missing or
+empty", and one cut off after its cell header stopped it with a Liberty read
+error. An abstract whose pin ``pf_credit`` was renamed ``pf_credix`` gave
+"the abstract has 1 pins that the netlist lacks, the first pf_credix" and the
+same port missing from the abstract, and the GDS check found the renamed pin
+without a label. A func SDC with ``source /opt/signoff/sdc.tcl`` put back
+failed as not standing alone, and one whose request budget was changed from
+470 to 480 ps failed on the first ``set_output_delay`` of ``pf_data`` that no
+longer matched the resolved mode.
