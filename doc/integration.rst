@@ -196,7 +196,10 @@ model does not take the slow corner's clock-to-output. The top must apply:
      - the top's own wires and pins; the block was closed with 10 fF on every
        output
    * - Clock uncertainty
-     - 35 ps setup and 8 ps hold, or the top's own
+     - the top's own on the port arcs, which hold none; the block was closed
+       with 35 ps setup and 8 ps hold, and the models' minimum periods
+       include the 35 ps (1.061 ns for ``core_clk`` and 0.511 ns for
+       ``fabric_clk`` at SS in the base)
 
 No port path of the block passes through an SRAM, because every port is
 registered at the boundary, so a uniform 5% on the model's arcs is what the
