@@ -246,9 +246,9 @@ as each rail's bumps on a 50 um array with 16 um pads over the block, VSS
 strap of its rail under it. If the chip's bump map over the block is sparser,
 the analysis must be repeated. The block takes 3% per rail, from the bumps to
 its cells, of the chip's IR budget. On the base's layout of commit 08370e8
-it used 2.05% (14.3 mV) on VDD and 1.69% on VSS, in the whole sign-off run
-base2. The drop above the bumps belongs to the chip's share, because drops at
-the two levels add.
+it used 2.05% (14.3 mV) on VDD and 1.69% on VSS in the whole sign-off run
+signoff_2 (runs/signoff_2.rst). The drop above the bumps belongs to the
+chip's share, because drops at the two levels add.
 
 Resets
 ------
@@ -297,9 +297,9 @@ kit's cell views and nothing else. It may source no file and name no folder
 of the build machine, and every constraint that the timer then holds (909
 lines a file, 570 of them port delays) must equal those of the mode file as
 read on the final layout with the extracted parasitics and the tree built,
-the way sign-off reads it. On the base, sign-off's whole run base2 chose the
-same reference registers at every corner. The rest of the check reads the
-abstract, the three models, the netlist, the SPEF and the GDS, and fails on a
+the way sign-off reads it. On the base, sign-off's whole run signoff_2 chose
+the same reference registers in both modes at every corner. The rest of the
+check reads the abstract, the three models, the netlist, the SPEF and the GDS, and fails on a
 missing or empty file, a model that can't be read, a pin that the netlist
 lacks or a netlist port that a view lacks, a request pin off its revision's
 edge, an M7 obstruction in a band, a loaded net without parasitics, a GDS
