@@ -299,11 +299,11 @@ lines a file, 570 of them port delays) must equal those of the mode file as
 read on the final layout with the extracted parasitics and the tree built,
 the way sign-off reads it. On the base, sign-off's whole run signoff_2 chose
 the same reference registers in both modes at every corner. The rest of the
-check reads the abstract, the three models, the netlist, the SPEF and the
-GDS, and fails on a missing or empty file, a model that can't be read, a pin that the netlist
-lacks or a netlist port that a view lacks, a request pin off its revision's
-edge, an M7 obstruction in a band, a loaded net without parasitics, a GDS
-whose top cell, outline or pin labels differ from the abstract, or a
+check reads the abstract, the three models, the netlist, the SPEF and the GDS,
+and fails on a missing or empty file, a model that can't be read, a pin that
+the netlist lacks or a netlist port that a view lacks, a request pin off its
+revision's edge, an M7 obstruction in a band, a loaded net without parasitics,
+a GDS whose top cell, outline or pin labels differ from the abstract, or a
 clock-to-output that does not fall from SS to TT to FF.
 
 The check was seen to fail on damaged copies of the base's views. An emptied
