@@ -9,6 +9,8 @@ SIM=${SIM:?the simulator comes from tools/tools.mk through make signoff}
 BUILD=${BUILD:-build}
 SIGNOFF=${SIGNOFF:-signoff}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+# The release bars by default: every check runs and nothing may stand open.
+SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
 REVISIONS=${REVISIONS:-"base eco"}
 CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
@@ -54,7 +56,7 @@ for revision in $REVISIONS; do
       views) $MAKE --no-print-directory "views-$revision" "${keep[@]}" > "$log" 2>&1 ;;
       signoff)
         if wait_for_other_runs; then
-          $SIGNOFF run "${CONFIG[$revision]}" -j "$SIGNOFF_JOBS" > "$log" 2>&1
+          $SIGNOFF run "${CONFIG[$revision]}" $SIGNOFF_OPTIONS -j "$SIGNOFF_JOBS" > "$log" 2>&1
         else
           echo "another whole sign-off run went on for $SIGNOFF_WAIT_S s" > "$log"
           false
