@@ -15,3 +15,20 @@ quartzsite_tpf,setup_slack_ns,0.058038
 quartzsite_tpf,synth_cells,40073
 quartzsite_tpf,timed_endpoints,46696
 quartzsite_tpf,wire_length_um,450085
+quartzsite_tpf_eco,bench_first_prefetch_cycles,7
+quartzsite_tpf_eco,bench_prefetch_rate,1
+quartzsite_tpf_eco,bench_train_rate,1
+quartzsite_tpf_eco,cell_area_um2,7759.08
+quartzsite_tpf_eco,changed_cells_pct,0.410898
+quartzsite_tpf_eco,core_area_um2,33159.5
+quartzsite_tpf_eco,die_area_um2,34795.2
+quartzsite_tpf_eco,excepted_endpoints,2568
+quartzsite_tpf_eco,exceptions,10
+quartzsite_tpf_eco,hold_slack_ns,0.011826
+quartzsite_tpf_eco,max_delays_ns,3.676
+quartzsite_tpf_eco,period_ns,1.176
+quartzsite_tpf_eco,power_mw,86.9591
+quartzsite_tpf_eco,setup_slack_ns,0.057927
+quartzsite_tpf_eco,synth_cells,40073
+quartzsite_tpf_eco,timed_endpoints,46696
+quartzsite_tpf_eco,wire_length_um,462706
