@@ -265,6 +265,32 @@ Configuration takes effect in the cycle after the register block writes it.
 Clearing ``CTRL.ENABLE`` frees every context at once. A context already
 running keeps the chain entry that it read.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These follow from the design as built and are left as they are.
+
+* Owner bits alias. A history word carries only PC hash[13:7] of its owner, so
+  a context that walks into a word written by another stream with the same 7
+  bits takes it as its own. It then offers that stream's lines until a word
+  fails the check, which costs useless prefetches and request bandwidth but no
+  wrong data, since a prefetch only warms the L2.
+* The index keeps older copies. An insert does not remove an earlier entry of
+  the same line in another way, and the lowest way wins a lookup, so a trigger
+  can start from the older position and replay what followed the line then,
+  until that way is overwritten. The effect is stale prefetches after a stream
+  has changed its path.
+* Chain updates can wait without bound. Context reads of the chain table go
+  first, so reads that never pause hold an update back, and learning requests
+  or confidence updates that arrive meanwhile are dropped and counted in
+  ``CHAIN_DROPS``. The bench runs lose none this way (see Chain updates).
+* A padded word can re-request its trigger line. A word padded with its last
+  line ({L, L, L} or {A, L, L}) holds L more than once, so a trigger on L at
+  slot 0 or 1 offers L itself next. The first offer goes out as a request for
+  the line that the demand miss is already fetching, and the issue filter
+  drops any further one and counts it in ``FILTER_DROPS``. The cost is one
+  wasted request and credit a trigger.
+
 Latency
 -------
 
