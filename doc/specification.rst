@@ -284,12 +284,12 @@ These follow from the design as built and are left as they are.
   first, so reads that never pause hold an update back, and learning requests
   or confidence updates that arrive meanwhile are dropped and counted in
   ``CHAIN_DROPS``. The bench runs lose none this way (see Chain updates).
-* A padded word can re-request its trigger line. A word padded with its last
-  line ({L, L, L} or {A, L, L}) holds L more than once, so a trigger on L at
-  slot 0 or 1 offers L itself next. The first offer goes out as a request for
-  the line that the demand miss is already fetching, and the issue filter
-  drops any further one and counts it in ``FILTER_DROPS``. The cost is one
-  wasted request and credit a trigger.
+* A padded word can re-request its trigger line. A stream flushed with one
+  line L in its partial word writes {L, L, L} and inserts L, so a later miss
+  on L triggers on that word and offers slot 1, which is L itself. That request
+  is for the line that the demand miss is already fetching, and the issue
+  filter drops the repeat in slot 2 and counts it in ``FILTER_DROPS``. The cost
+  is one wasted request and credit for such a trigger.
 
 Latency
 -------
