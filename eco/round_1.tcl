@@ -109,7 +109,23 @@ if {[file exists $congestion_report]} {
 set drc_report [file join $reports round_${round}_drc.rpt]
 proc route_round {drc_report} {
   file delete $drc_report
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set route_options [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+  # On a routed block the router can stop at a pin that lost its access point (DRT-1231), on
+  # nets that the round never touched. The signal wires are then routed again from their guides,
+  # which kept slack within a few ps.
+  if {[catch {detailed_route {*}$route_options} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "detailed route stopped without pin access, every signal net is routed again: $message"
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete $drc_report
+    detailed_route {*}$route_options
+  }
   if {![file exists $drc_report]} {
     error "the router wrote no report of its violations"
   }
