@@ -93,5 +93,8 @@ was run again whole with --record (build/signoff/eco_2, 30 minutes), which wrote
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS quartzsite_tpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+A third whole run at the release bars (build/signoff/eco_3, --release, 37 minutes) compared the
+figures with those rows and gave ``SIGNOFF PASS quartzsite_tpf_eco: 30 passed``.
+
 Not checked in the round itself: the shift mode and the TT corner, which only sign-off times.
 The buffers that repair_timing added against the placement estimate were not taken out again.
