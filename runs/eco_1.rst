@@ -10,6 +10,11 @@ of the corridor that the base placement kept free. Round 1 (eco/round_1.tcl) the
 sizes the request and credit nets alone, legalizes only the new and resized cells, refills the
 rows and routes the changed nets again.
 
+.. image:: eco_1/final.png
+
+The picture is drawn from build/eco/6_final.def as the base's is (flow/layout_image.tcl). The
+52 request pins stand at the south edge west of the macro row, and the east edge holds none.
+
 Round 0 is the base's own routed layout timed with the revision's constraints, so that each port
 can be compared with where it stood before the move. Both rows come from the rounds' reports
 (build/eco/reports/round_N_timing.txt and round_N_ports.txt), with our extraction of the routed
