@@ -43,8 +43,9 @@ The bench now also checks that ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY 
 which a core reset falls in mid-traffic and the two after it, and holds the dropped-work
 counters to exact counts where the specification defines the drop (a miss burst on an idle
 index drops 16 lookups, a burst of 9 learning requests drops 3) and to stated bounds otherwise.
-Each new check failed once on a scratch RTL with a planted fault (a bridge whose
-``hreadyout`` resets low, a one-stage core reset synchronizer).
+The AHB check failed once on a scratch RTL whose ``hreadyout`` resets low, and the core
+reset check on one with a one-stage reset synchronizer. The exact drop counts were not tried on
+a planted fault.
 
 Run build/signoff/tb_1 (``--only lock,design,bench,coverage,mutants -j 4``)::
 
