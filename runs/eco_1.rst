@@ -1,5 +1,5 @@
 ECO round 1: request port to the south edge
-==========================================
+===========================================
 
 The floorplan revision moves pf_valid, pf_data and pf_credit (52 pins) from the east edge to the
 south edge, just west of the chain ways, and tightens the request outputs from 470 to 647 ps of

@@ -1,5 +1,5 @@
 Power grid: M7 landings, V6 spacing and the register files' supply
-=================================================================
+==================================================================
 
 The first whole sign-off run on the routed layout failed drc on two rules and ir on VSS, all of
 them in the power grid::
