@@ -67,7 +67,9 @@ for revision in $REVISIONS; do
       clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final "${keep[@]}" \
                     > "$log" 2>&1 ;;
       slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
-      floorplan) $MAKE --no-print-directory "${FLOORPLAN_GOAL[$revision]}" LAYOUT_DIR="$layout" "${keep[@]}" \
+      # The revision's check reads the base's floorplan, so the base's folder goes with it.
+      floorplan) $MAKE --no-print-directory "${FLOORPLAN_GOAL[$revision]}" LAYOUT_DIR="$layout" \
+                   ECO_BASE_DIR="${LAYOUT[base]}" "${keep[@]}" \
                    > "$log" 2>&1 ;;
       *) $MAKE --no-print-directory "$part" "${keep[@]}" > "$log" 2>&1 ;;
     esac
