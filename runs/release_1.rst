@@ -5,7 +5,9 @@ A fresh clone of commit e7396d2, with build/ empty and an empty HOME, ran ``make
 once: synthesis, both revisions to GDS (the base's flow, then ``make eco`` on its routed
 database), the views of both, the sign-off command on each at the release bars
 (``signoff run ... --release -j 8``, one after the other), and the project's own checks on
-each final layout. It took 6,009 s (1 h 40 min) on this machine. Both layouts came out equal,
+each final layout. It took 6,009 s (1 h 40 min) on this machine. An earlier clean-clone run of d2e5d07 was
+stopped during its first sign-off run, once later commits had changed a round script and the
+documents, so that the release would cover them. Both layouts came out equal,
 line for line in their DEF, to those that signoff_2 and eco_1 had signed off.
 
 Fifteen of the sixteen parts passed. The revision's floorplan check failed, not on the layout
