@@ -247,7 +247,9 @@ strap of its rail under it. If the chip's bump map over the block is sparser,
 the analysis must be repeated. The block takes 3% per rail, from the bumps to
 its cells, of the chip's IR budget. On the base's layout of commit 08370e8
 it used 2.05% (14.3 mV) on VDD and 1.69% on VSS in the whole sign-off run
-signoff_2 (runs/signoff_2.rst). The drop above the bumps belongs to the
+signoff_2 (runs/signoff_2.rst), and the revision's layout gave the same 2.05%
+in its whole runs (runs/eco_1.rst, runs/release_1.rst), since its grid is the
+base's. The drop above the bumps belongs to the
 chip's share, because drops at the two levels add.
 
 Resets
