@@ -1051,21 +1051,27 @@ module tpf_tb;
   // Requests and demand misses over the records accept_cycle[first] to the last one.
   task automatic measure_window(input string what, input int first, output int requests, output int cycles,
                                 output int misses);
+    measure_span(what, first, accept_cycle.size() - 1, requests, cycles, misses);
+  endtask
+
+  // Requests and demand misses over the records accept_cycle[first] to accept_cycle[last].
+  task automatic measure_span(input string what, input int first, input int last, output int requests,
+                              output int cycles, output int misses);
     longint window_start;
     longint window_end;
 
     requests = 0;
     cycles = 0;
     misses = 0;
-    if (accept_cycle.size() <= first) begin
+    if (accept_cycle.size() <= last || first > last) begin
       fail($sformatf("%s: records of the window missing", what));
       return;
     end
     window_start = accept_cycle[first];
-    window_end = accept_cycle[accept_cycle.size() - 1];
+    window_end = accept_cycle[last];
     cycles = int'(window_end - window_start) + 1;
     requests = requests_in(window_start, cycles);
-    for (int i = first; i < accept_data.size(); i++) begin
+    for (int i = first; i <= last; i++) begin
       if (!accept_data[i][1]) begin
         misses++;
       end
@@ -1075,29 +1081,172 @@ module tpf_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // +test=workload: one record a cycle over interleaved streams, sustained replay
+  // +test=workload: program phases at one record a cycle with chained replay and feedback, then
+  // padded words that triggers hit
 
-  int workload_streams = 6;
-  int workload_lines   = 24;
-  int workload_rounds  = 20;
-  int workload_slow    = 2;
+  // Six lanes play one record each per round. A lane runs its lead-in stream and then phases A
+  // and B of 24 lines, alternating. Lane i has a lead-in of 7 + i lines, so it changes phase one
+  // round after lane i - 1 and every stream notes its own lane's successor.
+  localparam int LANES          = 6;
+  localparam int LEAD_STREAM    = 40;
+  localparam int A_STREAM       = 46;
+  localparam int B_STREAM       = 52;
+  localparam int PADDED_STREAM  = 60;
+  localparam int PROBE_STREAM   = 66;
+  localparam int FILLER_STREAM  = 127;
+  localparam int PHASE_LINES    = 24;
+  localparam int FEEDBACK_LINE  = 8;
+  localparam int LONE_GAP       = 150;
+
+  int workload_phases = 18;
+  int workload_salt   = 3;
+
+  // the pass being queued: records before each round, and feedback by record
+  int          pass_round_start[$];
+  int          feedback_offset[$];
+  logic [47:0] feedback_data[$];
+
+  function automatic int lead_lines(input int lane);
+    return 7 + lane;
+  endfunction
+
+  function automatic void lane_record(input int lane, input int position, output int stream, output int index);
+    int phase;
+    if (position < lead_lines(lane)) begin
+      stream = LEAD_STREAM + lane;
+      index = position;
+    end else begin
+      phase = (position - lead_lines(lane)) / PHASE_LINES;
+      stream = (phase % 2 == 0 ? A_STREAM : B_STREAM) + lane;
+      index = (position - lead_lines(lane)) % PHASE_LINES;
+    end
+  endfunction
+
+  // One pass over the lanes, a round at a time. In the replay pass the lead-in and the first
+  // phase are followed record by record by an L2 hit, so replay gets DEGREE lines ahead, and every
+  // hop into a phase stream is answered by one feedback record 8 lines into the phase. Every
+  // fourth answer for a stream is unused, so its confidence goes no lower than 2.
+  function automatic void queue_pass(input int phases, input bit replay);
+    int length[LANES];
+    int rounds;
+    int queued;
+    int stream;
+    int index;
+    int answers[int];
+    int answered;
+
+    rounds = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      length[lane] = lead_lines(lane) + phases * PHASE_LINES;
+      rounds = length[lane] > rounds ? length[lane] : rounds;
+    end
+    pass_round_start.delete();
+    feedback_offset.delete();
+    feedback_data.delete();
+    queued = 0;
+    for (int round = 0; round < rounds; round++) begin
+      pass_round_start.push_back(queued);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (round >= length[lane]) begin
+          continue;
+        end
+        lane_record(lane, round, stream, index);
+        train_q.push_back(make_record(0, replay ? DEMAND : MISS, pc_of(stream, stream),
+                                      line_of(stream, index, workload_salt)));
+        if (replay && round >= lead_lines(lane) && index == FEEDBACK_LINE) begin
+          answered = answers.exists(stream) ? answers[stream] : 0;
+          answers[stream] = answered + 1;
+          feedback_offset.push_back(queued);
+          feedback_data.push_back({line_of(stream, index, workload_salt), 7'(stream), 1'(answered % 4 != 3)});
+        end
+        queued++;
+        if (replay && round < lead_lines(lane) + PHASE_LINES) begin
+          train_q.push_back(make_record(0, L2HIT, pc_of(FILLER_STREAM, FILLER_STREAM),
+                                        line_of(FILLER_STREAM, round * LANES + lane, workload_salt + 1)));
+          queued++;
+        end
+      end
+    end
+    pass_round_start.push_back(queued);
+  endfunction
+
+  // Starts the queued records and feedback in the same cycle, so that feedback offset k meets
+  // record k of the pass.
+  task automatic start_pass();
+    int last;
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    last = -1;
+    foreach (feedback_offset[i]) begin
+      fb_q.push_back({16'(feedback_offset[i] - last - 1), feedback_data[i]});
+      last = feedback_offset[i];
+    end
+    core_wait(1);
+  endtask
+
+  // Requests for line 'line' in cycles after 'from' up to and including 'to'.
+  function automatic int requests_for(input logic [39:0] line, input longint from, input longint to);
+    int count;
+    count = 0;
+    for (int i = 0; i < u_l2.req_cycle.size(); i++) begin
+      if (u_l2.req_cycle[i] > from && u_l2.req_cycle[i] <= to && pf_line(u_l2.req_data[i]) == line) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   task automatic test_workload();
-    longint offered_before;
-    longint accepted_before;
-    int     window_first;
-    int     requests;
-    int     cycles;
-    int     misses;
+    longint      offered_before;
+    longint      accepted_before;
+    int          pass_first;
+    int          pass_records;
+    int          window_first;
+    int          window_last;
+    int          requests;
+    int          cycles;
+    int          misses;
+    int          lead_misses;
+    int          stream;
+    int          index;
+    int          trigger_lines;
+    int          padded_first;
+    int          trigger_record[$];
+    int          in_intervals;
+    int          expected_learns;
+    longint      interval_end;
+    longint      padded_start;
+    logic [39:0] line;
+    logic [31:0] values[16];
+    int          chained[4];
 
     offered_before = train_offered;
+    chained = '{0, 0, 0, 0};
     accepted_before = train_accepted;
 
-    // the window starts with the second round of demand records alone
-    window_first = accept_cycle.size() + workload_streams * workload_lines * (2 + 2 * workload_slow);
-    queue_pattern(40, workload_streams, workload_lines, 3, 0, workload_rounds - 1, workload_slow);
-    train_drain(workload_rounds * workload_streams * workload_lines * 4);
-    measure_window("workload", window_first, requests, cycles, misses);
+    // Training pass with replay off: lead-in, A, B and A again on every lane, so that the chain
+    // table learns lead-in to A, A to B and B to A. The gap lets every stream flush.
+    reg_write(REG_CTRL, 32'h2);
+    queue_pass(3, 1'b0);
+    train_drain(20000);
+    core_wait(300);
+    reg_write(REG_CTRL, 32'h3);
+
+    // Replay pass. A miss on each lead-in's first line starts a context that replays the
+    // lead-in, hops into A and then goes on from phase to phase. The window starts once every
+    // lane has played a whole phase without L2 hits between its records, and ends before the
+    // first lane runs out.
+    pass_first = accept_cycle.size();
+    queue_pass(workload_phases, 1'b1);
+    pass_records = pass_round_start[pass_round_start.size() - 1];
+    window_first = pass_first + pass_round_start[lead_lines(LANES - 1) + 2 * PHASE_LINES];
+    window_last = pass_first + pass_round_start[lead_lines(0) + workload_phases * PHASE_LINES] - 1;
+    start_pass();
+    train_drain(pass_records * 2);
+    while (fb_q.size() > 0) begin
+      core_wait(1);
+    end
+    measure_span("workload", window_first, window_last, requests, cycles, misses);
 
     $display("FIGURE train_rate %0.4f", real'(train_accepted - accepted_before) / real'(train_offered - offered_before));
     $display("FIGURE prefetch_rate %0.4f", cycles > 0 ? real'(requests) / real'(cycles) : 0.0);
@@ -1111,9 +1260,119 @@ module tpf_tb;
     if (misses != 0) begin
       fail($sformatf("%0d demand records in the window were not prefetched", misses));
     end
+
+    // How a request is tied to the trigger of the context that sent it: in the replay pass the
+    // only demand misses are the six lead-in first lines (checked here), so the only contexts are
+    // theirs. No stream learns a lead-in as its successor, so no context enters a lead-in but its
+    // own (every pass starts them after all streams have flushed), and a request for a lead-in's
+    // first line after its miss is one for its own trigger line.
+    lead_misses = 0;
+    trigger_lines = 0;
+    for (int i = pass_first; i < pass_first + pass_records; i++) begin
+      if (accept_data[i][1]) begin
+        continue;
+      end
+      stream = int'(accept_data[i][8:2]);
+      if (stream >= LEAD_STREAM && stream < LEAD_STREAM + LANES
+          && accept_data[i][63:24] == line_of(stream, 0, workload_salt)) begin
+        lead_misses++;
+        trigger_lines += requests_for(accept_data[i][63:24], accept_cycle[i], core_cycle);
+      end else begin
+        fail($sformatf("replay pass: demand miss on line %h of stream %0d, not a lead-in trigger",
+                       accept_data[i][63:24], stream));
+      end
+    end
+    if (lead_misses != LANES) begin
+      fail($sformatf("replay pass: %0d lead-in triggers, expected %0d", lead_misses, LANES));
+    end
+    note($sformatf("replay pass: %0d records, %0d feedback records, %0d requests for a lead-in trigger line",
+                   pass_records, feedback_offset.size(), trigger_lines));
+
+    // Padded words. Streams 60 to 62 go quiet with one line L in their partial word and write
+    // {L, L, L}, stream 63 writes {A, L, L}, and stream 64 writes {L, L, L} and later completes
+    // it to {L, M, N}. Every stream starts LONE_GAP cycles after the last record, so none learns
+    // a successor.
+    core_wait(300);
+    for (int s = 0; s < 5; s++) begin
+      for (int i = 0; i < (s == 3 ? 5 : 4); i++) begin
+        train_q.push_back(make_record(i == 0 ? LONE_GAP : 3, MISS, pc_of(PADDED_STREAM + s, PADDED_STREAM + s),
+                                      line_of(PADDED_STREAM + s, i, workload_salt)));
+      end
+    end
+    for (int i = 4; i < 6; i++) begin
+      train_q.push_back(make_record(i == 4 ? LONE_GAP : 3, MISS, pc_of(PADDED_STREAM + 4, PADDED_STREAM + 4),
+                                    line_of(PADDED_STREAM + 4, i, workload_salt)));
+    end
+
+    // Triggers, each alone: streams 60 to 62 and 64 miss on their own L, and a probe stream
+    // misses on A, so that the miss appends nothing to stream 63's word.
+    padded_first = accept_cycle.size() + train_q.size();
+    for (int s = 0; s < 5; s++) begin
+      trigger_record.push_back(padded_first + s);
+      if (s == 3) begin
+        train_q.push_back(make_record(LONE_GAP, MISS, pc_of(PROBE_STREAM, PROBE_STREAM),
+                                      line_of(PADDED_STREAM + 3, 3, workload_salt)));
+      end else begin
+        train_q.push_back(make_record(LONE_GAP, MISS, pc_of(PADDED_STREAM + s, PADDED_STREAM + s),
+                                      line_of(PADDED_STREAM + s, 3, workload_salt)));
+      end
+    end
+    padded_start = core_cycle;
+    train_drain(8000);
+
+    core_wait(LONE_GAP);
+
+    // Between a padded trigger and the next record no other context can send: the lanes' contexts
+    // wait for confirmations that never come and the earlier padded contexts have ended. So every
+    // request in that interval is the trigger's, and one for the miss's line is for its trigger line.
+    in_intervals = 0;
+    foreach (trigger_record[k]) begin
+      interval_end = k + 1 < trigger_record.size() ? accept_cycle[trigger_record[k + 1]] : core_cycle;
+      line = accept_data[trigger_record[k]][63:24];
+      trigger_lines += requests_for(line, accept_cycle[trigger_record[k]], interval_end);
+      for (int i = 0; i < u_l2.req_cycle.size(); i++) begin
+        if (u_l2.req_cycle[i] > accept_cycle[trigger_record[k]] && u_l2.req_cycle[i] <= interval_end) begin
+          in_intervals++;
+        end
+      end
+    end
+    if (requests_in(padded_start, int'(core_cycle - padded_start) + 1) != in_intervals) begin
+      fail($sformatf("padded words: %0d requests, only %0d of them after a trigger",
+                     requests_in(padded_start, int'(core_cycle - padded_start) + 1), in_intervals));
+    end
+
     core_wait(200);
     bench_counters_expect("workload");
     drop_counters_expect("workload");
+
+    // Learning: every lane learns lead-in to A, A to B and B to A in the training pass, lead-in
+    // to A again and one transition per phase change in the replay pass.
+    counters_read_all(values);
+    expected_learns = LANES * (3 + 1 + workload_phases - 1);
+    if (values[CNT_CHAIN_LEARNS] != expected_learns) begin
+      fail($sformatf("workload: CHAIN_LEARNS %0d, expected %0d", values[CNT_CHAIN_LEARNS], expected_learns));
+    end
+    if (values[CNT_HOPS] < LANES * workload_phases) begin
+      fail($sformatf("workload: %0d hops, at least %0d expected", values[CNT_HOPS], LANES * workload_phases));
+    end
+    $display("FIGURE chain_learns %0d", values[CNT_CHAIN_LEARNS]);
+    $display("FIGURE hops %0d", values[CNT_HOPS]);
+    $display("FIGURE lookup_drops %0d", values[CNT_LOOKUP_DROPS]);
+    $display("FIGURE insert_drops %0d", values[CNT_INSERT_DROPS]);
+    $display("FIGURE hist_drops %0d", values[CNT_HIST_DROPS]);
+    $display("FIGURE chain_drops %0d", values[CNT_CHAIN_DROPS]);
+    $display("FIGURE filter_drops %0d", values[CNT_FILTER_DROPS]);
+    $display("FIGURE trigger_line_requests %0d", trigger_lines);
+    foreach (u_l2.req_data[i]) begin
+      if (u_l2.req_data[i][2]) begin
+        chained[u_l2.req_data[i][1:0]]++;
+      end
+    end
+    note($sformatf("workload: chained requests at confidence 0 to 3: %0d, %0d, %0d, %0d", chained[0], chained[1],
+                   chained[2], chained[3]));
+    note($sformatf("workload: %0d records, %0d requests, %0d contexts, feedback %0d used and %0d unused",
+                   values[CNT_RECORDS], values[CNT_REQUESTS], values[CNT_CONTEXTS], values[CNT_FB_USED],
+                   values[CNT_FB_UNUSED]));
   endtask
 
   // ---------------------------------------------------------------------------------------
