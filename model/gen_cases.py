@@ -548,6 +548,45 @@ def learn_burst():
     return case
 
 
+def padded_one_line():
+    case = Case("padded_one_line", "a stream goes quiet with one line L and writes {L, L, L}; its miss on L triggers there")
+    case.write(DEGREE, 8)
+    pc = case.pc()
+    lines = case.lines(4)
+
+    # L is the stream's last line, so the miss appends nothing and the padded word stays as it is
+    case.misses(lines, pc, gap=3)
+    case.miss(300, lines[3], pc)
+    return case
+
+
+def padded_two_lines():
+    case = Case("padded_two_lines", "a stream goes quiet with A and L and writes {A, L, L}; a miss on A triggers there")
+    case.write(DEGREE, 8)
+    pc, probe = case.pc(), case.pc()
+    lines = case.lines(5)
+
+    # The miss comes from a probe stream. From the stream itself it would append A and rewrite the
+    # word as {A, L, A} within a few cycles of the trigger's read.
+    case.misses(lines, pc, gap=3)
+    case.miss(300, lines[3], probe)
+    return case
+
+
+def padded_completed():
+    case = Case("padded_completed", "{L, L, L} written at a flush, completed later to {L, M, N}; a miss on L triggers there")
+    case.write(DEGREE, 8)
+    pc = case.pc()
+    lines = case.lines(6)
+
+    # M and N complete the padded word, which is written and inserted again. The miss on L then
+    # appends L to the next word, which is not written before the stream goes quiet again.
+    case.misses(lines[:4], pc, gap=3)
+    case.misses(lines[4:], pc, gap=3, first_gap=300)
+    case.miss(300, lines[3], pc)
+    return case
+
+
 CASES = (
     first_prefetch,
     chain_back_to_back,
@@ -570,6 +609,9 @@ CASES = (
     flush_beside_full_word,
     feedback_burst,
     learn_burst,
+    padded_one_line,
+    padded_two_lines,
+    padded_completed,
 )
 
 

@@ -2356,6 +2356,10 @@ module tpf_tb;
   // ---------------------------------------------------------------------------------------
   // +test=vectors: every case of the reference model
 
+  // +cases=DIR and +cases_list=FILE select another set of vectors, such as a revision's
+  string cases_dir = "tests/cases";
+  string cases_list = "tb/cases.list";
+
   task automatic play_case(input string name, output bit passed);
     int          stim;
     int          expect_file;
@@ -2382,8 +2386,8 @@ module tpf_tb;
 
     passed = 1'b0;
     errors_before = errors;
-    stim = $fopen({"tests/cases/", name, ".stim"}, "r");
-    expect_file = $fopen({"tests/cases/", name, ".exp"}, "r");
+    stim = $fopen({cases_dir, "/", name, ".stim"}, "r");
+    expect_file = $fopen({cases_dir, "/", name, ".exp"}, "r");
     if (stim == 0 || expect_file == 0) begin
       fail($sformatf("case %s: cannot open its .stim or .exp", name));
       return;
@@ -2528,9 +2532,9 @@ module tpf_tb;
     bit    passed;
     int    failed;
 
-    list = $fopen("tb/cases.list", "r");
+    list = $fopen(cases_list, "r");
     if (list == 0) begin
-      fail("cannot open tb/cases.list");
+      fail($sformatf("cannot open %s", cases_list));
       return;
     end
     while (!$feof(list)) begin
@@ -2569,6 +2573,8 @@ module tpf_tb;
     int  hash;
     real phase;
 
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("cases_list=%s", cases_list));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
