@@ -99,3 +99,11 @@ $(LAYOUT_DIR)/6_final.png: flow/layout_image.tcl $(LAYOUT_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LAYOUT_DIR)/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 \
 	  $(OPENROAD) -no_splash -exit flow/layout_image.tcl > $(LAYOUT_DIR)/6_final_png.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/6_final_png.log; exit 1; }
+
+# Summary picture of the final layout: named macros, pin groups, M7 bands and cell density. For a
+# revision, run it with LAYOUT_DIR=$(BUILD)/eco and -o $(BUILD)/eco/6_final.def, because that DEF
+# comes from the revision's rules and the stages above would otherwise try to rebuild it.
+.PHONY: final-summary-picture
+final-summary-picture: $(LAYOUT_DIR)/6_final_summary.png
+$(LAYOUT_DIR)/6_final_summary.png: scripts/layout_summary.py scripts/layout_def.py $(LAYOUT_DIR)/6_final.def
+	$(PYTHON) scripts/layout_summary.py --lef-dir $(PLATFORM_DIR)/lef $(LAYOUT_DIR)/6_final.def $@
