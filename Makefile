@@ -87,6 +87,7 @@ include flow/test.mk
 include tb/chain_load.mk
 include flow/views.mk
 include eco/eco.mk
+include eco2/eco2.mk
 
 # landing checks, as CI runs them
 .PHONY: ci
