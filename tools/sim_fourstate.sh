@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 SIM=${SIM:-poppy}
 PERIOD_NS=${PERIOD_NS:-1.176}
 SEED=${SEED:-1}
-OUT=build/tb/fourstate
+OUT=${OUT:-build/tb/fourstate}
+XCHECK_FILES=${XCHECK_FILES:-tb/xcheck.f}
 TESTS="workload latency credits vectors core_reset fabric_reset resets registers random"
 mkdir -p "$OUT"
 
@@ -25,7 +26,7 @@ judge() {
 
 failed=0
 
-$SIM sim -f tb/xcheck.f --top tpf_xcheck_tb --seed "$SEED" +period_ns="$PERIOD_NS" > "$OUT/xcheck.log" 2>&1
+$SIM sim -f "$XCHECK_FILES" --top tpf_xcheck_tb --seed "$SEED" +period_ns="$PERIOD_NS" > "$OUT/xcheck.log" 2>&1
 judge xcheck $? "$OUT/xcheck.log" || failed=1
 
 if [ "${1:-}" = all ]; then
