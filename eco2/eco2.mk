@@ -23,6 +23,8 @@ $(ECO2_SRC)/rtl/files.f: $(ECO2_DIR)/src.sha256
 	sed -i -e 's|^rtl/|$(ECO2_SRC)/rtl/|' $(ECO2_SRC)/rtl/files.f
 	printf '%s\n' '-f $(ECO2_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' tb/files.f) > $(ECO2_SRC)/tb/files.f
+	printf '%s\n' '-f $(ECO2_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	  $$(grep '^tb/' tb/xcheck.f) > $(ECO2_SRC)/tb/xcheck.f
 	@git diff --no-index --stat tests/cases $(ECO2_SRC)/tests/cases || true
 
 .PHONY: eco2-src eco2-synth

@@ -1,11 +1,11 @@
-# Hand-off views of both revisions: GDS, abstract LEF, a timing model per corner, netlist, SPEF
+# Hand-off views of every revision: GDS, abstract LEF, a timing model per corner, netlist, SPEF
 # and the constraints of each mode at each corner. Included after flow/backend.mk; $(PNR_RUN)
 # comes from tools/tools.mk.
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_REVISIONS := base eco
+VIEWS_REVISIONS := base eco eco2
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 TCLSH ?= tclsh
 
@@ -20,6 +20,11 @@ views_layout_eco = $(ECO_DIR)
 views_modes_eco = $(ECO_CONSTRAINTS)
 views_name_eco = quartzsite_tpf_eco
 views_request_edge_eco = south
+ECO2_DIR ?= $(BUILD)/eco2
+views_layout_eco2 = $(ECO2_DIR)
+views_modes_eco2 = $(ECO_CONSTRAINTS)
+views_name_eco2 = quartzsite_tpf_eco2
+views_request_edge_eco2 = south
 
 # Sequential cells with the clock gates' rising clock arc unconditioned, for the constraints step
 VIEWS_SEQ_DIR = $(VIEWS_DIR)/liberty

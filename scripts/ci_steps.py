@@ -7,6 +7,7 @@ import time
 
 SIGNOFF_CONFIG = "signoff/quartzsite_tpf.toml"
 ECO_CONFIG = "signoff/quartzsite_tpf_eco.toml"
+ECO2_CONFIG = "signoff/quartzsite_tpf_eco2.toml"
 
 STEPS = [
     ("lint", "make lint"),
@@ -26,6 +27,12 @@ STEPS = [
     ("revision's floorplan and pin sides", "make eco-trial-check"),
     ("early sign-off of the revision's placed trial",
      f"signoff run {ECO_CONFIG} --early build/eco_trial/1_pins.def --out build/signoff/eco_ci_early"),
+    ("functional revision's patch on a copy", "make eco2-src"),
+    ("functional revision's bench on the patched RTL",
+     f"signoff run {ECO2_CONFIG} --only design,bench -j 6 --out build/signoff/eco2-ci-function"),
+    ("functional revision's synthesis", "make eco2-synth"),
+    ("early sign-off of the functional revision's synthesized netlist",
+     f"signoff run {ECO2_CONFIG} --early build/eco2/synth/quartzsite_tpf.v --out build/signoff/eco2_ci_early"),
 ]
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off runs and the project's own checks on both revisions' final layouts, one summary line each
+# Sign-off runs and the project's own checks on every revision's final layout, one summary line each
 set -uo pipefail
 
 # Sub-makes take no flags of the caller: a dry run's -n would let every check pass unrun.
@@ -12,7 +12,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 # The release bars by default: every check runs and nothing may stand open.
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
-REVISIONS=${REVISIONS:-"base eco"}
+REVISIONS=${REVISIONS:-"base eco eco2"}
 CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
@@ -29,6 +29,16 @@ LAYOUT[eco]=${ECO_DIR:-$BUILD/eco}
 CONFIG[eco]=${ECO_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco.toml}
 PARTS[eco]="$CHECKS ${ECO_COUNT_GOAL:-eco-count}"
 FLOORPLAN_GOAL[eco]=${ECO_FLOORPLAN_GOAL:-eco-check-floorplan}
+NAME[eco2]=quartzsite_tpf_eco2
+LAYOUT[eco2]=${ECO2_DIR:-$BUILD/eco2}
+CONFIG[eco2]=${ECO2_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco2.toml}
+PARTS[eco2]="$CHECKS eco2-count eco2-equiv-1.0"
+FLOORPLAN_GOAL[eco2]=eco2-check-floorplan
+# the functional revision's four-state check runs on its patched RTL
+declare -A XCHECK
+XCHECK[base]=tb/xcheck.f
+XCHECK[eco]=tb/xcheck.f
+XCHECK[eco2]=${LAYOUT[eco2]}/src/tb/xcheck.f
 
 # A whole run takes up to 20 GB, so it waits while another one is going on this machine.
 wait_for_other_runs() {
@@ -63,7 +73,8 @@ for revision in $REVISIONS; do
         fi ;;
       scan-shift) $MAKE --no-print-directory scan-shift SCAN_NETLIST="$layout/6_final.v" \
                     SCAN_CHAINS="$layout/scan_chains.txt" SCAN_DIR="$BUILD/scan_shift_final_$revision" > "$log" 2>&1 ;;
-      four-state) SIM=$SIM tools/sim_fourstate.sh > "$log" 2>&1 ;;
+      four-state) SIM=$SIM XCHECK_FILES=${XCHECK[$revision]} OUT=$BUILD/tb/fourstate_$revision tools/sim_fourstate.sh \
+                    > "$log" 2>&1 ;;
       clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final "${keep[@]}" \
                     > "$log" 2>&1 ;;
       slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
