@@ -1614,9 +1614,8 @@ module tpf_tb;
     bench_counters_expect("after the clear");
 
     // History writes and inserts at a quiet flush. A quiet stream's partial word is padded
-    // with its last line, written and inserted: a trigger on its first line replays that line
-    // once (the filter drops the pad), and a trigger on the full word before it runs on into
-    // the padded word.
+    // with its last line, written and inserted: a trigger on its first line offers the two pads,
+    // and a trigger on the full word before it runs on into the padded word.
     reg_write(REG_DEGREE, 8);
     reg_write(REG_COUNTER_CLEAR, 32'hffff_ffff);
     records_trained = 0;
@@ -1633,7 +1632,7 @@ module tpf_tb;
     queue_trigger(14, 3, 1, 0);
     train_drain(100);
     core_wait(200);
-    expect_stream_requests("trigger on a padded word", from, 14, 3, 1, 1);
+    padded_pads_expect(from);
 
     // That trigger repeats the stream's last line, so it is not appended and no word follows
     // at the next flush. The trigger of stream 15 is appended and flushed as one padded word.
@@ -1651,6 +1650,25 @@ module tpf_tb;
     learn_burst();
     lookup_burst();
     clear_one_at_a_time();
+  endtask
+
+  // The two pads of {L, L, L} after a trigger on L. Release 1.0 sends the first and the filter
+  // drops the second, while a revision that drops a context's own trigger line drops both. The
+  // vectors of each level fix which, so this check takes either.
+  task automatic padded_pads_expect(input int from);
+    logic [49:0] found[$];
+    logic [31:0] drops;
+
+    stream_requests(from, 14, found);
+    counter_read(CNT_FILTER_DROPS, drops);
+    if (found.size() > 1 || found.size() + drops != 2) begin
+      fail($sformatf("trigger on a padded word: %0d requests and %0d filter drops, expected 2 offers in all",
+                     found.size(), drops));
+    end
+    if (found.size() == 1 && (pf_line(found[0]) !== line_of(14, 3, 1) || found[0][2:0] !== 3'b000)) begin
+      fail($sformatf("trigger on a padded word sent %s, expected line %h unchained", describe(found[0]),
+                     line_of(14, 3, 1)));
+    end
   endtask
 
   task automatic counters_read_all(output logic [31:0] values[16]);
