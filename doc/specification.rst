@@ -387,46 +387,40 @@ vectors and core_reset runs drop no chain update.
      - Longest wait, learning and confidence (cycles)
      - Cycles with a chain read granted
    * - workload
-     - 0, 0
-     - 0, 0, 0
-     - none
-     - 6 of 3,708
+     - 126, 0
+     - 108, 0, 0
+     - 5, 5
+     - 125 of 6,935
    * - credits
      - 28, 4
      - 0, 0, 0
      - 11, none
-     - 18 of 1,979
+     - 18 of 2,249
    * - registers
      - 8, 3
      - 0, 0, 0
      - 11, none
-     - 3 of 13,480
+     - 3 of 13,497
    * - vectors
      - 8, 0
      - 0, 0, 0
      - 3, none
-     - 9 of 3,237
+     - 9 of 3,239
    * - core_reset
      - 1, 0
      - 0, 0, 0
      - 3, none
-     - 2 of 1,526
+     - 2 of 1,798
    * - random
      - 206, 2
      - 36, 0, 0
      - 12, 6
-     - 1,917 of 10,458
+     - 1,917 of 10,728
 
-The latency, fabric_reset and resets runs make no chain update. The workload
-run makes none either. Each of its 6 streams records at least every 12th
-cycle, so none goes quiet before the pattern ends, and each stream's own record clears its note
-of a successor, so the flushes after the pattern learn nothing. It takes no
-hop and sends no feedback, so the power figure, which comes from this run,
-carries no chain update activity. Its only dropped work is 44 lookups
-(``LOOKUP_DROPS``) in the first round, where all 144 records are demand
-misses and the inserts (one per 3 lines) find the insert queue full and take
-lookups' cycles. ``INSERT_DROPS``, ``HIST_DROPS``, ``CHAIN_DROPS`` and
-``FILTER_DROPS`` stay 0.
+The latency, fabric_reset and resets runs make no chain update. The cycles
+are counted from the end of the last core reset, and the vectors row gives
+its last case only, because every case starts with a core reset. The workload
+run is described below.
 
 Every learning request dropped in the other runs came in a burst of 6 to 9
 requests within 12 cycles, from streams that went quiet in consecutive
@@ -436,6 +430,86 @@ was dropped. The longest wait, 12 cycles in the random run, includes 1 cycle
 held back by a read. The random run in the two-state simulator that sign-off
 uses draws other stimulus (142 learning requests, all written), and there the
 longest wait is 15 cycles, 3 of them held back by reads.
+
+Workload run
+~~~~~~~~~~~~
+
+The workload run (``+test=workload``) measures the two rates and gives the
+activity for the power figure, so it keeps every unit busy together. Six
+lanes each send one record in every round of six cycles. A lane plays a
+lead-in stream of 7 to 12 lines and then two phase streams, A and B, of 24
+lines each in turn. Lane i has one lead-in line more than lane i - 1, so it
+changes phase one round later, and each stream that goes quiet notes its own
+lane's successor. The run has three parts:
+
+1. A training pass with ``CTRL.ENABLE`` at 0 plays lead-in, A, B and A again
+   on every lane as demand misses, so the chain table learns lead-in to A,
+   A to B and B to A (18 learning requests).
+2. A replay pass plays the lead-in and 18 phases. A miss on each lead-in's
+   first line allocates a context, which replays the lead-in and then hops
+   from phase to phase ahead of the demand records. During the lead-in and
+   the first phase an L2 hit follows every demand record, so that replay
+   gets ``DEGREE`` lines ahead. Every hop into a phase stream is answered by
+   one feedback record 8 lines into the phase, and every fourth answer for a
+   stream has used = 0, so the confidence climbs from 1 to 3 and then moves
+   between 3 and 2. The window runs from the second phase without L2 hits to the last round
+   in which all six lanes play (2,274 cycles), and every demand record in it
+   must be a prefetch hit.
+3. Five padded words are written and then triggered, each trigger alone:
+   three one-line words {L, L, L} triggered by their own stream's miss on L,
+   one {A, L, L} triggered on A by another stream, and one {L, L, L} that its
+   stream completed later to {L, M, N} before its miss on L.
+
+.. list-table:: Workload run
+   :header-rows: 1
+   :widths: 16 12 16 18 10 12 16
+
+   * - Level
+     - Train and prefetch rate
+     - Learning requests, confidence updates, hops
+     - Dropped lookups, inserts, history words, chain updates, filter
+       offers
+     - Longest chain update wait (cycles)
+     - Requests for a trigger line
+     - Power
+   * - quartzsite_tpf
+     - 1.0, 1.0
+     - 126, 108, 114
+     - 159, 2, 0, 0, 4
+     - 5
+     - 3
+     - not yet measured
+   * - quartzsite_tpf_eco2
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The rates, hops and drops are the testbench's ``FIGURE`` lines, read from the
+counters over AHB-Lite, and the confidence updates and the wait come from
+``make chain-load``. The two-state and four-state simulators give the same
+figures for this run.
+
+A request for a trigger line is one for the line whose miss allocated the
+context that sent it, that is, for a line that the demand miss is already
+fetching. The testbench counts them at the ports. In the replay pass the
+only demand misses are the six lead-in lines, which the testbench checks, and
+no stream learns a lead-in as its successor, so no walk comes back to a
+trigger line. Each padded trigger is followed by 150 cycles without a
+record, in which no other context can send, so the requests in that time are
+its own. In release 1.0 the three requests are the first pads of the
+{L, L, L} words, and the 4 filter drops are their second pads and the second
+pad of {A, L, L}.
+
+Every dropped lookup and insert falls in the training pass, where every
+record is a demand miss (see Load beyond the budget). The 2 inserts are
+dropped when the lead-ins' padded words are flushed while the insert queue is
+full. The hops are 6 from the lead-ins into A, 102 phase changes, and 6 more
+at the end, where the contexts are 4 lines ahead of the last records.
+Learning requests and confidence updates come at most one every 6 cycles, and
+no read held any of them back.
 
 Sizes and margins
 -----------------
