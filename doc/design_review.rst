@@ -165,3 +165,89 @@ carries every fix.
        list full writes its oldest entry back unflushed.
      - fixed
      - ``vectors`` (phase_change, rotation_16)
+
+Review of the functional revision
+---------------------------------
+
+The functional revision's rule (no request for a context's own trigger line,
+see :doc:`specification`, section Functional revision) was reviewed before its
+RTL against the requirements and the changed sections. The review worked the
+trigger word reached again by a hop and by a wrap, padded words completed
+later, {A, L, L} and {L, M, L}, the filter, credits and ``DEGREE``, a core
+reset, ``CTRL.ENABLE`` cleared and a context taken over in mid-replay, the
+first-request latency and the sustained rate. Those cases held except for the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The first RTL compared the granted line with the granted context's
+       trigger line after the grant's select, in series with the arbiter's
+       latest path. Round 1 of the layout then missed setup at SS by 317 ps
+       on the new issue-register bit.
+     - high
+     - Each context compares slot 1 or 2 of buffer 0 with slot 0 from
+       registers, in parallel with the grant, and only one bit goes through
+       the grant's select, as the first and chained bits do.
+     - round record runs/eco2_1.rst (setup at SS)
+   * - 2
+     - Stream A learns A to B with end (1,2), later wraps and is flushed with
+       only L at (1,0), so word 1 becomes {L, L, L}. A miss on L now drops
+       slots 1 and 2 and the first request is B0 after the hop, 13 cycles
+       after the trigger. Release 1.0 sent the useless L at 7 cycles and B0
+       also at 13.
+     - medium
+     - The 7 cycles hold for a trigger whose slot 1 is sent. A trigger whose
+       trigger-word positions all repeat the trigger line sends no useful
+       request sooner in either release, and the specification says so.
+     - ``vectors`` (trigger_stale_end)
+   * - 3
+     - A dropped trigger-line position never enters the filter, so when
+       another context walks into the same padded word the line is sent from
+       there (stream T records T0, T1, L; triggers on L and then T0).
+     - medium
+     - None in this revision. Writing the filter on a trigger-line drop would
+       change the filter's write enable, which feeds its 48 entry clock
+       gates in the routed layout. Both releases send the line once in this
+       case, so it is no regression. Listed as a known weakness.
+     - ``vectors`` (trigger_other_context)
+   * - 4
+     - The aim is not met beyond the trigger word: a context that hops back
+       into its own padded word (A to B at (1,0), B to A at (1,1)) sends L
+       chained, 19 cycles after the trigger, and a walk that wraps into a
+       rewritten trigger word sends the line again a loop later.
+     - medium
+     - None. The rule is stated for the trigger word only, and the known
+       weaknesses give both cases. Keeping each context's trigger line for
+       its whole walk needs 40 flip-flops and a 40-bit compare in each of 8
+       contexts, and the wrap case is often a useful prefetch.
+     - ``vectors`` (trigger_hop_back)
+   * - 5
+     - The stated reason for the limit gave the flip-flops alone as beyond
+       the change budget, which they are not (320 of about 49,700 cells).
+     - low
+     - The reason now gives the whole cost and the wrap case.
+     - text
+   * - 6
+     - A request for the trigger line can take the stream's confirmation
+       that a later request needs, so at ``DEGREE`` 1 the next line (N of
+       {L, M, N} after {L, M, L}) waits longer in 1.0.
+     - low
+     - The revision removes the request in the trigger word. The cost in
+       1.0 is stated beside the weakness.
+     - ``vectors`` (trigger_repeat_degree)
+   * - 7
+     - Text: two contexts offering the same line are no longer decided by
+       the filter alone, the filter's description ignored the new drop, the
+       {L, L, L} example holds only without a chain entry ending at the
+       trigger position, and the throughput figures were the old workload's.
+     - low
+     - The interface and the specification were corrected.
+     - text

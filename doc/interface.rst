@@ -471,6 +471,8 @@ Requests of one context leave in the order above. The order between the
 requests of different contexts is free (round-robin over the contexts in the
 RTL), and so is the choice between two identical lines offered by two
 contexts: whichever passes the filter first is sent and the other is dropped.
+In the functional revision a context's trigger-line drop does not enter the
+filter, so there the other context's copy can still be sent.
 
 Confirmations and DEGREE
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,6 +503,59 @@ The line of the 48th most recent request still drops it, and that of the 49th
 does not. A line enters the filter when its request is sent, the oldest entry
 leaving. The filter holds lines only, so a line is dropped whatever its
 stream or chained bit. It is emptied by a core reset only.
+
+In the functional revision a position of a context's trigger word that
+repeats the trigger line is dropped too, whatever the filter holds (see
+Trigger-line drops in the functional revision).
+
+Trigger-line drops in the functional revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 (``quartzsite_tpf`` and the floorplan revision
+``quartzsite_tpf_eco``) offers every position after the trigger, so a trigger
+word that repeats its trigger line sends a request for the line that the
+demand miss is already fetching. The functional revision
+``quartzsite_tpf_eco2`` adds one rule to the filter: while a context offers
+the positions of its trigger word, a position whose line equals the trigger
+line is dropped exactly as a filter hit is. It sends no request, takes no
+credit and no ``DEGREE`` budget, and counts in ``FILTER_DROPS``. The context
+then moves on as after any offer. Positions of the following words, and every
+position after a hop, are offered as in 1.0, even where they hold the trigger
+line again.
+
+Three cases show the difference. In each, stream S has PC hash ``p`` and a
+later demand miss on the first line of the word triggers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Trigger word
+     - Release 1.0
+     - Functional revision
+   * - {L, L, L}: S flushed with one line L, so the word was padded and L
+       inserted; a miss on L triggers
+     - Sends L (slot 1); slot 2 is a filter hit. ``REQUESTS`` +1,
+       ``FILTER_DROPS`` +1
+     - Drops slots 1 and 2 as trigger-line repeats. ``REQUESTS`` +0,
+       ``FILTER_DROPS`` +2
+   * - {A, L, L}: S flushed with two lines A and L; a miss on A triggers
+     - Sends L (slot 1); slot 2 is a filter hit
+     - The same: L is not the trigger line
+   * - {L, M, N}: S flushed with {L, L, L}, then recorded M and N, which
+       completed the same word (written and inserted again); a miss on L
+       triggers
+     - Sends M and N
+     - The same
+
+In each case the walk then goes on to the following word as in 1.0. The
+{L, L, L} counts hold where no selected chain entry ends at the trigger
+position; where one does (the flush that padded the word often learned it),
+the context hops at once in both releases and nothing is offered from the
+word. A trigger on a padded word in the revision costs one issue cycle a slot
+and no request or credit, where 1.0 spent one request and one credit. The
+dropped line does not enter the filter, so another context that walks into
+the same word can still send it.
 
 Credits
 ~~~~~~~

@@ -222,6 +222,10 @@ with the filter again in every cycle, while the arbiter takes nothing else.
 A dropped position costs the context no ``DEGREE`` budget. The L2 returns one
 credit per request on ``pf_credit``.
 
+In the functional revision ``quartzsite_tpf_eco2`` the filter also drops a
+position of a context's trigger word whose line equals the trigger line (see
+Functional revision below). Release 1.0 sends it.
+
 Feedback
 ~~~~~~~~
 
@@ -289,7 +293,53 @@ These follow from the design as built and are left as they are.
   on L triggers on that word and offers slot 1, which is L itself. That request
   is for the line that the demand miss is already fetching, and the issue
   filter drops the repeat in slot 2 and counts it in ``FILTER_DROPS``. The cost
-  is one wasted request and credit for such a trigger.
+  is one wasted request and credit for such a trigger. The functional revision
+  drops that position too.
+* In the functional revision, a trigger line seen again after the trigger
+  word is still requested. A stream that returns to its trigger line within
+  the replayed words (a loop of a few lines), a hop back into the trigger
+  word, or a hop into a successor whose words hold that line sends it as 1.0
+  does. Keeping each context's trigger line for its whole walk would need 40
+  flip-flops and a 40-bit compare in each context, and a line met again a
+  loop later is often a useful prefetch.
+* In the functional revision, a dropped trigger-line position does not enter
+  the filter, so another context that walks into the same padded word sends
+  the line (once, as 1.0 does).
+* In release 1.0, a request for the trigger line can take a later request's
+  confirmation, since confirmations go to the oldest request of the stream.
+  At ``DEGREE`` 1 the next line of the stream then waits longer.
+
+Functional revision
+~~~~~~~~~~~~~~~~~~~
+
+The revision ``quartzsite_tpf_eco2`` is made from the floorplan revision's
+routed layout and changes one rule: a context sends no request for its own
+trigger line while it offers its trigger word. Release 1.0 offers slots 1 and
+2 of the trigger word whatever they hold.
+
+Each context keeps a trigger-word flag. It is set at allocation and cleared
+when the walk moves to the following word or hops. While it is set the
+context's current buffer is buffer 0, whose slot 0 is the trigger line (the
+trigger check compares them before any offer), and only slots 1 and 2 are
+offered, so no copy of the line is kept. The context compares its offered
+slot with slot 0 from registers, and the issue arbiter selects the granted
+context's result into one more bit of the issue register, as it does the
+chained bit. The engine treats that bit as a filter hit, so the position is
+dropped, counted in ``FILTER_DROPS``, and costs no request, credit or
+``DEGREE`` budget.
+
+The two 40-bit compares of a context work in parallel with the round-robin
+grant, so only the grant's select of one bit lies on the arbiter's late path.
+The bit then joins the filter hit in one OR gate ahead of the drop and the
+request port's load. The filter is written on a load alone, as in 1.0. The
+revision's cost in cells and its timing are given in its round record
+(runs/eco2_1.rst). The first request after a trigger keeps its latency of 7
+cycles where slot 1 of the trigger word is sent, since the compare adds no
+cycle. Where every offered position of the trigger word repeats the trigger
+line ({L, L, L}), the first request is the next word's or the successor's,
+which 1.0 sends no sooner, and the padded word costs one issue cycle a slot
+and no request. Worked cases are in :doc:`interface`, section Trigger-line
+drops in the functional revision.
 
 Latency
 -------
