@@ -587,6 +587,78 @@ def padded_completed():
     return case
 
 
+def trigger_stale_end():
+    case = Case("trigger_stale_end", "a padded {L, L, L} word at the stale end of a chain entry; a miss on L hops from there")
+    case.write(DEGREE, 8)
+    a, b, probe = case.pc(), case.pc(), case.pc()
+    a_first, b_lines, a_later = case.lines(6), case.lines(6), case.lines(21)
+    padded = case.line()
+
+    # A ends at (1,2) and learns B, which starts right after it
+    case.misses(a_first, a, gap=3, first_gap=10)
+    case.misses(b_lines, b, gap=3, first_gap=10)
+
+    # A returns, wraps to lap 1 and goes quiet with L alone at (1,0). Word 1 becomes {L, L, L} while
+    # A's chain entry still ends at (1,2), so the trigger word's last slot hops into B.
+    case.misses(a_later + [padded], a, gap=3, first_gap=300)
+    case.miss(400, padded, probe)
+    return case
+
+
+def trigger_other_context():
+    case = Case("trigger_other_context", "S pads {L, L, L}, T records T0, T1, L; triggers on L and T0 reach L in both words")
+    case.write(DEGREE, 8)
+    s, t, probe = case.pc(), case.pc(), case.pc()
+    s_lines = case.lines(3)
+    padded = case.line()
+    t_first, t_second = case.lines(2)
+
+    # T's own miss on L triggers on S's padded word
+    case.misses(s_lines + [padded], s, gap=3)
+    case.misses([t_first, t_second, padded], t, gap=3, first_gap=300)
+
+    # Release 1.0 sends L once, at T's miss on L. The functional revision sends it from T0's walk,
+    # because a trigger-line drop does not write the filter.
+    case.miss(300, padded, probe)
+    case.miss(0, t_first, probe)
+    return case
+
+
+def trigger_hop_back():
+    case = Case("trigger_hop_back", "A pads {L, L, L} and learns B at (1,0); B learns A at (1,1), so a miss on L hops back into the padded word")
+    case.write(DEGREE, 8)
+    a, b, probe = case.pc(), case.pc(), case.pc()
+    a_lines = case.lines(3)
+    padded = case.line()
+    b_lines = case.lines(6)
+
+    # A is flushed while B records, so A learns B with end (1,0)
+    case.misses(a_lines + [padded], a, gap=3, first_gap=10)
+    case.misses(b_lines, b, gap=12, first_gap=10)
+
+    # A's repeat of L appends nothing, and B learns A with start (1,1)
+    case.miss(10, padded, a)
+
+    # After the hop back the trigger word is offered again, so L is sent chained in both releases.
+    case.miss(400, padded, probe)
+    return case
+
+
+def trigger_repeat_degree():
+    case = Case("trigger_repeat_degree", "{L, M, L} then N at DEGREE 1; confirmations of M, N and O let the walk go on")
+    case.write(DEGREE, 1)
+    pc, probe = case.pc(), case.pc()
+    lines = case.lines(8)
+    line_l, line_m, line_n, line_o = lines[:4]
+
+    # a line may repeat within a word when another line comes between
+    case.misses([line_l, line_m, line_l] + lines[2:], pc, gap=3)
+    case.miss(300, line_l, probe)
+    for line in (line_m, line_n, line_o):
+        case.prefetch_hit(20, line, pc)
+    return case
+
+
 CASES = (
     first_prefetch,
     chain_back_to_back,
@@ -612,6 +684,10 @@ CASES = (
     padded_one_line,
     padded_two_lines,
     padded_completed,
+    trigger_stale_end,
+    trigger_other_context,
+    trigger_hop_back,
+    trigger_repeat_degree,
 )
 
 
