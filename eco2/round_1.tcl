@@ -218,6 +218,110 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   detailed_route {*}$route_options
   incr antenna_rounds
 }
+
+# Second repair on the routed wires' extraction. The first repair saw placement estimates on the
+# new nets, so the new cells are sized again against the extracted wires, the old cells still
+# dont_touch, and the nets that change are routed again.
+extract_routed round_${round}_routed
+write_timing_report [file join $reports round_${round}_routed.txt]
+set before_second [instance_table]
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set free_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} { continue }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_timing -setup -sequence size,buffer -skip_last_gasp
+repair_timing -hold -hold_margin 5
+
+# The repair weighs area against slack and can leave a short path of the patch. The new cells on
+# the worst SS path then go one drive size up, a step at a time, while setup still fails.
+proc next_drive {master} {
+  if {![regexp {^(.*)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> function drive tail]} {
+    return ""
+  }
+  foreach bigger {2 3 4 5 6 8 10 12 16} {
+    if {$bigger <= $drive} { continue }
+    foreach candidate [list ${function}x${bigger}_$tail ${function}x${bigger}f_$tail] {
+      if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+set upsized 0
+for {set step 0} {$step < 20} {incr step} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
+  if {[get_property $path slack] >= 0} { break }
+  set sized_here 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $before $name]} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set bigger [next_drive [[$inst getMaster] getName]]
+    if {$bigger eq "" || [string match SDF* $bigger]} { continue }
+    replace_cell $name $bigger
+    incr sized_here
+  }
+  if {$sized_here == 0} { break }
+  incr upsized $sized_here
+}
+puts "patch cells sized up on the worst path: $upsized"
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+remove_fillers
+set changed_second [legalize_changed $before_second]
+check_placement -verbose
+filler_placement $fill_cells
+global_connect
+set rerouted_second [dict create]
+dict for {name inst} $changed_second {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted_second [$net getName] $net
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted_second {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "second repair: [dict size $changed_second] cells changed, [dict size $rerouted_second] nets routed again"
+global_route -end_incremental -congestion_report_file $congestion_report
+file delete $drc_report
+detailed_route {*}$route_options
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_options
+  incr antenna_rounds
+}
 set antennas [check_antennas -report_file [file join $reports round_${round}_antennas.txt]]
 set violations 0
 set file [open $drc_report]
