@@ -50,7 +50,7 @@ eco2-synth: $(ECO2_SYNTH_NETLIST)
 ECO2_START = $(ECO_DIR)/6_final.odb
 ECO2_PATCH_DIR = $(ECO2_DIR)/patch
 ECO2_PATCH_TCL = $(ECO2_PATCH_DIR)/patch.tcl
-ECO2_PATCH_INPUTS = eco2/patch_netlist.py $(ECO_DIR)/6_final.v $(ECO2_SYNTH_NETLIST) $(ECO_DIR)/scan_chains.txt
+ECO2_PATCH_INPUTS = eco2/patch_netlist.py $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def $(ECO2_SYNTH_NETLIST) $(ECO_DIR)/scan_chains.txt
 ECO2_LIBS = $(SS_LIBS_ALL_VT)
 
 $(ECO2_PATCH_DIR)/inputs.sha256: $(ECO2_PATCH_INPUTS) FORCE
@@ -59,7 +59,7 @@ $(ECO2_PATCH_DIR)/inputs.sha256: $(ECO2_PATCH_INPUTS) FORCE
 
 $(ECO2_PATCH_TCL): $(ECO2_PATCH_DIR)/inputs.sha256
 	$(PYTHON) eco2/patch_netlist.py --old $(ECO_DIR)/6_final.v --new $(ECO2_SYNTH_NETLIST) \
-	  --liberty $(ECO2_LIBS) --macro-lef $(SRAM_LEFS) --chains $(ECO_DIR)/scan_chains.txt \
+	  --liberty $(ECO2_LIBS) --macro-lef $(SRAM_LEFS) --chains $(ECO_DIR)/scan_chains.txt --def $(ECO_DIR)/6_final.def \
 	  --tcl $@.new --chains-out $(ECO2_PATCH_DIR)/scan_chains.txt --report $(ECO2_PATCH_DIR)/report.txt \
 	  > $(ECO2_PATCH_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_PATCH_DIR)/patch.log; exit 1; }
 	mv $@.new $@

@@ -361,6 +361,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True, help="scan chains of the routed netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed layout, for the registers' places")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"], help="outputs that only the layout drives")
     parser.add_argument("--scan-cell", default="SDFHx1_ASAP7_75t_R")
@@ -728,8 +729,28 @@ def main():
             target = resolve(net)
             rewire.append((kind, name, pin, target))
 
-    # new registers: data cone, clock net and scan position of a register under the same gate
+    # new registers: data cone, clock net and scan position of a register under the same gate.
+    # The core chains must stay within one flop of each other, so each new register joins the
+    # shortest chain that holds a register of its own unit under its clock.
     chains = open(args.chains).read().split("\n")
+    place = {}
+    with open(args.def_file) as file:
+        for line in file:
+            match = re.match(r"\s*- (\S+) SDFH\S* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                place[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    chain_of = {}
+    chain_length = defaultdict(int)
+    chain_clock = {}
+    clock_of = {}
+    current = None
+    for line in chains:
+        if line.startswith("chain "):
+            current = line.split()[1]
+            chain_clock[current] = line.split()[2]
+        elif line and not line.startswith("#") and current is not None:
+            chain_of[line] = current
+            chain_length[current] += 1
     added_flops = []
     for name in new_flops:
         cell, pins = new.insts[name]
@@ -746,10 +767,19 @@ def main():
                     break
                 length += 1
             return length
-        partner = max(partners, key=lambda f: (common(f), f))
-        partner_pins = old.insts[partner][1]
+        clock_partner = max(partners, key=lambda f: (common(f), f))
+        partner_pins = old.insts[clock_partner][1]
+        # scan: the register nearest to the clock partner in a shortest chain of the same clock
+        domain = chain_clock.get(chain_of.get(clock_partner))
+        candidates = [f for f, chain in chain_of.items() if chain_clock[chain] == domain and f in place]
+        shortest = min(chain_length[chain_of[f]] for f in candidates)
+        here = place[clock_partner]
+        partner = min((f for f in candidates if chain_length[chain_of[f]] == shortest),
+                      key=lambda f: (abs(place[f][0] - here[0]) + abs(place[f][1] - here[1]), f))
+        chain_length[chain_of[partner]] += 1
         qn = resolved.get(pins["QN"][0]) or resolve(pins["QN"][0])
-        added_flops.append((name, data, partner_pins["CLK"][0], partner_pins["SE"][0], partner, qn))
+        clock_of[name] = clock_partner
+        added_flops.append((name, data, partner_pins["CLK"][0], old.insts[partner][1]["SE"][0], partner, qn))
 
     # scan: each new register goes into the chain just ahead of its partner
     chain_lines = chains
@@ -848,13 +878,16 @@ def main():
         for pin, net in connections.items():
             if net is not None:
                 lines.append(f"patch_connect $inst {pin} {tcl_name(net)}")
+    scan_input = {}
     for name, data, clock, enable, partner, qn in added_flops:
         lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {args.scan_cell}] {tcl_name(name)}]")
         lines.append("lappend patch_cells $inst")
         lines.append(f"patch_connect $inst D {tcl_name(data)}")
         lines.append(f"patch_connect $inst CLK {tcl_name(clock)}")
         lines.append(f"patch_connect $inst SE {tcl_name(enable)}")
-        partner_si = old.insts[partner][1]["SI"][0]
+        # two new registers ahead of one partner chain one after the other
+        partner_si = scan_input.get(partner, old.insts[partner][1]["SI"][0])
+        scan_input[partner] = qn
         lines.append(f"patch_connect $inst SI {tcl_name(partner_si)}")
         lines.append(f"patch_connect $inst QN {tcl_name(qn)}")
         lines.append(f"patch_connect [$block findInst {tcl_name(partner)}] SI {tcl_name(qn)}")
@@ -913,7 +946,7 @@ def main():
         report.write(f"  {cell} {number}\n")
     report.write(f"registers added {len(added_flops)}\n")
     for name, data, clock, enable, partner, qn in added_flops:
-        report.write(f"  {name} clock {clock} scan ahead of {partner}\n")
+        report.write(f"  {name} clock {clock} (as {clock_of[name]}), scan ahead of {partner}\n")
     report.write(f"cells removed {len(removed)}\n")
     report.close()
     print(open(args.report).read())
