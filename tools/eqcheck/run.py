@@ -24,6 +24,8 @@ def parse_arguments():
     parser.add_argument("--libs", required=True, help="standard cell Liberty files")
     parser.add_argument("--macro-libs", required=True, help="SRAM Liberty files")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden-netlist", help="compare with this netlist instead of the RTL, whose file list"
+                        " then only gives the SRAM boxes")
     parser.add_argument("--hints", required=True, help="hints folder of synthesis")
     parser.add_argument("--out", required=True)
     parser.add_argument("--clocks", required=True)
@@ -129,6 +131,12 @@ def main():
                 print("reference finding: " + line.rstrip())
 
     prepare_netlist(arguments.netlist, os.path.join(inputs, "netlist.v"), arguments.top, ports)
+    golden = "in/reference.v"
+    if arguments.golden_netlist:
+        if not os.path.isfile(arguments.golden_netlist):
+            sys.exit(f"run.py: {arguments.golden_netlist} is missing")
+        prepare_netlist(arguments.golden_netlist, os.path.join(inputs, "golden.v"), arguments.top, ports)
+        golden = "in/golden.v"
     shutil.copytree(arguments.hints, os.path.join(inputs, "hints"))
 
     constants = []
@@ -137,7 +145,8 @@ def main():
         constants.append(f"{name}: {int(value)}")
     with open(os.path.join(HERE, "job.yaml.in")) as handle:
         job = handle.read()
-    job = (job.replace("@TOP@", arguments.top)
+    job = (job.replace("@GOLDEN@", golden)
+              .replace("@TOP@", arguments.top)
               .replace("@LIBERTY@", quoted(libs + macro_libs))
               .replace("@CLOCKS@", quoted(arguments.clocks.split()))
               .replace("@CONSTANTS@", ", ".join(constants))
