@@ -19,10 +19,9 @@ from collections import defaultdict
 
 import numpy as np
 
-WORDS = 32
 # densities of the random words: plain random, and sparse or dense words under which wide
 # compares and reductions toggle too
-DENSITIES = [0.5] * 8 + [0.02, 0.98, 0.05, 0.95, 0.1, 0.9, 0.2, 0.8] * 3
+DENSITIES = ([0.5] * 8 + [0.02, 0.98, 0.05, 0.95, 0.1, 0.9, 0.2, 0.8] * 3) * 4
 
 
 # Liberty and LEF
@@ -370,6 +369,7 @@ def main():
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--words", type=int, default=128, help="64-bit words of random values per source")
     args = parser.parse_args()
 
     cells = {}
@@ -379,14 +379,15 @@ def main():
     new = Netlist(args.new)
 
     rng = np.random.default_rng(args.seed)
-    ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
-    zeros = np.zeros(WORDS, dtype=np.uint64)
+    words_count = args.words
+    ones = np.full(words_count, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
+    zeros = np.zeros(words_count, dtype=np.uint64)
     source_values = {}
 
     def sources(key):
         if key not in source_values:
-            words = np.zeros(WORDS, dtype=np.uint64)
-            for w, density in enumerate(DENSITIES[:WORDS]):
+            words = np.zeros(words_count, dtype=np.uint64)
+            for w, density in enumerate((DENSITIES * 8)[:words_count]):
                 bits = rng.random(64) < density
                 words[w] = np.uint64(int("".join("1" if b else "0" for b in bits), 2))
             source_values[key] = words
@@ -851,9 +852,80 @@ def main():
                 loads[nets[0]] = [user for user in loads.get(nets[0], []) if user != (inst, p)]
                 queue.append(nets[0])
 
+    # Check: the patched netlist, simulated on fresh random values, must carry the new netlist's
+    # values at every register input, clock-gate enable, macro input and output. A net matched
+    # by accident on the first values shows here.
+    import copy
+    patched = copy.copy(old)
+    patched.insts = {name: (cell, {pin: list(nets) for pin, nets in pins.items()}) for name, (cell, pins) in old.insts.items()}
+    for inst in removed:
+        del patched.insts[inst]
+    for copy_name, cell, connections, origin in created_cells:
+        patched.insts[copy_name] = (cell, {pin: [net] for pin, net in connections.items() if net is not None})
+    scan_check = {}
+    for name, data, clock, enable, partner, qn in added_flops:
+        scan_in = scan_check.get(partner, patched.insts[partner][1]["SI"][0])
+        scan_check[partner] = qn
+        patched.insts[name] = (args.scan_cell, {"D": [data], "CLK": [clock], "SE": [enable], "SI": [scan_in], "QN": [qn]})
+        patched.insts[partner][1]["SI"] = [qn]
+    for kind, name, pin, target in rewire:
+        pins = patched.insts[name][1]
+        if pin in pins:
+            pins[pin] = [target]
+        else:
+            base, bit = pin.split("[")
+            nets = pins[base]
+            nets[len(nets) - 1 - int(bit[:-1])] = target
+    if substitution is not None:
+        candidate, flop, qn_net, polarity, operation = substitution
+        for inst, (cell, pins) in patched.insts.items():
+            for pin, nets in pins.items():
+                if candidate in nets and cells[cell]["pins"].get(pin, {}).get("dir") == "input":
+                    pins[pin] = ["check_out" if n == candidate else n for n in nets]
+        signal = resolve(qn_net)
+        if polarity == "Q":
+            patched.insts["check_inverter"] = ("INVx1_ASAP7_75t_R", {"A": [signal], "Y": ["check_inverted"]})
+            signal = "check_inverted"
+        gate_cell = "OR2x2_ASAP7_75t_R" if operation == "or" else "AND2x2_ASAP7_75t_R"
+        patched.insts["check_gate"] = (gate_cell, {"A": [candidate], "B": [signal], "Y": ["check_out"]})
+    source_values.clear()
+    rng_state = np.random.default_rng(args.seed + 1000)
+    rng.bit_generator.state = rng_state.bit_generator.state
+    check_old = Simulation(patched, cells, sources, ones, zeros, {args.scan_enable: zeros})
+    check_new = Simulation(new, cells, sources, ones, zeros, {})
+    mismatches = []
+    for name in new.insts:
+        if is_flop(new, name):
+            if not np.array_equal(check_new.value(flop_d(new, name)), check_old.value(patched.insts[name][1]["D"][0])):
+                mismatches.append(f"register {name}")
+    for gate, flops in new_gate_flops.items():
+        if gate is None or gate[0] != "gate":
+            continue
+        old_match = {old_gate[f] for f in flops if f in old_gate}.pop()
+        if not np.array_equal(check_new.value(new.insts[gate[1]][1]["ENA"][0]),
+                              check_old.value(patched.insts[old_match[1]][1]["ENA"][0])):
+            mismatches.append(f"clock gate {old_match[1]}")
+    for port in new.outputs:
+        if any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in args.inserted_ports):
+            continue
+        if not np.array_equal(check_new.value(port), check_old.value(port)):
+            mismatches.append(f"output {port}")
+    report.write(f"check on fresh values: {len(mismatches)} endpoints differ\n")
+    for item in mismatches[:20]:
+        report.write(f"  {item}\n")
+    if mismatches:
+        report.close()
+        print(open(args.report).read())
+        return 1
+
     # database commands
     def tcl_name(text):
         return "{" + text + "}"
+
+    # The database keeps the brackets of a register's name escaped, as the netlist writer and the
+    # extractor expect; a new register takes the same form.
+    def db_name(text):
+        return text.replace("[", "\\[").replace("]", "\\]")
 
     lines = [
         "# Generated by eco2/patch_netlist.py; do not edit.",
@@ -880,7 +952,7 @@ def main():
                 lines.append(f"patch_connect $inst {pin} {tcl_name(net)}")
     scan_input = {}
     for name, data, clock, enable, partner, qn in added_flops:
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {args.scan_cell}] {tcl_name(name)}]")
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {args.scan_cell}] {tcl_name(db_name(name))}]")
         lines.append("lappend patch_cells $inst")
         lines.append(f"patch_connect $inst D {tcl_name(data)}")
         lines.append(f"patch_connect $inst CLK {tcl_name(clock)}")
