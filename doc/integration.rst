@@ -3,26 +3,36 @@ Integration
 
 ``quartzsite_tpf`` sits beside one core's L2 controller. It takes the L2's
 access records on the west edge, sends prefetch requests to the L2's request
-queue, and is configured over AHB-Lite from the north edge. It comes in two
-revisions, which are the same cell with the same logic and differ only in
-where the request port leaves the block:
+queue, and is configured over AHB-Lite from the north edge. It comes in three
+revisions:
 
-* the base revision ``quartzsite_tpf``, with the request port on the east
-  edge;
-* the floorplan revision ``quartzsite_tpf_eco``, with the request port on the
-  west half of the south edge, next to the L2 request queue of the next
-  top-level floorplan.
+* the base revision ``quartzsite_tpf`` (release 1.0), with the request port on
+  the east edge;
+* the floorplan revision ``quartzsite_tpf_eco`` (release 1.0), with the same
+  logic and the request port on the west half of the south edge, next to the
+  L2 request queue of the next top-level floorplan;
+* the functional revision ``quartzsite_tpf_eco2`` (release 1.1), made from the
+  floorplan revision's routed layout, with its pins, outline, macros and clock
+  tree. It adds one replay rule: a context drops a position of its trigger
+  word that repeats the trigger line, so no padded trigger word sends a
+  request for the line that the demand miss is already fetching
+  (:doc:`interface`, section Trigger-line drops in the functional revision).
+  Its ports, pins, budgets and timing views otherwise equal the floorplan
+  revision's; its scan chains hold nine more flip-flops.
 
-Both are the cell ``quartzsite_tpf`` in every view, so either one drops into
-the same instance. This page lists what the chip must provide for the block
+All three are the cell ``quartzsite_tpf`` in every view, so any of them drops
+into the same instance. The two revisions fit the same top-level floorplan,
+and the functional revision sends fewer requests on padded trigger words,
+which the L2 sees only as fewer credits spent. This page lists what the chip must provide for the block
 to meet :doc:`specification`. Port behaviour is in :doc:`interface`.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the base to ``build/views/base`` and those
-of the floorplan revision to ``build/views/eco``. Files carry the revision's
-name (``quartzsite_tpf`` or ``quartzsite_tpf_eco``).
+``make views`` writes the views of the base to ``build/views/base``, those
+of the floorplan revision to ``build/views/eco`` and those of the functional
+revision to ``build/views/eco2``. Files carry the revision's name
+(``quartzsite_tpf``, ``quartzsite_tpf_eco`` or ``quartzsite_tpf_eco2``).
 
 .. list-table::
    :header-rows: 1
