@@ -13,16 +13,21 @@ How the change reaches the layout
 The patched RTL is synthesized with the base's script and settings (make eco2-synth; 40,734 cells,
 9 more flip-flops than 1.0). eco2/patch_netlist.py then simulates that netlist and the floorplan
 revision's routed netlist on the same random values of every register output, input port and
-macro output (2,048 patterns, with sparse and dense words so that wide compares toggle), with
-``scan_en`` at 0 in the routed one. Endpoints whose values differ are the changed ones: 79 of
-them (the request port's credits and valid bit, the filter's write pointer, valid bits and 48
+macro output (8,192 patterns, with sparse and dense words so that wide compares toggle), with
+``scan_en`` at 0 in the routed one. Endpoints whose values differ are the changed ones: 141 of
+them (the request port's credits and valid bit, the filter's write pointer, valid bits and
 entry clock-gate enables, the issue register's valid bit, the sent and event registers). One old
-net explains all 79: the filter hit (``_19220_``), which now must be ORed with the new
+net explains all 141: the filter hit (``_19220_``), which now must be ORed with the new
 issue-register bit. The patch therefore moves that net's two loads to one new OR gate. The nine
 new registers (a trigger-word flag in each context and the issue register's trigger-line bit)
 come with their fan-in cones, copied gate by gate from the new netlist down to nets that the
 routed netlist already carries. That copy is 960 cells, mostly the two 40-bit compares of each
-context (591 XOR and XNOR gates).
+context (591 XOR and XNOR gates). The patched netlist is then simulated again on fresh random
+values and must carry the new netlist's values at every register input, clock-gate enable and
+output; the script fails otherwise. That check was seen to fail: with 2,048 patterns one
+context's flag took a net that matched only by accident, and the check on fresh values named
+exactly that register (``g_ctx[2].in_trig``), as sign-off's equivalence had done on the layout
+built from that patch (see Attempts that failed).
 
 Each new register is an SDFH on the clock net of a register of its own unit under the same clock
 (``ignore[1]`` of each context on the root clock, ``issue_line[39]`` behind the issue register's
@@ -54,9 +59,9 @@ FF, against the floorplan revision's final layout (its round 1 reports):
      - Round 1, routed
    * - Setup, SS
      - 0 of 23,952 failing, WNS +48.5 ps
-     - 0 of 23,970, WNS +13.6 ps
-     - 1 of 23,970, WNS -20.8 ps
-     - 0 of 23,970 failing, WNS +26.3 ps
+     - 0 of 23,970, WNS +31.4 ps
+     - 1 of 23,970, WNS -17.7 ps
+     - 0 of 23,970 failing, WNS +38.4 ps
    * - Hold, SS
      - 0 of 23,310, WNS +34.3 ps
      - 0 of 23,328, +27.9 ps
@@ -65,8 +70,8 @@ FF, against the floorplan revision's final layout (its round 1 reports):
    * - Setup, FF
      - 0 of 23,952, WNS +287.4 ps
      - 0 of 23,970, +287.4 ps
-     - 0 of 23,970, +287.6 ps
-     - 0 of 23,970 failing, WNS +287.6 ps
+     - 0 of 23,970, +287.9 ps
+     - 0 of 23,970 failing, WNS +287.9 ps
    * - Hold, FF
      - 0 of 23,310, WNS +12.0 ps
      - 1 of 23,328, -8.1 ps
@@ -76,7 +81,7 @@ FF, against the floorplan revision's final layout (its round 1 reports):
      - 0, 0
      -
      -
-     - 0, 7 (global route only; detailed route clean)
+     - 0, 10 (global route only; detailed route clean)
 
 The hold miss after placement was mended by the first repair (4 hold buffers). The one setup miss
 on the routed wires was the issue register's new bit, on a chain of new x1 cells with long wires
@@ -84,10 +89,10 @@ from context 3's buffer to the arbiter. The repair on the extraction would not s
 weighed area against slack, so the round sized the new cells on the worst path one drive up, nine
 cells in all, and routed their 27 nets again.
 
-Port endpoints against the floorplan revision (the round's port report): setup improved at 1 (pf_data[43]) and regressed at
-17 request outputs and pf_credit, each by at most 4.0 ps; hold improved at 7 and regressed at none
-by more than 1 ps. The worst request output is pf_data[47] at +122.8 ps (the floorplan revision:
-+125.4 ps at pf_data[37]). The request path itself did not change; the small moves come from the
+Port endpoints against the floorplan revision (the round's port report, a change of more than
+1 ps): setup improved at 2 (pf_data[20], pf_data[43]) and regressed at 13 request outputs and
+pf_credit, each by at most 3.8 ps; hold improved at 6 and regressed at none. The worst request
+output is pf_data[47] at +126.1 ps (the floorplan revision: +125.4 ps at pf_data[37]). The request path itself did not change; the small moves come from the
 new cells beside it and from our extraction.
 
 .. list-table::
@@ -106,7 +111,7 @@ new cells beside it and from our extraction.
    * - Nets routed again
      - 2,000 (every new net and every net with a new or changed pin)
    * - core_clk skew, SS / TT / FF (make eco2-skew)
-     - 35.5 / 30.0 / 26.2 ps over 10,692 sinks
+     - 35.2 / 29.7 / 26.0 ps over 10,692 sinks
    * - Floorplan, pin sides and chains (make eco2-check-floorplan)
      - 1,146 passed, 0 failed
    * - Scan shift through all 16 chains (make eco2-scan-shift)
@@ -137,5 +142,11 @@ Attempts that failed
 * The first chain placement put three new registers into one chain (711 to 714 flops), which the
   floorplan check failed, and two new registers ahead of one partner broke that chain. Both are
   mended in eco2/patch_netlist.py.
+* The layout of commit 0e0d421 passed timing, frozen, LVS and the bench in a whole sign-off run,
+  but failed equiv (``g_ctx[2].in_trig`` and ``issue_trig`` differed from the resynthesized
+  netlist: a net matched by accident on 2,048 patterns), and parasitics, power and IR, because
+  the new registers were created with unescaped names (``g_ctx[1]`` where the database keeps
+  ``g_ctx\[1\]``), so the extraction could not be read back on their nets. Commit 03e21db
+  matches on 8,192 patterns, checks the patch on fresh values and escapes the names.
 
 Not run in the round: the shift mode and TT, which only the sign-off run times.

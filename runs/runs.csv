@@ -28,3 +28,5 @@ quartzsite_tpf_eco,eco_1,signoff,0.0579,0.000,0.0118,0,0,7759.1
 quartzsite_tpf,mutants_1,bench,,,,,,
 quartzsite_tpf,release_1,signoff,0.0580,0.000,0.0118,0,0,7745.9
 quartzsite_tpf_eco,release_1,signoff,0.0579,0.000,0.0118,0,0,7759.1
+quartzsite_tpf_eco2,eco2_1,route,0.0384,0.000,0.0120,10,0,
+quartzsite_tpf_eco2,eco2_1,signoff,,,,,,

@@ -1,7 +1,15 @@
 name,figure,value
+quartzsite_tpf,bench_chain_drops,0
+quartzsite_tpf,bench_chain_learns,126
+quartzsite_tpf,bench_filter_drops,4
 quartzsite_tpf,bench_first_prefetch_cycles,7
+quartzsite_tpf,bench_hist_drops,0
+quartzsite_tpf,bench_hops,114
+quartzsite_tpf,bench_insert_drops,2
+quartzsite_tpf,bench_lookup_drops,159
 quartzsite_tpf,bench_prefetch_rate,1
 quartzsite_tpf,bench_train_rate,1
+quartzsite_tpf,bench_trigger_line_requests,3
 quartzsite_tpf,cell_area_um2,7745.86
 quartzsite_tpf,core_area_um2,33159.5
 quartzsite_tpf,die_area_um2,34795.2
@@ -10,14 +18,22 @@ quartzsite_tpf,exceptions,10
 quartzsite_tpf,hold_slack_ns,0.011826
 quartzsite_tpf,max_delays_ns,3.676
 quartzsite_tpf,period_ns,1.176
-quartzsite_tpf,power_mw,86.8624
+quartzsite_tpf,power_mw,85.2857
 quartzsite_tpf,setup_slack_ns,0.058038
 quartzsite_tpf,synth_cells,40073
 quartzsite_tpf,timed_endpoints,46696
 quartzsite_tpf,wire_length_um,450085
+quartzsite_tpf_eco,bench_chain_drops,0
+quartzsite_tpf_eco,bench_chain_learns,126
+quartzsite_tpf_eco,bench_filter_drops,4
 quartzsite_tpf_eco,bench_first_prefetch_cycles,7
+quartzsite_tpf_eco,bench_hist_drops,0
+quartzsite_tpf_eco,bench_hops,114
+quartzsite_tpf_eco,bench_insert_drops,2
+quartzsite_tpf_eco,bench_lookup_drops,159
 quartzsite_tpf_eco,bench_prefetch_rate,1
 quartzsite_tpf_eco,bench_train_rate,1
+quartzsite_tpf_eco,bench_trigger_line_requests,3
 quartzsite_tpf_eco,cell_area_um2,7759.08
 quartzsite_tpf_eco,changed_cells_pct,0.410898
 quartzsite_tpf_eco,core_area_um2,33159.5
@@ -27,7 +43,7 @@ quartzsite_tpf_eco,exceptions,10
 quartzsite_tpf_eco,hold_slack_ns,0.011826
 quartzsite_tpf_eco,max_delays_ns,3.676
 quartzsite_tpf_eco,period_ns,1.176
-quartzsite_tpf_eco,power_mw,86.9591
+quartzsite_tpf_eco,power_mw,85.3423
 quartzsite_tpf_eco,setup_slack_ns,0.057927
 quartzsite_tpf_eco,synth_cells,40073
 quartzsite_tpf_eco,timed_endpoints,46696
