@@ -48,3 +48,28 @@ quartzsite_tpf_eco,setup_slack_ns,0.057927
 quartzsite_tpf_eco,synth_cells,40073
 quartzsite_tpf_eco,timed_endpoints,46696
 quartzsite_tpf_eco,wire_length_um,462706
+quartzsite_tpf_eco2,bench_chain_drops,0
+quartzsite_tpf_eco2,bench_chain_learns,126
+quartzsite_tpf_eco2,bench_filter_drops,7
+quartzsite_tpf_eco2,bench_first_prefetch_cycles,7
+quartzsite_tpf_eco2,bench_hist_drops,0
+quartzsite_tpf_eco2,bench_hops,114
+quartzsite_tpf_eco2,bench_insert_drops,2
+quartzsite_tpf_eco2,bench_lookup_drops,159
+quartzsite_tpf_eco2,bench_prefetch_rate,1
+quartzsite_tpf_eco2,bench_train_rate,1
+quartzsite_tpf_eco2,bench_trigger_line_requests,0
+quartzsite_tpf_eco2,cell_area_um2,7891.85
+quartzsite_tpf_eco2,changed_cells_pct,2.1681
+quartzsite_tpf_eco2,core_area_um2,33159.5
+quartzsite_tpf_eco2,die_area_um2,34795.2
+quartzsite_tpf_eco2,excepted_endpoints,2568
+quartzsite_tpf_eco2,exceptions,10
+quartzsite_tpf_eco2,hold_slack_ns,0.011826
+quartzsite_tpf_eco2,max_delays_ns,3.676
+quartzsite_tpf_eco2,period_ns,1.176
+quartzsite_tpf_eco2,power_mw,85.3695
+quartzsite_tpf_eco2,setup_slack_ns,0.05046
+quartzsite_tpf_eco2,synth_cells,40722
+quartzsite_tpf_eco2,timed_endpoints,46732
+quartzsite_tpf_eco2,wire_length_um,478432
