@@ -528,19 +528,31 @@ lane's successor. The run has three parts:
      - 159, 2, 0, 0, 4
      - 5
      - 3
-     - not yet measured
+     - 85.3 mW
+   * - quartzsite_tpf_eco
+     - 1.0, 1.0
+     - 126, 108, 114
+     - 159, 2, 0, 0, 4
+     - 5
+     - 3
+     - 85.3 mW
    * - quartzsite_tpf_eco2
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 1.0, 1.0
+     - 126, 108, 114
+     - 159, 2, 0, 0, 7
+     - 5
+     - 0
+     - 85.4 mW
 
 The rates, hops and drops are the testbench's ``FIGURE`` lines, read from the
 counters over AHB-Lite, and the confidence updates and the wait come from
-``make chain-load``. The two-state and four-state simulators give the same
-figures for this run.
+``make chain-load`` (for the functional revision, the same probe on the
+patched RTL). The floorplan revision has the base's RTL and bench, so its
+figures are the base's. The two-state and four-state simulators give the same
+figures for this run. Power is the sign-off command's figure for the workload
+on each level's final layout: for the base and the floorplan revision from
+``--only bench,power --record`` runs on the layouts of release 1.0, for the
+functional revision from its whole run eco2_2.
 
 A request for a trigger line is one for the line whose miss allocated the
 context that sent it, that is, for a line that the demand miss is already
@@ -551,7 +563,8 @@ trigger line. Each padded trigger is followed by 150 cycles without a
 record, in which no other context can send, so the requests in that time are
 its own. In release 1.0 the three requests are the first pads of the
 {L, L, L} words, and the 4 filter drops are their second pads and the second
-pad of {A, L, L}.
+pad of {A, L, L}. In the functional revision both pads of each {L, L, L} word
+are dropped, which gives 0 requests and 7 filter drops.
 
 Every dropped lookup and insert falls in the training pass, where every
 record is a demand miss (see Load beyond the budget). The 2 inserts are
