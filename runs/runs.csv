@@ -31,3 +31,6 @@ quartzsite_tpf_eco,release_1,signoff,0.0579,0.000,0.0118,0,0,7759.1
 quartzsite_tpf_eco2,eco2_1,route,0.0384,0.000,0.0120,10,0,
 quartzsite_tpf_eco2,eco2_1,signoff,,,,,,
 quartzsite_tpf_eco2,eco2_2,signoff,0.0505,0.000,0.0118,0,0,7891.8
+quartzsite_tpf,release_2,signoff,0.0580,0.000,0.0118,0,0,7745.9
+quartzsite_tpf_eco,release_2,signoff,0.0579,0.000,0.0118,0,0,7759.1
+quartzsite_tpf_eco2,release_2,signoff,0.0505,0.000,0.0118,0,0,7891.8
