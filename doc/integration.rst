@@ -259,7 +259,8 @@ its cells, of the chip's IR budget. On the base's layout of commit 08370e8
 it used 2.05% (14.3 mV) on VDD and 1.69% on VSS in the whole sign-off run
 signoff_2 (runs/signoff_2.rst), and the revision's layout gave the same 2.05%
 in its whole runs (runs/eco_1.rst, runs/release_1.rst), since its grid is the
-base's. The drop above the bumps belongs to the
+base's. At the workload of release 1.1, whose power is lower, all three levels read 2.04% on VDD
+in the release run release_2 (runs/release_2.rst). The drop above the bumps belongs to the
 chip's share, because drops at the two levels add.
 
 Resets
