@@ -16,7 +16,7 @@ LAYOUT_SDC_FILES = $(wildcard constraints/*.sdc)
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR_RUN) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }
-	@grep -h -E '^(core|cells|narrowest|grid vias|scan|chain|M7|macros|supplies|check_setup)' $(LAYOUT_DIR)/$(2).log || true
+	@grep -h -E '^(spare|core|cells|narrowest|grid vias|scan|chain|M7|macros|supplies|check_setup)' $(LAYOUT_DIR)/$(2).log || true
 endef
 
 # Each stage has a stamp beside its database, written by the stamp macro of the Makefile: the hash
@@ -56,7 +56,7 @@ $(LAYOUT_DIR)/2_2_scan_swap.odb: $(LAYOUT_DIR)/2_2_scan_swap.sha256
 	$(call layout_stage,flow/scan_swap.tcl,2_2_scan_swap)
 
 # placement, with the scan stitch
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) \
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) \
   $(LAYOUT_DIR)/2_2_scan_swap.odb $(LAYOUT_SDC_FILES)
 $(LAYOUT_DIR)/3_place.sha256: $(PLACE_INPUTS) FORCE
 	$(call layout_stamp,$(PLACE_INPUTS))

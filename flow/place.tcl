@@ -84,6 +84,8 @@ foreach blockage $channels {
   odb::dbBlockage_destroy $blockage
 }
 
+source [file join $flow_dir spares.tcl]
+
 # Port buffers: the AHB inputs feed the bridge's response logic directly, and sign-off wants a
 # buffer between every switching port and its logic
 buffer_ports -inputs -outputs

@@ -99,3 +99,28 @@ set eco_output_delay 647
 
 # SRAM pin channels
 set channel_max_density 60
+
+# Spare cells
+#
+# One group for each grid cell of the core, of side spare_reach * sqrt(2), so that every
+# register lies within about spare_reach of a group. A group holds what a metal fix needs: a scan
+# flop on the ungated clock, two- and three-input NAND and NOR, AOI and OAI, an AO22 as the mux
+# (the kit has no mux cell), inverters, a buffer for drive, a delay cell for hold, and the tie
+# cell that holds their inputs low.
+set spare_reach 20.0
+set spare_group {
+  flop SDFHx1_ASAP7_75t_R
+  nand2_a NAND2x1_ASAP7_75t_L
+  nand2_b NAND2x1_ASAP7_75t_L
+  nand3 NAND3x1_ASAP7_75t_L
+  nor2_a NOR2x1_ASAP7_75t_L
+  nor2_b NOR2x1_ASAP7_75t_L
+  nor3 NOR3x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  mux AO22x1_ASAP7_75t_L
+  inv INVx2_ASAP7_75t_L
+  buf BUFx4_ASAP7_75t_L
+  delay HB2xp67_ASAP7_75t_L
+  tie TIELOx1_ASAP7_75t_L
+}
