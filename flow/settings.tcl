@@ -106,7 +106,7 @@ set channel_max_density 60
 # register lies within about spare_reach of a group. A group holds what a metal fix needs: a scan
 # flop on the ungated clock, two- and three-input NAND and NOR, AOI and OAI, an AO22 as the mux
 # (the kit has no mux cell), inverters, a buffer for drive, a delay cell for hold, and the tie
-# cell that holds their inputs low.
+# cell whose net (spare_..._low) holds their inputs low.
 set spare_reach 20.0
 set spare_group {
   flop SDFHx1_ASAP7_75t_R

@@ -103,7 +103,7 @@ proc nearest_run {x y limit} {
 proc place_group {prefix row start} {
   set box [$row getBBox]
   dict lappend ::occupied [$box yMin] [list $start [expr {$start + $::group_width}]]
-  set tie_net [odb::dbNet_create $::block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $::block ${prefix}_low]
   set x_cell $start
   foreach {kind master_name} $::spare_group {
     set master [$::db findMaster $master_name]
