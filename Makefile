@@ -86,8 +86,10 @@ include flow/backend.mk
 include flow/test.mk
 include tb/chain_load.mk
 include flow/views.mk
+include flow/spares.mk
 include eco/eco.mk
 include eco2/eco2.mk
+include eco3/eco3.mk
 
 # landing checks, as CI runs them
 .PHONY: ci

@@ -143,8 +143,13 @@ $$($(1)_VIEWS)/views_check.txt: flow/views_check.tcl scripts/liberty_corners.py 
 	  || { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 
+# Spare cells, from the level's own list (flow/spares.mk), which says which of them it has used
+$$($(1)_STEM)_spares.csv: $$($(1)_LAYOUT)/spares.csv
+	$$(views_copy)
+	cp $$($(1)_LAYOUT)/spares.txt $$($(1)_STEM)_spares.txt
+
 .PHONY: views-$(1)
-views-$(1): $$($(1)_VIEWS)/views_check.txt
+views-$(1): $$($(1)_VIEWS)/views_check.txt $$($(1)_STEM)_spares.csv
 	@cat $$<
 endef
 

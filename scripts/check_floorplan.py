@@ -245,6 +245,7 @@ def check_chains(design, masters, settings, chains_file, check):
         return master.pins.get(pin, "") if master else ""
 
     flops = {name for name, c in design.components.items() if c.master.startswith("SDFH")}
+    spares = {name for name in flops if name.startswith("spare_")}
 
     # The scan path from a net: through buffers and inverters that repair put in, to the one
     # scan input or scan output port that it feeds
@@ -299,8 +300,20 @@ def check_chains(design, masters, settings, chains_file, check):
     core_lengths = [lengths[c] for c in range(settings["core_chains"])]
     check.expect(max(core_lengths) - min(core_lengths) <= 1,
                  f"core chains unbalanced: {min(core_lengths)} to {max(core_lengths)}")
-    check.expect(seen == flops, f"{len(flops - seen)} scan flops on no chain")
-    print(f"scan chains: {len(lengths)}, lengths {sorted(set(lengths.values()))}, flops {len(seen)} of {len(flops)}")
+    check.expect(not flops - spares - seen, f"{len(flops - spares - seen)} scan flops on no chain")
+    print(f"scan chains: {len(lengths)}, lengths {sorted(set(lengths.values()))}, "
+          f"flops {len(seen - spares)} of {len(flops - spares)}")
+
+    # spare flops: on no chain, with D, SI and SE on the net of their group's tie cell
+    check.expect(not seen & spares, f"spare flops on a chain: {sorted(seen & spares)}")
+    for name in sorted(spares):
+        tie_cell = name.rsplit("_", 1)[0] + "_tie"
+        tie = [net for pin, net in cells.get(tie_cell, {}).items() if direction(tie_cell, pin) == "OUTPUT"]
+        if not check.expect(len(tie) == 1, f"{name}: no tie cell {tie_cell} with one output net"):
+            continue
+        loose = [pin for pin in ("D", "SI", "SE") if cells.get(name, {}).get(pin) != tie[0]]
+        check.expect(not loose, f"{name}: {' '.join(loose)} not on {tie[0]}")
+    print(f"spare flops: {len(spares)}")
 
     if chains_file:
         listed = {}

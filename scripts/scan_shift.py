@@ -68,6 +68,23 @@ def read_netlist(path):
     return modules[0], instances
 
 
+def tied_spare_flops(path):
+    """Spare flops whose D, SI and SE all lie on the net of their group's tie cell."""
+    text = open(path).read()
+    pins = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins[match.group(2)] = (match.group(1), dict(re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", match.group(3))))
+    tied = set()
+    for name, (cell, connections) in pins.items():
+        if not SCAN_FLOP.match(cell):
+            continue
+        tie = pins.get(name.rsplit("_", 1)[0] + "_tie")
+        low = tie[1].get("L") if tie else None
+        if low and all(connections.get(pin) == low for pin in ("D", "SI", "SE")):
+            tied.add(name)
+    return tied
+
+
 # Module names and port directions of the kit's cell models
 def read_models(directory, files):
     ports = {}
@@ -143,7 +160,11 @@ def main():
             if flop in seen:
                 fail(f"chain {index}: {flop} is listed twice")
             seen.add(flop)
-    unchained = [name for name, cell in instances.items() if SCAN_FLOP.match(cell) and name not in seen]
+    # Unused spare flops stay off the chains, with D, SI and SE on their group's tie net. One
+    # that a metal change uses joins a chain and is listed there like any other.
+    tied = tied_spare_flops(args.netlist)
+    unchained = [name for name, cell in instances.items()
+                 if SCAN_FLOP.match(cell) and name not in seen and name not in tied]
     if unchained:
         fail(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
 
