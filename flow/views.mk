@@ -5,7 +5,7 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_REVISIONS := base eco eco2
+VIEWS_REVISIONS := base eco eco2 eco3
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 TCLSH ?= tclsh
 
@@ -25,6 +25,11 @@ views_layout_eco2 = $(ECO2_DIR)
 views_modes_eco2 = $(ECO_CONSTRAINTS)
 views_name_eco2 = quartzsite_tpf_eco2
 views_request_edge_eco2 = south
+ECO3_DIR ?= $(BUILD)/eco3
+views_layout_eco3 = $(ECO3_DIR)
+views_modes_eco3 = $(ECO_CONSTRAINTS)
+views_name_eco3 = quartzsite_tpf_eco3
+views_request_edge_eco3 = south
 
 # Sequential cells with the clock gates' rising clock arc unconditioned, for the constraints step
 VIEWS_SEQ_DIR = $(VIEWS_DIR)/liberty

@@ -231,7 +231,7 @@ def check_layers(design, settings, check):
     print(f"M7 bands: {len(bands)}, {100 * covered:.1f}% of the width")
 
 
-def check_chains(design, masters, settings, chains_file, check):
+def check_chains(design, masters, settings, chains_file, check, used_spares=()):
     cells = {}
     for net, pins in design.nets.items():
         for component, pin in pins:
@@ -245,7 +245,8 @@ def check_chains(design, masters, settings, chains_file, check):
         return master.pins.get(pin, "") if master else ""
 
     flops = {name for name, c in design.components.items() if c.master.startswith("SDFH")}
-    spares = {name for name in flops if name.startswith("spare_")}
+    # a spare flop that a metal change uses is a chain flop like any other
+    spares = {name for name in flops if name.startswith("spare_") and name not in used_spares}
 
     # The scan path from a net: through buffers and inverters that repair put in, to the one
     # scan input or scan output port that it feeds
@@ -343,6 +344,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--chains", help="chain list written by the stitch")
+    parser.add_argument("--used-spares", nargs="*", default=[], help="spare flops that a metal change put on a chain")
     parser.add_argument("--pin-side", type=pin_side, action="append", default=[],
                         help="PREFIX=SIDE for pins whose side differs from the plan's, such as pf_=south-west")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -373,7 +375,7 @@ def main():
     check_macros(placed, masters, settings, check)
     check_pins(placed, settings, check, args.pin_side)
     check_layers(placed, settings, check)
-    check_chains(placed, masters, settings, args.chains, check)
+    check_chains(placed, masters, settings, args.chains, check, set(args.used_spares))
 
     print(f"{check.passes} passed, {len(check.failures)} failed")
     return 1 if check.failures else 0

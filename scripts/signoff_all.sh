@@ -12,7 +12,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 # The release bars by default: every check runs and nothing may stand open.
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
-REVISIONS=${REVISIONS:-"base eco eco2"}
+REVISIONS=${REVISIONS:-"base eco eco2 eco3"}
 CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
@@ -22,23 +22,29 @@ declare -A NAME LAYOUT CONFIG PARTS FLOORPLAN_GOAL
 NAME[base]=quartzsite_tpf
 LAYOUT[base]=${LAYOUT_DIR:-$BUILD/layout}
 CONFIG[base]=${SIGNOFF_CONFIG:-signoff/quartzsite_tpf.toml}
-PARTS[base]=$CHECKS
+PARTS[base]="$CHECKS spare-list"
 FLOORPLAN_GOAL[base]=check-floorplan
 NAME[eco]=quartzsite_tpf_eco
 LAYOUT[eco]=${ECO_DIR:-$BUILD/eco}
 CONFIG[eco]=${ECO_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco.toml}
-PARTS[eco]="$CHECKS ${ECO_COUNT_GOAL:-eco-count}"
+PARTS[eco]="$CHECKS ${ECO_COUNT_GOAL:-eco-count} eco-spare-list"
 FLOORPLAN_GOAL[eco]=${ECO_FLOORPLAN_GOAL:-eco-check-floorplan}
 NAME[eco2]=quartzsite_tpf_eco2
 LAYOUT[eco2]=${ECO2_DIR:-$BUILD/eco2}
 CONFIG[eco2]=${ECO2_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco2.toml}
-PARTS[eco2]="$CHECKS eco2-count eco2-equiv-1.0"
+PARTS[eco2]="$CHECKS eco2-count eco2-equiv eco2-equiv-1.0 eco2-spare-list"
 FLOORPLAN_GOAL[eco2]=eco2-check-floorplan
+NAME[eco3]=quartzsite_tpf_eco3
+LAYOUT[eco3]=${ECO3_DIR:-$BUILD/eco3}
+CONFIG[eco3]=${ECO3_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco3.toml}
+PARTS[eco3]="$CHECKS eco3-masks eco3-equiv eco3-equiv-eco2 eco3-spare-list"
+FLOORPLAN_GOAL[eco3]=eco3-check-floorplan
 # the functional revision's four-state check runs on its patched RTL
 declare -A XCHECK
 XCHECK[base]=tb/xcheck.f
 XCHECK[eco]=tb/xcheck.f
 XCHECK[eco2]=${LAYOUT[eco2]}/src/tb/xcheck.f
+XCHECK[eco3]=${LAYOUT[eco3]}/src/tb/xcheck.f
 
 # A whole run takes up to 20 GB, so it waits while another one is going on this machine.
 wait_for_other_runs() {
