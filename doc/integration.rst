@@ -302,6 +302,105 @@ of budget on every port. There are 16 chains: ``scan_in[14:0]`` to
 own clock. ``scan_en`` is also the test enable of every clock gate. Both reset
 pins must be held high while shifting. The revision keeps the base's chains.
 
+Spare cells
+-----------
+
+The base holds 39 groups of spare cells for a later change of metal alone,
+and every revision inherits them where the base placed them. Each group is
+one run of 14 cells, 6.21 um long in one row: a scan flip-flop
+(SDFHx1_ASAP7_75t_R), two NAND2, two NOR2, a NAND3, a NOR3, an AOI21, an
+OAI21, an AO22 that serves as the mux, an INVx2, a BUFx4, an HB2xp67 delay
+cell and the TIELO cell that holds the group's inputs low. The
+specification's section Spare cells gives the reason for each, the spacing,
+and how far the registers are from them.
+
+Cells are named ``spare_CC_R_KIND``, with CC the grid column from the west, R
+the grid row from the south and KIND one of ``flop``, ``nand2_a``,
+``nand2_b``, ``nand3``, ``nor2_a``, ``nor2_b``, ``nor3``, ``aoi21``,
+``oai21``, ``mux``, ``inv``, ``buf``, ``delay`` and ``tie``. The groups cover
+the logic area and stay out of the macro halos and the pin channels. Grid
+points over the macros have none. The table gives the lower-left corner of
+each group's run (its flop) in the base's list. The run extends 6.21 um east
+from there.
+
+==========  ========  ========
+Group       x (um)    y (um)
+==========  ========  ========
+spare_00_0    11.880    14.040
+spare_00_1    11.880    38.070
+spare_00_2    11.880    62.100
+spare_00_3    11.880    85.860
+spare_00_4    11.880   109.890
+spare_01_0    37.476    14.040
+spare_01_1    37.476    38.070
+spare_01_2    37.476    62.100
+spare_01_3    37.476    85.860
+spare_01_4    37.476   102.330
+spare_02_0    63.072    14.040
+spare_02_1    63.072    38.070
+spare_02_2    63.072    62.100
+spare_02_3    63.072    85.860
+spare_02_4    63.072   102.330
+spare_03_0    86.454    14.040
+spare_03_1    86.454    38.070
+spare_03_2    88.668    62.100
+spare_03_3    88.668    85.860
+spare_03_4    88.668   102.330
+spare_04_1   114.264    44.280
+spare_04_2   114.264    62.100
+spare_04_3   114.264    85.860
+spare_04_4   114.264   102.330
+spare_04_5   125.226   133.920
+spare_05_1   133.164    45.360
+spare_05_2   133.164    62.100
+spare_05_3   139.860    87.480
+spare_05_4   139.860   109.890
+spare_05_5   139.860   133.920
+spare_06_3   165.456    87.480
+spare_06_4   165.456   109.890
+spare_06_5   165.456   133.920
+spare_07_3   191.052    87.480
+spare_07_4   191.052   109.890
+spare_07_5   191.052   133.920
+spare_08_3   216.648    87.480
+spare_08_4   216.648   109.890
+spare_08_5   216.648   133.920
+==========  ========  ========
+
+``make views`` writes each level's list beside its other views, as
+``NAME_spares.csv`` with one line a spare cell (instance, cell, group, kind,
+lower-left corner in um, used or unused, and for a used cell each pin that
+has left its unused state with its net) and ``NAME_spares.txt`` with the
+counts, the farthest registers and the result. ``make spare-list`` (and
+``eco-spare-list``, ``eco2-spare-list``, ``eco3-spare-list``) writes the same
+list into the level's build folder. The base, the floorplan revision and the
+functional revision use no spare, and their lists fail if one is used. The
+metal-only revision's list fails unless exactly the spares that its round
+rewires are used.
+
+An unused spare has every input on its group's tie net (the net that its
+TIELO cell drives), the flop's clock pin on the ungated ``core_clk`` tree,
+and its outputs open. A metal change uses spares like this:
+
+#. Disconnect each input that the new logic needs from the tie net and
+   connect it to its design net. Inputs left on the tie net stay low.
+#. Connect the output to its loads, after cutting those loads from their old
+   driver.
+#. For the flop, connect D to its next-state logic. Its clock pin already
+   hangs on a leaf of the ungated ``core_clk`` tree, so using it adds,
+   removes or moves no clock cell and no clock sink.
+#. Join a used flop to a scan chain by metal: cut the chain between two
+   neighbouring flops, connect SI to the first one's QN and QN to the second
+   one's SI, and move SE from the tie net to the ``scan_en`` net or one of
+   its buffered branches. The chain is then one flop longer and shifts one
+   more inversion (SDFHx1 has only QN), so the level's chain order
+   (``scan_chains.txt``) must be updated with it.
+
+Routed with M1 and every layer from M6 up held, such a change costs the masks
+of M2 to M5 and V1 to V4, and no base layer. A change that needs more than one
+group holds takes cells from a neighbouring group as well. In the base every
+group has another within 24 um.
+
 Checking the views
 ------------------
 

@@ -252,7 +252,10 @@ The registers are 32-bit words on the AHB-Lite port at 12-bit byte offsets.
      - 0x0000_0003
      - [0] ENABLE: 0 frees every context at once and allocates none, while
        training, learning and feedback go on. [1] CHAIN_ENABLE: 0 means
-       contexts never hop.
+       contexts never hop. [2] TRIGGER_REPEAT, in the metal-only revision
+       only (reset 0): 1 sends the trigger-word positions that repeat the
+       trigger line, as release 1.0 does. In the other levels bit 2 is
+       ignored and reads 0.
    * - 0x004
      - DEGREE
      - RW
@@ -556,6 +559,30 @@ word. A trigger on a padded word in the revision costs one issue cycle a slot
 and no request or credit, where 1.0 spent one request and one credit. The
 dropped line does not enter the filter, so another context that walks into
 the same word can still send it.
+
+The metal-only revision ``quartzsite_tpf_eco3`` keeps this rule by default
+and adds ``CTRL.TRIGGER_REPEAT`` (bit 2) to switch it off. With the bit 0 it
+behaves as the functional revision in every case above. With the bit 1 it
+sends and counts as release 1.0 does: {L, L, L} sends L from slot 1 and drops
+slot 2 as a filter hit, and {A, L, L} sends L. The bit resets to 0 with a core
+reset and reads back in ``CTRL``. A fabric reset alone leaves it as it is, and
+a ``CTRL`` write that a fabric reset cuts off may or may not have reached it,
+as for any register (see Resets at the ports).
+
+The bit acts on the position that is in the issue register. In every cycle in
+which a trigger-word position that repeats the trigger line waits there, the
+bit's value in that cycle decides whether the position is dropped (0) or
+offered to the filter (1). A write therefore takes effect from the cycle after
+the register block writes it, as every other setting does, also for a context
+that is in the middle of its trigger word: that context's slots that leave the
+issue register before that cycle follow the old value, and the rest follow the
+new one. A position dropped before the write is not offered again.
+
+Every ``CTRL`` write sets all three bits. Software that clears or sets
+``ENABLE`` or ``CHAIN_ENABLE`` must write bit 2 as it wants it, for example by
+reading ``CTRL`` first, and must write 0 there unless it means to restore
+1.0's rule. Release 1.0 and the functional revision ignore bit 2, so software
+written for them that writes 1 there sets the bit in this revision.
 
 Credits
 ~~~~~~~

@@ -341,6 +341,38 @@ which 1.0 sends no sooner, and the padded word costs one issue cycle a slot
 and no request. Worked cases are in :doc:`interface`, section Trigger-line
 drops in the functional revision.
 
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+The revision ``quartzsite_tpf_eco3`` is made from the functional revision's
+routed layout by a change of metal alone, with the spare cells that the base
+places (see Spare cells). It adds one control bit, ``CTRL.TRIGGER_REPEAT``
+(bit 2 of ``CTRL``, reset 0). With the bit 0 the block behaves exactly as the
+functional revision. With the bit 1 the trigger-word positions that repeat the
+trigger line are offered to the filter as in release 1.0, so the functional
+revision's rule can be switched off in the field. The bit is there because the
+rule trades a request that duplicates a demand miss against a prefetch that
+the L2 might still use, for example where the demand miss is dropped or
+retried, and only the chip's own workloads can show which costs more. If they
+show that the rule loses useful prefetches, the bit restores 1.0's behaviour
+in silicon made from the revision's masks.
+
+The bit gates the issue register's trigger-line bit ahead of the OR with the
+filter hit, so the engine sees ``issue_trig`` only while the bit is 0. The
+issue register holds a position until it is loaded or dropped, and the bit's
+value in the cycle in which a position leaves decides its fate, so a write
+reaches a context that is already inside its trigger word from the cycle
+after the register block writes it (see Register changes). The bit is a register of the register
+block on ``core_clk``, reset synchronously by the core reset like the other
+configuration registers, and ``CTRL`` reads it back in bit 2. In the layout it
+is a spare scan flip-flop that joins an existing scan chain, and its logic is
+built from spare gates. The round record gives the cells and wires used.
+
+The layouts of release 1.1 have no spare cells. Release 1.2 places them in the
+base, so all its levels have new base layers against 1.1, and the metal-only
+revision shares every base layer and the masks M1, M6 to M9 and V5 to V8 with
+release 1.2's functional revision.
+
 Latency
 -------
 
@@ -875,6 +907,137 @@ SRAMs, clock gates and synchronizers sit behind wrapper modules.
      - 1
      - 10 ns
      - 10 ns
+
+Spare cells
+-----------
+
+The base places groups of spare cells after global placement, so that a later
+change of metal alone can add a little logic (see Metal-only revision). Each
+group is one run of 14 cells, 6.21 um long, in one row:
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 16 26 8 50
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - flop
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - a new state bit. It is the scan flip-flop that every register uses, so
+       a used spare joins a chain like any other register, and its clock pin
+       is on the ungated ``core_clk`` tree from the start.
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+     - two-input AND and OR terms, the ones a small fix needs most, so the
+       group has two of each
+   * - nand3, nor3
+     - NAND3x1_ASAP7_75t_L, NOR3x1_ASAP7_75t_L
+     - 1 each
+     - a term of three signals, such as a condition qualified by a valid and
+       an enable
+   * - aoi21, oai21
+     - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - 1 each
+     - an AND-OR or OR-AND of three signals in one stage
+   * - mux
+     - AO22x1_ASAP7_75t_L
+     - 1
+     - a two-way select with the inverter on the select, because the kit has no
+       mux cell. A load enable for the spare flop is the usual case.
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - 1
+     - an inversion, and the true output of the flop, which has only QN
+   * - buf
+     - BUFx4_ASAP7_75t_L
+     - 1
+     - drive for a long wire or a larger load, since the flop and most gates
+       are x1 cells
+   * - delay
+     - HB2xp67_ASAP7_75t_L
+     - 1
+     - hold delay on a new short path, such as the scan input of a used flop
+   * - tie
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - holds every input of its group low
+
+An unused spare has every input on its group's tie net, the flop's clock on
+the ungated ``core_clk`` net, and its outputs open. The gates and the tie nets
+are marked dont_touch, so that repair neither removes nor resizes them. The
+flop is left free, because the clock tree builder stops on a dont_touch
+register. The spare flops are the only flip-flops on no scan chain, and their
+D, SI and SE stay on the tie net until a change uses them.
+
+Spacing
+~~~~~~~
+
+A spare must be near the logic that a change touches, so that its new wires
+stay short against the cycle. We take a reach of 20 um. Every point of a square
+of side s lies within s / sqrt(2) of its centre, so a grid of pitch
+20 x sqrt(2) = 28.28 um keeps every point within 20 um of a grid point. Over
+the 230.4 x 143.9 um core that is ceil(230.4 / 28.28) = 9 columns and
+ceil(143.9 / 28.28) = 6 rows, which spread evenly stand 25.6 um apart in x and
+24.0 um in y. Each group is placed in the free run of sites nearest its grid
+point, clear of the taps, the macro halos and the pin channels, and no more
+than 20 um from it. A grid point with no free run within 20 um gets no group.
+Fifteen of the 54 points lie over macros and their pin channels (four over
+the stream table and the index ways, the others over the chain ways and the
+history banks), so the base has 39 groups. A group is named
+``spare_CC_R_KIND`` after its grid column CC (from the west) and row R (from
+the south).
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+Measured by the spare list on the base layout built from the working tree on
+2026-12-23, counting cells as in Parameters (every standard cell but taps,
+fillers and decaps):
+
+.. list-table:: Spare cells in the base layout
+   :header-rows: 1
+
+   * - Groups
+     - Cells
+     - Share of the logic cells
+     - Area
+   * - 39
+     - 546
+     - 1.20% of 45,477
+     - 65.4 um2, 0.84% of 7,806 um2
+
+.. list-table:: Distance from a register to the nearest spares
+   :header-rows: 1
+   :widths: 40 15 22 23
+
+   * - Registers
+     - Count
+     - Farthest from a spare flop
+     - Farthest from a group's gates
+   * - outside the pin channels
+     - 10,299
+     - 17.4 um
+     - 17.3 um
+   * - inside the six pin channels
+     - 458
+     - 38.8 um
+     - 36.7 um
+
+Distances run from a register's centre to the centre of a spare flop, or to
+the centre of the run of a group's gates. Every
+register outside the pin channels lies within the 20 um reach. The registers
+in the pin channels are a known limit. The channels take no spare, because
+they are kept for the hold buffers of the SRAM inputs and for the wires at
+their mouths, so a change there needs wires of up to about 39 um.
+
+Each level's spare list must show every spare unused in the base, the
+floorplan revision and the functional revision, and exactly the spares of its
+round used in the metal-only revision. The list also fails on a spare in a
+macro halo or a pin channel.
 
 Parameters
 ----------
