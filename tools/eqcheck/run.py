@@ -32,6 +32,8 @@ def parse_arguments():
     parser.add_argument("--constants", default="", help="PORT=VALUE ..")
     parser.add_argument("--remove-ports", default="", help="outputs that the RTL ties off and layout rewires")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--rename", default="", help="INSTANCE=NAME ..: registers of the netlist named as in "
+                        "the reference, such as a spare flop that a metal change turned into one")
     return parser.parse_args()
 
 
@@ -81,11 +83,25 @@ def drop_physical_cells(body):
     return instance.sub(keep_or_drop, body), dropped
 
 
-def prepare_netlist(source, target, top, ports):
+def rename_instances(body, pairs):
+    """Give instances the reference's register names; the names guide the pairing, and the proof
+    still has to show each register's function."""
+    for pair in pairs:
+        old, new = pair.split("=", 1)
+        pattern = re.compile(r"^(\s*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        body, found = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), body, count=1)
+        if not found:
+            sys.exit(f"run.py: no instance {old} to rename")
+        print(f"netlist: {old} named {new}")
+    return body
+
+
+def prepare_netlist(source, target, top, ports, renames=()):
     with open(source) as handle:
         text = handle.read()
     begin, end = top_module_span(text, top)
     body = demote_ports(text[begin:end], ports)
+    body = rename_instances(body, renames)
     body, dropped = drop_physical_cells(body)
     with open(target, "w") as handle:
         handle.write(text[:begin] + body + text[end:])
@@ -130,7 +146,8 @@ def main():
             if kind in ("x", "z", "undriven", "full_case", "parallel_case", "latch", "async"):
                 print("reference finding: " + line.rstrip())
 
-    prepare_netlist(arguments.netlist, os.path.join(inputs, "netlist.v"), arguments.top, ports)
+    prepare_netlist(arguments.netlist, os.path.join(inputs, "netlist.v"), arguments.top, ports,
+                    arguments.rename.split())
     golden = "in/reference.v"
     if arguments.golden_netlist:
         if not os.path.isfile(arguments.golden_netlist):
