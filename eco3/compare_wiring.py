@@ -13,6 +13,20 @@ import sys
 from collections import defaultdict
 
 
+def segment_length(points):
+    """Length of a routed path from its points, '*' repeating the previous coordinate."""
+    coordinates = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", points)
+    length = 0
+    previous = None
+    for x, y in coordinates:
+        x = previous[0] if x == "*" else int(x)
+        y = previous[1] if y == "*" else int(y)
+        if previous is not None:
+            length += abs(x - previous[0]) + abs(y - previous[1])
+        previous = (x, y)
+    return length
+
+
 def read_wiring(path, section):
     text = open(path).read()
     start = text.find(f"\n{section} ")
@@ -20,6 +34,7 @@ def read_wiring(path, section):
     if start < 0 or end < 0:
         print(f"compare_wiring: {path} has no {section} section", file=sys.stderr)
         sys.exit(1)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     nets = {}
     for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", text[start:end], re.M | re.S):
         name, body = match.groups()
@@ -37,6 +52,7 @@ def read_wiring(path, section):
                     shapes[via[:5]].add((via, points))
             if re.search(r"\)\s*\(", statement) or "RECT" in statement:
                 shapes[layer].add(points)
+                shapes["length"].add((len(shapes["length"]), segment_length(points) / int(units.group(1))))
         nets[name] = shapes
     return nets
 
@@ -59,19 +75,21 @@ def main():
         for name in sorted(set(start) | set(final)):
             a = start.get(name, {})
             b = final.get(name, {})
-            layers = sorted(layer for layer in set(a) | set(b) if a.get(layer, set()) != b.get(layer, set()))
+            layers = sorted(layer for layer in set(a) | set(b)
+                            if layer != "length" and a.get(layer, set()) != b.get(layer, set()))
             if layers:
-                changed_nets.append((section, name, layers))
+                lengths = [sum(length for _, length in net.get("length", ())) for net in (a, b)]
+                changed_nets.append((section, name, layers, lengths))
                 for layer in layers:
                     changed_layers[layer] += 1
 
     if args.list:
         with open(args.list, "w") as out:
-            for section, name, layers in changed_nets:
-                out.write(f"{name} {section} {' '.join(layers)}\n")
+            for section, name, layers, lengths in changed_nets:
+                out.write(f"{name} {section} {lengths[0]:.1f} {lengths[1]:.1f} {' '.join(layers)}\n")
     print(f"nets with changed wiring: {len(changed_nets)}")
-    for section, name, layers in changed_nets[:40]:
-        print(f"  {name} ({section}): {' '.join(layers)}")
+    for section, name, layers, lengths in changed_nets[:40]:
+        print(f"  {name} ({section}): {' '.join(layers)}, wire {lengths[0]:.1f} -> {lengths[1]:.1f} um")
     held = sorted(layer for layer in changed_layers if layer not in free)
     print("masks changed: " + (", ".join(f"{layer} ({changed_layers[layer]} nets)" for layer in sorted(changed_layers)) or "none"))
     if held:

@@ -119,10 +119,16 @@ eco3-check-floorplan: $(ECO3_DIR)/6_final.def $(ECO3_DIR)/scan_chains.txt
 
 # Equivalence of the revision's final netlist with its patched RTL, and the check that it differs
 # from the functional revision's patched RTL, which must fail for the change to be in the layout
-eco3-equiv: $(ECO3_DIR)/6_final.v $(ECO3_SYNTH_NETLIST)
+# The spare flop that holds the new register is named for the proof as synthesis names that
+# register, which guides the pairing; the proof still shows its function.
+eco3-equiv: $(ECO3_DIR)/6_final.v $(ECO3_SYNTH_NETLIST) $(ECO3_EDITS)
+	flop=$$(sed -n 's/^register \(spare_[0-9_]*_flop\) holds \(\S*\)$$/\1/p' $(ECO3_PLAN_DIR)/report.txt); \
+	register=$$(sed -n 's/^register spare_[0-9_]*_flop holds \(\S*\)$$/\1/p' $(ECO3_PLAN_DIR)/report.txt); \
+	name=$$(grep -o -m 1 "$$register\$$[A-Za-z0-9_]*" $(ECO3_SYNTH_NETLIST)); \
+	test -n "$$flop" -a -n "$$name" || { echo "eco3-equiv: no register pairing in the plan and the synthesis"; exit 1; }; \
 	$(EQUIV_RUN) --top $(TOP) --files $(ECO3_SRC)/rtl/files.f --libs "$(SS_LIBS_ALL_VT)" --macro-libs "$(SRAM_LIBS)" \
 	  --netlist $(ECO3_DIR)/6_final.v --hints $(ECO3_SYNTH_DIR)/hints --out $(BUILD)/eco3_equiv \
-	  --clocks "core_clk fabric_clk" --constants "scan_en=0" --remove-ports scan_out
+	  --clocks "core_clk fabric_clk" --constants "scan_en=0" --remove-ports scan_out --rename "$$flop=$$name"
 
 eco3-equiv-eco2: $(ECO3_DIR)/6_final.v $(ECO2_SYNTH_NETLIST)
 	@status=0; $(EQUIV_RUN) --top $(TOP) --files $(ECO2_SRC)/rtl/files.f --libs "$(SS_LIBS_ALL_VT)" --macro-libs "$(SRAM_LIBS)" \
@@ -144,3 +150,9 @@ eco3-masks: $(ECO3_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds eco3/mask_diff.py
 	  -rd report=$(ECO3_DIR)/reports/masks.txt -rd held="$(ECO3_HELD_MASKS)" > $(ECO3_DIR)/masks.log 2>&1 \
 	  || { tail -20 $(ECO3_DIR)/masks.log; exit 1; }
 	@grep -E '^(masks changed|held masks changed)' $(ECO3_DIR)/reports/masks.txt
+
+# Summary picture of the revision with its spare groups outlined and the used spares marked
+.PHONY: eco3-summary-picture
+eco3-summary-picture: $(ECO3_DIR)/6_final_summary.png
+$(ECO3_DIR)/6_final_summary.png: scripts/layout_summary.py scripts/layout_def.py $(ECO3_DIR)/6_final.def $(ECO3_DIR)/spares.csv
+	$(PYTHON) scripts/layout_summary.py --lef-dir $(PLATFORM_DIR)/lef --spares $(ECO3_DIR)/spares.csv $(ECO3_DIR)/6_final.def $@

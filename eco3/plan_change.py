@@ -363,6 +363,7 @@ def main():
     with open(args.report, "w") as out:
         out.write(f"register group {register_group} at ({flop_place[0]:.1f}, {flop_place[1]:.1f}), "
                   f"{distance(flop_place, issue_anchor):.1f} um from {trig_user[0]}\n")
+        out.write(f"register {flop} holds u_regs.cfg_trigger_repeat\n")
         out.write(f"logic group {logic_group} at ({logic_place[0]:.1f}, {logic_place[1]:.1f})\n")
         out.write(f"write {write}, wdata {wdata}, reset {reset}\n")
         out.write(f"read select {select_high} and {select_low}, read_low {read_low} into {read_inverter}\n")

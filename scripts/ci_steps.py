@@ -8,6 +8,7 @@ import time
 SIGNOFF_CONFIG = "signoff/quartzsite_tpf.toml"
 ECO_CONFIG = "signoff/quartzsite_tpf_eco.toml"
 ECO2_CONFIG = "signoff/quartzsite_tpf_eco2.toml"
+ECO3_CONFIG = "signoff/quartzsite_tpf_eco3.toml"
 
 STEPS = [
     ("lint", "make lint"),
@@ -33,6 +34,12 @@ STEPS = [
     ("functional revision's synthesis", "make eco2-synth"),
     ("early sign-off of the functional revision's synthesized netlist",
      f"signoff run {ECO2_CONFIG} --early build/eco2/synth/quartzsite_tpf.v --out build/signoff/eco2_ci_early"),
+    ("metal-only revision's patches on a copy", "make eco3-src"),
+    ("metal-only revision's bench on the patched RTL",
+     f"signoff run {ECO3_CONFIG} --only design,bench -j 6 --out build/signoff/eco3-ci-function"),
+    ("metal-only revision's synthesis", "make eco3-synth"),
+    ("early sign-off of the metal-only revision's synthesized netlist",
+     f"signoff run {ECO3_CONFIG} --early build/eco3/synth/quartzsite_tpf.v --out build/signoff/eco3_ci_early"),
 ]
 
 

@@ -2,6 +2,7 @@
 """Summary picture of a final layout: named macros, pin groups, M7 bands and cell density."""
 
 import argparse
+import csv
 import os
 import re
 import struct
@@ -122,6 +123,8 @@ BAND_COLOUR = (220, 60, 220)
 BAND_ALPHA = 0.24
 CAPTION_BAR = (120, 150, 200)
 TEXT = (255, 255, 255)
+SPARE_COLOUR = (150, 230, 150)
+USED_SPARE_COLOUR = (255, 60, 60)
 TEXT_EDGE = (0, 0, 0)
 NOT_CELLS = ("BLOCK", "CORE WELLTAP", "CORE SPACER")
 
@@ -295,6 +298,7 @@ def main():
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--bin", type=float, default=4.32, help="density bin edge in um")
+    parser.add_argument("--spares", help="spare list (scripts/spare_cells.py CSV): groups are outlined, used spares marked")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -304,6 +308,8 @@ def main():
 
     # Canvas with margins for the pin labels and a legend row
     side_margin, top_margin, bottom_margin, legend_height = 74, 78, 78, 52
+    if args.spares:
+        legend_height += 40
     scale = (args.width - 2 * side_margin) / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale)) + top_margin + bottom_margin + legend_height
     canvas = Canvas(args.width, height)
@@ -371,6 +377,31 @@ def main():
     for box in bands:
         fill_box(box, BAND_COLOUR, BAND_ALPHA)
     frame_box(die, DIE_EDGE, 2)
+
+    # Spare groups as outlines, and the spares that the level uses as marks with a ring
+    used_spares = 0
+    if args.spares:
+        groups = {}
+        used = []
+        with open(args.spares) as handle:
+            for row in csv.DictReader(handle):
+                component = design.components.get(row["instance"])
+                if component is None:
+                    raise SystemExit(f"layout_summary: spare {row['instance']} is not in {args.def_file}")
+                box = component.box(masters)
+                group = groups.setdefault(row["group"], list(box))
+                group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
+                if row["state"] == "used":
+                    used.append(box)
+        if not groups:
+            raise SystemExit(f"layout_summary: {args.spares} lists no spares")
+        for box in groups.values():
+            frame_box((box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0), SPARE_COLOUR, 1)
+        for box in used:
+            x, y = px((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            canvas.fill(x - 3, y - 3, x + 3, y + 3, USED_SPARE_COLOUR)
+            canvas.frame(int(x - 9), int(y - 9), int(x + 9), int(y + 9), USED_SPARE_COLOUR, 2)
+        used_spares = len(used)
 
     # Macro names by role, turned where the macro is narrow
     captions = {}
@@ -476,13 +507,37 @@ def main():
         elif kind == "ramp":
             for offset in range(ramp):
                 canvas.fill(left + offset, legend_top, left + offset + 1, legend_top + swatch, steps[offset])
+        elif kind == "spare":
+            canvas.frame(left, legend_top, left + value, legend_top + swatch, SPARE_COLOUR, 2)
+        elif kind == "used":
+            canvas.fill(left + value // 2 - 3, legend_top + swatch // 2 - 3, left + value // 2 + 3,
+                        legend_top + swatch // 2 + 3, USED_SPARE_COLOUR)
+            canvas.frame(left, legend_top, left + value, legend_top + swatch, USED_SPARE_COLOUR, 2)
         elif kind == "text":
             canvas.stamp(mask, left + 8, legend_top + swatch - 28, TEXT, radius=1)
         left += width
 
+    # second legend row for the spares
+    if args.spares:
+        row = [("spare", swatch), ("text", "spare group"), ("gap", 24), ("used", swatch), ("text", "used spare")]
+        masks = [text_mask(value, 4) if kind == "text" else None for kind, value in row]
+        widths = [mask.shape[1] + 16 if mask is not None else value + 8 for (_, value), mask in zip(row, masks)]
+        left = max(6, (canvas.width - sum(widths)) // 2)
+        legend_top += 40
+        for (kind, value), mask, width in zip(row, masks, widths):
+            if kind == "spare":
+                canvas.frame(left, legend_top, left + value, legend_top + swatch, SPARE_COLOUR, 2)
+            elif kind == "used":
+                middle_x, middle_y = left + value // 2, legend_top + swatch // 2
+                canvas.fill(middle_x - 3, middle_y - 3, middle_x + 3, middle_y + 3, USED_SPARE_COLOUR)
+                canvas.frame(left, legend_top, left + value, legend_top + swatch, USED_SPARE_COLOUR, 2)
+            elif kind == "text":
+                canvas.stamp(mask, left + 8, legend_top + swatch - 28, TEXT, radius=1)
+            left += width
+
     canvas.save(args.png_file)
     print(f"layout_summary: {args.png_file} ({canvas.width} x {canvas.height}), {len(macros)} macros, "
-          f"{len(bands)} M7 bands, peak bin density {density.max():.2f}")
+          f"{len(bands)} M7 bands, peak bin density {density.max():.2f}, {used_spares} used spares marked")
     return 0
 
 
