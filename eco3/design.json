@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=latency",
       "+test=credits",
-      "+test=vectors +cases=build/eco3/src/tests/cases",
+      "+test=vectors +cases=build/eco3/src/tests/cases +cases_list=build/eco3/src/tb/cases.list",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=resets",

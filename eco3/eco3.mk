@@ -66,27 +66,50 @@ $(ECO3_EDITS): $(ECO3_PLAN_DIR)/inputs.sha256
 	mv $@.new $@
 
 # round 1 on the functional revision's routed database
-ECO3_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(ECO3_DIR) ECO_SDC=$(ECO_SDC) ECO3_EDITS=$(ECO3_EDITS) \
-  ECO3_NETS=$(ECO3_PLAN_DIR)/nets.txt
+ECO3_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(ECO3_DIR) ECO_SDC=$(ECO_SDC)
 ECO3_SETTINGS = '$(PNR_VERSION)' '$(ECO3_ENV) $(PNR_RUN)'
-ECO3_ROUND_INPUTS = eco3/round_1.tcl $(ECO_COMMON) $(ECO_SDC_FILES) $(ECO3_EDITS) $(ECO3_START)
+ECO3_ROUND_INPUTS = eco3/round.tcl $(ECO_COMMON) $(ECO_SDC_FILES) $(ECO3_EDITS) $(ECO3_START)
 $(ECO3_DIR)/round_1.sha256: $(ECO3_ROUND_INPUTS) FORCE
 	$(call stamp,$(ECO3_ROUND_INPUTS),$(ECO3_SETTINGS))
 
 $(ECO3_DIR)/round_1.odb: $(ECO3_DIR)/round_1.sha256
 	@mkdir -p $(ECO3_DIR)/reports
-	$(ECO3_ENV) ECO_INPUT=$(ECO3_START) $(PNR_RUN) eco3/round_1.tcl > $(ECO3_DIR)/round_1.log 2>&1 \
-	  || { tail -40 $(ECO3_DIR)/round_1.log; exit 1; }
+	$(ECO3_ENV) ECO3_ROUND=1 ECO3_EDITS=$(ECO3_EDITS) ECO3_NETS=$(ECO3_PLAN_DIR)/nets.txt ECO_INPUT=$(ECO3_START) \
+	  $(PNR_RUN) eco3/round.tcl > $(ECO3_DIR)/round_1.log 2>&1 || { tail -40 $(ECO3_DIR)/round_1.log; exit 1; }
 	@cat $(ECO3_DIR)/reports/round_1_summary.txt
 
+# round 2: spare buffers on the long nets of round 1, on its routed database
+ECO3_REPAIR_DIR = $(ECO3_DIR)/repair
+ECO3_REPAIR_EDITS = $(ECO3_REPAIR_DIR)/edits.tcl
+ECO3_REPAIR_INPUTS = eco3/plan_repair.py eco3/plan_change.py eco3/compare_wiring.py $(ECO3_DIR)/round_1.odb
+
+$(ECO3_REPAIR_DIR)/inputs.sha256: $(ECO3_REPAIR_INPUTS) FORCE
+	@mkdir -p $(@D)
+	$(call stamp,$(ECO3_REPAIR_INPUTS) $(ECO3_DIR)/round_1.def,)
+
+$(ECO3_REPAIR_EDITS): $(ECO3_REPAIR_DIR)/inputs.sha256
+	$(PYTHON) eco3/plan_repair.py --def $(ECO3_DIR)/round_1.def --nets $(ECO3_PLAN_DIR)/nets.txt \
+	  --tcl $@.new --nets-out $(ECO3_REPAIR_DIR)/nets.txt --report $(ECO3_REPAIR_DIR)/report.txt
+	mv $@.new $@
+
+ECO3_ROUND_2_INPUTS = eco3/round.tcl $(ECO_COMMON) $(ECO_SDC_FILES) $(ECO3_REPAIR_EDITS) $(ECO3_DIR)/round_1.odb
+$(ECO3_DIR)/round_2.sha256: $(ECO3_ROUND_2_INPUTS) FORCE
+	$(call stamp,$(ECO3_ROUND_2_INPUTS),$(ECO3_SETTINGS))
+
+$(ECO3_DIR)/round_2.odb: $(ECO3_DIR)/round_2.sha256
+	$(ECO3_ENV) ECO3_ROUND=2 ECO3_EDITS=$(ECO3_REPAIR_EDITS) ECO3_NETS=$(ECO3_REPAIR_DIR)/nets.txt \
+	  ECO_INPUT=$(ECO3_DIR)/round_1.odb $(PNR_RUN) eco3/round.tcl > $(ECO3_DIR)/round_2.log 2>&1 \
+	  || { tail -40 $(ECO3_DIR)/round_2.log; exit 1; }
+	@cat $(ECO3_DIR)/reports/round_2_summary.txt
+
 # final database, with the base's finishing script
-ECO3_FINISH_INPUTS = flow/finish.tcl flow/settings.tcl $(ECO3_DIR)/round_1.odb
+ECO3_FINISH_INPUTS = flow/finish.tcl flow/settings.tcl $(ECO3_DIR)/round_2.odb
 $(ECO3_DIR)/6_final.sha256: $(ECO3_FINISH_INPUTS) FORCE
 	$(call stamp,$(ECO3_FINISH_INPUTS),$(ECO3_SETTINGS))
 
 $(ECO3_DIR)/6_final.odb: $(ECO3_DIR)/6_final.sha256
-	cp $(ECO3_DIR)/round_1.odb $(ECO3_DIR)/5_route.odb
-	grep '^router_violations' $(ECO3_DIR)/reports/round_1_summary.txt > $(ECO3_DIR)/reports/detailed_route_summary.txt
+	cp $(ECO3_DIR)/round_2.odb $(ECO3_DIR)/5_route.odb
+	grep '^router_violations' $(ECO3_DIR)/reports/round_2_summary.txt > $(ECO3_DIR)/reports/detailed_route_summary.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ECO3_DIR) $(PNR_RUN) flow/finish.tcl > $(ECO3_DIR)/6_final.log 2>&1 \
 	  || { tail -40 $(ECO3_DIR)/6_final.log; exit 1; }
 	@cat $(ECO3_DIR)/reports/finish_summary.txt

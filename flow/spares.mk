@@ -6,11 +6,11 @@ ECO3_DIR ?= $(BUILD)/eco3
 
 # Spares that the metal-only revision rewires, as its plan lists them. Every other level, and every
 # other spare, must stay unused.
-ECO3_SPARES_USED = $$(sed -n 's/^spares used [0-9]*: //p' $(ECO3_DIR)/plan/report.txt)
+ECO3_SPARES_USED = $$(sed -n 's/^spares used [0-9]*: //p' $(ECO3_DIR)/plan/report.txt $(ECO3_DIR)/repair/report.txt)
 
 SPARES_EXPECT = --expect-unused
 $(ECO3_DIR)/spares.csv: SPARES_EXPECT = --expect-used "$(ECO3_SPARES_USED)"
-$(ECO3_DIR)/spares.csv: $(ECO3_DIR)/plan/edits.tcl
+$(ECO3_DIR)/spares.csv: $(ECO3_DIR)/plan/edits.tcl $(ECO3_DIR)/repair/edits.tcl
 
 # The list is written aside and moved in place only when every expectation holds, so that a failed
 # check leaves no list for make to take as up to date.

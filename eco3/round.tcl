@@ -1,10 +1,10 @@
-# Round 1 of the metal-only revision: the planned pin moves on the functional revision's routed
-# database, and a route of the nets that they touch on M2 to M5. No cell is added, removed,
-# resized or moved, fill included.
+# A round of the metal-only revision: the planned pin moves on a routed database (the functional
+# revision's final one in round 1), and a route of the nets that they touch on M2 to M5. No cell
+# is added, removed, resized or moved, fill included.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] eco common.tcl]
 
-set round 1
+set round $::env(ECO3_ROUND)
 read_routed $::env(ECO_INPUT)
 set block [ord::get_db_block]
 # every instance, fill included, by name with its master and place
