@@ -251,3 +251,102 @@ findings below.
      - low
      - The interface and the specification were corrected.
      - text
+
+Review of the metal-only revision
+---------------------------------
+
+``CTRL.TRIGGER_REPEAT`` (see :doc:`specification`, section Metal-only
+revision) was reviewed against the requirements and the changed sections of
+the specification and the interface. The review ran while the RTL change was
+being drafted, not before it, and none of its findings changed the RTL. It
+worked the bit written in mid-replay (a context inside its trigger word, a
+position waiting without a credit, a write in the cycle of a drop or load),
+each reset alone and both, the first access after each, ``CTRL.ENABLE``
+cleared and written together with the bit, the read-back through the
+register crossing, scan shift through the used spare flip-flop, counters,
+credits and the latency and throughput targets. Those cases held except for
+the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The layouts of release 1.1 have no spare cells, so the revision is a
+       metal-only change only against a functional revision rebuilt with
+       them, whose base layers are new.
+     - high
+     - Release 1.2 places the spares in the base and signs all levels off
+       again; the specification says that 1.2's levels do not share base
+       layers with 1.1.
+     - whole sign-off runs of all four levels (runs/release_3.rst)
+   * - 2
+     - The testbench and the model knew no bit 2: the registers and random
+       runs expected ``CTRL`` to read back masked to 0x3.
+     - high
+     - The revision's patch carries the model and bench changes with the
+       RTL.
+     - ``registers``, ``random`` on the patched RTL
+   * - 3
+     - No check covered the bit at 1 or a write in mid-replay; the one goal
+       is at the reset value.
+     - medium
+     - Directed cases with the bit set, set and cleared inside a trigger
+       word, and with ``ENABLE`` cleared; bench checks of the bit over each
+       reset and with a position waiting for a credit.
+     - ``vectors`` (repeat_on_*, repeat_set_in_trigger_word,
+       repeat_cleared_in_trigger_word, repeat_on_enable_off), ``credits``,
+       ``core_reset``, ``fabric_reset``
+   * - 4
+     - "Clearing ``CTRL.ENABLE`` leaves the bit as it is" is false for a
+       write of the whole word: writing 0x7 and then 0x0 reads back 0.
+     - medium
+     - The interface says that every ``CTRL`` write sets all three bits, so
+       software writes bit 2 as it wants it.
+     - ``credits`` (read-back after ``ENABLE`` is cleared)
+   * - 5
+     - Software written for release 1.1 may write 1 to the unused bit 2,
+       and in this revision that switches the rule off.
+     - medium
+     - Stated in the interface: bit 2 must be written 0 unless 1.0's rule is
+       wanted.
+     - text
+   * - 6
+     - The scan shift check let any spare flip-flop stay off the chains,
+       also one that the change uses.
+     - medium
+     - Only spare flip-flops whose D, SI and SE are on their group's tie net
+       may stay off the chains; the floorplan check does the same.
+     - scan shift check, floorplan check
+   * - 7
+     - When the bit is read was stated circularly, and the outcome for a
+       position waiting without a credit was missing.
+     - low
+     - The interface gives the bit's value in each cycle in which the
+       position waits as the one that decides.
+     - ``credits`` (bit cleared while the position waits)
+   * - 8
+     - Nothing was said of a ``CTRL`` write that a fabric reset cuts off.
+     - low
+     - It may or may not land, as for any register.
+     - text
+   * - 9
+     - "(see Spare cells)" pointed to no section.
+     - low
+     - The specification now has the section.
+     - text
+   * - 10
+     - "without new masks" could be read as a change that needs no masks.
+     - low
+     - Reworded.
+     - text
+   * - 11
+     - Other sections and the integration notes described three levels.
+     - low
+     - The integration notes and the README describe all four.
+     - text

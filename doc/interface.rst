@@ -880,15 +880,20 @@ page is exact, and approximate where the outcome depends on pipeline timing
 (queues that fill, order between contexts). Its generator writes only cases
 whose requests and counters stay the same when those latencies are varied
 (chain updates of 4 cycles included), when the next history word is read
-early or late, and when ``FILTER_DEPTH`` is 32 or 40. Cases space their
+early or late, and when ``FILTER_DEPTH`` is 32 or 40. In the metal-only
+revision a timed register write is taken to land 12 cycles after it starts,
+and the cases also hold when it lands after 4, 8 or 30. Cases space their
 quiet flushes so that no chain update is dropped.
 
 The reference model writes directed vectors into ``tests/cases``. A
 ``.stim`` file has one event a line, ``GAP KIND HEX``, where ``GAP`` is the
 number of idle ``core_clk`` cycles before it (decimal) and ``KIND`` is ``T``
 (training record, 16 hex digits of ``train_data``), ``F`` (feedback, 12 hex
-digits of ``fb_data``) or ``W`` (register write ``W ADDR DATA`` in hex, made
-through AHB before the stimulus, its gap ignored). A ``.exp`` file has ``P
+digits of ``fb_data``) or ``W`` (register write ``W ADDR DATA`` in hex). A
+``W`` line ahead of the first record or feedback is made through AHB before
+the stimulus, its gap ignored. In the metal-only revision's vectors a later
+``W`` line is timed: the AHB write starts in its cycle and the records go on
+meanwhile. A ``.exp`` file has ``P
 HEX`` (13 hex digits of ``pf_data``) for every request in the expected order,
 then ``C INDEX VALUE`` for counters read at the end. A line ``ORDER FREE``
 before the ``P`` lines makes the comparison a multiset. Lines starting with
