@@ -3,8 +3,9 @@ Integration
 
 ``quartzsite_tpf`` sits beside one core's L2 controller. It takes the L2's
 access records on the west edge, sends prefetch requests to the L2's request
-queue, and is configured over AHB-Lite from the north edge. It comes in three
-revisions:
+queue, and is configured over AHB-Lite from the north edge. It comes in four
+levels, all of release 1.2 (the earlier releases' layouts have no spare
+cells, so 1.2 shares no base layer with them):
 
 * the base revision ``quartzsite_tpf`` (release 1.0), with the request port on
   the east edge;
@@ -19,20 +20,33 @@ revisions:
   (:doc:`interface`, section Trigger-line drops in the functional revision).
   Its ports, pins, budgets and timing views otherwise equal the floorplan
   revision's; its scan chains hold nine more flip-flops.
+* the metal-only revision ``quartzsite_tpf_eco3``, made from the functional
+  revision's routed layout by a change of the masks V1, M2, V2, M3, V3, M4, V4
+  and M5 alone, with spare cells. It adds ``CTRL.TRIGGER_REPEAT`` (bit 2,
+  reset 0): at 0 the block behaves as the functional revision, and at 1 it
+  sends the trigger-word positions as release 1.0 does. Every base layer and
+  the masks M1, M6 to M9 and V5 to V8 equal the functional revision's, so
+  silicon can take it as a metal fix. Chain 12 holds one more flip-flop.
 
-All three are the cell ``quartzsite_tpf`` in every view, so any of them drops
-into the same instance. The two revisions fit the same top-level floorplan,
-and the functional revision sends fewer requests on padded trigger words,
-which the L2 sees only as fewer credits spent. This page lists what the chip must provide for the block
+All four are the cell ``quartzsite_tpf`` in every view, so any of them drops
+into the same instance. The three revisions fit the same top-level floorplan,
+and the functional and metal-only revisions send fewer requests on padded
+trigger words (the latter while its bit is 0), which the L2 sees only as
+fewer credits spent. Software for the metal-only revision must write bit 2
+of ``CTRL`` as it wants it on every ``CTRL`` write (:doc:`interface`, section
+Registers). This page lists what the chip must provide for the block
 to meet :doc:`specification`. Port behaviour is in :doc:`interface`.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base to ``build/views/base``, those
-of the floorplan revision to ``build/views/eco`` and those of the functional
-revision to ``build/views/eco2``. Files carry the revision's name
-(``quartzsite_tpf``, ``quartzsite_tpf_eco`` or ``quartzsite_tpf_eco2``).
+of the floorplan revision to ``build/views/eco``, those of the functional
+revision to ``build/views/eco2`` and those of the metal-only revision to
+``build/views/eco3``. Files carry the level's name (``quartzsite_tpf``,
+``quartzsite_tpf_eco``, ``quartzsite_tpf_eco2`` or ``quartzsite_tpf_eco3``),
+and each level's spare list (``NAME_spares.csv`` and ``NAME_spares.txt``)
+says where its spares stand and which it uses.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +314,10 @@ of budget on every port. There are 16 chains: ``scan_in[14:0]`` to
 ``scan_out[14:0]`` in the ``core_clk`` domain and ``scan_in[15]`` to
 ``scan_out[15]`` in the ``fabric_clk`` domain, so each chain is shifted by its
 own clock. ``scan_en`` is also the test enable of every clock gate. Both reset
-pins must be held high while shifting. The revision keeps the base's chains.
+pins must be held high while shifting. The floorplan revision keeps the base's
+chains. The functional revision's chains hold its nine new flip-flops, and the
+metal-only revision's chain 12 also holds the spare flip-flop that is its new
+register (the chain lists are written with each layout).
 
 Spare cells
 -----------
