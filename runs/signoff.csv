@@ -10,19 +10,19 @@ quartzsite_tpf,bench_lookup_drops,159
 quartzsite_tpf,bench_prefetch_rate,1
 quartzsite_tpf,bench_train_rate,1
 quartzsite_tpf,bench_trigger_line_requests,3
-quartzsite_tpf,cell_area_um2,7745.86
+quartzsite_tpf,cell_area_um2,7806.35
 quartzsite_tpf,core_area_um2,33159.5
 quartzsite_tpf,die_area_um2,34795.2
 quartzsite_tpf,excepted_endpoints,2568
 quartzsite_tpf,exceptions,10
-quartzsite_tpf,hold_slack_ns,0.011826
+quartzsite_tpf,hold_slack_ns,0.011857
 quartzsite_tpf,max_delays_ns,3.676
 quartzsite_tpf,period_ns,1.176
-quartzsite_tpf,power_mw,85.2857
-quartzsite_tpf,setup_slack_ns,0.058038
+quartzsite_tpf,power_mw,85.584
+quartzsite_tpf,setup_slack_ns,0.041543
 quartzsite_tpf,synth_cells,40073
 quartzsite_tpf,timed_endpoints,46696
-quartzsite_tpf,wire_length_um,450085
+quartzsite_tpf,wire_length_um,441804
 quartzsite_tpf_eco,bench_chain_drops,0
 quartzsite_tpf_eco,bench_chain_learns,126
 quartzsite_tpf_eco,bench_filter_drops,4
@@ -34,20 +34,20 @@ quartzsite_tpf_eco,bench_lookup_drops,159
 quartzsite_tpf_eco,bench_prefetch_rate,1
 quartzsite_tpf_eco,bench_train_rate,1
 quartzsite_tpf_eco,bench_trigger_line_requests,3
-quartzsite_tpf_eco,cell_area_um2,7759.08
-quartzsite_tpf_eco,changed_cells_pct,0.410898
+quartzsite_tpf_eco,cell_area_um2,7819.66
+quartzsite_tpf_eco,changed_cells_pct,0.351826
 quartzsite_tpf_eco,core_area_um2,33159.5
 quartzsite_tpf_eco,die_area_um2,34795.2
 quartzsite_tpf_eco,excepted_endpoints,2568
 quartzsite_tpf_eco,exceptions,10
-quartzsite_tpf_eco,hold_slack_ns,0.011826
+quartzsite_tpf_eco,hold_slack_ns,0.011861
 quartzsite_tpf_eco,max_delays_ns,3.676
 quartzsite_tpf_eco,period_ns,1.176
-quartzsite_tpf_eco,power_mw,85.3423
-quartzsite_tpf_eco,setup_slack_ns,0.057927
+quartzsite_tpf_eco,power_mw,85.6427
+quartzsite_tpf_eco,setup_slack_ns,0.041851
 quartzsite_tpf_eco,synth_cells,40073
 quartzsite_tpf_eco,timed_endpoints,46696
-quartzsite_tpf_eco,wire_length_um,462706
+quartzsite_tpf_eco,wire_length_um,454370
 quartzsite_tpf_eco2,bench_chain_drops,0
 quartzsite_tpf_eco2,bench_chain_learns,126
 quartzsite_tpf_eco2,bench_filter_drops,7
@@ -59,17 +59,41 @@ quartzsite_tpf_eco2,bench_lookup_drops,159
 quartzsite_tpf_eco2,bench_prefetch_rate,1
 quartzsite_tpf_eco2,bench_train_rate,1
 quartzsite_tpf_eco2,bench_trigger_line_requests,0
-quartzsite_tpf_eco2,cell_area_um2,7891.85
-quartzsite_tpf_eco2,changed_cells_pct,2.1681
+quartzsite_tpf_eco2,cell_area_um2,7952.63
+quartzsite_tpf_eco2,changed_cells_pct,2.13643
 quartzsite_tpf_eco2,core_area_um2,33159.5
 quartzsite_tpf_eco2,die_area_um2,34795.2
 quartzsite_tpf_eco2,excepted_endpoints,2568
 quartzsite_tpf_eco2,exceptions,10
-quartzsite_tpf_eco2,hold_slack_ns,0.011826
+quartzsite_tpf_eco2,hold_slack_ns,0.011254
 quartzsite_tpf_eco2,max_delays_ns,3.676
 quartzsite_tpf_eco2,period_ns,1.176
-quartzsite_tpf_eco2,power_mw,85.3695
-quartzsite_tpf_eco2,setup_slack_ns,0.05046
+quartzsite_tpf_eco2,power_mw,85.6695
+quartzsite_tpf_eco2,setup_slack_ns,0.040691
 quartzsite_tpf_eco2,synth_cells,40722
 quartzsite_tpf_eco2,timed_endpoints,46732
-quartzsite_tpf_eco2,wire_length_um,478432
+quartzsite_tpf_eco2,wire_length_um,470044
+quartzsite_tpf_eco3,bench_chain_drops,0
+quartzsite_tpf_eco3,bench_chain_learns,126
+quartzsite_tpf_eco3,bench_filter_drops,7
+quartzsite_tpf_eco3,bench_first_prefetch_cycles,7
+quartzsite_tpf_eco3,bench_hist_drops,0
+quartzsite_tpf_eco3,bench_hops,114
+quartzsite_tpf_eco3,bench_insert_drops,2
+quartzsite_tpf_eco3,bench_lookup_drops,159
+quartzsite_tpf_eco3,bench_prefetch_rate,1
+quartzsite_tpf_eco3,bench_train_rate,1
+quartzsite_tpf_eco3,bench_trigger_line_requests,0
+quartzsite_tpf_eco3,cell_area_um2,7952.63
+quartzsite_tpf_eco3,core_area_um2,33159.5
+quartzsite_tpf_eco3,die_area_um2,34795.2
+quartzsite_tpf_eco3,excepted_endpoints,2572
+quartzsite_tpf_eco3,exceptions,10
+quartzsite_tpf_eco3,hold_slack_ns,0.011271
+quartzsite_tpf_eco3,max_delays_ns,3.676
+quartzsite_tpf_eco3,period_ns,1.176
+quartzsite_tpf_eco3,power_mw,85.6637
+quartzsite_tpf_eco3,setup_slack_ns,0.038808
+quartzsite_tpf_eco3,synth_cells,40676
+quartzsite_tpf_eco3,timed_endpoints,46736
+quartzsite_tpf_eco3,wire_length_um,470459
