@@ -560,31 +560,40 @@ lane's successor. The run has three parts:
      - 159, 2, 0, 0, 4
      - 5
      - 3
-     - 85.3 mW
+     - 85.6 mW
    * - quartzsite_tpf_eco
      - 1.0, 1.0
      - 126, 108, 114
      - 159, 2, 0, 0, 4
      - 5
      - 3
-     - 85.3 mW
+     - 85.6 mW
    * - quartzsite_tpf_eco2
      - 1.0, 1.0
      - 126, 108, 114
      - 159, 2, 0, 0, 7
      - 5
      - 0
-     - 85.4 mW
+     - 85.7 mW
+   * - quartzsite_tpf_eco3, ``CTRL.TRIGGER_REPEAT`` at 0
+     - 1.0, 1.0
+     - 126, 108, 114
+     - 159, 2, 0, 0, 7
+     - not run
+     - 0
+     - 85.7 mW
 
 The rates, hops and drops are the testbench's ``FIGURE`` lines, read from the
 counters over AHB-Lite, and the confidence updates and the wait come from
 ``make chain-load`` (for the functional revision, the same probe on the
 patched RTL). The floorplan revision has the base's RTL and bench, so its
-figures are the base's. The two-state and four-state simulators give the same
-figures for this run. Power is the sign-off command's figure for the workload
-on each level's final layout: for the base and the floorplan revision from
-``--only bench,power --record`` runs on the layouts of release 1.0, for the
-functional revision from its whole run eco2_2.
+figures are the base's. The metal-only revision runs the workload with its bit
+at the reset value, and its bench only reads ``CTRL`` and changes ``ENABLE``,
+so a wrong reset value would show as trigger-line requests; ``make
+chain-load`` was not run on its RTL. The two-state and four-state simulators
+give the same figures for this run. Power is the sign-off command's figure for
+the workload on each level's final layout of release 1.2, from the whole runs
+of runs/signoff_3.rst.
 
 A request for a trigger line is one for the line whose miss allocated the
 context that sent it, that is, for a line that the demand miss is already

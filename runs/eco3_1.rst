@@ -52,7 +52,9 @@ Round 1 (eco3/round.tcl) moves 31 pins between nets, routes the 20 nets that the
 but left five slew misses at SS on the bit's QN net (105 um from an SDFHx1, 324 to 335 ps against
 320 ps). eco3/plan_repair.py then gives each rewired net longer than 50 um the unused spare
 buffer nearest its driver, which takes the loads more than 20 um away, and round 2 routes the 9
-nets that this touches. It clears the misses.
+nets that this touches. It clears the misses. The global router reported 4 overflowed edges in
+both rounds, the same 4 as the functional revision's own round; the detailed router left no
+violation.
 
 .. list-table:: Timing on our extraction (failing endpoints of those analysed, WNS)
    :header-rows: 1
