@@ -896,6 +896,8 @@ Scan
 Every flip-flop is a scan flip-flop. There are 16 chains (``scan_in[15:0]``,
 ``scan_out[15:0]``): 15 in the core domain and 1 in the fabric domain, so no
 chain crosses clocks. They are stitched after global placement and balanced.
+The unused spare flip-flops (see Spare cells) stay on no chain; one that a
+metal change uses joins a chain by that change.
 Register banks with an enable are clock-gated by ICG cells whose test enable
 is ``scan_en``, and an ICG that clocks registers with a reset has the
 synchronized reset ORed into its enable, or the reset would never reach them.
@@ -1003,8 +1005,8 @@ the south).
 Count and reach
 ~~~~~~~~~~~~~~~
 
-Measured by the spare list on the base layout built from the working tree on
-2026-12-23, counting cells as in Parameters (every standard cell but taps,
+Measured by the spare list (``make spare-list``) on the base layout of
+release 1.2 (runs/signoff_3.rst), counting cells as in Parameters (every standard cell but taps,
 fillers and decaps):
 
 .. list-table:: Spare cells in the base layout
