@@ -414,7 +414,11 @@ and its outputs open. A metal change uses spares like this:
    (``scan_chains.txt``) must be updated with it.
 
 Routed with M1 and every layer from M6 up held, such a change costs the masks
-of M2 to M5 and V1 to V4, and no base layer. A change that needs more than one
+of M2 to M5 and V1 to V4, and no base layer. The metal-only revision is such
+a change: it uses 12 spares of the groups spare_02_3, spare_04_3 and
+spare_07_4, and its flop joins chain 12 (runs/eco3_1.rst, runs/eco3_2.rst).
+Its V1 vias land on the spares' M1 pins, which leaves the drawn M1 mask as it
+was, but the sign-off command's frozen check counts those vias as M1 wiring. A change that needs more than one
 group holds takes cells from a neighbouring group as well. In the base every
 group has another within 24 um.
 
