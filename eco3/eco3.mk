@@ -130,7 +130,9 @@ $(ECO3_DIR)/scan_chains.txt: $(ECO3_EDITS)
 .PHONY: eco3 eco3-plan eco3-masks eco3-skew eco3-check-floorplan eco3-equiv eco3-equiv-eco2 eco3-scan-shift
 eco3-plan: $(ECO3_EDITS)
 	@cat $(ECO3_PLAN_DIR)/report.txt
-eco3: $(ECO3_DIR)/6_final.gds $(ECO3_DIR)/scan_chains.txt
+# The patched copy and its synthesis are the sign-off run's RTL, bench and reference, which the layout
+# itself does not need.
+eco3: $(ECO3_DIR)/6_final.gds $(ECO3_DIR)/scan_chains.txt $(ECO3_SRC)/rtl/files.f $(ECO3_SYNTH_NETLIST)
 
 eco3-skew: $(ECO3_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -o $(ECO3_DIR)/6_final.odb clock-skew LAYOUT_DIR=$(ECO3_DIR)
