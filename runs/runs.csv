@@ -40,3 +40,7 @@ quartzsite_tpf_eco2,signoff_3,signoff,0.0407,0.000,0.0113,0,0,7952.6
 quartzsite_tpf_eco3,eco3_1,route,0.0253,0.000,0.0117,4,0,
 quartzsite_tpf_eco3,eco3_2,route,0.0252,0.000,0.0117,4,0,
 quartzsite_tpf_eco3,signoff_3,signoff,0.0388,0.000,0.0113,0,0,7952.6
+quartzsite_tpf,release_3,signoff,0.0415,0.000,0.0119,0,0,7806.4
+quartzsite_tpf_eco,release_3,signoff,0.0419,0.000,0.0119,0,0,7819.7
+quartzsite_tpf_eco2,release_3,signoff,0.0407,0.000,0.0113,0,0,7952.6
+quartzsite_tpf_eco3,release_3,signoff,0.0388,0.000,0.0113,0,0,7952.6
