@@ -7,7 +7,9 @@ SYNTH ?= gatesyn
 SYNTH_OPTIONS = --no-guess
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 SYNTH_SCRIPT = tools/synth.tcl
-SYNTH_RUN = $(SYNTH) $(SYNTH_OPTIONS) $(SYNTH_SCRIPT) -threads $(THREADS)
+# An SDC file that synthesis reads may source others only below its own folder and DESIGN_HOME,
+# and the 1 GHz grade's mode files source the base's from constraints/.
+SYNTH_RUN = DESIGN_HOME=$(CURDIR) $(SYNTH) $(SYNTH_OPTIONS) $(SYNTH_SCRIPT) -threads $(THREADS)
 SYNTH_LINT = $(SYNTH) lint --rules chip
 
 # place and route, OpenROAD commands
