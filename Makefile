@@ -90,6 +90,7 @@ include flow/spares.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
+include 1ghz/1ghz.mk
 
 # landing checks, as CI runs them
 .PHONY: ci
@@ -104,9 +105,10 @@ ci:
 ECO_GOAL ?= eco
 ECO2_GOAL ?= eco2
 ECO3_GOAL ?= eco3
+GRADE_GOAL ?= 1ghz
 ECO_COUNT_GOAL ?= eco-count
 ECO_FLOORPLAN_GOAL ?= eco-check-floorplan
 .PHONY: signoff
-signoff: gds $(ECO_GOAL) $(ECO2_GOAL) $(ECO3_GOAL)
-	SIM=$(SIM) BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT_DIR) ECO_DIR=$(ECO_DIR) ECO_COUNT_GOAL=$(ECO_COUNT_GOAL) \
+signoff: gds $(ECO_GOAL) $(ECO2_GOAL) $(ECO3_GOAL) $(GRADE_GOAL)
+	SIM=$(SIM) BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT_DIR) ECO_DIR=$(ECO_DIR) GRADE_DIR=$(GRADE_DIR) ECO_COUNT_GOAL=$(ECO_COUNT_GOAL) \
 	  ECO_FLOORPLAN_GOAL=$(ECO_FLOORPLAN_GOAL) CHECK_MAKE_OPTIONS="THREADS=$(THREADS)" scripts/signoff_all.sh

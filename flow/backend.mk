@@ -76,12 +76,15 @@ gds: $(LAYOUT_DIR)/6_final.gds
 # core_clk skew over every sink at SS, TT and FF, on the stage named (extracted once routed)
 SKEW_STAGE ?= 6_final
 SKEW_REPORT = $(REPORTS)/clock_skew_$(SKEW_STAGE).txt
+SKEW_SDC ?= constraints/func.sdc
+# Port registers stay within 5% of the period of the mean arrival, as the specification's clock rule has it
+SKEW_PORT_WINDOW_PS ?= 58.8
 clock-skew: $(LAYOUT_DIR)/$(SKEW_STAGE).odb scripts/clock_skew.tcl scripts/clock_skew.py
 	@mkdir -p $(REPORTS)
-	PLATFORM_DIR=$(PLATFORM_DIR) SKEW_DESIGN=$< SKEW_SDC=constraints/func.sdc SKEW_REPORT=$(SKEW_REPORT) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SKEW_DESIGN=$< SKEW_SDC=$(SKEW_SDC) SKEW_REPORT=$(SKEW_REPORT) \
 	  $(PNR_RUN) scripts/clock_skew.tcl > $(LAYOUT_DIR)/clock_skew_$(SKEW_STAGE).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/clock_skew_$(SKEW_STAGE).log; rm -f $(SKEW_REPORT); exit 1; }
-	$(PYTHON) scripts/clock_skew.py $(SKEW_REPORT)
+	$(PYTHON) scripts/clock_skew.py $(SKEW_REPORT) --port-window-ps $(SKEW_PORT_WINDOW_PS)
 
 slvt-share: $(LAYOUT_DIR)/6_final.odb scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/6_final.def

@@ -5,7 +5,7 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_REVISIONS := base eco eco2 eco3
+VIEWS_REVISIONS := base eco eco2 eco3 1ghz
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 TCLSH ?= tclsh
 
@@ -30,6 +30,11 @@ views_layout_eco3 = $(ECO3_DIR)
 views_modes_eco3 = $(ECO_CONSTRAINTS)
 views_name_eco3 = quartzsite_tpf_eco3
 views_request_edge_eco3 = south
+GRADE_DIR ?= $(BUILD)/1ghz
+views_layout_1ghz = $(GRADE_DIR)
+views_modes_1ghz = 1ghz/constraints
+views_name_1ghz = quartzsite_tpf_1ghz
+views_request_edge_1ghz = south
 
 # Sequential cells with the clock gates' rising clock arc unconditioned, for the constraints step
 VIEWS_SEQ_DIR = $(VIEWS_DIR)/liberty

@@ -12,7 +12,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 # The release bars by default: every check runs and nothing may stand open.
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
-REVISIONS=${REVISIONS:-"base eco eco2 eco3"}
+REVISIONS=${REVISIONS:-"base eco eco2 eco3 1ghz"}
 CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
@@ -39,12 +39,25 @@ LAYOUT[eco3]=${ECO3_DIR:-$BUILD/eco3}
 CONFIG[eco3]=${ECO3_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_eco3.toml}
 PARTS[eco3]="$CHECKS eco3-masks eco3-equiv eco3-equiv-eco2 eco3-spare-list"
 FLOORPLAN_GOAL[eco3]=eco3-check-floorplan
+NAME[1ghz]=quartzsite_tpf_1ghz
+LAYOUT[1ghz]=${GRADE_DIR:-$BUILD/1ghz}
+CONFIG[1ghz]=${GRADE_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_1ghz.toml}
+PARTS[1ghz]="$CHECKS 1ghz-equiv 1ghz-chain-load 1ghz-spare-list"
+FLOORPLAN_GOAL[1ghz]=1ghz-check-floorplan
 # the functional revision's four-state check runs on its patched RTL
 declare -A XCHECK
 XCHECK[base]=tb/xcheck.f
 XCHECK[eco]=tb/xcheck.f
 XCHECK[eco2]=${LAYOUT[eco2]}/src/tb/xcheck.f
 XCHECK[eco3]=${LAYOUT[eco3]}/src/tb/xcheck.f
+XCHECK[1ghz]=${LAYOUT[1ghz]}/src/tb/xcheck.f
+# the grade's bench, four-state check and skew run at its own period, with its own mode file
+declare -A PERIOD SKEW_MODE
+PERIOD[base]=1.176; PERIOD[eco]=1.176; PERIOD[eco2]=1.176; PERIOD[eco3]=1.176; PERIOD[1ghz]=1.000
+SKEW_MODE[base]=constraints/func.sdc; SKEW_MODE[eco]=constraints/func.sdc; SKEW_MODE[eco2]=constraints/func.sdc
+SKEW_MODE[eco3]=constraints/func.sdc; SKEW_MODE[1ghz]=1ghz/constraints/func.sdc
+declare -A PORT_WINDOW
+PORT_WINDOW[base]=58.8; PORT_WINDOW[eco]=58.8; PORT_WINDOW[eco2]=58.8; PORT_WINDOW[eco3]=58.8; PORT_WINDOW[1ghz]=50
 
 # A whole run takes up to 20 GB, so it waits while another one is going on this machine.
 wait_for_other_runs() {
@@ -79,9 +92,10 @@ for revision in $REVISIONS; do
         fi ;;
       scan-shift) $MAKE --no-print-directory scan-shift SCAN_NETLIST="$layout/6_final.v" \
                     SCAN_CHAINS="$layout/scan_chains.txt" SCAN_DIR="$BUILD/scan_shift_final_$revision" > "$log" 2>&1 ;;
-      four-state) SIM=$SIM XCHECK_FILES=${XCHECK[$revision]} OUT=$BUILD/tb/fourstate_$revision tools/sim_fourstate.sh \
+      four-state) SIM=$SIM PERIOD_NS=${PERIOD[$revision]} XCHECK_FILES=${XCHECK[$revision]} OUT=$BUILD/tb/fourstate_$revision tools/sim_fourstate.sh \
                     > "$log" 2>&1 ;;
-      clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final "${keep[@]}" \
+      clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final SKEW_SDC="${SKEW_MODE[$revision]}" \
+                    SKEW_PORT_WINDOW_PS="${PORT_WINDOW[$revision]}" "${keep[@]}" \
                     > "$log" 2>&1 ;;
       slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
       # The revision's check reads the base's floorplan, so the base's folder goes with it.
