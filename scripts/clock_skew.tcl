@@ -91,6 +91,73 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port registers: the register behind each data input and ahead of each output of the core_clk
+# interfaces, through the port buffers and repair buffers between them
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc register_name {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return [$inst getName]
+  }
+  return ""
+}
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_behind [$output getNet]]
+        }
+      }
+    } elseif {[register_name $inst] ne ""} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+proc register_ahead {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {[is_buffer $inst]} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [register_ahead [$input getNet]]
+      }
+    }
+    return ""
+  }
+  return [register_name $inst]
+}
+set port_registers [dict create]
+set unread_inputs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(train_|fb_|pf_)} $name]} { continue }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set registers [registers_behind [$bterm getNet]]
+    # inputs that the design never reads, such as fb_data[47:8], have none
+    if {[llength $registers] == 0} {
+      incr unread_inputs
+      continue
+    }
+  } else {
+    set registers [list [register_ahead [$bterm getNet]]]
+  }
+  if {[llength $registers] == 0 || [lsearch -exact $registers ""] >= 0} {
+    error "no port register found for $name"
+  }
+  # the database escapes brackets in names, and the timer's names do not
+  foreach register $registers {
+    dict set port_registers [get_full_name [get_cells $register]] 1
+  }
+}
+puts "port registers: [dict size $port_registers], inputs without one: $unread_inputs"
+
 # Arrival at each sink: the mean of early and late, so the derates cancel
 set head "($clock_name ^) r "
 set out [open $report_file w]
@@ -100,6 +167,7 @@ puts $out "sram_clock_pins [dict size $sram_pins]"
 foreach corner $corners {
   set arrivals {}
   set sram_arrivals {}
+  set port_arrivals {}
   dict for {name pin} $sinks {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set at [string first $head $text]
@@ -108,6 +176,9 @@ foreach corner $corners {
     }
     set arrival [expr {($early + $late) / 2.0}]
     lappend arrivals [list $arrival $name]
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_arrivals [list $arrival $name]
+    }
     if {[dict exists $sram_pins $name]} {
       lappend sram_arrivals [list $arrival $name]
     }
@@ -122,6 +193,13 @@ foreach corner $corners {
   set mean [expr {$total / [llength $arrivals]}]
   puts $out [format "corner %s sinks %d sram_pins %d earliest_ps %.1f latest_ps %.1f mean_ps %.1f skew_ps %.1f" \
     $corner [llength $arrivals] [llength $sram_arrivals] $earliest $latest $mean [expr {$latest - $earliest}]]
+  set port_arrivals [lsort -real -index 0 $port_arrivals]
+  if {[llength $port_arrivals] > 0} {
+    puts $out [format "corner %s port_registers %d earliest_offset_ps %.1f latest_offset_ps %.1f" $corner \
+      [llength $port_arrivals] [expr {[lindex $port_arrivals 0 0] - $mean}] [expr {[lindex $port_arrivals end 0] - $mean}]]
+  } else {
+    puts $out "corner $corner port_registers 0"
+  }
   puts $out "  earliest $earliest_pin"
   puts $out "  latest $latest_pin"
   foreach item [lsort -real -index 0 $sram_arrivals] {
