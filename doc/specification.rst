@@ -12,7 +12,8 @@ interleaved program phases. The chip carries 96 of these blocks, one per L2.
 The block is built flat in ASAP7 with about 45,000 standard cells and twelve
 SRAM macros. ``core_clk`` runs at 850 MHz (1.176 ns) at the SS corner (0.63 V,
 100 C). Because the design is flat, its own timing is its flat timing and no
-budget is split with a lower level.
+budget is split with a lower level. A second speed grade runs ``core_clk`` at
+1.000 ns (see 1 GHz speed grade).
 
 What is seen at the ports and registers, to the level a testbench needs, is in
 :doc:`interface`. What the chip must provide is in :doc:`integration`. How the
@@ -705,6 +706,8 @@ through an SRAM is an estimate.
      - 1.176 - 0.035 - 0.055 - about 0.050 (clock to output) = about 1.04 ns
        (bank and set address, write data)
 
+The same budgets at 1.000 ns are given in 1 GHz speed grade.
+
 Floorplan
 ---------
 
@@ -757,7 +760,8 @@ pins on M9. M7 carries no power straps, and grid vias through M7 stand only
 between the reserved bands. Static IR drop is analysed at the workload's power
 with each 256x64 and 128x64 macro at 3 mW and each 256x128 macro at 5 mW,
 fed at the bumps assumed in :doc:`integration`. The limit is 3% per rail
-(19 mV at 0.63 V).
+(19 mV at 0.63 V). The 1 GHz speed grade scales the macro power with its
+clock.
 
 Clocks and ports
 ----------------
@@ -822,7 +826,8 @@ The later revision tightens the request outputs to 0.647 ns and the training
 inputs to 0.612 ns. The base constrains the training inputs at 0.612 ns
 already, because they keep their pins and registers, and it keeps the request
 port registers on their own so that the later revision can route them to the
-south-west pins without moving them.
+south-west pins without moving them. The 1 GHz speed grade scales the
+``core_clk`` budgets with its period.
 
 Resets
 ------
@@ -854,6 +859,8 @@ every row of all twelve macros (256 cycles, all macros at once).
        and lower its acknowledge before the bridge leaves reset, which takes
        1 fabric_clk and 5 core_clk cycles. At 2.5 and 1.176 ns this is
        8.4 ns, so 4 fabric_clk cycles (10 ns) cover it.
+
+The same lengths at 1.000 ns are worked in 1 GHz speed grade.
 
 .. list-table:: What each reset does at the ports
    :header-rows: 1
@@ -1049,6 +1056,293 @@ Each level's spare list must show every spare unused in the base, the
 floorplan revision and the functional revision, and exactly the spares of its
 round used in the metal-only revision. The list also fails on a spare in a
 macro halo or a pin channel.
+
+1 GHz speed grade
+-----------------
+
+The chip's faster part runs its L2 at 1 GHz, so the block has a second speed
+grade, ``quartzsite_tpf_1ghz``, with ``core_clk`` at 1.000 ns at the SS
+corner. It is a fresh flat implementation, built by ``make 1ghz`` in
+``build/1ghz``, and not a change to an existing layout. Its RTL is release
+1.0's with the functional revision's patch and then the metal-only
+revision's patch applied, so it behaves as the metal-only revision. Its
+bench figures are taken with ``CTRL.TRIGGER_REPEAT`` at its reset value of 0.
+
+The grade keeps the floorplan of the 850 MHz levels. That is the outline
+(die 234.738 by 148.230 um), the twelve macros in their places, the
+floorplan revision's pins (the request port on M5 on the west half of the
+south edge, between 2 and 83 um from the west edge, in bit order), the M7
+bands, the power grid and its feed from the bumps, and the 39 spare groups.
+
+Every figure in this section is worked by hand from the specification's own
+figures and the RTL. None of them is measured on the grade.
+
+What changes
+~~~~~~~~~~~~
+
+``core_clk`` runs at 1.000 ns in the functional mode, with the same 5% OCV
+and the same uncertainty (35 ps setup, 8 ps hold). ``fabric_clk`` stays at
+2.5 ns, and both clocks stay at 10 ns in the shift mode.
+
+Every ``core_clk`` port budget keeps the share of the period that it has in
+the floorplan revision, because the L2 logic on the other side of the ports
+speeds up with the same clock. Each budget is scaled by 1.000 / 1.176, for
+example 0.530 x 1.000 / 1.176 = 0.451 ns. The AHB-Lite budgets are on
+``fabric_clk`` and stay at 1.0 ns. The last column gives the time left
+inside the block, which is the period less the budget and the 35 ps of
+setup uncertainty.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+   :widths: 30 12 18 14 26
+
+   * - Ports
+     - Direction
+     - Floorplan revision, 1.176 ns
+     - Grade, 1.000 ns
+     - Left inside, 1.176 then 1.000 ns
+   * - ``train_valid``, ``train_data``
+     - in
+     - 0.612 ns
+     - 0.520 ns
+     - 0.529, 0.445 ns
+   * - ``fb_valid``, ``fb_data``, ``pf_credit``
+     - in
+     - 0.530 ns
+     - 0.451 ns
+     - 0.611, 0.514 ns
+   * - ``train_ready``
+     - out
+     - 0.470 ns
+     - 0.400 ns
+     - 0.671, 0.565 ns
+   * - ``pf_valid``, ``pf_data``
+     - out
+     - 0.647 ns
+     - 0.550 ns
+     - 0.494, 0.415 ns
+   * - ``scan_in``
+     - in
+     - 0.530 ns
+     - 0.451 ns
+     - 0.611, 0.514 ns
+   * - ``scan_out``
+     - out
+     - 0.470 ns
+     - 0.400 ns
+     - 0.671, 0.565 ns
+   * - ``ahb_*`` (fabric_clk)
+     - both
+     - 1.0 ns
+     - 1.0 ns
+     - 1.465, 1.465 ns
+
+Every hold budget stays 0, and the shift mode keeps 3.0 ns each way on every
+port against the 10 ns clocks. The request outputs are the tightest port
+path. Their pins are in the south-west, while the filter that loads the
+request port sits in the east half, so a route of about 240 um lies either
+in the 0.415 ns after the port registers or in the cycle before them.
+
+We take most of the 176 ps from the cells' threshold voltage. A path
+that fails is moved to LVT first, and to SLVT only where LVT is not enough.
+SLVT stays at most 32% of the cells, as the project's SLVT count reports it
+(``make 1ghz-slvt-share``). Sizing, placement and the clock tree come next.
+Useful skew may be used within the 80 ps skew target, but never on a port
+register, that is the registers of ``train_*``, ``fb_*``, ``pf_*`` and
+``train_ready``. Sign-off holds every register on a port path within 5% of
+the period of the mean clock arrival, which is 50 ps at 1.000 ns. A port
+register clocked late to help an internal path would also take that delay
+from its port's time inside the block.
+
+Static IR drop is analysed with each 256x64 and 128x64 macro at 3.53 mW and
+each 256x128 macro at 5.88 mW. These are the 850 MHz figures scaled by
+1000 / 850 (3 x 1000 / 850 = 3.53 and 5 x 1000 / 850 = 5.88), because every
+macro is accessed as often per cycle as at 850 MHz, so its power grows with
+the clock. The twelve macros then draw 8 x 3.53 + 4 x 5.88 = 51.8 mW against
+44 mW.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The function and the registers, with their reset values, are the metal-only
+revision's. The outline, macros, pins, M7 bands, grid, bump feed and spare
+groups are those named above. The other targets keep their values:
+
+* skew within 80 ps over every ``core_clk`` sink at every corner,
+* SLVT at most 32% of the cells,
+* static IR drop at most 3% per rail (19 mV at 0.63 V),
+* the first prefetch at most 8 cycles after its trigger
+  (``FIGURE first_prefetch_cycles``),
+* one training record and one prefetch request a cycle, sustained
+  (``FIGURE train_rate`` and ``FIGURE prefetch_rate``, both 1.0),
+* no request for a trigger line over the workload
+  (``FIGURE trigger_line_requests``, 0).
+
+The RTL changes only for a class of paths that the layout cannot close, as
+a third patch applied after the other two, together with the timing report
+that calls for it. Such a patch must keep the targets above.
+
+Everything that the specification counts in ``core_clk`` cycles holds
+unchanged in cycles. That covers the latency table and its limit of 8, the
+credit loop, the 2-cycle chain hop, the chain update waits of 23 and 11
+cycles, the ``QUIET``, ``LEARN_WINDOW`` and ``TIMEOUT`` registers, and the
+reset reactions in :doc:`interface`. Only their time shrinks by 15%, so
+``QUIET`` at its reset value of 64 cycles is 64 ns instead of 75 ns.
+
+Figures worked again at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Figures that depend on the core_clk period
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - At 1.176 ns
+     - At 1.000 ns
+   * - ``core_rst_n`` minimum low time
+     - 4 cycles, 4.7 ns
+     - 4 cycles, 4.0 ns
+   * - ``fabric_rst_n`` minimum low time
+     - longer of 4 x 2.5 = 10 ns and 2.5 + 5 x 1.176 = 8.4 ns, so 4
+       fabric_clk cycles
+     - longer of 10 ns and 2.5 + 5 x 1.000 = 7.5 ns, so 4 fabric_clk cycles
+   * - Sweep, and ``train_ready`` after ``core_rst_n`` rises
+     - 256 x 1.176 = 301 ns, 259 x 1.176 = 304.6 ns
+     - 256 ns, 259 ns
+   * - Register block's answer after ``req``
+     - 2 to 3 core cycles, 2.35 to 3.53 ns
+     - 2 to 3 core cycles, 2.0 to 3.0 ns
+   * - Settling time of a ``core_clk`` synchronizer
+     - 1.176 - 0.050 - 0.030 - 0.035 = 1.061 ns
+     - 1.000 - 0.050 - 0.030 - 0.035 = 0.885 ns
+   * - Credit return, at most
+     - 6 cycles, 6 x 1.176 = 7.06 ns
+     - 6 cycles, 6.0 ns
+   * - Crossing bounds of one core period
+     - 1,176 ps
+     - 1,000 ps
+   * - SRAM read data to a register (estimate)
+     - 1.176 - 0.240 - 0.035 - 0.030 = about 0.87 ns
+     - 1.000 - 0.240 - 0.035 - 0.030 = about 0.70 ns
+   * - Register to an SRAM input (estimate)
+     - 1.176 - 0.035 - 0.055 - 0.050 = about 1.04 ns
+     - 1.000 - 0.035 - 0.055 - 0.050 = about 0.86 ns
+   * - Core cycles per fabric cycle in the testbench
+     - 2.5 / 1.176 = 2.126
+     - 2.5 / 1.000 = 2.5
+
+The core reset needs 2 synchronizer stages and 2 cycles of internal reset,
+which holds in cycles. The sweep after it still keeps ``core_busy`` high far
+longer than the bridge's 2-stage synchronizer (5 ns). The fabric reset's
+second term is the time for the core side to see the dropped request fall
+and lower its acknowledge before the bridge leaves reset. It shrinks with
+the core period, so 4 fabric_clk cycles (10 ns) set the minimum at both
+periods, with 2.5 ns to spare instead of 1.6 ns. The fabric cycles stay the
+longer term for any core period below 1.5 ns, where 5 x 1.5 = 3 x 2.5.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAMs' own 240 ps from the clock to read data does not scale with the
+period, so a path after an SRAM read loses 20% of its logic time (0.87 to
+0.70 ns), more than the period's 15%. The index tag compare, the history
+word check and the chain selection are where the grade is tightest. Like
+every figure through an SRAM, these budgets are estimates.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+A register access that finds the handshake idle raises ``req`` at the end of
+its first data-phase cycle. The register block answers on the third
+``core_clk`` edge after ``req`` reaches it, 2 to 3 core cycles later, since
+the first edge can fall anywhere in a period. The synchronized acknowledge
+is high after the second ``fabric_clk`` edge that follows, the bridge raises
+``ahb_hreadyout`` on the third, and the data phase ends on the fourth.
+
+At both periods the answer comes within 2 fabric cycles (5 ns) of ``req``,
+and it lands in the first fabric cycle when it comes within 2.5 ns. The wait
+states in :doc:`interface` (section Register access) therefore hold at
+1.000 ns. An access that finds the handshake idle takes 4 or 5 (6 at most,
+when a synchronizer resolves a cycle late), one right after another access
+5 to 7 (9 at most), and the first after a fabric reset 2 more. The refusals
+that need no handshake take 1, as before, because the bridge decides them
+in its own domain. Since the answer now comes 2.0 to 3.0 ns after ``req``,
+4 wait states are more common than at 1.176 ns.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The specification has given no MTBF for the synchronizers at 850 MHz. The
+kit gives no metastability data for its flip-flops (the resolution time
+constant and the window at SS), so no absolute MTBF is derived at either
+period, and none has been checked. What the faster clock changes can still
+be given. A two-flop synchronizer fails on average once in
+
+.. math::
+
+   \text{MTBF} = \frac{e^{t / \tau}}{T_0 \, f_\text{clock} \, f_\text{data}}
+
+where t is the settling time between its two stages, tau the time constant,
+T0 the window, and the two frequencies those of its clock and of changes on
+its input. We take t as one period less the first stage's clock to output
+(about 50 ps), the second stage's setup (about 30 ps) and the setup
+uncertainty (35 ps), the same allowances as in Sizes and margins.
+
+* The synchronizers on ``fabric_clk`` (the acknowledge, ``core_busy`` and
+  the fabric reset) keep their clock and their settling time. Their inputs
+  change at most twice per register access and at resets, a rate bounded in
+  fabric cycles, so their MTBF does not change.
+* The synchronizers on ``core_clk`` (``req`` and the core reset) lose
+  176 ps of settling time (0.885 ns against 1.061 ns) and are clocked 1000 /
+  850 times as often. ``req`` changes twice per register access, a rate
+  that the fabric side sets. Their MTBF is therefore multiplied by
+  850 / 1000 x e^(-176 ps / tau), which is about 1/7,800 for a tau of 20 ps
+  and about 1/415 for 30 ps, for example.
+
+Credit loop
+~~~~~~~~~~~
+
+In cycles nothing changes. A credit goes round a loop of r + 2 cycles, 8
+credits sustain min(1, 8 / (r + 2)) requests a cycle, and the L2 must return
+every credit at most 6 ``core_clk`` cycles after its ``pf_valid``. The
+testbench's L2 model returns at 6 cycles at either period. At 1.000 ns the 6
+cycles are 6.0 ns instead of 7.06 ns.
+
+This asks more of the L2. Its request queue runs on the same clock, and it
+must still return each credit within 6 cycles at 1 GHz while it drives
+``pf_credit`` within the tighter 0.451 ns budget. If the faster L2 adds a
+register on its credit return to close its own timing, r becomes 7 and the
+block sends at most 8/9 (0.889) of a request a cycle, short of the target of
+1.0. The block cannot make up for that without more credits, which would
+change its function.
+
+Crossing constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The crossings and the reset pins keep a bound on their routes and no hold
+check. The 850 MHz levels bound the core reset pin and both directions
+between the bridge and the register block to one core period, 1,176 ps. The
+grade's own mode constraints bound the same three to 1,000 ps and keep one
+fabric period, 2,500 ps, on the fabric reset pin. The held buses stay well
+inside their windows. The register block reads ``addr``, ``write`` and
+``wdata`` on the third ``core_clk`` edge after ``req`` arrives, at least
+2.0 ns later, and the bridge reads ``rdata`` and ``err`` on the third
+``fabric_clk`` edge after the acknowledge arrives, at least 5 ns later.
+
+Testbench
+~~~~~~~~~
+
+Every testbench run of the grade passes ``+period_ns=1.000``, since the
+testbench's default is 1.176 ns. ``fabric_clk`` stays at 2.5 ns, so a fabric
+cycle is exactly 2.5 core cycles. In one run the fabric edges then meet
+``core_clk`` at only two alignments, the run's fabric phase and that phase
+plus 0.5 ns. At 1.176 ns they step through 294 alignments 4 ps apart,
+because 2.5 ns is 2 periods plus 0.148 ns and 0.148 / 1.176 = 37 / 294. The
+testbench gives each run a fabric phase of its own (``+fabric_phase_ns``
+sets one), so at 1.000 ns the alignments are covered across runs and no
+longer within one. Its reset lengths are counted in cycles of each clock
+and hold at 1.000 ns. The figures in Chain updates and Workload run were
+measured at 1.176 ns and are not the grade's.
 
 Parameters
 ----------
