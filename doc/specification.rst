@@ -1070,8 +1070,9 @@ bench figures are taken with ``CTRL.TRIGGER_REPEAT`` at its reset value of 0.
 
 The grade keeps the floorplan of the 850 MHz levels. That is the outline
 (die 234.738 by 148.230 um), the twelve macros in their places, the
-floorplan revision's pins (the request port on M5 on the west half of the
-south edge, between 2 and 83 um from the west edge, in bit order), the M7
+floorplan revision's pins (the request port's 52 pins on M5 on the west half
+of the south edge, from x = 84.0 to 89.7 um beside the chain ways, in bit
+order, placed by the same script as in the floorplan revision), the M7
 bands, the power grid and its feed from the bumps, and the 39 spare groups.
 
 Every figure in this section is worked by hand from the specification's own
