@@ -127,3 +127,8 @@ GRADE_CHAIN_LOAD_DIR = $(GRADE_DIR)/chain_load
 .PHONY: 1ghz-spare-list
 1ghz-spare-list: $(GRADE_DIR)/spares.csv
 	@cat $(<D)/spares.txt
+
+# Setup by path class, on the final layout by default (CLASS_STAGE=3_place for the placement)
+.PHONY: 1ghz-path-classes
+1ghz-path-classes:
+	$(GRADE_MAKE) $(GRADE_KEEP) path-classes CLASS_SDC=1ghz/constraints/func.sdc

@@ -110,3 +110,18 @@ $(LAYOUT_DIR)/6_final.png: flow/layout_image.tcl $(LAYOUT_DIR)/6_final.def
 final-summary-picture: $(LAYOUT_DIR)/6_final_summary.png
 $(LAYOUT_DIR)/6_final_summary.png: scripts/layout_summary.py scripts/layout_def.py $(LAYOUT_DIR)/6_final.def
 	$(PYTHON) scripts/layout_summary.py --lef-dir $(PLATFORM_DIR)/lef $(LAYOUT_DIR)/6_final.def $@
+
+# Setup at SS by path class on the stage named, for the run records
+CLASS_STAGE ?= 6_final
+CLASS_SDC ?= constraints/func.sdc
+CLASS_REPORT = $(REPORTS)/path_classes_$(CLASS_STAGE).txt
+CLASS_CLOCKS = $(if $(filter 3_place,$(CLASS_STAGE)),ideal,propagated)
+CLASS_PARASITICS = $(if $(filter 6_final,$(CLASS_STAGE)),$(LAYOUT_DIR)/6_final.spef,placement)
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb scripts/path_classes.tcl
+	@mkdir -p $(REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) CLASS_DESIGN=$< CLASS_SDC=$(CLASS_SDC) CLASS_REPORT=$(CLASS_REPORT) \
+	  CLASS_CLOCKS=$(CLASS_CLOCKS) CLASS_PARASITICS=$(CLASS_PARASITICS) \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(LAYOUT_DIR)/path_classes_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/path_classes_$(CLASS_STAGE).log; rm -f $(CLASS_REPORT); exit 1; }
+	@cat $(CLASS_REPORT)
