@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = "signoff/quartzsite_tpf.toml"
 ECO_CONFIG = "signoff/quartzsite_tpf_eco.toml"
 ECO2_CONFIG = "signoff/quartzsite_tpf_eco2.toml"
 ECO3_CONFIG = "signoff/quartzsite_tpf_eco3.toml"
+GRADE_CONFIG = "signoff/quartzsite_tpf_1ghz.toml"
 
 STEPS = [
     ("lint", "make lint"),
@@ -40,6 +41,12 @@ STEPS = [
     ("metal-only revision's synthesis", "make eco3-synth"),
     ("early sign-off of the metal-only revision's synthesized netlist",
      f"signoff run {ECO3_CONFIG} --early build/eco3/synth/quartzsite_tpf.v --out build/signoff/eco3_ci_early"),
+    ("1 GHz grade's patches on a copy", "make 1ghz-src"),
+    ("1 GHz grade's bench on the patched RTL at 1.000 ns",
+     f"signoff run {GRADE_CONFIG} --only design,bench -j 6 --out build/signoff/1ghz-ci-function"),
+    ("1 GHz grade's synthesis at 1.000 ns", "make 1ghz-synth"),
+    ("early sign-off of the 1 GHz grade's synthesized netlist",
+     f"signoff run {GRADE_CONFIG} --early build/1ghz/synth/quartzsite_tpf.v --out build/signoff/1ghz_ci_early"),
 ]
 
 
