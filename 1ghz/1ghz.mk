@@ -53,7 +53,8 @@ $(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256
 # south edge with the floorplan revision's pin script, so that the stages from the scan swap on
 # start from the grade's pin plan.
 GRADE_LAYOUT_VARIABLES = LAYOUT_NETLIST=$(GRADE_SYNTH_NETLIST) LAYOUT_SDC=$(GRADE_SDC) \
-  LAYOUT_SDC_FILES="$(GRADE_SDC_FILES)" LAYOUT_TRIAL_SETTINGS=$(GRADE_SETTINGS)
+  LAYOUT_SDC_FILES="$(GRADE_SDC_FILES)" LAYOUT_TRIAL_SETTINGS=$(GRADE_SETTINGS) SKEW_SDC=1ghz/constraints/func.sdc \
+  SKEW_PORT_WINDOW_PS=50 CLASS_SDC=1ghz/constraints/func.sdc
 GRADE_FLOORPLAN_DIR = $(GRADE_DIR)/floorplan
 GRADE_PINS_INPUTS = eco/pins.tcl flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_FLOORPLAN_DIR)/2_1_pdn.odb
 
@@ -85,7 +86,7 @@ GRADE_KEEP = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.gds,-o $(G
 .PHONY: 1ghz-equiv 1ghz-scan-shift 1ghz-four-state 1ghz-chain-load 1ghz-check-floorplan 1ghz-skew
 
 1ghz-skew:
-	$(GRADE_MAKE) $(GRADE_KEEP) clock-skew SKEW_SDC=1ghz/constraints/func.sdc SKEW_PORT_WINDOW_PS=50
+	$(GRADE_MAKE) $(GRADE_KEEP) clock-skew
 
 1ghz-check-floorplan: $(GRADE_DIR)/6_final.def $(GRADE_DIR)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
@@ -131,4 +132,4 @@ GRADE_CHAIN_LOAD_DIR = $(GRADE_DIR)/chain_load
 # Setup by path class, on the final layout by default (CLASS_STAGE=3_place for the placement)
 .PHONY: 1ghz-path-classes
 1ghz-path-classes:
-	$(GRADE_MAKE) $(GRADE_KEEP) path-classes CLASS_SDC=1ghz/constraints/func.sdc
+	$(GRADE_MAKE) $(GRADE_KEEP) path-classes
