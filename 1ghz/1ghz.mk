@@ -133,3 +133,4 @@ GRADE_CHAIN_LOAD_DIR = $(GRADE_DIR)/chain_load
 .PHONY: 1ghz-path-classes
 1ghz-path-classes:
 	$(GRADE_MAKE) $(GRADE_KEEP) path-classes
+include 1ghz/checks.mk

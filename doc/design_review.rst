@@ -350,3 +350,131 @@ the findings below.
      - low
      - The integration notes and the README describe all four.
      - text
+
+Review of the 1 GHz speed grade
+-------------------------------
+
+The plan's section on the speed grade was reviewed before the grade's limits
+were fixed, and two findings changed the plan. Both are kept here with the run
+that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The IR analysis kept the SRAM power of 850 MHz (3 and 5 mW). At
+       1 GHz each macro is accessed as often per cycle, so the twelve draw
+       about 51.8 mW and the analysis counted 44 mW.
+     - medium
+     - The grade's limits give 3.53 and 5.88 mW per macro (scaled by
+       1000/850), and the specification says why.
+     - sign-off's ir check on the grade: 2.39% on VDD and 1.98% on VSS
+       (runs/signoff_4.rst), against 2.04 and 1.69% at 850 MHz
+   * - P2
+     - Useful skew up to the 80 ps target would let a request register be
+       clocked 40 ps late, which fails the 50 ps window that sign-off's
+       clocks check holds port registers to at 1.000 ns and takes 40 ps off
+       the request outputs' margin.
+     - medium
+     - No useful skew on any port register; the 50 ps window is stated. The
+       grade's tree uses no useful skew at all.
+     - sign-off's clocks check (171 core_clk port registers within 13.3 ps
+       at SS) and ``make 1ghz-skew`` (137 port registers within 12.9 ps)
+
+The specification's section on the grade was then reviewed against the
+requirements by a reviewer with no part in it, who worked each reset at its
+minimum length, a register access during the sweep and in the first cycle
+after it, the credit return at its latest, scan shift and the change to the
+functional mode, the 2.5 to 1 clock ratio and the testbench's phases, the
+synchronizers, the port budgets and the SRAM paths, with short simulations of
+the patched RTL at 1.000 ns. The reset lengths, the sweep, the credit loop
+(56 requests in 56 cycles with the credit back after 6 cycles, 0.889 a cycle
+after 7), the crossing bounds and every scaled budget held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The testbench takes each run's fabric phase from its test's name and
+       seeds its random numbers from the same name, so the seed changes
+       nothing. At 2.5 core cycles per fabric cycle a run sees two
+       alignments, and the reset runs sit on ties that give every access 5
+       wait states, so the 4-wait class never met a reset. A sweep of 100
+       phases found a race of the bench at phases of 0.15 ns modulo 0.5,
+       where ``resets`` fails because the bench drives ``core_rst_n``
+       exactly on a core edge.
+     - medium
+     - The grade's bench list adds ``core_reset``, ``fabric_reset``,
+       ``resets`` and ``registers`` at phases of 0.35 and 0.85 ns. The race
+       is the bench's, which stays unchanged in this release, and stands in
+       signoff/pending.
+     - the eight added bench runs in sign-off's bench check; the pending row
+       ``tb-resets-phase-race``
+   * - 2
+     - An access that the register block acknowledges one core cycle before
+       the internal core reset can end ERROR, because the reset clears the
+       acknowledge before a fabric edge sees it. The interface's table said
+       that such an access completes. At 1.000 ns this happens at about half
+       of the alignments, against about 13% at 1.176 ns.
+     - medium
+     - The interface states the rule one way (an access can end OKAY only
+       when its acknowledge is seen), and the grade's section gives the
+       share at each period.
+     - ``make 1ghz-bridge-reset``: the case at 20 phases, with the reset one
+       and two core cycles after the acknowledge, at 1.000 and 1.176 ns
+   * - 3
+     - The integration notes placed the request pins 2 to 83 um from the west
+       edge, where the pin stage puts them from 84.0 to 89.7 um, and the
+       section assumed a 240 um route to them, where the grade placed the
+       request registers within about 40 um of the pins.
+     - low
+     - Both corrected from the pin stage's report and the grade's layout.
+     - text
+   * - 4
+     - ``make 1ghz-clock-skew`` took the 850 MHz mode file and window.
+     - low
+     - Every grade target from the scan swap on takes the grade's mode file
+       and 50 ps window.
+     - ``make 1ghz-clock-skew``
+   * - 5
+     - The settling time and the register-to-SRAM budget counted 50 ps of
+       clock to output, where the library gives 75 to 85 ps with the derate,
+       and the core reset synchronizer's two stages stand about 32 um apart
+       in the grade's layout.
+     - low
+     - The figures are taken from the library and the layout.
+     - text
+   * - 6
+     - The section named the SRAM paths as the tightest, where the grade's
+       routed layout has the event counters' increments as its worst paths.
+     - low
+     - The section names the measured classes.
+     - ``make 1ghz-path-classes`` (runs/1ghz_1.rst)
+   * - 7
+     - The budget table left out ``scan_in[15]`` and ``scan_out[15]``, which
+       are on ``fabric_clk``, and the skew rule named only the functional
+       port registers, where every register on a port path is held to the
+       window.
+     - low
+     - Rows added, and the rule covers every port path.
+     - text; sign-off's clocks check
+   * - 8
+     - A register 39.4 um from the nearest spare gates, against the 20 um
+       reach.
+     - none
+     - Not a fault: the register stands in a pin channel, which takes no
+       spares, as in the base (36.7 um). Outside the channels the grade's
+       reach is 17.3 um.
+     - ``make 1ghz-spare-list``

@@ -103,8 +103,9 @@ wrote.
    * - South (M5)
      - none
      - 52
-     - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit`` in the revision, between
-       2 and 83 um from the west edge
+     - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit`` in the revision, from
+       x = 84.0 to 89.7 um measured from the west edge, in a window of 80.9
+       to 92.9 um
 
 L2 request queue
 ----------------

@@ -793,13 +793,15 @@ Where requests meet
        both arrive while 4 words are queued. An insert is dropped when 4 are
        queued and none leaves in that cycle. Each drop is counted.
    * - An AHB access against a core reset
-     - An access is open until the register block acknowledges it. One
-       acknowledged before the core reset reaches the register block
-       completes with its result, and one not yet acknowledged gets ERROR
-       and is not performed, as does every access while the core domain is
-       in reset or sweeping. Which of the two an access open at the reset
-       gets depends on where the synchronizers resolve, so the testbench
-       must accept both inside the window given under Resets at the ports.
+     - An access is open until the register block acknowledges it. One not
+       yet acknowledged when the core reset reaches the register block gets
+       ERROR and is not performed, as does every access while the core
+       domain is in reset or sweeping. An acknowledged access can end OKAY
+       with its result, but it gets ERROR too, although it was performed,
+       when the reset clears the acknowledge before the bridge has sampled
+       it. Which of the two an access open at the reset gets depends on
+       where the synchronizers resolve, so the testbench must accept both
+       inside the window given under Resets at the ports.
    * - An AHB access against a fabric reset
      - An access open when the fabric reset arrives may or may not have been
        performed in the core domain, and its response is lost. No transfer

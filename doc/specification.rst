@@ -1075,8 +1075,12 @@ of the south edge, from x = 84.0 to 89.7 um beside the chain ways, in bit
 order, placed by the same script as in the floorplan revision), the M7
 bands, the power grid and its feed from the bumps, and the 39 spare groups.
 
-Every figure in this section is worked by hand from the specification's own
-figures and the RTL. None of them is measured on the grade.
+The budgets in this section are worked by hand from the specification's own
+figures, the RTL and the kit's Liberty. The other figures are measured on the
+grade, and each names its run: the grade's first layout in ``build/1ghz``
+(placement, path classes, clock skew and one timing report), its sign-off on
+that layout, the testbench, and the directed check
+``make 1ghz-bridge-reset`` on the patched RTL.
 
 What changes
 ~~~~~~~~~~~~
@@ -1089,9 +1093,11 @@ Every ``core_clk`` port budget keeps the share of the period that it has in
 the floorplan revision, because the L2 logic on the other side of the ports
 speeds up with the same clock. Each budget is scaled by 1.000 / 1.176, for
 example 0.530 x 1.000 / 1.176 = 0.451 ns. The AHB-Lite budgets are on
-``fabric_clk`` and stay at 1.0 ns. The last column gives the time left
-inside the block, which is the period less the budget and the 35 ps of
-setup uncertainty.
+``fabric_clk`` and stay at 1.0 ns. The fabric domain's scan chain
+(``scan_in[15]`` and ``scan_out[15]``) takes the scaled scan budgets too, but
+is timed on ``fabric_clk``. The last column gives the time left inside the
+block, which is the period of the port's clock less the budget and the 35 ps
+of setup uncertainty.
 
 .. list-table:: Port budgets in the functional mode
    :header-rows: 1
@@ -1122,16 +1128,26 @@ setup uncertainty.
      - 0.647 ns
      - 0.550 ns
      - 0.494, 0.415 ns
-   * - ``scan_in``
+   * - ``scan_in[14:0]``
      - in
      - 0.530 ns
      - 0.451 ns
      - 0.611, 0.514 ns
-   * - ``scan_out``
+   * - ``scan_out[14:0]``
      - out
      - 0.470 ns
      - 0.400 ns
      - 0.671, 0.565 ns
+   * - ``scan_in[15]`` (fabric_clk)
+     - in
+     - 0.530 ns
+     - 0.451 ns
+     - 1.935, 2.014 ns
+   * - ``scan_out[15]`` (fabric_clk)
+     - out
+     - 0.470 ns
+     - 0.400 ns
+     - 1.995, 2.065 ns
    * - ``ahb_*`` (fabric_clk)
      - both
      - 1.0 ns
@@ -1139,21 +1155,40 @@ setup uncertainty.
      - 1.465, 1.465 ns
 
 Every hold budget stays 0, and the shift mode keeps 3.0 ns each way on every
-port against the 10 ns clocks. The request outputs are the tightest port
-path. Their pins are in the south-west, while the filter that loads the
-request port sits in the east half, so a route of about 240 um lies either
-in the 0.415 ns after the port registers or in the cycle before them.
+port against the 10 ns clocks.
 
-We take most of the 176 ps from the cells' threshold voltage. A path
-that fails is moved to LVT first, and to SLVT only where LVT is not enough.
-SLVT stays at most 32% of the cells, as the project's SLVT count reports it
+The request outputs leave the least time inside the block (0.415 ns). Their
+52 pins stand on M5 from x = 84.0 to 89.7 um, in a window of 80.9 to 92.9
+um, in the grade as in the floorplan revision (the ``request pins`` line of
+each pin stage's log). The grade's placement put the request port next to
+them. In its final DEF the 50 ``pf_data`` registers lie at x = 72.7 to 90.6
+um and y = 9.2 to 32.1 um, each within about 32 um of its own pin
+(``pf_valid`` 42 um), and the filter that loads them lies at x = 25.8 to
+90.1 um and y = 9.4 to 50.0 um. In the floorplan revision the filter sits in
+the east half (x = 166.4 to 230.9 um). The routes on both sides of the
+grade's port registers are therefore short, and the request outputs keep
++195.0 ps (see Measured timing).
+
+We take most of the 176 ps from the cells' threshold voltage. A path that
+fails is moved to LVT first, and to SLVT only where LVT is not enough. SLVT
+stays at most 32% of the cells, as the project's SLVT count reports it
 (``make 1ghz-slvt-share``). Sizing, placement and the clock tree come next.
-Useful skew may be used within the 80 ps skew target, but never on a port
-register, that is the registers of ``train_*``, ``fb_*``, ``pf_*`` and
-``train_ready``. Sign-off holds every register on a port path within 5% of
-the period of the mean clock arrival, which is 50 ps at 1.000 ns. A port
+Useful skew may be used within the 80 ps skew target, but never on a
+register on a port path. Those are the registers behind the inputs and ahead
+of the outputs of ``train_*``, ``fb_*`` and ``pf_*``, the AHB-Lite port
+registers, and the first and last flip-flop of every scan chain. A port
 register clocked late to help an internal path would also take that delay
-from its port's time inside the block.
+from its port's time inside the block. Sign-off holds every register on a
+port path within 5% of the period of the mean clock arrival, which is 50 ps
+at 1.000 ns.
+
+The grade's clock tree uses no useful skew at all. It is built for the least
+skew (a 40 ps target) with no latency set on any sink. On the grade's first
+layout, ``make 1ghz-skew`` gives 30.3 ps of skew over the 10,732
+``core_clk`` sinks at SS, with the 137 registers of ``train_*``, ``fb_*``
+and ``pf_*`` between -12.9 and +2.6 ps of the mean arrival. That check
+covers only those registers. The AHB-Lite registers and the ends of the scan
+chains are held to the rule by the tree itself.
 
 Static IR drop is analysed with each 256x64 and 128x64 macro at 3.53 mW and
 each 256x128 macro at 5.88 mW. These are the 850 MHz figures scaled by
@@ -1188,10 +1223,20 @@ unchanged in cycles. That covers the latency table and its limit of 8, the
 credit loop, the 2-cycle chain hop, the chain update waits of 23 and 11
 cycles, the ``QUIET``, ``LEARN_WINDOW`` and ``TIMEOUT`` registers, and the
 reset reactions in :doc:`interface`. Only their time shrinks by 15%, so
-``QUIET`` at its reset value of 64 cycles is 64 ns instead of 75 ns.
+``QUIET`` at its reset value of 64 cycles is 64 ns instead of 75 ns. What
+does change is how often an outcome that depends on where the edges of the
+two clocks fall comes out one way or the other (see Register bridge).
 
 Figures worked again at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rows below need a register's clock to output. Nearly every register is
+the scan flip-flop ``SDFHx1_ASAP7_75t_R`` (10,595 of the 10,806 flip-flops
+in the grade's final DEF), and the kit's Liberty (SEQ_RVT_SS) gives its CLK
+to QN as 71 to 80 ps at SS for a 5 ps clock edge and 0.72 to 1.44 fF of
+load, or about 75 to 85 ps with the 5% late derate. We take 85 ps in both
+columns, in place of the 50 ps of Sizes and margins. Slower clock edges and
+real loads give more (see Synchronizers).
 
 .. list-table:: Figures that depend on the core_clk period
    :header-rows: 1
@@ -1214,8 +1259,8 @@ Figures worked again at 1.000 ns
      - 2 to 3 core cycles, 2.35 to 3.53 ns
      - 2 to 3 core cycles, 2.0 to 3.0 ns
    * - Settling time of a ``core_clk`` synchronizer
-     - 1.176 - 0.050 - 0.030 - 0.035 = 1.061 ns
-     - 1.000 - 0.050 - 0.030 - 0.035 = 0.885 ns
+     - 1.176 - 0.085 - 0.030 - 0.035 = 1.026 ns
+     - 1.000 - 0.085 - 0.030 - 0.035 = 0.850 ns
    * - Credit return, at most
      - 6 cycles, 6 x 1.176 = 7.06 ns
      - 6 cycles, 6.0 ns
@@ -1226,8 +1271,8 @@ Figures worked again at 1.000 ns
      - 1.176 - 0.240 - 0.035 - 0.030 = about 0.87 ns
      - 1.000 - 0.240 - 0.035 - 0.030 = about 0.70 ns
    * - Register to an SRAM input (estimate)
-     - 1.176 - 0.035 - 0.055 - 0.050 = about 1.04 ns
-     - 1.000 - 0.035 - 0.055 - 0.050 = about 0.86 ns
+     - 1.176 - 0.035 - 0.055 - 0.085 = about 1.00 ns
+     - 1.000 - 0.035 - 0.055 - 0.085 = about 0.83 ns
    * - Core cycles per fabric cycle in the testbench
      - 2.5 / 1.176 = 2.126
      - 2.5 / 1.000 = 2.5
@@ -1246,9 +1291,51 @@ SRAM paths
 
 The SRAMs' own 240 ps from the clock to read data does not scale with the
 period, so a path after an SRAM read loses 20% of its logic time (0.87 to
-0.70 ns), more than the period's 15%. The index tag compare, the history
-word check and the chain selection are where the grade is tightest. Like
-every figure through an SRAM, these budgets are estimates.
+0.70 ns), more than the period's 15%. Like every figure through an SRAM,
+these budgets are estimates. They made the index tag compare, the history
+word check and the chain selection look like the grade's tightest paths, but
+the layout does not bear that out (see Measured timing).
+
+Measured timing
+~~~~~~~~~~~~~~~
+
+The tightest paths that the grade's first layout shows are the event
+counters' 32-bit increments in the register block, not the SRAM paths. The
+path classes of ``make 1ghz-path-classes`` on that layout (``build/1ghz``,
+final database with the flow's extraction, propagated clocks, SS) are:
+
+.. list-table:: Setup at SS by path class, grade's first layout
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Class
+     - Endpoints
+     - Worst slack
+   * - Event counters
+     - 1,536
+     - +20.5 ps
+   * - Replay contexts' compares
+     - 6,800
+     - +50.8 ps
+   * - Front end to the contexts' trigger match
+     - 1,180
+     - +52.6 ps
+   * - SRAM outputs
+     - 4,945
+     - +68.0 ps
+   * - Issue to the filter compare
+     - 2,023
+     - +88.3 ps
+   * - Request port outputs
+     - 51
+     - +195.0 ps
+   * - All paths
+     - 23,974
+     - +20.5 ps
+
+Sign-off's timing check of the functional mode on the same layout, with its
+own extraction, gives +31.4 ps of setup at SS, again on a counter increment
+(``u_regs.counts[66]`` to ``counts[95]``), and +11.4 ps of hold at FF.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -1270,6 +1357,57 @@ that need no handshake take 1, as before, because the bridge decides them
 in its own domain. Since the answer now comes 2.0 to 3.0 ns after ``req``,
 4 wait states are more common than at 1.176 ns.
 
+A core reset can also take an access that the register block has already
+acknowledged. The register block clears the acknowledge and raises
+``core_busy`` on the edge after the one where the internal core reset
+starts, and the bridge answers OKAY only if one of its ``fabric_clk`` edges
+sampled the acknowledge before that. So an access acknowledged within two
+core cycles of the internal core reset may end ERROR. Take the internal
+reset starting one core edge after the acknowledge, which leaves an
+acknowledge pulse of 2 core cycles, and let d be the time from the fabric
+edge that raises ``req`` to the first core edge after it. The acknowledge
+rises 2 periods after that core edge.
+
+* At 1.000 ns the pulse holds the next fabric edge only when d is at most
+  0.5 ns, and it ends by the edge after that. The access ends ERROR at half
+  of the alignments.
+* At 1.176 ns the pulse holds one of the next two fabric edges unless d lies
+  between 0.148 and 0.296 ns, so the access ends ERROR at 0.148 / 1.176, or
+  about 13%, of the alignments.
+
+With the internal reset two or more core edges after the acknowledge, the
+pulse lasts at least 3 core cycles, longer than a fabric cycle at either
+period, and the access ends OKAY with its result. A read then returns the
+value from before the reset.
+
+``make 1ghz-bridge-reset`` runs this case on the patched RTL. Each run
+writes ``QUIET``, reads it with the internal core reset starting one or two
+core edges after the acknowledge (a 4-cycle core reset), and reads it again
+after the sweep. It passes when every read with two edges ends OKAY with
+the written value, every read with one edge ends OKAY with the written value
+or ERROR, the read after the sweep returns the reset value, and no access
+takes more than 20 wait states. The read starts on a fixed fabric edge, so the
+fabric phase sets the alignment. Over fabric phases of 0.05 to 1.95 ns in
+0.1 ns steps it gave:
+
+.. list-table:: Reads ending ERROR, 20 fabric phases per row
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Period
+     - One edge
+     - Two edges
+   * - 1.000 ns
+     - 10 (50%)
+     - 0
+   * - 1.176 ns
+     - 2 (10%)
+     - 0
+
+All 80 runs passed. With ``BRIDGE_RESET_OPTIONS=+expect_okay``, which holds
+the one-edge reads to OKAY too, the check fails on the 12 runs that ended
+ERROR.
+
 Synchronizers
 ~~~~~~~~~~~~~
 
@@ -1286,19 +1424,34 @@ be given. A two-flop synchronizer fails on average once in
 where t is the settling time between its two stages, tau the time constant,
 T0 the window, and the two frequencies those of its clock and of changes on
 its input. We take t as one period less the first stage's clock to output
-(about 50 ps), the second stage's setup (about 30 ps) and the setup
-uncertainty (35 ps), the same allowances as in Sizes and margins.
+(85 ps, the library's figure in Figures worked again at 1.000 ns), the
+second stage's setup (about 30 ps) and the setup uncertainty (35 ps).
 
 * The synchronizers on ``fabric_clk`` (the acknowledge, ``core_busy`` and
   the fabric reset) keep their clock and their settling time. Their inputs
   change at most twice per register access and at resets, a rate bounded in
   fabric cycles, so their MTBF does not change.
 * The synchronizers on ``core_clk`` (``req`` and the core reset) lose
-  176 ps of settling time (0.885 ns against 1.061 ns) and are clocked 1000 /
+  176 ps of settling time (0.850 ns against 1.026 ns) and are clocked 1000 /
   850 times as often. ``req`` changes twice per register access, a rate
   that the fabric side sets. Their MTBF is therefore multiplied by
   850 / 1000 x e^(-176 ps / tau), which is about 1/7,800 for a tau of 20 ps
   and about 1/415 for 30 ps, for example.
+
+The hand figure takes the two stages side by side. In the grade's layout the
+core reset synchronizer's stages stand about 32 um apart (``stage1`` at
+x = 134.5, y = 139.3 um and ``stage2`` at x = 125.2, y = 116.4 um in the
+final DEF), with an inverter between them because ``stage1`` drives its QN
+output, and the settling time must allow for that wire and the inverter. A
+timing report from ``stage1`` to ``stage2`` on the grade's first layout (SS,
+functional mode, the flow's extraction, propagated clocks) gives +747.5 ps
+of setup slack, which is the settling time that the layout leaves. That is
+102 ps short of the hand figure: the clock to QN is 106 ps under the stage's
+real load and a 36 ps clock edge, the inverter and the wire take 44 ps, the
+setup is 37 ps, and clock skew with OCV takes 30 ps. The two stages of the
+``req`` synchronizer leave +814.0 ps in the same report. The factors above
+compare the hand figures, and any layout loses the same 176 ps when the
+period shrinks, so they stand.
 
 Credit loop
 ~~~~~~~~~~~
@@ -1338,12 +1491,32 @@ testbench's default is 1.176 ns. ``fabric_clk`` stays at 2.5 ns, so a fabric
 cycle is exactly 2.5 core cycles. In one run the fabric edges then meet
 ``core_clk`` at only two alignments, the run's fabric phase and that phase
 plus 0.5 ns. At 1.176 ns they step through 294 alignments 4 ps apart,
-because 2.5 ns is 2 periods plus 0.148 ns and 0.148 / 1.176 = 37 / 294. The
-testbench gives each run a fabric phase of its own (``+fabric_phase_ns``
-sets one), so at 1.000 ns the alignments are covered across runs and no
-longer within one. Its reset lengths are counted in cycles of each clock
-and hold at 1.000 ns. The figures in Chain updates and Workload run were
-measured at 1.176 ns and are not the grade's.
+because 2.5 ns is 2 periods plus 0.148 ns and 0.148 / 1.176 = 37 / 294.
+
+The fabric phase is fixed per test by a hash of the test's name (0.05 + 0.1
+x (hash mod 24) ns), and the seed does not change it, so every run of a test
+sees the same two alignments. ``+fabric_phase_ns`` sets another phase.
+Phases equal to 0.25 ns modulo 0.5 ns (0.25, 0.75, 1.25 ns and so on) are
+ties. One fabric edge in two lands exactly on a ``core_clk`` edge and the
+other halfway between two, so every handshake resolves late, and an access
+that finds the handshake idle always takes 5 wait states. The hash puts
+core_reset (0.75 ns) and fabric_reset (1.75 ns) on such ties. The grade's
+bench list therefore adds runs of core_reset, fabric_reset, resets and
+registers at fabric phases 0.35 and 0.85 ns, which are not ties and see both
+wait-state classes, 4 and 5.
+
+The testbench has a race at phases equal to 0.15 ns modulo 0.5 ns. There the
+resets test (its ``both_resets`` task) drives ``core_rst_n`` 0.1 ns after a
+fabric edge, which is exactly on a ``core_clk`` edge, so the design may take
+either edge as the first to sample it, and the monitor accepts only the
+later one. The test then fails with "train_ready 0 in cycle 2 after
+core_rst_n fell, before the internal reset acts". This is an open item of
+the testbench (``tb-resets-phase-race`` in ``signoff/pending``), and no
+resets run of the grade uses such a phase.
+
+The testbench's reset lengths are counted in cycles of each clock and hold
+at 1.000 ns. The figures in Chain updates and Workload run were measured at
+1.176 ns and are not the grade's.
 
 Parameters
 ----------

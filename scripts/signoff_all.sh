@@ -42,7 +42,7 @@ FLOORPLAN_GOAL[eco3]=eco3-check-floorplan
 NAME[1ghz]=quartzsite_tpf_1ghz
 LAYOUT[1ghz]=${GRADE_DIR:-$BUILD/1ghz}
 CONFIG[1ghz]=${GRADE_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_1ghz.toml}
-PARTS[1ghz]="$CHECKS 1ghz-equiv 1ghz-chain-load 1ghz-spare-list"
+PARTS[1ghz]="$CHECKS 1ghz-equiv 1ghz-chain-load 1ghz-bridge-reset 1ghz-spare-list"
 FLOORPLAN_GOAL[1ghz]=1ghz-check-floorplan
 # the functional revision's four-state check runs on its patched RTL
 declare -A XCHECK
