@@ -29,7 +29,9 @@ cells, so 1.2 shares no base layer with them):
   silicon can take it as a metal fix. Chain 12 holds one more flip-flop.
 
 All four are the cell ``quartzsite_tpf`` in every view, so any of them drops
-into the same instance. The three revisions fit the same top-level floorplan,
+into the same instance. A fifth level, the 1 GHz speed grade
+``quartzsite_tpf_1ghz``, is described in its own section below. The three
+revisions fit the same top-level floorplan,
 and the functional and metal-only revisions send fewer requests on padded
 trigger words (the latter while its bit is 0), which the L2 sees only as
 fewer credits spent. Software for the metal-only revision must write bit 2
@@ -422,6 +424,93 @@ Its V1 vias land on the spares' M1 pins, which leaves the drawn M1 mask as it
 was, but the sign-off command's frozen check counts those vias as M1 wiring. A change that needs more than one
 group holds takes cells from a neighbouring group as well. In the base every
 group has another within 24 um.
+
+1 GHz speed grade
+-----------------
+
+``quartzsite_tpf_1ghz`` is the block for the chip's faster part, whose L2
+runs at 1 GHz. It is laid out afresh at ``core_clk`` 1.000 ns, not derived
+from another level's layout, and behaves as the metal-only revision with
+``CTRL.TRIGGER_REPEAT`` at its reset value (it has the bit, and the same
+register map). Its outline, macros, pins (the floorplan revision's, with the
+request port on the south edge), M7 bands, grid, supply pins and spare groups
+are those of the 850 MHz levels, so it drops into the same instance and the
+same top-level floorplan as the floorplan revision. Its scan chains differ in
+content from the other levels' (15 core_clk chains of 711 or 712 flip-flops and one fabric_clk chain of 88),
+and its views are written to ``build/views/1ghz`` as
+``quartzsite_tpf_1ghz.*``.
+
+Every ``core_clk`` budget keeps its share of the period, because the L2
+logic around the block speeds up with the same clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Direction
+     - Floorplan revision, 1.176 ns
+     - Grade, 1.000 ns
+   * - ``train_valid``, ``train_data``
+     - in
+     - 0.612
+     - 0.520
+   * - ``train_ready``
+     - out
+     - 0.470
+     - 0.400
+   * - ``fb_valid``, ``fb_data``, ``pf_credit``
+     - in
+     - 0.530
+     - 0.451
+   * - ``pf_valid``, ``pf_data``
+     - out
+     - 0.647
+     - 0.550
+   * - ``ahb_*`` (``fabric_clk``, 2.5 ns)
+     - both
+     - 1.0
+     - 1.0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]`` (functional mode)
+     - in, out
+     - 0.530, 0.470
+     - 0.451, 0.400
+
+The L2 must return each credit on ``pf_credit`` at most 6 cycles after its
+``pf_valid`` at the pins, as at 850 MHz, which is now 6 ns. A return in 7
+cycles lowers the request rate to 8/9. The crossing bounds of the grade's
+constraints are one core period, 1,000 ps, and the shift mode is unchanged.
+On the grade's layout of commit a260c1b the mean ``core_clk`` arrivals at
+the registers are 232.8, 173.2 and 140.2 ps at SS, TT and FF, and the
+``fabric_clk`` means 77.4, 55.8 and 44.1 ps (``make views-1ghz``).
+
+The grade draws more power, almost all of it in the SRAMs, whose access rate
+per second rises with the clock. Its leakage is nearly the 850 MHz levels',
+because 0.63% of its cells are SLVT. Figures at TT at the workload, from the
+whole sign-off runs of runs/signoff_3.rst and runs/signoff_4.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - SRAMs
+     - Leakage
+     - IR drop, VDD / VSS
+   * - Base, 850 MHz
+     - 85.58 mW
+     - 77.66 mW
+     - 1.561 mW
+     - 2.04 / 1.69%
+   * - 1 GHz grade
+     - 100.37 mW
+     - 91.07 mW
+     - 1.566 mW
+     - 2.39 / 1.98%
+
+The IR analysis of the grade counts each 256x64 and 128x64 macro at 3.53 mW
+and each 256x128 at 5.88 mW, the 850 MHz figures scaled by 1000/850, with the
+same bump assumption as above.
 
 Checking the views
 ------------------
