@@ -78,13 +78,8 @@
       "+test=registers +period_ns=1.000",
       "+test=random +period_ns=1.000",
       "+test=core_reset +period_ns=1.000 +fabric_phase_ns=0.35",
-      "+test=core_reset +period_ns=1.000 +fabric_phase_ns=0.85",
       "+test=fabric_reset +period_ns=1.000 +fabric_phase_ns=0.35",
-      "+test=fabric_reset +period_ns=1.000 +fabric_phase_ns=0.85",
-      "+test=resets +period_ns=1.000 +fabric_phase_ns=0.35",
-      "+test=resets +period_ns=1.000 +fabric_phase_ns=0.85",
-      "+test=registers +period_ns=1.000 +fabric_phase_ns=0.35",
-      "+test=registers +period_ns=1.000 +fabric_phase_ns=0.85"
+      "+test=resets +period_ns=1.000 +fabric_phase_ns=0.85"
     ]
   },
   "spec": "doc/specification.rst",

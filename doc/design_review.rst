@@ -416,11 +416,12 @@ after 7), the crossing bounds and every scaled budget held.
        where ``resets`` fails because the bench drives ``core_rst_n``
        exactly on a core edge.
      - medium
-     - The grade's bench list adds ``core_reset``, ``fabric_reset``,
-       ``resets`` and ``registers`` at phases of 0.35 and 0.85 ns. The race
+     - The grade's bench list adds ``core_reset`` and ``fabric_reset`` at
+       0.35 ns and ``resets`` at 0.85 ns (the sign-off command takes at most
+       12 runs; ``registers`` runs at 0.45 ns, no tie). The race
        is the bench's, which stays unchanged in this release, and stands in
        signoff/pending.
-     - the eight added bench runs in sign-off's bench check; the pending row
+     - the three added bench runs in sign-off's bench check; the pending row
        ``tb-resets-phase-race``
    * - 2
      - An access that the register block acknowledges one core cycle before

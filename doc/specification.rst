@@ -1500,10 +1500,11 @@ Phases equal to 0.25 ns modulo 0.5 ns (0.25, 0.75, 1.25 ns and so on) are
 ties. One fabric edge in two lands exactly on a ``core_clk`` edge and the
 other halfway between two, so every handshake resolves late, and an access
 that finds the handshake idle always takes 5 wait states. The hash puts
-core_reset (0.75 ns) and fabric_reset (1.75 ns) on such ties. The grade's
-bench list therefore adds runs of core_reset, fabric_reset, resets and
-registers at fabric phases 0.35 and 0.85 ns, which are not ties and see both
-wait-state classes, 4 and 5.
+core_reset (0.75 ns) and fabric_reset (1.75 ns) on such ties, while resets
+(2.05 ns) and registers (0.45 ns) are not. The sign-off command takes at most
+12 bench runs, so the grade's bench list adds three to the nine: core_reset
+and fabric_reset at 0.35 ns and resets at 0.85 ns, which are not ties and see
+both wait-state classes, 4 and 5.
 
 The testbench has a race at phases equal to 0.15 ns modulo 0.5 ns. There the
 resets test (its ``both_resets`` task) drives ``core_rst_n`` 0.1 ns after a
