@@ -23,6 +23,30 @@ quartzsite_tpf,setup_slack_ns,0.041543
 quartzsite_tpf,synth_cells,40073
 quartzsite_tpf,timed_endpoints,46696
 quartzsite_tpf,wire_length_um,441804
+quartzsite_tpf_1ghz,bench_chain_drops,0
+quartzsite_tpf_1ghz,bench_chain_learns,126
+quartzsite_tpf_1ghz,bench_filter_drops,7
+quartzsite_tpf_1ghz,bench_first_prefetch_cycles,7
+quartzsite_tpf_1ghz,bench_hist_drops,0
+quartzsite_tpf_1ghz,bench_hops,114
+quartzsite_tpf_1ghz,bench_insert_drops,2
+quartzsite_tpf_1ghz,bench_lookup_drops,159
+quartzsite_tpf_1ghz,bench_prefetch_rate,1
+quartzsite_tpf_1ghz,bench_train_rate,1
+quartzsite_tpf_1ghz,bench_trigger_line_requests,0
+quartzsite_tpf_1ghz,cell_area_um2,8009.97
+quartzsite_tpf_1ghz,core_area_um2,33159.5
+quartzsite_tpf_1ghz,die_area_um2,34795.2
+quartzsite_tpf_1ghz,excepted_endpoints,2572
+quartzsite_tpf_1ghz,exceptions,10
+quartzsite_tpf_1ghz,hold_slack_ns,0.011373
+quartzsite_tpf_1ghz,max_delays_ns,3.5
+quartzsite_tpf_1ghz,period_ns,1
+quartzsite_tpf_1ghz,power_mw,100.372
+quartzsite_tpf_1ghz,setup_slack_ns,0.031369
+quartzsite_tpf_1ghz,synth_cells,41003
+quartzsite_tpf_1ghz,timed_endpoints,46738
+quartzsite_tpf_1ghz,wire_length_um,484992
 quartzsite_tpf_eco,bench_chain_drops,0
 quartzsite_tpf_eco,bench_chain_learns,126
 quartzsite_tpf_eco,bench_filter_drops,4
