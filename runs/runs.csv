@@ -48,3 +48,8 @@ quartzsite_tpf_1ghz,1ghz_1,place,0.0573,0.000,-0.0036,0,,7822.4
 quartzsite_tpf_1ghz,1ghz_1,global_route,0.0177,0.000,0.0110,0,,
 quartzsite_tpf_1ghz,1ghz_1,route,0.0205,0.000,0.0115,0,0,
 quartzsite_tpf_1ghz,signoff_4,signoff,0.0314,0.000,0.0114,0,0,8010.0
+quartzsite_tpf,release_4,signoff,0.0415,0.000,0.0119,0,0,7806.4
+quartzsite_tpf_eco,release_4,signoff,0.0419,0.000,0.0119,0,0,7819.7
+quartzsite_tpf_eco2,release_4,signoff,0.0407,0.000,0.0113,0,0,7952.6
+quartzsite_tpf_eco3,release_4,signoff,0.0388,0.000,0.0113,0,0,7952.6
+quartzsite_tpf_1ghz,release_4,signoff,0.0314,0.000,0.0114,0,0,8010.0
