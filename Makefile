@@ -91,6 +91,7 @@ include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
 include 1ghz/1ghz.mk
+include compact/compact.mk
 
 # landing checks, as CI runs them
 .PHONY: ci

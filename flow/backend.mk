@@ -20,7 +20,7 @@ define backend_stage
 endef
 
 # Each stage reruns when the hash of its inputs changes, as the layout stages do
-CTS_INPUTS = flow/cts.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_FILES)
+CTS_INPUTS = flow/cts.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_FILES)
 $(LAYOUT_DIR)/4_cts.sha256: $(CTS_INPUTS) FORCE
 	$(call layout_stamp,$(CTS_INPUTS))
 
@@ -28,7 +28,7 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha256
 	$(call backend_stage,,flow/cts.tcl,4_cts)
 	@cat $(REPORTS)/cts_summary.txt
 
-GLOBAL_ROUTE_INPUTS = flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_FILES)
+GLOBAL_ROUTE_INPUTS = flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_FILES)
 $(LAYOUT_DIR)/5_1_global.sha256: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call layout_stamp,$(GLOBAL_ROUTE_INPUTS))
 
@@ -36,7 +36,7 @@ $(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/5_1_global.sha256
 	$(call backend_stage,ROUTE_STEP=global,flow/route.tcl,5_1_global)
 	@cat $(REPORTS)/global_route_summary.txt
 
-DETAILED_ROUTE_INPUTS = flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_1_global.odb $(LAYOUT_SDC_FILES)
+DETAILED_ROUTE_INPUTS = flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_DIR)/5_1_global.odb $(LAYOUT_SDC_FILES)
 $(LAYOUT_DIR)/5_route.sha256: $(DETAILED_ROUTE_INPUTS) FORCE
 	$(call layout_stamp,$(DETAILED_ROUTE_INPUTS))
 
@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256
 	$(call backend_stage,ROUTE_STEP=detailed,flow/route.tcl,5_route)
 	@cat $(REPORTS)/detailed_route_summary.txt
 
-FINISH_INPUTS = flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC_FILES)
+FINISH_INPUTS = flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC_FILES)
 $(LAYOUT_DIR)/6_final.sha256: $(FINISH_INPUTS) FORCE
 	$(call layout_stamp,$(FINISH_INPUTS))
 

@@ -31,13 +31,14 @@ define layout_stamp
 	$(call stamp,$(1),$(LAYOUT_SETTINGS))
 endef
 
-# floorplan
-FLOORPLAN_INPUTS = flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES)
+# floorplan, by the level's own script where its macro rows differ
+LAYOUT_FLOORPLAN ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS = $(LAYOUT_FLOORPLAN) $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES)
 $(LAYOUT_DIR)/1_floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call layout_stamp,$(FLOORPLAN_INPUTS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
-	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+	$(call layout_stage,$(LAYOUT_FLOORPLAN),1_floorplan)
 
 # power grid
 PDN_INPUTS = flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_TRIAL_FILES) $(LAYOUT_DIR)/1_floorplan.odb

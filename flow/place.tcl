@@ -17,27 +17,31 @@ set core [$block getCoreArea]
 #
 # The later revision buffers the 52 request nets from the east port registers to pins on the west
 # half of the south edge. Partial blockages keep room for those buffers along the way: west across
-# the logic band just above the south row's halo, then south along the chain ways' west side.
-set south_top [$core yMin]
-set chain_west [$core xMax]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} { continue }
-  set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-    set chain_west [expr {min($chain_west, [$box xMin])}]
+# the logic band just above the south row's halo, then south along the chain ways' west side. A
+# level whose request pins already stand on the south edge sets no corridor width.
+set corridor {}
+if {$corridor_width > 0} {
+  set south_top [$core yMin]
+  set chain_west [$core xMax]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { continue }
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+      set south_top [expr {max($south_top, [$box yMax])}]
+      set chain_west [expr {min($chain_west, [$box xMin])}]
+    }
   }
-}
-set corridor_bottom [expr {$south_top + [dbu $macro_halo]}]
-set corridor_top [expr {$corridor_bottom + [dbu $corridor_width]}]
-set corridor_east [expr {$chain_west - [dbu $macro_halo]}]
-set corridor_west [expr {$corridor_east - [dbu $corridor_width]}]
-set corridor [list \
-  [odb::dbBlockage_create $block $corridor_west $corridor_bottom [$core xMax] $corridor_top] \
-  [odb::dbBlockage_create $block $corridor_west [$core yMin] $corridor_east $corridor_bottom]]
-foreach blockage $corridor {
-  $blockage setMaxDensity $corridor_max_density
+  set corridor_bottom [expr {$south_top + [dbu $macro_halo]}]
+  set corridor_top [expr {$corridor_bottom + [dbu $corridor_width]}]
+  set corridor_east [expr {$chain_west - [dbu $macro_halo]}]
+  set corridor_west [expr {$corridor_east - [dbu $corridor_width]}]
+  set corridor [list \
+    [odb::dbBlockage_create $block $corridor_west $corridor_bottom [$core xMax] $corridor_top] \
+    [odb::dbBlockage_create $block $corridor_west [$core yMin] $corridor_east $corridor_bottom]]
+  foreach blockage $corridor {
+    $blockage setMaxDensity $corridor_max_density
+  }
 }
 
 # Pin channels between facing macros stay partly free for the hold buffers of the SRAM inputs,

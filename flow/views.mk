@@ -5,7 +5,7 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_REVISIONS := base eco eco2 eco3 1ghz
+VIEWS_REVISIONS := base eco eco2 eco3 1ghz compact
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 TCLSH ?= tclsh
 
@@ -35,6 +35,11 @@ views_layout_1ghz = $(GRADE_DIR)
 views_modes_1ghz = 1ghz/constraints
 views_name_1ghz = quartzsite_tpf_1ghz
 views_request_edge_1ghz = south
+COMPACT_DIR ?= $(BUILD)/compact
+views_layout_compact = $(COMPACT_DIR)
+views_modes_compact = $(ECO_CONSTRAINTS)
+views_name_compact = quartzsite_tpf_compact
+views_request_edge_compact = south
 
 # Sequential cells with the clock gates' rising clock arc unconditioned, for the constraints step
 VIEWS_SEQ_DIR = $(VIEWS_DIR)/liberty

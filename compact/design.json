@@ -1,0 +1,104 @@
+{
+  "top": "quartzsite_tpf",
+  "files": [
+    "build/compact/src/rtl/tpf_pkg.sv",
+    "build/compact/src/rtl/quartzsite_tpf.sv",
+    "build/compact/src/rtl/tpf_ahb_bridge.sv",
+    "build/compact/src/rtl/tpf_chain_arbiter.sv",
+    "build/compact/src/rtl/tpf_chain_hop_log.sv",
+    "build/compact/src/rtl/tpf_chain_queue.sv",
+    "build/compact/src/rtl/tpf_chain_selector.sv",
+    "build/compact/src/rtl/tpf_chain_table.sv",
+    "build/compact/src/rtl/tpf_chain_updater.sv",
+    "build/compact/src/rtl/tpf_history_buffer.sv",
+    "build/compact/src/rtl/tpf_history_writer.sv",
+    "build/compact/src/rtl/tpf_index_table.sv",
+    "build/compact/src/rtl/tpf_issue_arbiter.sv",
+    "build/compact/src/rtl/tpf_issue_filter.sv",
+    "build/compact/src/rtl/tpf_reg_block.sv",
+    "build/compact/src/rtl/tpf_regfile_128x64.sv",
+    "build/compact/src/rtl/tpf_replay_context.sv",
+    "build/compact/src/rtl/tpf_replay_engine.sv",
+    "build/compact/src/rtl/tpf_request_port.sv",
+    "build/compact/src/rtl/tpf_reset_sync.sv",
+    "build/compact/src/rtl/tpf_sram_256x128.sv",
+    "build/compact/src/rtl/tpf_sram_256x64.sv",
+    "build/compact/src/rtl/tpf_stream_order.sv",
+    "build/compact/src/rtl/tpf_sweep.sv",
+    "build/compact/src/rtl/tpf_sync2.sv",
+    "build/compact/src/rtl/tpf_train_frontend.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tpf_tb",
+    "files": [
+      "build/compact/src/tb/tpf_l2_model.sv",
+      "build/compact/src/tb/tpf_ahb_master.sv",
+      "build/compact/src/tb/tpf_port_checker.sv",
+      "build/compact/src/tb/tpf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/compact/src/tests/cases",
+      "build/compact/src/tb/cases.list"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=credits",
+      "+test=vectors +cases=build/compact/src/tests/cases +cases_list=build/compact/src/tb/cases.list",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets",
+      "+test=registers",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/compact/src/model/tpf_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "compact/constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
