@@ -10,6 +10,7 @@ ECO_CONFIG = "signoff/quartzsite_tpf_eco.toml"
 ECO2_CONFIG = "signoff/quartzsite_tpf_eco2.toml"
 ECO3_CONFIG = "signoff/quartzsite_tpf_eco3.toml"
 GRADE_CONFIG = "signoff/quartzsite_tpf_1ghz.toml"
+COMPACT_CONFIG = "signoff/quartzsite_tpf_compact.toml"
 
 STEPS = [
     ("lint", "make lint"),
@@ -47,6 +48,12 @@ STEPS = [
     ("1 GHz grade's synthesis at 1.000 ns", "make 1ghz-synth"),
     ("early sign-off of the 1 GHz grade's synthesized netlist",
      f"signoff run {GRADE_CONFIG} --early build/1ghz/synth/quartzsite_tpf.v --out build/signoff/1ghz_ci_early"),
+    ("compact derivative's patches on a copy", "make compact-src"),
+    ("compact derivative's synthesis", "make compact-synth"),
+    ("compact derivative's placement", "make compact-place"),
+    ("compact derivative's floorplan and scan targets", "make compact-check-floorplan COMPACT_CHECK_STAGE=3_place"),
+    ("early sign-off of the compact derivative's placed design",
+     f"signoff run {COMPACT_CONFIG} --early build/compact/3_place.def --out build/signoff/compact_ci_early"),
 ]
 
 
