@@ -125,3 +125,12 @@ path-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb scripts/path_classes.tcl
 	  $(PNR_RUN) scripts/path_classes.tcl > $(LAYOUT_DIR)/path_classes_$(CLASS_STAGE).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/path_classes_$(CLASS_STAGE).log; rm -f $(CLASS_REPORT); exit 1; }
 	@cat $(CLASS_REPORT)
+
+# Global routes by layer, for comparing floorplans at global route
+GUIDE_REPORT = $(REPORTS)/global_route_layers.txt
+.PHONY: guide-lengths
+guide-lengths: $(LAYOUT_DIR)/5_1_global.odb scripts/guide_lengths.tcl
+	@mkdir -p $(REPORTS)
+	GUIDE_DESIGN=$< GUIDE_REPORT=$(GUIDE_REPORT) $(PNR_RUN) scripts/guide_lengths.tcl > $(LAYOUT_DIR)/guide_lengths.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/guide_lengths.log; rm -f $(GUIDE_REPORT); exit 1; }
+	@cat $(GUIDE_REPORT)

@@ -53,3 +53,9 @@ quartzsite_tpf_eco,release_4,signoff,0.0419,0.000,0.0119,0,0,7819.7
 quartzsite_tpf_eco2,release_4,signoff,0.0407,0.000,0.0113,0,0,7952.6
 quartzsite_tpf_eco3,release_4,signoff,0.0388,0.000,0.0113,0,0,7952.6
 quartzsite_tpf_1ghz,release_4,signoff,0.0314,0.000,0.0114,0,0,8010.0
+quartzsite_tpf_compact,compact_1_chain_under_index,place,0.0515,0.000,0.0018,0,,7765.7
+quartzsite_tpf_compact,compact_1_chain_under_index,global_route,0.0498,0.000,0.0101,20,,
+quartzsite_tpf_compact,compact_1_chain_by_history,place,0.0816,0.000,-0.0032,0,,7778.5
+quartzsite_tpf_compact,compact_1_chain_by_history,global_route,0.0109,0.000,0.0101,0,,
+quartzsite_tpf_compact,compact_1_narrow_channels,place,0.0490,0.000,-0.0072,0,,7736.0
+quartzsite_tpf_compact,compact_1_narrow_channels,global_route,0.0210,0.000,0.0104,1,,

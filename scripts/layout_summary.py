@@ -311,6 +311,19 @@ def main():
     if args.spares:
         legend_height += 40
     scale = (args.width - 2 * side_margin) / (die[2] - die[0])
+
+    # A group named below the south edge takes a row of its own under the pins' labels
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None or not master.kind.startswith("BLOCK"):
+            continue
+        x0, y0, x1, y1 = component.box(masters)
+        if die[3] - y1 > y0 - die[1]:
+            full = " ".join(macro_role(component.name)).strip()
+            options = [[full]] + ([two_lines(full)] if two_lines(full) else [])
+            if fit_label(options, (x1 - x0) * scale - 6, (y1 - y0) * scale - 6, (4, 3)) is None:
+                bottom_margin += 60
+                break
     height = int(round((die[3] - die[1]) * scale)) + top_margin + bottom_margin + legend_height
     canvas = Canvas(args.width, height)
 
@@ -475,22 +488,6 @@ def main():
         top = min(max(place[1], 4), canvas.height - mask.shape[0] - 4)
         canvas.stamp(mask, left, top, colour)
 
-    # Group names that did not fit their macros, in the margin beside the group
-    for role, boxes in sorted(captions.items()):
-        x0 = min(box[0] for box in boxes)
-        x1 = max(box[2] for box in boxes)
-        north = die[3] - max(box[3] for box in boxes) < min(box[1] for box in boxes) - die[1]
-        mask = text_mask(role, 4)
-        left = min(max((px(x0, 0)[0] + px(x1, 0)[0] - mask.shape[1]) / 2, 4), canvas.width - mask.shape[1] - 4)
-        edge = px(0, die[3] if north else die[1])[1]
-        top = edge - label_offset - mask.shape[0] if north else edge + label_offset
-        step = -(mask.shape[0] + 8) if north else mask.shape[0] + 8
-        while not canvas.free(left, top, mask.shape[1], mask.shape[0]) and 0 < top < canvas.height:
-            top += step
-        canvas.fill(px(x0, 0)[0], edge - bar_offset - 2 if north else edge + bar_offset,
-                    px(x1, 0)[0], edge - bar_offset if north else edge + bar_offset + 2, CAPTION_BAR)
-        canvas.stamp(mask, left, top, TEXT)
-
     # Legend
     swatch, ramp = 28, 100
     parts = [("box", swatch * 2), ("text", "M7 bands"), ("gap", 24), ("text", "0"), ("ramp", ramp),
@@ -534,6 +531,22 @@ def main():
             elif kind == "text":
                 canvas.stamp(mask, left + 8, legend_top + swatch - 28, TEXT, radius=1)
             left += width
+
+    # Group names that did not fit their macros, in the margin beside the group
+    for role, boxes in sorted(captions.items()):
+        x0 = min(box[0] for box in boxes)
+        x1 = max(box[2] for box in boxes)
+        north = die[3] - max(box[3] for box in boxes) < min(box[1] for box in boxes) - die[1]
+        mask = text_mask(role, 4)
+        left = min(max((px(x0, 0)[0] + px(x1, 0)[0] - mask.shape[1]) / 2, 4), canvas.width - mask.shape[1] - 4)
+        edge = px(0, die[3] if north else die[1])[1]
+        top = edge - label_offset - mask.shape[0] if north else edge + label_offset
+        step = -(mask.shape[0] + 8) if north else mask.shape[0] + 8
+        while not canvas.free(left, top, mask.shape[1], mask.shape[0]) and 0 < top < canvas.height:
+            top += step
+        canvas.fill(px(x0, 0)[0], edge - bar_offset - 2 if north else edge + bar_offset,
+                    px(x1, 0)[0], edge - bar_offset if north else edge + bar_offset + 2, CAPTION_BAR)
+        canvas.stamp(mask, left, top, TEXT)
 
     canvas.save(args.png_file)
     print(f"layout_summary: {args.png_file} ({canvas.width} x {canvas.height}), {len(macros)} macros, "
