@@ -98,18 +98,20 @@ include compact/compact.mk
 ci:
 	python3 scripts/ci_steps.py
 
-# Sign-off from a clean checkout: every revision to GDS (the three revisions by their own goals),
-# then for each the hand-off views, the sign-off command and the project's own checks on the final
-# layout. Each part runs even when one before it failed, and the summary lists them all. Only
-# SIGNOFF PASS of every revision with every own check passing exits 0; SIGNOFF OPEN (all failures pending),
-# PARTIAL, FAIL or a missing verdict exit 1, because none of them is signed off.
+# Sign-off from a clean checkout: every level to GDS (the revisions, the grade and the compact
+# derivative by their own goals), then for each the hand-off views, the sign-off command and the
+# project's own checks on the final layout. Each part runs even when one before it failed, and the
+# summary lists them all. Only SIGNOFF PASS of every level with every own check passing exits 0;
+# SIGNOFF OPEN (all failures pending), PARTIAL, FAIL or a missing verdict exit 1, because none of
+# them is signed off.
 ECO_GOAL ?= eco
 ECO2_GOAL ?= eco2
 ECO3_GOAL ?= eco3
 GRADE_GOAL ?= 1ghz
+COMPACT_GOAL ?= compact
 ECO_COUNT_GOAL ?= eco-count
 ECO_FLOORPLAN_GOAL ?= eco-check-floorplan
 .PHONY: signoff
-signoff: gds $(ECO_GOAL) $(ECO2_GOAL) $(ECO3_GOAL) $(GRADE_GOAL)
-	SIM=$(SIM) BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT_DIR) ECO_DIR=$(ECO_DIR) GRADE_DIR=$(GRADE_DIR) ECO_COUNT_GOAL=$(ECO_COUNT_GOAL) \
+signoff: gds $(ECO_GOAL) $(ECO2_GOAL) $(ECO3_GOAL) $(GRADE_GOAL) $(COMPACT_GOAL)
+	SIM=$(SIM) BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT_DIR) ECO_DIR=$(ECO_DIR) GRADE_DIR=$(GRADE_DIR) COMPACT_DIR=$(COMPACT_DIR) ECO_COUNT_GOAL=$(ECO_COUNT_GOAL) \
 	  ECO_FLOORPLAN_GOAL=$(ECO_FLOORPLAN_GOAL) CHECK_MAKE_OPTIONS="THREADS=$(THREADS)" scripts/signoff_all.sh

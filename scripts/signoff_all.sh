@@ -12,7 +12,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 # The release bars by default: every check runs and nothing may stand open.
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
-REVISIONS=${REVISIONS:-"base eco eco2 eco3 1ghz"}
+REVISIONS=${REVISIONS:-"base eco eco2 eco3 1ghz compact"}
 CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
@@ -44,6 +44,11 @@ LAYOUT[1ghz]=${GRADE_DIR:-$BUILD/1ghz}
 CONFIG[1ghz]=${GRADE_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_1ghz.toml}
 PARTS[1ghz]="$CHECKS 1ghz-equiv 1ghz-chain-load 1ghz-bridge-reset 1ghz-spare-list"
 FLOORPLAN_GOAL[1ghz]=1ghz-check-floorplan
+NAME[compact]=quartzsite_tpf_compact
+LAYOUT[compact]=${COMPACT_DIR:-$BUILD/compact}
+CONFIG[compact]=${COMPACT_SIGNOFF_CONFIG:-signoff/quartzsite_tpf_compact.toml}
+PARTS[compact]="$CHECKS compact-equiv compact-chain-load compact-spare-list"
+FLOORPLAN_GOAL[compact]=compact-check-floorplan
 # the functional revision's four-state check runs on its patched RTL
 declare -A XCHECK
 XCHECK[base]=tb/xcheck.f
@@ -51,13 +56,15 @@ XCHECK[eco]=tb/xcheck.f
 XCHECK[eco2]=${LAYOUT[eco2]}/src/tb/xcheck.f
 XCHECK[eco3]=${LAYOUT[eco3]}/src/tb/xcheck.f
 XCHECK[1ghz]=${LAYOUT[1ghz]}/src/tb/xcheck.f
+XCHECK[compact]=${LAYOUT[compact]}/src/tb/xcheck.f
 # the grade's bench, four-state check and skew run at its own period, with its own mode file
 declare -A PERIOD SKEW_MODE
-PERIOD[base]=1.176; PERIOD[eco]=1.176; PERIOD[eco2]=1.176; PERIOD[eco3]=1.176; PERIOD[1ghz]=1.000
+PERIOD[base]=1.176; PERIOD[eco]=1.176; PERIOD[eco2]=1.176; PERIOD[eco3]=1.176; PERIOD[1ghz]=1.000; PERIOD[compact]=1.176
 SKEW_MODE[base]=constraints/func.sdc; SKEW_MODE[eco]=constraints/func.sdc; SKEW_MODE[eco2]=constraints/func.sdc
 SKEW_MODE[eco3]=constraints/func.sdc; SKEW_MODE[1ghz]=1ghz/constraints/func.sdc
+SKEW_MODE[compact]=eco/constraints/func.sdc
 declare -A PORT_WINDOW
-PORT_WINDOW[base]=58.8; PORT_WINDOW[eco]=58.8; PORT_WINDOW[eco2]=58.8; PORT_WINDOW[eco3]=58.8; PORT_WINDOW[1ghz]=50
+PORT_WINDOW[base]=58.8; PORT_WINDOW[eco]=58.8; PORT_WINDOW[eco2]=58.8; PORT_WINDOW[eco3]=58.8; PORT_WINDOW[1ghz]=50; PORT_WINDOW[compact]=58.8
 
 # A whole run takes up to 20 GB, so it waits while another one is going on this machine.
 wait_for_other_runs() {
