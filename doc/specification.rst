@@ -13,7 +13,8 @@ The block is built flat in ASAP7 with about 45,000 standard cells and twelve
 SRAM macros. ``core_clk`` runs at 850 MHz (1.176 ns) at the SS corner (0.63 V,
 100 C). Because the design is flat, its own timing is its flat timing and no
 budget is split with a lower level. A second speed grade runs ``core_clk`` at
-1.000 ns (see 1 GHz speed grade).
+1.000 ns (see 1 GHz speed grade). A compact derivative puts the metal-only
+revision's function in a smaller outline (see Compact derivative).
 
 What is seen at the ports and registers, to the level a testbench needs, is in
 :doc:`interface`. What the chip must provide is in :doc:`integration`. How the
@@ -760,8 +761,8 @@ pins on M9. M7 carries no power straps, and grid vias through M7 stand only
 between the reserved bands. Static IR drop is analysed at the workload's power
 with each 256x64 and 128x64 macro at 3 mW and each 256x128 macro at 5 mW,
 fed at the bumps assumed in :doc:`integration`. The limit is 3% per rail
-(19 mV at 0.63 V). The 1 GHz speed grade scales the macro power with its
-clock.
+(21 mV of the 0.70 V supply at TT, where the sign-off command analyses it).
+The 1 GHz speed grade scales the macro power with its clock.
 
 Clocks and ports
 ----------------
@@ -1206,7 +1207,7 @@ groups are those named above. The other targets keep their values:
 
 * skew within 80 ps over every ``core_clk`` sink at every corner,
 * SLVT at most 32% of the cells,
-* static IR drop at most 3% per rail (19 mV at 0.63 V),
+* static IR drop at most 3% per rail (21 mV at TT, 0.70 V),
 * the first prefetch at most 8 cycles after its trigger
   (``FIGURE first_prefetch_cycles``),
 * one training record and one prefetch request a cycle, sustained
@@ -1518,6 +1519,416 @@ resets run of the grade uses such a phase.
 The testbench's reset lengths are counted in cycles of each clock and hold
 at 1.000 ns. The figures in Chain updates and Workload run were measured at
 1.176 ns and are not the grade's.
+
+Compact derivative
+------------------
+
+The chip carries 96 copies of the block, so a derivative in a smaller outline,
+``quartzsite_tpf_compact``, saves 0.462 mm2 of the chip's area. It is a fresh
+flat implementation at 850 MHz, built by ``make compact`` in
+``build/compact``, and not a change to an existing layout. Its RTL is release
+1.0's with the functional revision's patch and then the metal-only revision's
+patch applied, synthesized with ``core_clk`` at 1.176 ns, so it behaves as the
+metal-only revision. Its bench figures are taken with ``CTRL.TRIGGER_REPEAT``
+at its reset value of 0.
+
+Only the physical design changes. The outline, the macro rows, the pin
+coordinates, the places of the M7 bands, the grid's first straps, the taps,
+the spare grid and the placement density are derived again below for the
+smaller core. The sums are worked by hand from the kit's LEF and the
+derivative's first synthesis. The layout figures come from the floorplan
+study, which took three macro arrangements to global route
+(runs/compact_1.rst), and from the full layout of the chosen one
+(runs/compact_2.rst).
+
+Outline
+~~~~~~~
+
+The specification's limits for the derivative allow a die of at most 30,000
+um2, with a core between 1.58 and 1.62 times as wide as it is tall. We take
+the largest core at exactly 1.6 to 1 on the placement grid, with the long
+edges north and south and the base's margin of 2.16 um on every side. A site
+is 0.054 um wide and a row 0.27 um tall, and 8 sites (0.432 um) are exactly
+1.6 rows, so a core of n rows and 8n sites is exactly 1.6 to 1 and its die is
+(0.432 n + 4.32) by (0.27 n + 4.32) um. At 494 rows the die is 217.728 by
+137.700 um, or 29,981.1 um2. At 495 rows it would be 218.160 by 137.970 um, or
+30,099.5 um2, which is over the limit.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - Base
+     - Compact derivative
+   * - Rows, sites per row
+     - 533, 4,267
+     - 494, 3,952
+   * - Core (um)
+     - 230.418 x 143.910
+     - 213.408 x 133.380
+   * - Core area (um2)
+     - 33,159.5
+     - 28,464.4
+   * - Die (um)
+     - 234.738 x 148.230
+     - 217.728 x 137.700
+   * - Die area (um2)
+     - 34,795.2
+     - 29,981.1
+   * - Cells with scan, first synthesis (um2)
+     - 6,860
+     - 7,361.6
+   * - Starting utilization
+     - 52.0%
+     - 62.4%
+
+The die is 4,814 um2 (13.8%) smaller than the base's, which makes 0.462 mm2
+over the 96 copies. The outline is fixed from the start, because the RTL is
+already frozen and a larger die would miss the limit. Congestion is cured by
+the macro arrangement, the pin channels and the placement density, never by a
+larger outline.
+
+Macros stand on a grid of 2.16 um in y, where the rows (0.27 um) and the M4
+tracks (0.048 um) meet, so that their M4 pins lie on tracks. The base chose
+533 rows, a count of 8k + 5, to bring its north macros within 0.4 um of the
+north edge. The derivative takes the largest outline instead. Its index ways
+(42 um) stand at the highest place on the grid, 42 steps or 90.72 um above the
+core's south edge, which leaves 133.380 - 90.72 - 42 = 0.66 um between them
+and the north edge.
+
+The first synthesis of the patched RTL at 1.176 ns gave 40,572 cells with
+10,767 flip-flops and 656 clock gates, and 6,575.6 um2 of standard cells
+before the scan swap (runs/compact_2.rst). The scan flip-flop is 0.073 um2
+larger than the plain one, so the cells come to 6,575.6 + 10,767 x 0.073 =
+7,361.6 um2 with scan. With the macros' 10,393.2 um2 (see Sizes and margins)
+the starting utilization is (7,361.6 + 10,393.2) / 28,464.4 = 62.4%. The plan
+had estimated 62% from 7,230 um2 of cells. The outline does not move with the
+netlist, so the utilization follows it. After placement, with the taps, the
+spare cells and the buffers of repair, it is 64.3% (runs/compact_2.rst).
+
+The macros and their halos of 1.08 um cover 11,727.8 um2 of the core, which
+leaves 16,736.6 um2 free. The cells with scan take 44% of it, where in the
+base they take 32% (6,860 of 21,438.8 um2). The logic therefore sits denser
+around the same macros, and the west-to-east wiring in M4 to M6 is the
+derivative's main risk.
+
+Macro rows
+~~~~~~~~~~
+
+The base's rows do not fit. Its north row holds the stream table pair (2 x
+8.36 + 12 = 28.72 um) and two index pairs (2 x 16.72 + 12 = 45.44 um each)
+with two back gaps of 1.08 um, 121.76 um in all, and its two history pairs
+need 2 x 45.44 + 1.08 = 91.96 um. Side by side, with one back gap between
+them, they need 214.80 um, more than the 213.408 um core. Nor can a north
+macro stand above a history bank, because 42 + 84 um and two halos of 1.08 um
+leave 133.380 - 128.16 = 5.22 um of the core's height.
+
+We arrange the macros again from the data flow. The index ways serve the front
+end's lookups and stay in the north row, at the west end near the training
+pins. The history banks feed the replay contexts and stay in the south-east.
+The chain ways stand against the west end of the history banks as in the base,
+because the chain loop (chain read, next-stream selection, next chain address)
+runs in the replay engine over the history banks. The stream table leaves the
+north row for the south-west corner, where it is still next to the front end
+and the west pins. Facing pairs share a pin channel of 12 um, neighbouring
+pairs stand a back gap of 1.08 um apart, and every macro has a halo of 1.08
+um, all as in the base.
+
+.. list-table:: Macro places (die coordinates)
+   :header-rows: 1
+   :widths: 16 8 14 26 18 18
+
+   * - Macros
+     - Count
+     - Size (um)
+     - Row
+     - x (um)
+     - y (um)
+   * - Index ways
+     - 4
+     - 16.72 x 42.0
+     - north, two pairs from the west edge
+     - 2.16 to 94.16
+     - 92.88 to 134.88
+   * - Stream table
+     - 2
+     - 8.36 x 33.6
+     - south, one pair in the west corner
+     - 2.16 to 30.93
+     - 2.16 to 35.76
+   * - Chain ways
+     - 2
+     - 16.72 x 42.0
+     - south, one pair
+     - 77.00 to 122.45
+     - 2.16 to 44.16
+   * - History banks
+     - 4
+     - 16.72 x 84.0
+     - south, two pairs to the east edge
+     - 123.55 to 215.55
+     - 2.16 to 86.16
+
+The north row, the south row's west part and its east part are 91.96, 28.72
+and 45.44 + 1.08 + 91.96 = 138.48 um wide, and placing the macros on sites
+adds a few hundredths of a micron. The south edge between the stream table and
+the chain ways (x 30.93 to 77.00 um) carries no macro and takes the request
+pins. In the sketch below one character is 3 um wide and 10.5 um tall, with I
+for an index way, S for the stream table, C for a chain way and H for a
+history bank. The letters n, w and p mark the north pins, the west pins and
+the request pins.
+
+::
+
+                                     nnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnnn
+    .IIIII....IIIIIIIIIIII....IIIII..........................................
+    .IIIII....IIIIIIIIIIII....IIIII..........................................
+    .IIIII....IIIIIIIIIIII....IIIII..........................................
+    .IIIII....IIIIIIIIIIII....IIIII..........................................
+  w .........................................................................
+  w .........................................HHHHHH....HHHHH.HHHHH....HHHHHH.
+  w .........................................HHHHHH....HHHHH.HHHHH....HHHHHH.
+  w .........................................HHHHHH....HHHHH.HHHHH....HHHHHH.
+  w .........................................HHHHHH....HHHHH.HHHHH....HHHHHH.
+    ..........................CCCCC....CCCCCCHHHHHH....HHHHH.HHHHH....HHHHHH.
+    .SSS....SS................CCCCC....CCCCCCHHHHHH....HHHHH.HHHHH....HHHHHH.
+    .SSS....SS................CCCCC....CCCCCCHHHHHH....HHHHH.HHHHH....HHHHHH.
+    .SSS....SS................CCCCC....CCCCCCHHHHHH....HHHHH.HHHHH....HHHHHH.
+                     pp
+
+The logic band is the core's height between the halos of the macros above and
+below. It changes along the core as follows.
+
+.. list-table:: Logic band (die coordinates)
+   :header-rows: 1
+   :widths: 22 26 26 14
+
+   * - x (um)
+     - Lower limit
+     - Upper limit
+     - Band (um)
+   * - 2 to 31
+     - stream table's halo, 36.84
+     - index ways' halo, 91.80
+     - 54.96
+   * - 31 to 77
+     - core edge, 2.16
+     - index ways' halo, 91.80
+     - 89.64
+   * - 77 to 94
+     - chain ways' halo, 45.24
+     - index ways' halo, 91.80
+     - 46.56
+   * - 94 to 123.6 (the step)
+     - chain ways' halo, 45.24
+     - core edge, 135.54
+     - 90.30
+   * - 123.6 to 215.6
+     - history banks' halo, 87.24
+     - core edge, 135.54
+     - 48.30
+
+The band under the index ways and the band over the history banks meet in the
+step between the index ways' east end (94.16 um) and the history banks' west
+end (123.55 um). The step is 29.40 um wide and free from 43.08 um above the
+core's south edge, over the chain ways, up to the north edge, so it takes in
+the whole 46.56 um of the west band and the whole 48.30 um of the east band.
+The design review (section Compact derivative, finding 3) asked for a
+full-height column of at least about 16 um there. This step is not full
+height, because the chain ways stand under it. It is 29.4 um wide, though, and
+it spans both bands completely, which is what the review's failing case
+lacked, since there the two bands overlapped by only 4.6 um. The floorplan
+check holds the narrowest band to at least 45 um, the step to at least 16 um
+wide, and its overlap with each band to at least 45 um.
+
+The pin channels stay 12 um wide, and placement keeps them below 60% density,
+as in the base, for the hold buffers on the SRAM inputs.
+
+Floorplan study
+~~~~~~~~~~~~~~~
+
+We took three arrangements to global route before the full layout, each with
+scan, clock gates, the clock tree, 5% OCV and 35 ps of setup uncertainty
+(runs/compact_1.rst). They differ in the macro rows and in the pin ranges that
+follow from them, and the third also in its pin channels.
+
+.. list-table:: Arrangements at global route
+   :header-rows: 1
+   :widths: 32 16 12 14 13 13
+
+   * - Arrangement
+     - Overflow (tracks, gcell edges)
+     - Wire length
+     - M4 and M6 use
+     - Setup at SS
+     - Hold at FF
+   * - Chain ways under the index ways, full-height step of 29.4 um
+     - 20, 14 (M2 8, M4 6, M6 6)
+     - 600.8 mm
+     - 35.7%, 31.1%
+     - +49.8 ps
+     - +10.1 ps
+   * - Chain ways beside the history banks (chosen)
+     - 0
+     - 556.8 mm
+     - 31.9%, 25.0%
+     - +10.9 ps
+     - +10.1 ps
+   * - Pin channels of 8.5 um, stream table back in the north row, chain ways
+       in the south-west corner, step of 16.9 um
+     - 1 (M6)
+     - 571.1 mm
+     - 33.8%, 30.7%
+     - +21.0 ps
+     - +10.4 ps
+
+The base's layout at the same stage has 544.8 mm of wire, 26.0% of M4 and
+21.7% of M6, and no overflow. Both other arrangements move the chain ways away
+from the replay engine. Under the index ways they leave a full-height step,
+but the chain loop then runs across it to the replay engine, the wire grows by
+44 mm, and the route overflows at the west end of the history banks. With
+narrower channels and the chain ways in the corner the route is cleaner, but
+one edge still overflows on M6.
+
+We chose the chain ways beside the history banks. The chain loop stays short,
+the band between the stream table and the chain ways is nearly full height,
+and the west-to-east traffic has the whole height of both bands at the step.
+It is the only one of the three that routes without overflow, and it has the
+least wire. Its setup slack at global route is the smallest of the three,
++10.9 ps, but it is met.
+
+Pins
+~~~~
+
+The pin sides are the floorplan revision's. Training and feedback come in on
+the west edge, the request port is on the west half of the south edge, and
+AHB-Lite, the clocks, the resets and scan are on the north edge. The east edge
+has no pins.
+
+.. list-table:: Pins (die coordinates)
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Ports
+     - Edge
+     - Layer
+     - Range
+   * - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit`` (52)
+     - south
+     - M5
+     - x 51.516 to 56.412 um, every second track
+   * - ``train_*``, ``fb_*`` (115)
+     - west
+     - M4
+     - y 38.16 to 90.16 um
+   * - ``ahb_*``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (122)
+     - north
+     - M5
+     - x 98.16 to 213.16 um
+   * - ``core_clk``
+     - north
+     - M5
+     - x 108.88 um, the track nearest the middle (108.864 um)
+
+The request pins stand in bit order from west to east (``pf_valid``,
+``pf_data[0]`` to ``pf_data[49]``, then ``pf_credit``), 0.096 um apart, and
+take 51 x 0.096 = 4.896 um. They are centred in the free stretch of the south
+edge between the stream table's halo and the chain ways' halo, less 2 um on
+each side (x 34.01 to 73.92 um), far inside the die's west half. The west pins
+lie 36 to 88 um above the core's south edge, between the stream table's halo
+(36.84 um) and the index ways' halo (91.80 um), so they face the band that
+holds the front end. The north pins lie 96 to 211 um from the core's west
+edge, east of the index ways' halo (95.24 um).
+
+The port budgets are the floorplan revision's: 0.612 ns on the training
+inputs, 0.530 ns on feedback and ``pf_credit``, 0.647 ns on the request
+outputs, 0.470 ns on ``train_ready``, 1.0 ns each way on AHB-Lite, 0.530 and
+0.470 ns on ``scan_in`` and ``scan_out`` in the functional mode, and 3.0 ns on
+every port in the shift mode. The floorplan revision routes its request
+outputs about 240 um from port registers that the base placed in the east. In
+the derivative the request pins are on the south edge from the start, so
+placement puts the port registers beside them and no corridor is kept for that
+route. The request outputs leave 1.176 - 0.647 - 0.035 = 0.494 ns inside the
+block, for the registers' clock to output and the wire to the pins.
+
+M7 bands, power grid and taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 bands keep their pitch, 64 tracks of 0.064 um (4.096 um) in every 192
+(12.288 um), counted from the die origin over the full height. The die is
+217.728 / 12.288 = 17.7 periods wide, so 18 whole bands stand at x = 0, 12.288
+um and so on up to 208.896 um, the last one ending at 212.992 um. They cover
+18 x 4.096 / 217.728 = 33.9% of the die's width.
+
+The power grid keeps the base's layers, widths and pitches, and its straps are
+laid out from the core's edges, so the first straps stand at the base's
+offsets. M5 and M9 start 0.5 and 0 um from the core's west edge, and M6 and M8
+start 3.0 and 2.244 um from its south edge. The first M9 pair therefore starts
+at the core's west edge as in the base, beside the stream table, which now
+stands in the south-west corner. The via stacks through M7 stand on a 1.024 um
+pitch from the die origin and at least 0.2 um clear of a band, so they follow
+the bands. On the derivative's grid 5,258 grid vias stand on M7 and none of
+them in a band (runs/compact_2.rst).
+
+Taps stand every 25 um in each row, as in the base, with the rows cut around
+every macro by its halo. The derivative's floorplan has 809 taps and 3,478 end
+caps (runs/compact_2.rst).
+
+Spare cells and placement density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare rule is the base's (see Spare cells). On a grid of pitch 20 x
+sqrt(2) = 28.28 um the 213.408 x 133.380 um core takes ceil(213.408 / 28.28) =
+8 columns and ceil(133.380 / 28.28) = 5 rows. The 40 points, spread evenly,
+stand 26.68 um apart both ways, because the core's 1.6 to 1 equals 8 to 5.
+Eleven of them have no free run within 20 um, three over the index ways and
+their channels and eight over the chain ways, the history banks and their
+channels. That leaves 29 groups of 14 cells, 406 cells or 0.88% of the
+layout's 46,314, against 39 groups in the base (runs/compact_2.rst). Every
+register outside the pin channels lies within 18.5 um of a spare flop. The
+569 registers in the channels lie up to 84.6 um from one, against 38.8 um in
+the base, because the history banks' channels run 84 um from the south edge
+to their only open end. This is a known limit of the derivative.
+
+The global placer's target density stays at 0.60, as in the base. The cells
+take 44% of the free core, and with the taps the placer finds them at 48.1%
+of the area that it may fill before the scan stitch and 49.9% after it
+(runs/compact_2.rst), which leaves room below the target.
+
+IR drop
+~~~~~~~
+
+The smaller block has fewer bump sites above it. With each rail's bumps on a
+50 um array with 16 um pads, as :doc:`integration` assumes, 12 pads of each
+rail fall over the die instead of the base's 15. The design review estimated
+the drop at about 2.55%, against the base's 2.04% on VDD (runs/release_2.rst)
+and the limit of 3% per rail, at the same SRAM power (3 mW for each 256x64 and
+128x64 macro, 5 mW for each 256x128). The full layout drops 2.70% on VDD and
+1.62% on VSS (runs/compact_2.rst), worst at the stream table in the south-west
+corner, which the nearest pads of the assumed array leave farthest.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The function and the registers, with their reset values, are the metal-only
+revision's. The clocks, modes, corners, uncertainty and 5% OCV are those of
+the 850 MHz levels, and so are the twelve macros and their orientation, the
+signal layers M1 to M7 with a third of the M7 tracks reserved, the grid's
+layers, the SRAM power for IR analysis and the spare rule. The port budgets
+and pin sides are the floorplan revision's. The other targets keep their
+values:
+
+* skew within 80 ps over every ``core_clk`` sink at every corner,
+* SLVT at most 32% of the cells,
+* static IR drop at most 3% per rail (21 mV at TT, 0.70 V),
+* the first prefetch at most 8 cycles after its trigger
+  (``FIGURE first_prefetch_cycles``),
+* one training record and one prefetch request a cycle, sustained
+  (``FIGURE train_rate`` and ``FIGURE prefetch_rate``, both 1.0),
+* no request for a trigger line over the workload
+  (``FIGURE trigger_line_requests``, 0).
 
 Parameters
 ----------

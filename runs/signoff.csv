@@ -47,6 +47,31 @@ quartzsite_tpf_1ghz,setup_slack_ns,0.031369
 quartzsite_tpf_1ghz,synth_cells,41003
 quartzsite_tpf_1ghz,timed_endpoints,46738
 quartzsite_tpf_1ghz,wire_length_um,484992
+quartzsite_tpf_compact,bench_chain_drops,0
+quartzsite_tpf_compact,bench_chain_learns,126
+quartzsite_tpf_compact,bench_filter_drops,7
+quartzsite_tpf_compact,bench_first_prefetch_cycles,7
+quartzsite_tpf_compact,bench_hist_drops,0
+quartzsite_tpf_compact,bench_hops,114
+quartzsite_tpf_compact,bench_insert_drops,2
+quartzsite_tpf_compact,bench_lookup_drops,159
+quartzsite_tpf_compact,bench_prefetch_rate,1
+quartzsite_tpf_compact,bench_train_rate,1
+quartzsite_tpf_compact,bench_trigger_line_requests,0
+quartzsite_tpf_compact,cell_area_um2,7922.7
+quartzsite_tpf_compact,core_area_um2,28464.4
+quartzsite_tpf_compact,core_aspect_ratio,1.6
+quartzsite_tpf_compact,die_area_um2,29981.1
+quartzsite_tpf_compact,excepted_endpoints,2572
+quartzsite_tpf_compact,exceptions,10
+quartzsite_tpf_compact,hold_slack_ns,0.01012
+quartzsite_tpf_compact,max_delays_ns,3.676
+quartzsite_tpf_compact,period_ns,1.176
+quartzsite_tpf_compact,power_mw,85.5802
+quartzsite_tpf_compact,setup_slack_ns,0.065055
+quartzsite_tpf_compact,synth_cells,40560
+quartzsite_tpf_compact,timed_endpoints,46738
+quartzsite_tpf_compact,wire_length_um,452708
 quartzsite_tpf_eco,bench_chain_drops,0
 quartzsite_tpf_eco,bench_chain_learns,126
 quartzsite_tpf_eco,bench_filter_drops,4

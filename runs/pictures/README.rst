@@ -9,3 +9,6 @@ with fill, decap and tap cells left out. Routed wires are not drawn.
 compact_study_*.png are the three macro arrangements of the compact derivative's floorplan study at
 placement (runs/compact_1.rst, layouts of commit 3c71953), drawn by the same script from each
 study's 3_place.def.
+
+compact_final.png is the compact derivative's final layout (runs/compact_2.rst, layout of commit
+3c71953), drawn by the same script with its spare groups outlined (none used).
