@@ -29,3 +29,8 @@ set north_pin_high 211.0
 
 # The request pins stand on the south edge from the start, so no corridor is kept for them.
 set corridor_width 0
+
+# Spare groups also stand in the pin channels, on each channel's centre line wherever no group
+# reaches: the history banks' channels run 84 um from the south edge to their only open end, so
+# the grid alone leaves their registers up to 85 um from a group.
+set spare_channel_groups 1

@@ -14,13 +14,15 @@ set spare_grid_pitch [expr {$spare_reach * sqrt(2.0)}]
 set spare_columns [expr {int(ceil([$core dx] / double([dbu $spare_grid_pitch])))}]
 set spare_rows [expr {int(ceil([$core dy] / double([dbu $spare_grid_pitch])))}]
 
-# Occupied stretches of each row, by row origin y: taps and pin channels
+# Occupied stretches of each row, by row origin y: taps and pin channels. The taps alone are
+# kept too, for groups inside the channels.
 set occupied [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { continue }
   set box [$inst getBBox]
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set taps_only $occupied
 set row_list {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -34,12 +36,13 @@ foreach row [$block getRows] {
 }
 
 # Leftmost site-aligned start within a row at or after x, clear of every occupied stretch
-proc free_start {row x width} {
+proc free_start {row x width {taken occupied}} {
+  upvar #0 $taken stretches_by_row
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set origin [$box xMin]
   set x [expr {$origin + max(0, ($x - $origin + $site - 1) / $site) * $site}]
-  set stretches [lsort -integer -index 0 [expr {[dict exists $::occupied [$box yMin]] ? [dict get $::occupied [$box yMin]] : {}}]]
+  set stretches [lsort -integer -index 0 [expr {[dict exists $stretches_by_row [$box yMin]] ? [dict get $stretches_by_row [$box yMin]] : {}}]]
   foreach stretch $stretches {
     lassign $stretch s0 s1
     if {$x + $width <= $s0 || $x >= $s1} { continue }
@@ -103,6 +106,7 @@ proc nearest_run {x y limit} {
 proc place_group {prefix row start} {
   set box [$row getBBox]
   dict lappend ::occupied [$box yMin] [list $start [expr {$start + $::group_width}]]
+  dict lappend ::taps_only [$box yMin] [list $start [expr {$start + $::group_width}]]
   set tie_net [odb::dbNet_create $::block ${prefix}_low]
   set x_cell $start
   foreach {kind master_name} $::spare_group {
@@ -149,8 +153,7 @@ for {set column 0} {$column < $spare_columns} {incr column} {
     place_group [format "spare_%02d_%d" $column $grid_row] [lindex $run 0] [lindex $run 1]
   }
 }
-# Reach: every register's distance to its nearest group, outside and inside the pin channels,
-# which take no group
+
 proc nearest_group {x y} {
   set best -1
   foreach location $::spare_locations {
@@ -160,6 +163,45 @@ proc nearest_group {x y} {
   }
   return $best
 }
+
+# Groups inside the pin channels, where the level's settings ask for them: at points on each
+# channel's centre line, one grid pitch apart, that no group reaches yet. Each takes the run of
+# the channel's rows nearest its point, clear of the taps, and leaves the rest of the channel to
+# the hold buffers.
+set channel_groups 0
+if {[info exists spare_channel_groups] && $spare_channel_groups} {
+  foreach channel $channel_boxes {
+    lassign $channel x0 y0 x1 y1
+    set points [expr {max(1, int(ceil(double($y1 - $y0) / [dbu $spare_grid_pitch])))}]
+    for {set point 0} {$point < $points} {incr point} {
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {$y0 + round(($point + 0.5) * ($y1 - $y0) / $points)}]
+      set nearest [nearest_group $x $y]
+      if {$nearest >= 0 && $nearest <= [dbu $spare_reach]} { continue }
+      set best {}
+      foreach row $row_list {
+        set box [$row getBBox]
+        if {[$box xMin] < $x0 || [$box xMax] > $x1} { continue }
+        set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$dy > [dbu $spare_reach] || ($best ne {} && $dy >= [lindex $best 2])} { continue }
+        set start [free_start $row [expr {$x - $group_width / 2}] $group_width taps_only]
+        if {$start eq ""} { set start [free_start $row [$box xMin] $group_width taps_only] }
+        if {$start eq ""} { continue }
+        set best [list $row $start $dy]
+      }
+      if {$best eq {}} {
+        puts [format "spare channel point (%.1f, %.1f): no free run within %.1f um" \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $spare_reach]
+        continue
+      }
+      place_group [format "spare_ch%d_%d" [lsearch -exact $channel_boxes $channel] $point] [lindex $best 0] [lindex $best 1]
+      incr channel_groups
+    }
+  }
+  puts "spare groups in the pin channels: $channel_groups"
+}
+
+# Reach: every register's distance to its nearest group, outside and inside the pin channels
 proc in_channel {x y} {
   foreach channel $::channel_boxes {
     lassign $channel x0 y0 x1 y1

@@ -58,20 +58,20 @@ quartzsite_tpf_compact,bench_lookup_drops,159
 quartzsite_tpf_compact,bench_prefetch_rate,1
 quartzsite_tpf_compact,bench_train_rate,1
 quartzsite_tpf_compact,bench_trigger_line_requests,0
-quartzsite_tpf_compact,cell_area_um2,7922.7
+quartzsite_tpf_compact,cell_area_um2,8019.19
 quartzsite_tpf_compact,core_area_um2,28464.4
 quartzsite_tpf_compact,core_aspect_ratio,1.6
 quartzsite_tpf_compact,die_area_um2,29981.1
 quartzsite_tpf_compact,excepted_endpoints,2572
 quartzsite_tpf_compact,exceptions,10
-quartzsite_tpf_compact,hold_slack_ns,0.01012
+quartzsite_tpf_compact,hold_slack_ns,0.008989
 quartzsite_tpf_compact,max_delays_ns,3.676
 quartzsite_tpf_compact,period_ns,1.176
-quartzsite_tpf_compact,power_mw,85.5802
-quartzsite_tpf_compact,setup_slack_ns,0.065055
+quartzsite_tpf_compact,power_mw,85.6127
+quartzsite_tpf_compact,setup_slack_ns,0.081287
 quartzsite_tpf_compact,synth_cells,40560
 quartzsite_tpf_compact,timed_endpoints,46738
-quartzsite_tpf_compact,wire_length_um,452708
+quartzsite_tpf_compact,wire_length_um,463051
 quartzsite_tpf_eco,bench_chain_drops,0
 quartzsite_tpf_eco,bench_chain_learns,126
 quartzsite_tpf_eco,bench_filter_drops,4

@@ -10,7 +10,7 @@ import sys
 
 from layout_def import ORIENTATIONS, read_lef_masters, read_settings
 
-SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_NAME = re.compile(r"^spare_(ch\d+|\d+)_(\d+)_(\w+)$")
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILL|DECAP)")
 CLOCK_REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -392,6 +392,8 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="port whose ungated net clocks the spare flops")
     parser.add_argument("--csv", help="list of every spare cell")
     parser.add_argument("--summary", help="summary, also printed")
+    parser.add_argument("--channel-groups", action="store_true",
+                        help="the level places groups in its pin channels (spare_chN_P), so those may lie there")
     expect = parser.add_mutually_exclusive_group()
     expect.add_argument("--expect-unused", action="store_true", help="fail if any spare is used")
     expect.add_argument("--expect-used", metavar="LIST",
@@ -461,7 +463,8 @@ def main():
     for name in in_halo:
         failures.append(f"{name} lies in a macro halo")
     for name in in_channel:
-        failures.append(f"{name} lies in a pin channel")
+        if not (args.channel_groups and name.startswith("spare_ch")):
+            failures.append(f"{name} lies in a pin channel")
 
     # reach from every other register to the nearest flop and the nearest group's gates
     flops = {}
