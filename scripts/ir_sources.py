@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
     parser.add_argument("--points", type=int, default=3, help="points along each strap under a pad")
+    parser.add_argument("--shift", type=float, nargs=2, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="moves both arrays from their place at the block's centre, um")
     args = parser.parse_args()
 
     rails = ("VDD", "VSS")
@@ -95,9 +97,10 @@ def main():
     # lies midway between a VDD and a VSS bump, so both rails get the same number of pads.
     centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
     quarter = args.pitch / 4
+    dx, dy = args.shift
     origins = {
-        "VDD": (centre[0] - quarter, centre[1] - quarter),
-        "VSS": (centre[0] + quarter, centre[1] + quarter),
+        "VDD": (centre[0] - quarter + dx, centre[1] - quarter + dy),
+        "VSS": (centre[0] + quarter + dx, centre[1] + quarter + dy),
     }
 
     half = args.pad / 2
@@ -140,6 +143,8 @@ def main():
                      f"# The chip's bump map is assumed, as the integration notes state: each rail's bumps on a\n"
                      f"# {args.pitch:g} um array with {args.pad:g} um pads over the block, VSS {args.pitch / 2:g} um off VDD in x and\n"
                      f"# in y. Each pad feeds {args.points} points on every {args.layer} strap of its rail under it.\n")
+        if args.shift != (0.0, 0.0):
+            output.write(f"# Both arrays are moved by {dx:g} um in x and {dy:g} um in y from their place at the block's centre.\n")
         output.write("[power]\n")
         for rail in rails:
             points = ",\n".join(f'  ["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in sources[rail])
