@@ -479,3 +479,150 @@ after 7), the crossing bounds and every scaled budget held.
        spares, as in the base (36.7 um). Outside the channels the grade's
        reach is 17.3 um.
      - ``make 1ghz-spare-list``
+
+Review of the compact derivative
+--------------------------------
+
+The plan's section on the compact derivative and its draft limits were
+reviewed before the limits were locked. Three findings changed the plan or the
+limits and one was answered without a change. They are kept here with the run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The outline was to follow from 62% utilization and be fixed at the
+       first floorplan that closes. At 7,230 um2 of cells the die is
+       29,942 um2, so 7,300 um2 at 62% already misses 30,000 um2, and a larger
+       outline, the only cure the plan left for overflow, misses it too.
+     - high
+     - The outline is the largest 1.6 to 1 rectangle on the placement grid
+       within 30,000 um2, fixed from the start, and utilization follows the
+       netlist. Congestion is cured by the arrangement, the channels and the
+       density.
+     - sign-off's goals check (die 29,981.1 um2, runs/compact_2.rst); the
+       floorplan check's utilization at the scan swap (62.8%)
+   * - P2
+     - The draft limits held the die area alone, which a 200 by 150 um die or
+       one with its long edges east and west would pass.
+     - medium
+     - The limits hold the core's width over its height between 1.58 and
+       1.62.
+     - sign-off's goals check (1.6000); ``make compact-check-floorplan``
+   * - P3
+     - Narrower pin channels alone fit the rows, but the band under the index
+       ways (y 43 to 90 um) and the band over the history banks (y 85 to
+       133 um) then overlap by 4.6 um, and the base's band check, which looks
+       only where macros overlap in x, would report 48.7 um.
+     - medium
+     - The band steps through a column of at least about 16 um, and the
+       floorplan check measures the overlap at the step. The derivative's
+       step stands over the chain ways rather than over the full height: it
+       is 29.4 um wide and shares the whole 46.56 and 48.30 um of the two
+       bands. The full-height arrangement of the plan overflowed at global
+       route.
+     - the floorplan script and ``make compact-check-floorplan`` (step width
+       and both overlaps); the three arrangements at global route
+       (runs/compact_1.rst)
+   * - P4
+     - ``cells = 96000`` with the sign-off command's size ratio of 1.5 allows
+       144,000 synthesized cells against about 48,000 planned.
+     - medium
+     - No change. The ceiling is the base's and the grade's, and guards
+       against a runaway synthesis only; the size against the plan is held
+       by the README's table.
+     - sign-off's size check; 47,105 placed cells in the README
+
+The plan's review also estimated about 2.55% of IR drop from 12 bump pads a
+rail instead of 15, about 28 spare groups and hold buffers that fit channels
+down to about 6.3 um.
+
+The specification's section on the derivative was then reviewed against the
+requirements by a reviewer with no part in it, who worked the macro rows
+against the core, the logic band's west-to-east demand against the tracks
+left with a third of M7 reserved, the request and training paths, the hold
+buffers in the pin channels, the IR drop with fewer bump sites and the spare
+grid, and checked each case on the derivative's final layout. The outline,
+area, utilization and band sums recomputed, the macros lie on both grids with
+their M4 pins on tracks, and the cut under the index ways holds about 1,400
+horizontal M4 and M6 tracks against about 430 crossing nets by hand (719 in
+the routed layout, with no overflow at global route). A 256x128 bank has 138
+input pins, so five hold buffers an input fill 16% of what the channel's
+density limit allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The section stated the IR limit as 19 mV at 0.63 V, where the drop is
+       analysed at TT (0.70 V), and the derivative's 18.9 mV on VDD then left
+       no margin by its own figure. The drop peaks at the stream table in
+       the south-west corner, 27.8 um from the nearest VDD pad, and the 12
+       pads of each rail hold only at the assumed phase of the bump array:
+       for about a quarter of the phases in y only two rows, 8 pads, fall on
+       the 137.7 um die.
+     - high
+     - The limit reads 21 mV at TT (3% of 0.70 V) in every section. The drop
+       was measured with the bump arrays moved over their phases: it stays
+       within 3% wherever a VDD bump stands within 36 um of the west edge or
+       26 um of the south edge near the south-west corner, and reaches 3.31%
+       elsewhere, in about 5% of the phases. The integration notes state that
+       placement. The layout was not changed, and the base shows the same
+       sensitivity at its own corner (3.21%).
+     - sign-off's ir check at the assumed phase (2.70%, runs/compact_2.rst),
+       and at ten other phases (runs/compact_3.rst)
+   * - 2
+     - The section said that placement puts the request port registers beside
+       their pins. ``pf_valid`` and ``pf_data[0]`` to ``pf_data[9]`` stand 75
+       to 86 um from them, and a training register of the PC hash 208 um from
+       its pin.
+     - medium
+     - The text says where they stand. Both budgets hold with margin
+       (+203.3 and +151.9 ps at SS), so no register is fixed near its pin.
+     - sign-off's slack check: request outputs and training inputs at SS and
+       FF (runs/compact_2.rst)
+   * - 3
+     - 569 registers stood in the six pin channels, 312 of them more than
+       20 um from a spare flop, the worst 84.6 um, at the foot of a history
+       channel, on the request path.
+     - medium
+     - The derivative places groups inside its channels where no group
+       reaches, seven of them. Every register inside the channels now lies
+       within 23.7 um of a spare flop, and outside them within 18.5 um.
+     - ``make compact-spare-list`` (runs/compact_2.rst)
+   * - 4
+     - The section cited a review finding and an IR estimate that no project
+       document recorded.
+     - medium
+     - This section records them, and the specification cites finding P3.
+     - text
+   * - 5
+     - The section cited run records that did not exist yet.
+     - low
+     - runs/compact_1.rst and runs/compact_2.rst hold the figures cited.
+     - text
+   * - 6
+     - The study table's setup column set a figure before repair beside one
+       after it.
+     - low
+     - The text says that the chosen arrangement needed no repair at global
+       route and that the first started at -44.6 ps.
+     - runs/compact_1.rst
+   * - 7
+     - The pin text mixed core and die coordinates.
+     - low
+     - All in die coordinates.
+     - ``make compact-check-floorplan`` (pin sides)

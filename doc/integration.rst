@@ -30,7 +30,10 @@ cells, so 1.2 shares no base layer with them):
 
 All four are the cell ``quartzsite_tpf`` in every view, so any of them drops
 into the same instance. A fifth level, the 1 GHz speed grade
-``quartzsite_tpf_1ghz``, is described in its own section below. The three
+``quartzsite_tpf_1ghz``, is described in its own section below. A sixth, the
+compact derivative ``quartzsite_tpf_compact``, has the metal-only revision's
+function in a die 14% smaller and needs a top-level floorplan of its own
+(section Compact derivative). The three
 revisions fit the same top-level floorplan,
 and the functional and metal-only revisions send fewer requests on padded
 trigger words (the latter while its bit is 0), which the L2 sees only as
@@ -42,12 +45,12 @@ to meet :doc:`specification`. Port behaviour is in :doc:`interface`.
 Hand-off views
 --------------
 
-``make views`` writes the views of the base to ``build/views/base``, those
-of the floorplan revision to ``build/views/eco``, those of the functional
-revision to ``build/views/eco2`` and those of the metal-only revision to
-``build/views/eco3``. Files carry the level's name (``quartzsite_tpf``,
-``quartzsite_tpf_eco``, ``quartzsite_tpf_eco2`` or ``quartzsite_tpf_eco3``),
-and each level's spare list (``NAME_spares.csv`` and ``NAME_spares.txt``)
+``make views`` writes the views of each level to a folder of its own:
+``build/views/base``, ``eco``, ``eco2``, ``eco3``, ``1ghz`` and ``compact``
+for the base, the floorplan, functional and metal-only revisions, the 1 GHz
+grade and the compact derivative. Files carry the level's name
+(``quartzsite_tpf``, ``quartzsite_tpf_eco`` and so on to
+``quartzsite_tpf_compact``), and each level's spare list (``NAME_spares.csv`` and ``NAME_spares.txt``)
 says where its spares stand and which it uses.
 
 .. list-table::
@@ -511,6 +514,319 @@ whole sign-off runs of runs/signoff_3.rst and runs/signoff_4.rst:
 The IR analysis of the grade counts each 256x64 and 128x64 macro at 3.53 mW
 and each 256x128 at 5.88 mW, the 850 MHz figures scaled by 1000/850, with the
 same bump assumption as above.
+
+Compact derivative
+------------------
+
+``quartzsite_tpf_compact`` is the block in a smaller outline. It saves 4,814
+um2 a copy, or 0.462 mm2 over the chip's 96 copies. It is laid out afresh at
+``core_clk`` 1.176 ns (``make compact``), not derived from another level's
+layout, and behaves as the metal-only revision with ``CTRL.TRIGGER_REPEAT``
+at its reset value. It keeps the floorplan revision's pin sides and port
+budgets, the twelve macros, the pitch of the M7 bands and the grid's layers
+and pitches. The outline, the macro places, the pin ranges, the number of M7
+bands, the supply straps and the spare groups are new. In every view it is
+the cell ``quartzsite_tpf``, as the other levels are, but it fits none of
+their instances, so it needs a top-level floorplan of its own, and a library
+holds either its views or those of the other levels. The figures below come
+from its layout of commit 2a0f380, its whole sign-off run and the project's
+checks on that layout (runs/compact_2.rst), and from its abstract
+``quartzsite_tpf_compact.lef`` and final DEF, which give the same place for
+every signal and supply pin.
+
+Coordinates are in um from the die's lower-left corner, the origin of every
+view. The core lies 2.16 um inside the die on every side, as in the other
+levels, and is exactly 1.6 times as wide as it is tall (494 rows of 3,952
+sites). The specification's section Compact derivative places the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Outline
+     - 850 MHz levels and grade
+     - Compact derivative
+   * - Die (um)
+     - 234.738 x 148.230
+     - 217.728 x 137.700
+   * - Die area (um2)
+     - 34,795.2
+     - 29,981.1
+   * - Core (um)
+     - 230.418 x 143.910
+     - 213.408 x 133.380
+   * - Core corners (um)
+     - (2.160, 2.160) and (232.578, 146.070)
+     - (2.160, 2.160) and (215.568, 135.540)
+
+Every signal pin is 0.024 um wide and reaches 0.084 um into the die
+(``core_clk`` 0.096 um), as before. The east edge has no pins. The table gives
+the range of the pin centres of each group, read from the abstracts of the
+derivative and of the metal-only revision, whose pins are the floorplan
+revision's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 20 20
+
+   * - Edge, layer
+     - Ports
+     - Pins
+     - Derivative (um)
+     - Revisions (um)
+   * - West, M4
+     - ``train_valid``, ``train_ready``, ``train_data[63:0]``
+     - 66
+     - y 64.764 to 90.108
+     - y 52.380 to 102.108
+   * - West, M4
+     - ``fb_valid``, ``fb_data[47:0]``
+     - 49
+     - y 38.172 to 89.244
+     - y 12.252 to 101.052
+   * - North, M5
+     - ``ahb_*``
+     - 86
+     - x 99.804 to 213.084
+     - x 130.236 to 229.116
+   * - North, M5
+     - ``core_clk``
+     - 1
+     - x 108.876
+     - x 117.372
+   * - North, M5
+     - ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 36
+     - x 98.172 to 133.596
+     - x 135.228 to 140.220
+   * - South, M5
+     - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit``
+     - 52
+     - x 51.516 to 56.412
+     - x 84.012 to 89.676
+
+The west pins are placed within y 38.16 to 90.16 um, between the stream
+table's halo and the index ways' halo, and the north pins within x 98.16 to
+213.16 um, east of the index ways. Within these windows the pin placer mixes
+the groups, so training and feedback pins interleave on the west edge, and
+AHB-Lite and scan pins on the north edge. ``core_clk`` stands on the M5 track
+nearest the middle of the north edge.
+
+The request pins stand in bit order from west to east on every second M5
+track, 0.096 um apart. ``pf_valid`` is at x = 51.516 um, ``pf_data[k]`` at
+51.612 + 0.096k um (``pf_data[49]`` at 56.316 um) and ``pf_credit`` at 56.412
+um. They are centred in the free stretch of the south edge between the
+halos of the stream table and the chain ways, less 2 um on each side (x 34.01
+to 73.92 um), and lie 32.5 um west of the revisions' request pins.
+
+The M7 bands keep their width and pitch and start at the die origin. Band k
+covers x from 12.288k to 12.288k + 4.096 um over the full height, for k = 0
+to 17. All 18 are whole, and the last ends at 212.992 um, 4.736 um short of
+the east edge, where the 850 MHz levels have 20 bands with the last cut to
+1.266 um. The block's M7 tracks lie at x = 0.016 + 0.064j um as before, and
+the rules of Routing and power above for the block's orientation, its origin
+and the top's bands hold unchanged. None of the abstract's 1,766 M7
+obstructions and none of the grid's 5,258 vias on M7 lies in a band.
+
+The supply pins are the M9 straps of each rail, drawn in the abstract and the
+DEF as the pins ``VDD`` and ``VSS``. They run north to south over the core's
+height, and the first VDD strap is centred on the core's west edge, as in the
+850 MHz levels, whose 38 straps of each rail run up to y 146.079 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 16 24 24
+
+   * - Pin
+     - Straps
+     - Width, pitch (um)
+     - y (um)
+     - First strap, x (um)
+     - Last strap, x (um)
+   * - ``VDD``
+     - 35
+     - 1.6, 6.144
+     - 2.151 to 135.549
+     - 1.360 to 2.960
+     - 210.256 to 211.856
+   * - ``VSS``
+     - 35
+     - 1.6, 6.144
+     - 2.151 to 135.549
+     - 3.960 to 5.560
+     - 212.856 to 214.456
+
+The IR analysis keeps the bump assumption of Routing and power above, with
+the arrays placed so that the die's centre lies midway between a VDD and a
+VSS bump. That puts VDD pads at x = 46.36 + 50i and y = 6.35 + 50j um, and
+VSS pads at x = 21.36 + 50i and y = 31.35 + 50j um (i = 0 to 3, j = 0 to 2),
+12 pads of each rail over the die against 15 over the 850 MHz levels. They
+feed 99 points on the VDD straps and 108 on the VSS straps. At the same SRAM
+power the drop is 2.70% (18.9 mV) on VDD and 1.62% (11.3 mV) on VSS at TT,
+against 2.04% and 1.69% in the base (runs/signoff_3.rst). The worst point is
+the stream table in the south-west corner, farthest from the pads, and the
+derivative uses 2.70 of its 3% (2.1 mV short of the limit).
+
+The drop depends on where the chip's array falls over the block. With both
+arrays moved over their phases (runs/compact_3.rst), VDD stayed within 3%
+wherever a VDD bump was centred within 36 um of the die's west edge or within
+26 um of its south edge near the south-west corner, and reached 3.31% where
+neither held, in about 5% of the phases. The chip must therefore place each
+copy of the derivative so that a VDD bump stands within those distances of
+its south-west corner, as at the assumed phase (x 46.4, y 6.4 um), or repeat
+the analysis with its own bump map. The base has the same sensitivity at its
+stream table in the north-west corner (3.21% at one such phase).
+
+The port budgets are the floorplan revision's, counted from the mean clock
+arrival at the registers as above. They differ from the base's only on the
+request outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Direction
+     - Budget (ns)
+   * - ``train_valid``, ``train_data``
+     - in
+     - 0.612
+   * - ``train_ready``
+     - out
+     - 0.470
+   * - ``fb_valid``, ``fb_data``, ``pf_credit``
+     - in
+     - 0.530
+   * - ``pf_valid``, ``pf_data``
+     - out
+     - 0.647 (base 0.470)
+   * - ``ahb_*``
+     - both
+     - 1.0
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - in, out
+     - 0.530, 0.470
+
+Every hold budget is 0, and in the shift mode every port has 3.0 ns each way.
+The hand-off constraints are written from the floorplan revision's mode files.
+The mean arrivals at the registers are these, beside the floorplan revision's
+on its layout of release 1.2 (whole run of runs/signoff_3.rst), which differ
+from those of its earlier layout in Port budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - Derivative
+     - 227.5
+     - 170.0
+     - 138.4
+   * - ``core_clk``
+     - Floorplan revision
+     - 226.8
+     - 168.0
+     - 135.8
+   * - ``fabric_clk``
+     - Derivative
+     - 94.0
+     - 68.2
+     - 54.2
+   * - ``fabric_clk``
+     - Floorplan revision
+     - 94.5
+     - 68.6
+     - 54.5
+
+Each hand-off SDC counts from a register near the mean. Sign-off found every
+one of the 170 ``core_clk`` port registers within 17.7 ps of the mean (5% of
+the period is 58.8 ps) and the 67 ``fabric_clk`` port registers within
+6.1 ps. The request outputs meet 0.647 ns with 203.3 ps to spare at SS, where
+the floorplan revision, whose request nets run about 240 um from the east,
+leaves 143.8 ps, and the training inputs meet 0.612 ns with 151.9 ps.
+
+The credit return is that of L2 request queue above. The L2 must return one
+credit on ``pf_credit`` for every request, at most 6 ``core_clk`` cycles
+(7.06 ns) after its ``pf_valid`` at the pins, and a return in 7 cycles lowers
+the request rate to 8 requests in 9 cycles. The derivative has the metal-only
+revision's registers between the pins and the credit counter, so the loop is
+unchanged.
+
+Power at the workload is the base's, because the SRAMs take 91% of it and the
+logic kept its cells. Leakage is the same too, with 0.14% of the cells SLVT.
+Figures at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - SRAMs
+     - Leakage
+     - IR drop, VDD / VSS
+   * - Base (runs/signoff_3.rst)
+     - 85.58 mW
+     - 77.66 mW
+     - 1.561 mW
+     - 2.04 / 1.69%
+   * - Compact derivative (runs/compact_2.rst)
+     - 85.61 mW
+     - 77.65 mW
+     - 1.563 mW
+     - 2.70 / 1.62%
+
+``make views-compact`` writes the views to ``build/views/compact``:
+``quartzsite_tpf_compact.gds``, ``.lef``, ``.v`` and ``.spef``,
+``quartzsite_tpf_compact_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the six
+constraint files ``quartzsite_tpf_compact_func_SS.sdc`` to ``_shift_FF.sdc``,
+and the spare list ``quartzsite_tpf_compact_spares.csv`` and ``.txt``. Their
+read-back (``views_check.txt``, see Checking the views) found this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Read back
+   * - Abstract
+     - 217.728 x 137.7 um, 290 signal pins (115 west on M4, 123 north and 52
+       south on M5, none east), 2 supply pins, 1,766 M7 obstructions and none
+       in a band
+   * - Timing models
+     - 290 pins and 466 arcs at each corner; clock-to-output 210.0 to 579.6
+       ps at SS, 144.7 to 401.3 ps at TT and 107.2 to 305.6 ps at FF, falling
+       from corner to corner on every clocked output
+   * - Netlist
+     - 290 ports, 47,117 cells
+   * - Parasitics
+     - every loaded net annotated; 658 drivers without a load carry none
+   * - Constraints
+     - each file alone holds 570 port delays and 909 constraint lines, all
+       equal to its mode as resolved on the final layout
+   * - GDS
+     - top cell ``quartzsite_tpf``, 217.728 x 137.700 um, all 290 signal pins
+       labelled
+
+The shortest clock-to-output is ``ahb_hrdata[21]`` at SS and ``scan_out[15]``
+at TT and FF, and the longest ``scan_out[4]`` at SS and TT and ``scan_out[3]``
+at FF. The scan
+chains differ in content from the other levels' (15 ``core_clk`` chains of
+711 or 712 flip-flops and one ``fabric_clk`` chain of 88), and their order is
+written with the layout.
+
+The derivative holds 36 groups of the same 14 spare cells, 504 cells or 1.07%
+of its cells: 29 on a grid of 8 columns and 5 rows whose other 11 points lie
+over macros or pin channels, and 7 inside the pin channels (``spare_chN_P``),
+where no grid group reaches. They are named and used as in Spare cells above,
+and none is used. Every register outside the six pin channels lies within
+18.5 um of a spare flop, and every one inside them within 23.7 um.
+``make compact-spare-list`` writes the list, with each spare's place, to
+``build/compact``, and ``make views-compact`` copies it into the views.
 
 Checking the views
 ------------------

@@ -1734,8 +1734,8 @@ step between the index ways' east end (94.16 um) and the history banks' west
 end (123.55 um). The step is 29.40 um wide and free from 43.08 um above the
 core's south edge, over the chain ways, up to the north edge, so it takes in
 the whole 46.56 um of the west band and the whole 48.30 um of the east band.
-The design review (section Compact derivative, finding 3) asked for a
-full-height column of at least about 16 um there. This step is not full
+The plan's review (:doc:`design_review`, section Review of the compact
+derivative, finding P3) asked for a full-height column of at least about 16 um there. This step is not full
 height, because the chain ways stand under it. It is 29.4 um wide, though, and
 it spans both bands completely, which is what the review's failing case
 lacked, since there the two bands overlapped by only 4.6 um. The floorplan
@@ -1795,8 +1795,9 @@ We chose the chain ways beside the history banks. The chain loop stays short,
 the band between the stream table and the chain ways is nearly full height,
 and the west-to-east traffic has the whole height of both bands at the step.
 It is the only one of the three that routes without overflow, and it has the
-least wire. Its setup slack at global route is the smallest of the three,
-+10.9 ps, but it is met.
+least wire. Its setup slack at global route, +10.9 ps, needed no repair
+there, where the first arrangement started at -44.6 ps and repair brought it
+to +49.8 ps, so the column gives each arrangement's slack after repair.
 
 Pins
 ~~~~
@@ -1836,11 +1837,11 @@ The request pins stand in bit order from west to east (``pf_valid``,
 ``pf_data[0]`` to ``pf_data[49]``, then ``pf_credit``), 0.096 um apart, and
 take 51 x 0.096 = 4.896 um. They are centred in the free stretch of the south
 edge between the stream table's halo and the chain ways' halo, less 2 um on
-each side (x 34.01 to 73.92 um), far inside the die's west half. The west pins
-lie 36 to 88 um above the core's south edge, between the stream table's halo
-(36.84 um) and the index ways' halo (91.80 um), so they face the band that
-holds the front end. The north pins lie 96 to 211 um from the core's west
-edge, east of the index ways' halo (95.24 um).
+each side (x 34.01 to 73.92 um), far inside the die's west half. In die
+coordinates the west pins stand from y 38.16 to 90.16 um, between the stream
+table's halo (36.84 um) and the index ways' halo (91.80 um), so they face the
+band that holds the front end. The north pins stand from x 98.16 to 213.16
+um, east of the index ways' halo (95.24 um).
 
 The port budgets are the floorplan revision's: 0.612 ns on the training
 inputs, 0.530 ns on feedback and ``pf_credit``, 0.647 ns on the request
@@ -1848,10 +1849,15 @@ outputs, 0.470 ns on ``train_ready``, 1.0 ns each way on AHB-Lite, 0.530 and
 0.470 ns on ``scan_in`` and ``scan_out`` in the functional mode, and 3.0 ns on
 every port in the shift mode. The floorplan revision routes its request
 outputs about 240 um from port registers that the base placed in the east. In
-the derivative the request pins are on the south edge from the start, so
-placement puts the port registers beside them and no corridor is kept for that
-route. The request outputs leave 1.176 - 0.647 - 0.035 = 0.494 ns inside the
-block, for the registers' clock to output and the wire to the pins.
+the derivative the request pins are on the south edge from the start, so no
+corridor is kept for that route. The request outputs leave 1.176 - 0.647 -
+0.035 = 0.494 ns inside the block, for the registers' clock to output and the
+wire to the pins. Placement puts the port registers where timing takes them,
+not beside their pins. 11 of the 51 request registers stand more than 40 um
+from their pins, the farthest 86.6 um, and the PC hash's training registers
+about 210 um from theirs. Both budgets hold with room to spare (the request
+outputs by +203 ps and the training inputs by +152 ps at SS,
+runs/compact_2.rst), so no register is fixed near its pin.
 
 M7 bands, power grid and taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1885,12 +1891,20 @@ sqrt(2) = 28.28 um the 213.408 x 133.380 um core takes ceil(213.408 / 28.28) =
 stand 26.68 um apart both ways, because the core's 1.6 to 1 equals 8 to 5.
 Eleven of them have no free run within 20 um, three over the index ways and
 their channels and eight over the chain ways, the history banks and their
-channels. That leaves 29 groups of 14 cells, 406 cells or 0.88% of the
-layout's 46,314, against 39 groups in the base (runs/compact_2.rst). Every
-register outside the pin channels lies within 18.5 um of a spare flop. The
-569 registers in the channels lie up to 84.6 um from one, against 38.8 um in
-the base, because the history banks' channels run 84 um from the south edge
-to their only open end. This is a known limit of the derivative.
+channels, which leaves 29 groups on the grid.
+
+The grid alone left the registers in the pin channels up to 84.6 um from a
+spare flop (the first full layout, runs/compact_2.rst), against 38.8 um in the
+base, because the history banks' channels run 84 um from the south edge to
+their only open end. The derivative therefore also places groups inside its
+pin channels (``spare_channel_groups``): points on each channel's centre line,
+one grid pitch apart, that no group reaches within 20 um take a group in the
+channel row nearest them, clear of the taps. A group is one row of 6.21 um in
+a channel of 12 um, so it leaves the hold buffers their room. Seven such
+groups (``spare_chN_P``) came to 36 groups and 504 cells, 1.07% of the
+layout's cells. Every register outside the channels lies within 18.5 um of a
+spare flop, and every one inside them within 23.7 um (runs/compact_2.rst).
+The spare list accepts a spare in a pin channel only for these groups.
 
 The global placer's target density stays at 0.60, as in the base. The cells
 take 44% of the free core, and with the taps the placer finds them at 48.1%
@@ -1902,12 +1916,18 @@ IR drop
 
 The smaller block has fewer bump sites above it. With each rail's bumps on a
 50 um array with 16 um pads, as :doc:`integration` assumes, 12 pads of each
-rail fall over the die instead of the base's 15. The design review estimated
+rail fall over the die instead of the base's 15. The plan's review estimated
 the drop at about 2.55%, against the base's 2.04% on VDD (runs/release_2.rst)
 and the limit of 3% per rail, at the same SRAM power (3 mW for each 256x64 and
 128x64 macro, 5 mW for each 256x128). The full layout drops 2.70% on VDD and
 1.62% on VSS (runs/compact_2.rst), worst at the stream table in the south-west
-corner, which the nearest pads of the assumed array leave farthest.
+corner, which the nearest pads of the assumed array leave farthest. The chip
+may put the bump array at another phase over the block. Moved over its
+phases, the drop on VDD stayed within 3% wherever a VDD pad stands within
+36 um of the die's west edge or within 26 um of its south edge near that
+corner, and rose to 3.31% where none does, in about 5% of the phases
+(runs/compact_3.rst). The base drops 3.21% at a like phase over its own
+stream table. :doc:`integration` states the placement that holds.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~

@@ -59,7 +59,12 @@ quartzsite_tpf_compact,compact_1_chain_by_history,place,0.0816,0.000,-0.0032,0,,
 quartzsite_tpf_compact,compact_1_chain_by_history,global_route,0.0109,0.000,0.0101,0,,
 quartzsite_tpf_compact,compact_1_narrow_channels,place,0.0490,0.000,-0.0072,0,,7736.0
 quartzsite_tpf_compact,compact_1_narrow_channels,global_route,0.0210,0.000,0.0104,1,,
-quartzsite_tpf_compact,compact_2,place,0.0816,0.000,-0.0032,0,,7778.5
-quartzsite_tpf_compact,compact_2,global_route,0.0109,0.000,0.0101,0,,
-quartzsite_tpf_compact,compact_2,route,0.0517,0.000,0.0098,0,0,
-quartzsite_tpf_compact,compact_2,signoff,0.0651,0.000,0.0101,0,0,7922.7
+quartzsite_tpf_compact,compact_2_first,place,0.0816,0.000,-0.0032,0,,7778.5
+quartzsite_tpf_compact,compact_2_first,global_route,0.0109,0.000,0.0101,0,,
+quartzsite_tpf_compact,compact_2_first,route,0.0517,0.000,0.0098,0,0,
+quartzsite_tpf_compact,compact_2_first,signoff,0.0651,0.000,0.0101,0,0,7922.7
+quartzsite_tpf_compact,compact_2,place,0.0705,0.000,-0.0033,0,,7789.0
+quartzsite_tpf_compact,compact_2,global_route,0.0353,0.000,0.0122,0,,
+quartzsite_tpf_compact,compact_2,route,0.0640,0.000,0.0109,0,0,
+quartzsite_tpf_compact,compact_2,signoff,0.0813,0.000,0.0090,0,0,8019.2
+quartzsite_tpf_compact,compact_3,ir_phases,,,,,,
