@@ -68,3 +68,4 @@ quartzsite_tpf_compact,compact_2,global_route,0.0353,0.000,0.0122,0,,
 quartzsite_tpf_compact,compact_2,route,0.0640,0.000,0.0109,0,0,
 quartzsite_tpf_compact,compact_2,signoff,0.0813,0.000,0.0090,0,0,8019.2
 quartzsite_tpf_compact,compact_3,ir_phases,,,,,,
+quartzsite_tpf_compact,release_5,signoff,0.0813,0.000,0.0090,0,0,8019.2
