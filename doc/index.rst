@@ -9,3 +9,4 @@ Quartzsite-TPF
    integration
    microarchitecture
    design_review
+   release_notes
