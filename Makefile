@@ -92,6 +92,7 @@ include eco2/eco2.mk
 include eco3/eco3.mk
 include 1ghz/1ghz.mk
 include compact/compact.mk
+include flow/ir.mk
 
 # landing checks, as CI runs them
 .PHONY: ci

@@ -2,6 +2,7 @@
 """Static IR feed points: each rail's bumps over the block, as points on the M9 straps under each pad."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -58,20 +59,75 @@ def read_def(path, layer, nets):
     return die, boxes
 
 
-def bump_centres(die, origin, pitch):
-    """Centres of one rail's array that fall on the die."""
+def bump_centres(die, origin, pitch, pad):
+    """Centres of one rail's array whose pads reach the die, centres off the die included."""
     x0, y0, x1, y1 = die
-    first_x = origin[0] - pitch * int((origin[0] - x0) // pitch)
-    first_y = origin[1] - pitch * int((origin[1] - y0) // pitch)
+    half = pad / 2
+    first_x = origin[0] - pitch * math.floor((origin[0] - (x0 - half)) / pitch)
+    first_y = origin[1] - pitch * math.floor((origin[1] - (y0 - half)) / pitch)
     centres = []
     y = first_y
-    while y <= y1:
+    while y - half < y1:
         x = first_x
-        while x <= x1:
-            centres.append((x, y))
+        while x - half < x1:
+            if x + half > x0 and y + half > y0:
+                centres.append((x, y))
             x += pitch
         y += pitch
     return centres
+
+
+def origins(die, pitch, shifts):
+    """Each rail's array origin. The two arrays interleave, VSS half a pitch off VDD in both axes,
+    and with no shift the die's centre lies midway between a VDD and a VSS bump."""
+    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    quarter = pitch / 4
+    return {
+        "VDD": (centre[0] - quarter + shifts["VDD"][0], centre[1] - quarter + shifts["VDD"][1]),
+        "VSS": (centre[0] + quarter + shifts["VSS"][0], centre[1] + quarter + shifts["VSS"][1]),
+    }
+
+
+def feed_points(die, straps, origin, pitch, pad, points):
+    """Points on every strap that a pad of the array overlaps, and the pads that feed."""
+    half = pad / 2
+    sources = []
+    feeding = 0
+    for x, y in bump_centres(die, origin, pitch, pad):
+        box = (x - half, y - half, x + half, y + half)
+        found = 0
+        for left, bottom, right, top in straps:
+            low_x, high_x = max(left, box[0]), min(right, box[2])
+            low_y, high_y = max(bottom, box[1]), min(top, box[3])
+            if low_x >= high_x or low_y >= high_y:
+                continue
+            found += 1
+            vertical = (top - bottom) >= (right - left)
+            for step in range(points):
+                share = (step + 0.5) / points
+                if vertical:
+                    sources.append(((left + right) / 2, low_y + share * (high_y - low_y)))
+                else:
+                    sources.append((low_x + share * (high_x - low_x), (bottom + top) / 2))
+        if found:
+            feeding += 1
+    return sources, feeding
+
+
+def along_straps(straps, spacing):
+    """Points along the middle of every strap, for a feed that takes the layers above out."""
+    points = []
+    for left, bottom, right, top in straps:
+        vertical = (top - bottom) >= (right - left)
+        length = (top - bottom) if vertical else (right - left)
+        count = max(1, int(length // spacing))
+        for step in range(count):
+            share = (step + 0.5) / count
+            if vertical:
+                points.append(((left + right) / 2, bottom + share * length))
+            else:
+                points.append((left + share * length, (bottom + top) / 2))
+    return points
 
 
 def main():
@@ -82,56 +138,45 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
     parser.add_argument("--points", type=int, default=3, help="points along each strap under a pad")
-    parser.add_argument("--shift", type=float, nargs=2, default=(0.0, 0.0), metavar=("DX", "DY"),
-                        help="moves both arrays from their place at the block's centre, um")
+    parser.add_argument("--shift", type=float, nargs=2, default=None, metavar=("DX", "DY"),
+                        help="moves both arrays from their place at the die's centre, um")
+    parser.add_argument("--vdd-shift", type=float, nargs=2, default=None, metavar=("DX", "DY"),
+                        help="moves the VDD array alone")
+    parser.add_argument("--ideal", metavar="LAYER",
+                        help="feeds every strap of each rail on LAYER every --spacing um instead of the bumps, "
+                             "to find the share of the drop that lies below that layer")
+    parser.add_argument("--spacing", type=float, default=1.0)
+    parser.add_argument("--vss-shift", type=float, nargs=2, default=None, metavar=("DX", "DY"),
+                        help="moves the VSS array alone")
     args = parser.parse_args()
 
     rails = ("VDD", "VSS")
+    both = tuple(args.shift) if args.shift else (0.0, 0.0)
+    shifts = {
+        "VDD": tuple(args.vdd_shift) if args.vdd_shift else both,
+        "VSS": tuple(args.vss_shift) if args.vss_shift else both,
+    }
+    layer = args.ideal or args.layer
     try:
-        die, straps = read_def(args.def_file, args.layer, rails)
+        die, straps = read_def(args.def_file, layer, rails)
     except (OSError, ValueError) as error:
         print(f"ir_sources: cannot read {args.def_file}: {error}")
         return 1
 
-    # The two arrays interleave, VSS half a pitch off VDD in both axes, and the block's centre
-    # lies midway between a VDD and a VSS bump, so both rails get the same number of pads.
-    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
-    quarter = args.pitch / 4
-    dx, dy = args.shift
-    origins = {
-        "VDD": (centre[0] - quarter + dx, centre[1] - quarter + dy),
-        "VSS": (centre[0] + quarter + dx, centre[1] + quarter + dy),
-    }
-
-    half = args.pad / 2
     sources = {}
     failures = []
-    for rail in rails:
+    for rail, origin in origins(die, args.pitch, shifts).items():
         if not straps[rail]:
-            failures.append(f"{rail} has no straps on {args.layer}")
+            failures.append(f"{rail} has no straps on {layer}")
             continue
-        sources[rail] = []
-        pads = bump_centres(die, origins[rail], args.pitch)
-        for x, y in pads:
-            pad = (x - half, y - half, x + half, y + half)
-            found = 0
-            for left, bottom, right, top in straps[rail]:
-                low_x, high_x = max(left, pad[0]), min(right, pad[2])
-                low_y, high_y = max(bottom, pad[1]), min(top, pad[3])
-                if low_x > high_x or low_y > high_y:
-                    continue
-                found += 1
-                vertical = (top - bottom) >= (right - left)
-                for step in range(args.points):
-                    share = (step + 0.5) / args.points
-                    if vertical:
-                        point = ((left + right) / 2, low_y + share * (high_y - low_y))
-                    else:
-                        point = (low_x + share * (high_x - low_x), (bottom + top) / 2)
-                    sources[rail].append(point)
-            if found == 0:
-                failures.append(f"{rail} pad at ({x:.1f}, {y:.1f}) lies over no {rail} strap")
-        print(f"{rail}: {len(pads)} pads over the block, {len(sources[rail])} points on {args.layer}")
+        if args.ideal:
+            sources[rail], feeding = along_straps(straps[rail], args.spacing), 0
+        else:
+            sources[rail], feeding = feed_points(die, straps[rail], origin, args.pitch, args.pad, args.points)
+        if not sources[rail]:
+            failures.append(f"no {rail} pad overlaps a {rail} strap")
+        print(f"{rail}: shift {shifts[rail][0]:g} {shifts[rail][1]:g} um, {feeding} pads on its straps, "
+              f"{len(sources[rail])} points on {layer}")
 
     if failures:
         for failure in failures:
@@ -139,15 +184,21 @@ def main():
         return 1
 
     with open(args.output, "w") as output:
-        output.write(f"# Generated by scripts/ir_sources.py from {args.def_file}; rerun it rather than edit.\n"
-                     f"# The chip's bump map is assumed, as the integration notes state: each rail's bumps on a\n"
-                     f"# {args.pitch:g} um array with {args.pad:g} um pads over the block, VSS {args.pitch / 2:g} um off VDD in x and\n"
-                     f"# in y. Each pad feeds {args.points} points on every {args.layer} strap of its rail under it.\n")
-        if args.shift != (0.0, 0.0):
-            output.write(f"# Both arrays are moved by {dx:g} um in x and {dy:g} um in y from their place at the block's centre.\n")
+        output.write(f"# Generated by scripts/ir_sources.py from {args.def_file}; rerun it rather than edit.\n")
+        if args.ideal:
+            output.write(f"# Not the bumps: every {layer} strap is fed every {args.spacing:g} um, so the drop is what lies below {layer}.\n")
+        else:
+            output.write(f"# The chip's bump map is assumed, as the integration notes state: each rail's bumps on a\n"
+                         f"# {args.pitch:g} um array with {args.pad:g} um pads, VSS {args.pitch / 2:g} um off VDD in x and in y.\n"
+                         f"# A pad feeds {args.points} points on every {layer} strap of its rail that it overlaps,\n"
+                         f"# also where its centre lies off the die.\n")
+            for rail in rails:
+                if shifts[rail] != (0.0, 0.0):
+                    output.write(f"# The {rail} array is moved by {shifts[rail][0]:g} um in x and {shifts[rail][1]:g} um in y "
+                                 f"from its place at the die's centre.\n")
         output.write("[power]\n")
         for rail in rails:
-            points = ",\n".join(f'  ["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in sources[rail])
+            points = ",\n".join(f'  ["{layer}", {x:.3f}, {y:.3f}]' for x, y in sources[rail])
             output.write(f"sources.{rail} = [\n{points},\n]\n")
     return 0
 
