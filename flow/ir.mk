@@ -30,10 +30,10 @@ ir-phases: $(IR_DEF) scripts/ir_phases.py scripts/ir_sources.py
 	  $(if $(IR_PHASES),--phases $(IR_PHASES)) $(if $(IR_IDEAL),--ideal $(IR_IDEAL)) \
 	  $(foreach name,$(IR_WATCH),--watch $(name))
 
-# Grid study: the base's layout with one candidate grid of flow/grid_study/, through global route
-# in a folder of its own. Its IR drop at given phases comes from the placed database:
+# Grid study: the base's layout with one candidate grid of flow/grid_study/, through detailed
+# routing in a folder of its own, since the IR check extracts the routed wires:
 #   make grid-study-NAME
-#   make ir-phases IR_DEF=build/grid_study/NAME/3_place.def IR_PHASES=FILE IR_TAG=_NAME
+#   make ir-phases IR_DEF=build/grid_study/NAME/5_route.def IR_PHASES=FILE IR_TAG=_NAME
 GRID_STUDY_DIR = $(BUILD)/grid_study
 grid-study-%: FORCE
-	$(MAKE) --no-print-directory LAYOUT_TRIAL_SETTINGS=flow/grid_study/$*.tcl LAYOUT_DIR=$(GRID_STUDY_DIR)/$* global-route
+	$(MAKE) --no-print-directory LAYOUT_TRIAL_SETTINGS=flow/grid_study/$*.tcl LAYOUT_DIR=$(GRID_STUDY_DIR)/$* route

@@ -27,17 +27,205 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cut_pitch_m8_m9]
 
-# SRAM grid: denser M5 straps over the macros, on their M4 supply stripes and up to the core M6
-define_pdn_grid -name sram -macro -cells $macro_masters -starts_with POWER \
+# SRAM grid: denser M5 straps over the macros, on their M4 supply stripes and up to the core M6,
+# and denser still over the macros of the highest power density
+set sram_masters {}
+foreach master $macro_masters {
+  if {[lsearch -exact $dense_grid_masters $master] < 0} { lappend sram_masters $master }
+}
+define_pdn_grid -name sram -macro -cells $sram_masters -starts_with POWER \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+if {[llength $dense_grid_masters]} {
+  define_pdn_grid -name dense -macro -cells $dense_grid_masters -starts_with POWER \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid dense -layer M5 -width $m5_width -spacing $m5_spacing -pitch $dense_m5_pitch -offset $sram_m5_offset
+  add_pdn_connect -grid dense -layers {M4 M5}
+  add_pdn_connect -grid dense -layers {M5 M6}
+}
 
 # M6 joins M8 by via stacks of our own, added after pdngen. The generator makes one stack over
 # the whole overlap of an M6 strap and the M8 strap above it, whose M7 landing breaks the 640 nm
 # limit on the horizontal width of M7, and it drops every stack that meets a band.
 pdngen
+
+# M8 of both nets over the whole core width. The generator ends each M8 strap at its net's last M9
+# strap, which leaves one net without M8 over the first or last 6 to 12 um of the core, so each
+# strap is drawn on to the core's edges.
+if {$m8_to_core_edge} {
+  set core [$block getCoreArea]
+  set m8_layer [$tech findLayer M8]
+  foreach name {VDD VSS} {
+    set extensions {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m8_layer} { continue }
+        if {[$shape xMin] > [$core xMin]} {
+          lappend extensions [list $swire [$core xMin] [$shape yMin] [$shape xMin] [$shape yMax]]
+        }
+        if {[$shape xMax] < [$core xMax]} {
+          lappend extensions [list $swire [$shape xMax] [$shape yMin] [$core xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach item $extensions {
+      lassign $item swire x0 y0 x1 y1
+      odb::dbSBox_create $swire $m8_layer $x0 $y0 $x1 $y1 STRIPE
+    }
+    puts "M8 straps of $name drawn on to the core's edges: [llength $extensions]"
+  }
+}
+
+# A narrow M9 strap of the second net at each end of the core, where the wide pairs leave that net
+# its nearest M9 6 um or more farther in than the first one. A bump that stands partly off the die
+# then reaches both nets alike. The strap has M8 under it and a cut array to each M8 strap of its net.
+proc m9_box {net side} {
+  set found ""
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} { continue }
+      if {$found eq "" || ($side eq "west" && [$shape xMin] < [lindex $found 0])
+          || ($side eq "east" && [$shape xMax] > [lindex $found 2])} {
+        set found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $found
+}
+set edge_straps 0
+if {$m9_edge_width > 0} {
+  set die [$block getDieArea]
+  set m8_layer [$tech findLayer M8]
+  set m9_layer [$tech findLayer M9]
+  set width [dbu $m9_edge_width]
+  set gap [dbu $m9_spacing]
+  set cut [dbu 0.04]
+  set cut_pitch [dbu $cut_pitch_m8_m9]
+  foreach side {west east} {
+    set nets {}
+    foreach name {VDD VSS} { lappend nets [list $name [m9_box $name $side]] }
+    set nets [lsort -command [list apply {{side a b} {
+      set ax [expr {$side eq "west" ? [lindex $a 1 0] : -[lindex $a 1 2]}]
+      set bx [expr {$side eq "west" ? [lindex $b 1 0] : -[lindex $b 1 2]}]
+      expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+    }} $side] $nets]
+    lassign [lindex $nets 0] first first_box
+    lassign [lindex $nets 1] second second_box
+    if {$side eq "west"} {
+      set x0 [expr {[lindex $first_box 0] - $gap - $width}]
+      set x1 [expr {$x0 + $width}]
+      if {$x0 < [$die xMin] + [dbu 1.0]} { continue }
+    } else {
+      set x1 [expr {[lindex $first_box 2] + $gap + $width}]
+      set x0 [expr {$x1 - $width}]
+      if {$x1 > [$die xMax] - [dbu 1.0]} { continue }
+    }
+    set y0 [lindex $second_box 1]
+    set y1 [lindex $second_box 3]
+    set net [$block findNet $second]
+    set swire [lindex [$net getSWires] 0]
+    odb::dbSBox_create $swire $m9_layer $x0 $y0 $x1 $y1 STRIPE
+    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+    odb::dbBox_create $pin $m9_layer $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+    set m8_rows {}
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m8_layer} { continue }
+        if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1} { continue }
+        lappend m8_rows [list [$shape yMin] [$shape yMax]]
+      }
+    }
+    foreach row [lsort -unique $m8_rows] {
+      lassign $row v0 v1
+      odb::dbSBox_create $swire $m8_layer $x0 $v0 $x1 $v1 STRIPE
+      set columns [expr {($x1 - $x0 - $cut) / $cut_pitch + 1}]
+      set rows [expr {($v1 - $v0 - $cut) / $cut_pitch + 1}]
+      set left [expr {($x0 + $x1) / 2 - (($columns - 1) * $cut_pitch + $cut) / 2}]
+      set bottom [expr {($v0 + $v1) / 2 - (($rows - 1) * $cut_pitch + $cut) / 2}]
+      set cuts {}
+      for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+          set cx [expr {$left + $i * $cut_pitch}]
+          set cy [expr {$bottom + $j * $cut_pitch}]
+          lappend cuts [list $cx $cy [expr {$cx + $cut}] [expr {$cy + $cut}]]
+        }
+      }
+      set name "grid_edge_v8_${side}_$v0"
+      set via [odb::dbVia_create $block $name]
+      odb::dbBox_create $via $m8_layer $x0 $v0 $x1 $v1
+      foreach box $cuts { odb::dbBox_create $via [$tech findLayer V8] {*}$box }
+      odb::dbBox_create $via $m9_layer $x0 $v0 $x1 $v1
+      odb::dbSBox_create $swire $via 0 0 STRIPE
+    }
+    incr edge_straps
+    puts [format "M9 edge strap of %s at the %s end: x %.3f to %.3f um" $second $side \
+      [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+  }
+}
+
+# M6 over the densest macros: a strap of each net under every M8 strap of that net across the
+# macro and its halo, with vias from the macro's M5 straps. The core's M6 pitch leaves the current
+# of a register file to run up to 6 um along thin M5 to the nearest M6, and through few V5 cuts.
+set m5_layer [$tech findLayer M5]
+set m6_layer [$tech findLayer M6]
+set m8_layer [$tech findLayer M8]
+set via56 ""
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+    set via56 $via
+    break
+  }
+}
+set dense_half [expr {[dbu $m6_width] / 2}]
+set dense_shift [dbu [expr {$m8_offset + $m8_width / 2 - $m6_offset - $m6_width / 2}]]
+set dense_straps 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $dense_grid_masters [[$inst getMaster] getName]] < 0} { continue }
+  if {$via56 eq ""} { error "no M5 to M6 via to copy for the dense M6 straps" }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - [dbu $macro_halo]}]
+  set x1 [expr {[$box xMax] + [dbu $macro_halo]}]
+  foreach name {VDD VSS} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set m5_x {}
+    set m6_y {}
+    set m8_y {}
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia]} { continue }
+        set layer [$shape getTechLayer]
+        if {$layer eq $m5_layer && [$shape xMax] > $x0 && [$shape xMin] < $x1
+            && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+          lappend m5_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+        if {$layer eq $m6_layer && [$shape xMax] > $x0 && [$shape xMin] < $x1} {
+          lappend m6_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+        if {$layer eq $m8_layer && [$shape xMin] < $x1 && [$shape xMax] > $x0} {
+          lappend m8_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+    foreach y [lsort -unique -integer $m8_y] {
+      set centre [expr {$y - $dense_shift}]
+      if {$centre < [$box yMin] || $centre > [$box yMax]} { continue }
+      set taken 0
+      foreach other $m6_y {
+        if {abs($other - $centre) < [dbu 2.0]} { set taken 1 }
+      }
+      if {$taken} { continue }
+      odb::dbSBox_create $swire $m6_layer $x0 [expr {$centre - $dense_half}] $x1 [expr {$centre + $dense_half}] STRIPE
+      foreach x $m5_x {
+        odb::dbSBox_create $swire $via56 $x $centre STRIPE
+      }
+      incr dense_straps
+    }
+  }
+}
+puts "dense M6 straps over [llength $dense_grid_masters] macro kinds: $dense_straps"
 
 # M6 to M8 stacks: bar cuts on V6 and a 4 by 4 array on V7, on a square M7 landing as wide as the
 # M6 strap, at a fixed pitch along each overlap and clear of the M7 bands

@@ -65,10 +65,14 @@ set m8_width 1.8
 set m8_spacing 1.0
 set m8_pitch 6.144
 set m8_offset 2.244
+set m8_to_core_edge 0
+set dense_grid_masters {}
+set dense_m5_pitch 2.16
 set m9_width 1.6
 set m9_spacing 1.0
 set m9_pitch 6.144
 set m9_offset 0.0
+set m9_edge_width 0
 set v6_row_pitch 0.08
 set v7_cut_pitch 0.078
 set m7_stack_pitch 1.024
