@@ -27,10 +27,13 @@ set west_pin_high 88.0
 set north_pin_low 96.0
 set north_pin_high 211.0
 
-# The request pins stand on the south edge from the start, so no corridor is kept for them.
+# The request pins stand on the south edge from the start, so no corridor is kept for them. The
+# chain ways stand against the history banks' west edge, so no strip is held beside it either.
 set corridor_width 0
+set bank_edge_width 0
 
-# Spare groups also stand in the pin channels, on each channel's centre line wherever no group
-# reaches: the history banks' channels run 84 um from the south edge to their only open end, so
-# the grid alone leaves their registers up to 85 um from a group.
-set spare_channel_groups 1
+# Power grid: the base's wide M9 pairs, narrowed to 5.032 um at a pitch of 12.064 um so that the
+# last VDD strap ends 3.6 um inside the die's east edge and the narrow VSS strap fits beside it
+set m9_width 5.032
+set m9_pitch 12.064
+set m9_offset 4.317

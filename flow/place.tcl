@@ -65,6 +65,28 @@ foreach west [$block getInsts] {
 }
 puts "pin channels held to $channel_max_density%: [llength $channels]"
 
+# West of the history banks' upper half, the west-to-east traffic climbs onto M5 and M6 to pass
+# over the banks, whose obstruction of M1 to M4 leaves M6 the only horizontal layer there. The
+# cells beside the bank's west edge are held to the channels' density, so that their own wires
+# leave those gcells room.
+set bank_edge {}
+if {$bank_edge_width > 0} {
+  set west_bank ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} { continue }
+    if {$west_bank eq "" || [[$inst getBBox] xMin] < [[$west_bank getBBox] xMin]} { set west_bank $inst }
+  }
+  set box [$west_bank getBBox]
+  set east [expr {[$box xMin] - [dbu $macro_halo]}]
+  set bottom [expr {([$box yMin] + [$box yMax]) / 2}]
+  set top [expr {[$box yMax] + [dbu $macro_halo]}]
+  set bank_edge [odb::dbBlockage_create $block [expr {$east - [dbu $bank_edge_width]}] $bottom $east $top]
+  $bank_edge setMaxDensity $channel_max_density
+  puts [format "west edge of the history banks held to %d%%: x %.2f to %.2f um, y %.2f to %.2f um" \
+    $channel_max_density [expr {double($east) / [dbu 1] - $bank_edge_width}] [expr {double($east) / [dbu 1]}] \
+    [expr {double($bottom) / [dbu 1]}] [expr {double($top) / [dbu 1]}]]
+}
+
 # First placement, for the scan stitch
 global_placement -timing_driven -routability_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
 
@@ -81,6 +103,7 @@ foreach blockage $corridor {
   lappend corridor_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
+if {$bank_edge ne ""} { odb::dbBlockage_destroy $bank_edge }
 set channel_boxes {}
 foreach blockage $channels {
   set box [$blockage getBBox]

@@ -42,14 +42,21 @@ set m7_band_period_tracks 192
 set tap_distance 25
 
 # Power grid. M6 and M8 are both horizontal, so each M6 strap lies under an M8 strap of its net
-# (centres 2.8 um apart in both pairs) and the via stacks through M7 stand in their overlap, every
-# 1.024 um (16 M7 tracks) and at least 0.2 um clear of a band. A V6 bar cut is as wide as the M6
-# strap, and its rows stand 48 nm apart, since the deck wants 45 nm between V6 cuts. The M5 straps
-# over the macros are twice as dense as the core's, because a macro's current enters its M4 stripes.
-# M8 and M9 carry no signals and spread the bumps' current, so they run at half the M6 pitch and
-# near their widest (M8 1.8 um of at most 2 um, 1 um apart as wide M8 needs). The first M9 pair
-# starts at the core's west edge, because the generator trims M8 to its last via from M9 and the
-# stream-table register files in the north-west corner would lose the stacks beside them.
+# and the via stacks through M7 stand in their overlap, every 1.024 um (16 M7 tracks) and at least
+# 0.2 um clear of a band. A V6 bar cut is as wide as the M6 strap, and its rows stand 48 nm apart,
+# since the deck wants 45 nm between V6 cuts. The M5 straps over the macros are twice as dense as
+# the core's, because a macro's current enters its M4 stripes.
+#
+# M8 and M9 carry no signals and spread the bumps' current to wherever the chip's bump array
+# leaves the block's corners far from a pad. M8 is at its widest (2 um, 1 um apart) at half the
+# M6 pitch, and is drawn on to the core's edges for both nets. M9 has no width limit, so it runs in
+# wide pairs, 5.118 um with 1 um gaps at a pitch of 12.236 um, 19 pairs from 3.961 um to the east
+# edge, with a 1.6 um VSS strap at each end: both nets then have M9 within 4 um of the west and
+# east edges. Per net this is 0.96 ohm per square along M9 and 1.23 across on M8, against 1.54
+# and 1.37 for the 1.6 and 1.8 um straps at 6.144 um before.
+#
+# The stream table's register files draw 3 mW each on 281 um2, three times a history bank's
+# density, so over them M5 runs at 1.08 um and an M6 strap lies under every M8 strap.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
@@ -57,22 +64,22 @@ set m5_pitch 4.32
 set m5_offset 0.5
 set sram_m5_pitch 2.16
 set sram_m5_offset 0.5
+set dense_grid_masters {fakeregfile_128x64}
+set dense_m5_pitch 1.08
 set m6_width 0.288
 set m6_spacing 2.512
 set m6_pitch 12.288
 set m6_offset 3.0
-set m8_width 1.8
+set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch 6.144
 set m8_offset 2.244
-set m8_to_core_edge 0
-set dense_grid_masters {}
-set dense_m5_pitch 2.16
-set m9_width 1.6
+set m8_to_core_edge 1
+set m9_width 5.118
 set m9_spacing 1.0
-set m9_pitch 6.144
-set m9_offset 0.0
-set m9_edge_width 0
+set m9_pitch 12.236
+set m9_offset 4.36
+set m9_edge_width 1.6
 set v6_row_pitch 0.08
 set v7_cut_pitch 0.078
 set m7_stack_pitch 1.024
@@ -101,8 +108,9 @@ set eco_pin_low 2.0
 set eco_pin_high 83.0
 set eco_output_delay 647
 
-# SRAM pin channels
+# SRAM pin channels, and the logic beside the history banks' west edge
 set channel_max_density 60
+set bank_edge_width 10.0
 
 # Spare cells
 #
@@ -110,8 +118,11 @@ set channel_max_density 60
 # register lies within about spare_reach of a group. A group holds what a metal fix needs: a scan
 # flop on the ungated clock, two- and three-input NAND and NOR, AOI and OAI, an AO22 as the mux
 # (the kit has no mux cell), inverters, a buffer for drive, a delay cell for hold, and the tie
-# cell whose net (spare_..._low) holds their inputs low.
+# cell whose net (spare_..._low) holds their inputs low. More groups stand inside the pin channels,
+# which the grid's groups do not reach: the channels run up to 84 um from a macro row's edge to
+# their open end.
 set spare_reach 20.0
+set spare_channel_groups 1
 set spare_group {
   flop SDFHx1_ASAP7_75t_R
   nand2_a NAND2x1_ASAP7_75t_L

@@ -8,10 +8,8 @@ ECO3_DIR ?= $(BUILD)/eco3
 # other spare, must stay unused.
 ECO3_SPARES_USED = $$(sed -n 's/^spares used [0-9]*: //p' $(ECO3_DIR)/plan/report.txt $(ECO3_DIR)/repair/report.txt)
 
-SPARES_EXPECT = --expect-unused
-COMPACT_DIR ?= $(BUILD)/compact
-$(COMPACT_DIR)/spares.csv: SPARES_EXPECT = --expect-unused --channel-groups
-$(ECO3_DIR)/spares.csv: SPARES_EXPECT = --expect-used "$(ECO3_SPARES_USED)"
+SPARES_EXPECT = --expect-unused --channel-groups
+$(ECO3_DIR)/spares.csv: SPARES_EXPECT = --expect-used "$(ECO3_SPARES_USED)" --channel-groups
 $(ECO3_DIR)/spares.csv: $(ECO3_DIR)/plan/edits.tcl $(ECO3_DIR)/repair/edits.tcl
 
 # The list is written aside and moved in place only when every expectation holds, so that a failed
