@@ -115,7 +115,7 @@ def follow_buffers(layout, net):
     return found
 
 
-def nearest_copy(layout, net, polarity, anchor):
+def nearest_copy(layout, net, polarity, anchor, required=True):
     """The rewirable net of the given polarity, among the buffer copies of net, nearest anchor."""
     best = None
     for copy, copy_polarity in follow_buffers(layout, net).items():
@@ -128,7 +128,9 @@ def nearest_copy(layout, net, polarity, anchor):
         if best is None or gap < best[0]:
             best = (gap, copy)
     if best is None:
-        fail(f"no rewirable copy of {net} with polarity {polarity}")
+        if required:
+            fail(f"no rewirable copy of {net} with polarity {polarity}")
+        return None
     return best[1]
 
 
@@ -231,7 +233,10 @@ def main():
     if len(trig_users) != 1:
         fail(f"issue_trig's QN has {len(trig_users)} functional loads, not one")
     trig_user = trig_users[0]
-    expect_master(layout, trig_user[0], r"AND2x")
+    # The functional revision's netlist patch takes !issue_trig into an AND2 (the request passes
+    # while the context does not offer its trigger word) or into an inverter ahead of an OR2 (the
+    # request is held while it does). Either way that one input gets !(issue_trig && bit_n) instead.
+    expect_master(layout, trig_user[0], r"(AND2x|INVx)")
 
     # Spare groups: the register's group next to the gate that it drives, where the issue path
     # stays short, and the read and write logic's group next to the register block
@@ -255,8 +260,38 @@ def main():
     spare = dict(groups[register_group])
     logic = dict(groups[logic_group])
     logic_place = group_place(layout, groups[logic_group])
-    reset = nearest_copy(layout, layout.net(reset_flop, "QN"), 1, logic_place)
-    wdata = nearest_copy(layout, layout.net(wdata_flop, "QN"), 1, logic_place)
+    # Each of these needs the register's true value. Where every inverted copy of its QN is wired
+    # on a held layer, a spare inverter of the nearest free group makes one from a rewirable copy.
+    inverters = []
+    taken = {register_group, logic_group}
+
+    def true_copy(flop, name):
+        copy = nearest_copy(layout, layout.net(flop, "QN"), 1, logic_place, required=False)
+        if copy is not None:
+            return copy
+        source = nearest_copy(layout, layout.net(flop, "QN"), 0, logic_place)
+        group = nearest_group(logic_place, ["inv"], taken)
+        taken.add(group)
+        inverters.append((groups[group]["inv"], source, f"eco3_{name}"))
+        return f"eco3_{name}"
+
+    reset = true_copy(reset_flop, "reset")
+    wdata = true_copy(wdata_flop, "wdata")
+
+    # Where the revision's AND2 of two inverted address bits is wired on a held layer, a spare NOR2
+    # of the true bits makes that half of the read select.
+    nors = []
+    selects = {}
+    for name, net, bits in (("select_high", select_high, (4, 6)), ("select_low", select_low, (2, 3))):
+        if layout.rewirable(net):
+            selects[name] = net
+            continue
+        group = nearest_group(logic_place, ["nor2_a"], taken)
+        taken.add(group)
+        first, second = (true_copy(address_flops[bit], f"address_{bit}") for bit in bits)
+        nors.append((groups[group]["nor2_a"], first, second, f"eco3_{name}"))
+        selects[name] = f"eco3_{name}"
+    select_high, select_low = selects["select_high"], selects["select_low"]
 
     # Scan: the hop of a core_clk chain whose detour through the new flop is shortest
     header, chains = read_chains(args.chains)
@@ -290,7 +325,7 @@ def main():
     #   bit_next = !(rst || mux_n)                      NOR2, the synchronous reset
     #   select_n = !(read select high && low)           NAND2
     #   read_low_new = read_low && (select_n || bit_n)  OAI21 and an inverter, into rdata[2]'s inverter
-    #   trig_pass = !(issue_trig && bit_n)              inverter and NAND2, into issue_trig's AND2
+    #   trig_pass = !(issue_trig && bit_n)              inverter and NAND2, into issue_trig_n's load
     bit_n = "eco3_trigger_repeat_n"
     edits = [
         # (instance, pin, net): the pin leaves its net, the tie net or a design net, for this one
@@ -316,6 +351,12 @@ def main():
         (logic["inv"], "A", "eco3_read_low_n"),
         (logic["inv"], "Y", "eco3_read_low"),
         (read_inverter, "A", "eco3_read_low"),
+    ]
+    for inverter, source, output in inverters:
+        edits += [(inverter, "A", source), (inverter, "Y", output)]
+    for nor, first, second, output in nors:
+        edits += [(nor, "A", first), (nor, "B", second), (nor, "Y", output)]
+    edits += [
         (spare["inv"], "A", trig_n),
         (spare["inv"], "Y", "eco3_issue_trig"),
         (spare["nand2_a"], "A", "eco3_issue_trig"),
