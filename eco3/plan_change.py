@@ -229,14 +229,32 @@ def main():
     trig_flop = "u_replay.u_arbiter.issue_trig$_DFFE_PP_"
     expect_master(layout, trig_flop, r"SDFH")
     trig_n = layout.net(trig_flop, "QN")
-    trig_users = [pin for pin in layout.loads(trig_n) if pin[1] != "SI"]
-    if len(trig_users) != 1:
-        fail(f"issue_trig's QN has {len(trig_users)} functional loads, not one")
-    trig_user = trig_users[0]
     # The functional revision's netlist patch takes !issue_trig into an AND2 (the request passes
-    # while the context does not offer its trigger word) or into an inverter ahead of an OR2 (the
-    # request is held while it does). Either way that one input gets !(issue_trig && bit_n) instead.
-    expect_master(layout, trig_user[0], r"(AND2x|INVx)")
+    # while the context does not offer its trigger word), or through an inverter into an OR2 (the
+    # request is held while it does). The first net along that path that the change may rewire
+    # gives its load the new term: !(issue_trig && bit_n) where the net is !issue_trig, and
+    # issue_trig && bit_n where it is issue_trig.
+    # Where every net of that path is wired on a held layer, a spare AO22 after the gate chooses
+    # between its output and its other input, which is the output without the term.
+    trig_net = trig_n
+    trig_polarity = 1
+    trig_mux = None
+    while True:
+        trig_users = [pin for pin in layout.loads(trig_net) if pin[1] != "SI"]
+        if len(trig_users) != 1:
+            fail(f"{trig_net} on issue_trig's path has {len(trig_users)} functional loads, not one")
+        trig_user = trig_users[0]
+        if layout.rewirable(trig_net):
+            break
+        if re.match(r"INVx", layout.master(trig_user[0])):
+            trig_net = layout.net(trig_user[0], "Y")
+            trig_polarity ^= 1
+            continue
+        expect_master(layout, trig_user[0], r"(AND2x|OR2x)")
+        other = "B" if trig_user[1] == "A" else "A"
+        trig_mux = (layout.net(trig_user[0], other), layout.net(trig_user[0], "Y"))
+        break
+    expect_master(layout, trig_user[0], r"(AND2x|INVx|OR2x)")
 
     # Spare groups: the register's group next to the gate that it drives, where the issue path
     # stays short, and the read and write logic's group next to the register block
@@ -253,7 +271,7 @@ def main():
         return best[1]
 
     issue_anchor = layout.place(trig_user[0])
-    register_group = nearest_group(issue_anchor, ["flop", "nand2_a", "inv"], set())
+    register_group = nearest_group(issue_anchor, ["flop", "nand2_a", "inv", "mux"], set())
     block_anchor = tuple(sum(c) / 3 for c in zip(layout.place(read_inverter), layout.place(layout.driver(write)[0]),
                                                  layout.place(layout.driver(read_low)[0])))
     logic_group = nearest_group(block_anchor, ["nor2_a", "nor2_b", "aoi21", "nand2_a", "oai21", "inv"], {register_group})
@@ -304,7 +322,8 @@ def main():
             continue
         for index in range(1, len(members)):
             before, after = members[index - 1], members[index]
-            hop_net = layout.net(before, "QN")
+            # the net into the next flop's SI, which a buffer may stand on after the QN
+            hop_net = layout.net(after, "SI")
             enable = layout.net(after, "SE")
             if not layout.rewirable(hop_net) or not layout.rewirable(enable):
                 continue
@@ -316,7 +335,7 @@ def main():
         fail("no rewirable scan hop")
     _, chain, index = best
     before, after = chain[1][index - 1], chain[1][index]
-    hop_net = layout.net(before, "QN")
+    hop_net = layout.net(after, "SI")
     scan_enable = layout.net(after, "SE")
 
     # Logic, with the flop holding the bit itself, so that its QN is !bit:
@@ -325,7 +344,9 @@ def main():
     #   bit_next = !(rst || mux_n)                      NOR2, the synchronous reset
     #   select_n = !(read select high && low)           NAND2
     #   read_low_new = read_low && (select_n || bit_n)  OAI21 and an inverter, into rdata[2]'s inverter
-    #   trig_pass = !(issue_trig && bit_n)              inverter and NAND2, into issue_trig_n's load
+    #   trig_pass = !(issue_trig && bit_n)              inverter and NAND2, where the net is !issue_trig
+    #   trig_hold = issue_trig && bit_n                 NAND2 and inverter, where it is issue_trig
+    #   out = bit ? other input : gate output           inverter and AO22, where neither may be rewired
     bit_n = "eco3_trigger_repeat_n"
     edits = [
         # (instance, pin, net): the pin leaves its net, the tie net or a design net, for this one
@@ -356,13 +377,39 @@ def main():
         edits += [(inverter, "A", source), (inverter, "Y", output)]
     for nor, first, second, output in nors:
         edits += [(nor, "A", first), (nor, "B", second), (nor, "Y", output)]
+    if trig_mux is not None:
+        without, output = trig_mux
+        edits += [
+            (spare["inv"], "A", bit_n),
+            (spare["inv"], "Y", "eco3_trigger_repeat"),
+            (spare["mux"], "A1", without),
+            (spare["mux"], "A2", "eco3_trigger_repeat"),
+            (spare["mux"], "B1", output),
+            (spare["mux"], "B2", bit_n),
+        ]
+        edits += [(inst, pin, "eco3_trigger_out") for inst, pin in layout.loads(output)]
+        edits += [(spare["mux"], "Y", "eco3_trigger_out")]
+    elif trig_polarity:
+        edits += [
+            (spare["inv"], "A", trig_net),
+            (spare["inv"], "Y", "eco3_issue_trig"),
+            (spare["nand2_a"], "A", "eco3_issue_trig"),
+            (spare["nand2_a"], "B", bit_n),
+            (spare["nand2_a"], "Y", "eco3_trigger_pass"),
+            (trig_user[0], trig_user[1], "eco3_trigger_pass"),
+        ]
+    else:
+        hold_group = nearest_group(issue_anchor, ["inv"], taken)
+        taken.add(hold_group)
+        edits += [
+            (spare["nand2_a"], "A", trig_net),
+            (spare["nand2_a"], "B", bit_n),
+            (spare["nand2_a"], "Y", "eco3_trigger_hold_n"),
+            (groups[hold_group]["inv"], "A", "eco3_trigger_hold_n"),
+            (groups[hold_group]["inv"], "Y", "eco3_trigger_hold"),
+            (trig_user[0], trig_user[1], "eco3_trigger_hold"),
+        ]
     edits += [
-        (spare["inv"], "A", trig_n),
-        (spare["inv"], "Y", "eco3_issue_trig"),
-        (spare["nand2_a"], "A", "eco3_issue_trig"),
-        (spare["nand2_a"], "B", bit_n),
-        (spare["nand2_a"], "Y", "eco3_trigger_pass"),
-        (trig_user[0], trig_user[1], "eco3_trigger_pass"),
         # scan: before -> flop -> after
         (flop, "SI", hop_net),
         (flop, "SE", scan_enable),
@@ -408,7 +455,10 @@ def main():
         out.write(f"logic group {logic_group} at ({logic_place[0]:.1f}, {logic_place[1]:.1f})\n")
         out.write(f"write {write}, wdata {wdata}, reset {reset}\n")
         out.write(f"read select {select_high} and {select_low}, read_low {read_low} into {read_inverter}\n")
-        out.write(f"issue_trig_n {trig_n} into {trig_user[0]}/{trig_user[1]}\n")
+        if trig_mux is not None:
+            out.write(f"issue_trig's gate {trig_user[0]}: {trig_mux[1]} or, with the bit set, {trig_mux[0]}, by {spare['mux']}\n")
+        else:
+            out.write(f"issue_trig{'_n' if trig_polarity else ''} {trig_net} into {trig_user[0]}/{trig_user[1]}\n")
         out.write(f"scan chain {chain[0][1]}: {before} -> {flop} -> {after}, enable {scan_enable}\n")
         used = sorted({inst for inst, _, _ in edits if inst.startswith("spare_")})
         out.write(f"spares used {len(used)}: {' '.join(used)}\n")

@@ -182,6 +182,7 @@ foreach via [$block getVias] {
 set dense_half [expr {[dbu $m6_width] / 2}]
 set dense_shift [dbu [expr {$m8_offset + $m8_width / 2 - $m6_offset - $m6_width / 2}]]
 set dense_straps 0
+set dense_vias 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $dense_grid_masters [[$inst getMaster] getName]] < 0} { continue }
   if {$via56 eq ""} { error "no M5 to M6 via to copy for the dense M6 straps" }
@@ -198,8 +199,8 @@ foreach inst [$block getInsts] {
         if {[$shape isVia]} { continue }
         set layer [$shape getTechLayer]
         if {$layer eq $m5_layer && [$shape xMax] > $x0 && [$shape xMin] < $x1
-            && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
-          lappend m5_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            && [$shape getDX] == [dbu $m5_width]} {
+          lappend m5_x [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
         }
         if {$layer eq $m6_layer && [$shape xMax] > $x0 && [$shape xMin] < $x1} {
           lappend m6_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
@@ -218,14 +219,24 @@ foreach inst [$block getInsts] {
       }
       if {$taken} { continue }
       odb::dbSBox_create $swire $m6_layer $x0 [expr {$centre - $dense_half}] $x1 [expr {$centre + $dense_half}] STRIPE
-      foreach x $m5_x {
+      set columns {}
+      foreach strap $m5_x {
+        lassign $strap x bottom top
+        if {$bottom <= $centre - $dense_half && $top >= $centre + $dense_half} { lappend columns $x }
+      }
+      # a strap with no via down to M5 would carry no current
+      if {[llength $columns] == 0} {
+        error "dense M6 strap of $name at y [expr {double($centre) / $dbu}] over [$inst getName] crosses no M5 strap"
+      }
+      foreach x [lsort -unique -integer $columns] {
         odb::dbSBox_create $swire $via56 $x $centre STRIPE
       }
       incr dense_straps
+      incr dense_vias [llength [lsort -unique -integer $columns]]
     }
   }
 }
-puts "dense M6 straps over [llength $dense_grid_masters] macro kinds: $dense_straps"
+puts "dense M6 straps over [llength $dense_grid_masters] macro kinds: $dense_straps, with $dense_vias vias from M5"
 
 # M6 to M8 stacks: bar cuts on V6 and a 4 by 4 array on V7, on a square M7 landing as wide as the
 # M6 strap, at a fixed pitch along each overlap and clear of the M7 bands

@@ -42,11 +42,39 @@ def edge_phases(die, straps, pitch, pad, corner, margin):
     return cliffs
 
 
+def stretches(die, boxes, origin, pitch, pad, side, cliff, window):
+    """Phases in x, one inside each stretch between the breakpoints where a pad's edge crosses the
+    edge of a strap, within window um of the edge phase on the side where the edge column has left.
+    Between two breakpoints every pad covers the same straps, so the drop does not change with dx.
+    The straps within one bump pitch and a pad of the edge count, since the next column in is the
+    one that then feeds the corner."""
+    half = pad / 2
+    reach = pitch + pad
+    edges = []
+    for left, _, right, _ in boxes:
+        near = left - die[0] < reach if side == "west" else die[2] - right < reach
+        if near:
+            edges += [left, right]
+    points = sorted({round((edge + sign * half - origin[0]) % pitch, 3) for edge in edges for sign in (-1, 1)})
+    middles = []
+    for index, point in enumerate(points):
+        following = points[index + 1] if index + 1 < len(points) else points[0] + pitch
+        middle = ((point + following) / 2) % pitch
+        # west: the column has left for dx below the cliff; east: for dx above it
+        offset = (cliff - middle) % pitch if side == "west" else (middle - cliff) % pitch
+        if 0 < offset < window:
+            middles.append(round(middle, 3))
+    return middles
+
+
 def plan(die, straps, pitch, pad, step, corner, margin):
-    """Each rail's phases: the coarse plane, the edge phases at the hotspot's corner with the coarse
-    values of the other axis, and the other three corners with both pads gone."""
+    """Each rail's phases: the coarse plane, both sides of the edge phases at the hotspot's corner,
+    the other three corners with both pads gone, and every stretch of dx behind the west and east
+    edge phases, at the row's edge phase of the hotspot's corner and of the south-east corner,
+    where the history banks stand."""
     cliffs = edge_phases(die, straps, pitch, pad, corner, margin)
     coarse = [round(step * index, 3) for index in range(int(round(pitch / step)))]
+    zero = ir_sources.origins(die, pitch, {rail: (0.0, 0.0) for rail in RAILS})
     phases = {}
     for rail in RAILS:
         edge = cliffs[rail]
@@ -59,13 +87,22 @@ def plan(die, straps, pitch, pad, step, corner, margin):
         rail_phases = [("plane", dx, dy) for dy in coarse for dx in coarse]
         rail_phases += [("edge", x_gone, y_gone), ("edge", x_feeds, y_gone),
                         ("edge", x_gone, y_feeds), ("edge", x_feeds, y_feeds)]
-        rail_phases += [("edge", x_gone, dy) for dy in coarse]
-        rail_phases += [("edge", dx, y_gone) for dx in coarse]
         for other_x in ("west", "east"):
             for other_y in ("south", "north"):
                 if (other_x, other_y) != (x_side, y_side):
                     rail_phases.append(("edge", edge[other_x], edge[other_y]))
-        phases[rail] = [(kind, round(dx, 3), round(dy, 3)) for kind, dx, dy in rail_phases]
+        for side in ("west", "east"):
+            dy = y_gone if side == x_side else edge["south"]
+            rail_phases += [("stretch", dx, dy) for dx in
+                            stretches(die, straps[rail], zero[rail], pitch, pad, side, edge[side], 12.5)]
+        seen = set()
+        unique = []
+        for kind, dx, dy in rail_phases:
+            key = (round(dx, 3), round(dy, 3))
+            if key not in seen:
+                seen.add(key)
+                unique.append((kind, round(dx, 3), round(dy, 3)))
+        phases[rail] = unique
     return cliffs, phases
 
 
@@ -164,7 +201,8 @@ def main():
     parser.add_argument("--step", type=float, default=12.5, help="coarse step of the phase plane, um")
     parser.add_argument("--corner", choices=("sw", "se", "nw", "ne"), default="nw",
                         help="die corner of the hotspot, for its edge phases")
-    parser.add_argument("--margin", type=float, default=0.05, help="distance from an edge phase, um")
+    parser.add_argument("--margin", type=float, default=0.2,
+                        help="distance from an edge phase, um, more than the least overlap that feeds")
     parser.add_argument("--phases", help="file of 'RAIL KIND DX DY' lines instead of the plan")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
@@ -177,6 +215,7 @@ def main():
     parser.add_argument("--watch", action="append", default=[],
                         help="instance whose own drop each run records, such as a register file")
     parser.add_argument("--volts", type=float, default=0.70, help="supply at the IR check's corner")
+    parser.add_argument("--kinds", help="keep only these kinds of the plan (comma list: plane, edge, stretch)")
     parser.add_argument("--plan-only", action="store_true")
     args = parser.parse_args()
 
@@ -184,6 +223,9 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     die, straps = ir_sources.read_def(args.def_file, "M9", RAILS)
     cliffs, phases = plan(die, straps, args.pitch, args.pad, args.step, args.corner, args.margin)
+    if args.kinds:
+        keep = args.kinds.split(",")
+        phases = {rail: [phase for phase in phases[rail] if phase[0] in keep] for rail in RAILS}
     if args.phases:
         phases = read_phases(args.phases)
     if args.ideal:

@@ -88,8 +88,9 @@ def origins(die, pitch, shifts):
     }
 
 
-def feed_points(die, straps, origin, pitch, pad, points):
-    """Points on every strap that a pad of the array overlaps, and the pads that feed."""
+def feed_points(die, straps, origin, pitch, pad, points, least=0.0):
+    """Points on every strap that a pad of the array overlaps by at least least um in each axis,
+    and the pads that feed."""
     half = pad / 2
     sources = []
     feeding = 0
@@ -99,7 +100,7 @@ def feed_points(die, straps, origin, pitch, pad, points):
         for left, bottom, right, top in straps:
             low_x, high_x = max(left, box[0]), min(right, box[2])
             low_y, high_y = max(bottom, box[1]), min(top, box[3])
-            if low_x >= high_x or low_y >= high_y:
+            if high_x - low_x < max(least, 1e-9) or high_y - low_y < max(least, 1e-9):
                 continue
             found += 1
             vertical = (top - bottom) >= (right - left)
@@ -138,6 +139,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
     parser.add_argument("--points", type=int, default=3, help="points along each strap under a pad")
+    parser.add_argument("--least-overlap", type=float, default=0.11,
+                        help="overlap in each axis below which a pad does not reach a strap, um: two top-via cuts")
     parser.add_argument("--shift", type=float, nargs=2, default=None, metavar=("DX", "DY"),
                         help="moves both arrays from their place at the die's centre, um")
     parser.add_argument("--vdd-shift", type=float, nargs=2, default=None, metavar=("DX", "DY"),
@@ -172,7 +175,8 @@ def main():
         if args.ideal:
             sources[rail], feeding = along_straps(straps[rail], args.spacing), 0
         else:
-            sources[rail], feeding = feed_points(die, straps[rail], origin, args.pitch, args.pad, args.points)
+            sources[rail], feeding = feed_points(die, straps[rail], origin, args.pitch, args.pad, args.points,
+                                                 args.least_overlap)
         if not sources[rail]:
             failures.append(f"no {rail} pad overlaps a {rail} strap")
         print(f"{rail}: shift {shifts[rail][0]:g} {shifts[rail][1]:g} um, {feeding} pads on its straps, "
@@ -190,8 +194,8 @@ def main():
         else:
             output.write(f"# The chip's bump map is assumed, as the integration notes state: each rail's bumps on a\n"
                          f"# {args.pitch:g} um array with {args.pad:g} um pads, VSS {args.pitch / 2:g} um off VDD in x and in y.\n"
-                         f"# A pad feeds {args.points} points on every {layer} strap of its rail that it overlaps,\n"
-                         f"# also where its centre lies off the die.\n")
+                         f"# A pad feeds {args.points} points on every {layer} strap of its rail that it overlaps by\n"
+                         f"# {args.least_overlap:g} um or more in each axis, also where its centre lies off the die.\n")
             for rail in rails:
                 if shifts[rail] != (0.0, 0.0):
                     output.write(f"# The {rail} array is moved by {shifts[rail][0]:g} um in x and {shifts[rail][1]:g} um in y "
