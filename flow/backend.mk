@@ -66,7 +66,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha256 $(LAYOUT_DIR)/6_fina
 	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; rm -f $@; exit 1; }
 	@grep '^stream_gds' $(LAYOUT_DIR)/6_final_gds.log
 
-.PHONY: cts global-route route finish gds clock-skew slvt-share ir-sources backend-checks
+.PHONY: cts global-route route finish gds clock-skew slvt-share backend-checks
 cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global.odb
 route: $(LAYOUT_DIR)/5_route.odb
@@ -89,11 +89,7 @@ clock-skew: $(LAYOUT_DIR)/$(SKEW_STAGE).odb scripts/clock_skew.tcl scripts/clock
 slvt-share: $(LAYOUT_DIR)/6_final.odb scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/6_final.def
 
-ir-sources: $(REPORTS)/power_sources.toml
-$(REPORTS)/power_sources.toml: scripts/ir_sources.py $(LAYOUT_DIR)/6_final.odb
-	$(PYTHON) scripts/ir_sources.py $(LAYOUT_DIR)/6_final.def --output $@
-
-backend-checks: clock-skew slvt-share ir-sources
+backend-checks: clock-skew slvt-share
 
 # picture of the routed layout
 .PHONY: final-picture

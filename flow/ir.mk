@@ -37,3 +37,18 @@ ir-phases: $(IR_DEF) scripts/ir_phases.py scripts/ir_sources.py
 GRID_STUDY_DIR = $(BUILD)/grid_study
 grid-study-%: FORCE
 	$(MAKE) --no-print-directory LAYOUT_TRIAL_SETTINGS=flow/grid_study/$*.tcl LAYOUT_DIR=$(GRID_STUDY_DIR)/$* route
+
+# Feed points of each level's sign-off, written into signoff/ and committed: each rail at the worst
+# phase measured for the level (runs/ir_phase_3.rst). The three revisions take the base's file,
+# since their grid and strap list are the base's.
+#   make ir-sources IR_LEVEL=quartzsite_tpf_1ghz
+IR_SOURCES_quartzsite_tpf = signoff/power_sources.toml
+IR_SOURCES_quartzsite_tpf_1ghz = signoff/1ghz_power_sources.toml
+IR_SOURCES_quartzsite_tpf_compact = signoff/compact_power_sources.toml
+IR_WORST_quartzsite_tpf = --vdd-shift 38.359 42.664 --vss-shift 7.241 17.664
+IR_WORST_quartzsite_tpf_1ghz = --vdd-shift 38.359 42.664 --vss-shift 7.241 17.664
+IR_WORST_quartzsite_tpf_compact = --vdd-shift 46.305 37.601 --vss-shift 15.273 12.601
+
+.PHONY: ir-sources
+ir-sources: $(IR_DEF) scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py $(IR_DEF) $(IR_WORST_$(IR_LEVEL)) --output $(IR_SOURCES_$(IR_LEVEL))

@@ -159,14 +159,23 @@ def run_one(index, run, args, die, straps, folder, name):
                "--vdd-shift", *map(str, shifts["VDD"]), "--vss-shift", *map(str, shifts["VSS"])]
     if run["VDD"] and run["VDD"][0] == "ideal":
         command += ["--ideal", run["VDD"][3]]
-    made = subprocess.run(command, capture_output=True, text=True)
-    if made.returncode:
+    done = False
+    if args.resume and (output / "report.json").exists():
+        try:
+            items = json.loads((output / "report.json").read_text())["checks"]["ir"]["items"]
+            done = all(any(item["name"] == f"drop/{rail}" and DROP.match(item["text"]) for item in items)
+                       for rail in RAILS) and sources.exists()
+        except (OSError, KeyError, ValueError):
+            done = False
+    made = subprocess.run(command, capture_output=True, text=True) if not done else None
+    if made is not None and made.returncode:
         return tag, run, None, made.stdout + made.stderr
-    config.write_text(level_config(args.config, str(sources), name, args.swap, args.def_file))
-    log = folder / f"{tag}.log"
-    with open(log, "w") as handle:
-        subprocess.run(["signoff", "run", str(config), "--only", "ir", "-j", str(args.threads),
-                        "--out", str(output)], stdout=handle, stderr=subprocess.STDOUT)
+    if not done:
+        config.write_text(level_config(args.config, str(sources), name, args.swap, args.def_file))
+        log = folder / f"{tag}.log"
+        with open(log, "w") as handle:
+            subprocess.run(["signoff", "run", str(config), "--only", "ir", "-j", str(args.threads),
+                            "--out", str(output)], stdout=handle, stderr=subprocess.STDOUT)
     try:
         report = json.loads((output / "report.json").read_text())
         items = {item["name"]: item for item in report["checks"]["ir"]["items"]}
@@ -190,7 +199,7 @@ def run_one(index, run, args, die, straps, folder, name):
             if (rail, name) not in watched:
                 return tag, run, None, f"{name} not in {path}"
     items["watched"] = watched
-    return tag, run, items, made.stdout
+    return tag, run, items, made.stdout if made is not None else "taken from the earlier run"
 
 
 def main():
@@ -216,6 +225,8 @@ def main():
                         help="instance whose own drop each run records, such as a register file")
     parser.add_argument("--volts", type=float, default=0.70, help="supply at the IR check's corner")
     parser.add_argument("--kinds", help="keep only these kinds of the plan (comma list: plane, edge, stretch)")
+    parser.add_argument("--resume", action="store_true",
+                        help="take a run's figures from its folder where an earlier call finished it")
     parser.add_argument("--plan-only", action="store_true")
     args = parser.parse_args()
 

@@ -1,4 +1,4 @@
-include = ["signoff/quartzsite_tpf_1ghz.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/quartzsite_tpf_1ghz.limits.toml", "signoff/1ghz_power_sources.toml"]
 design = "1ghz/design.json"
 
 # The 1 GHz grade is laid out afresh from the synthesis of the RTL with both patches at 1.000 ns.
