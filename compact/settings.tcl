@@ -31,9 +31,3 @@ set north_pin_high 211.0
 # chain ways stand against the history banks' west edge, so no strip is held beside it either.
 set corridor_width 0
 set bank_edge_width 0
-
-# Power grid: the base's wide M9 pairs, narrowed to 5.032 um at a pitch of 12.064 um so that the
-# last VDD strap ends 3.6 um inside the die's east edge and the narrow VSS strap fits beside it
-set m9_width 5.032
-set m9_pitch 12.064
-set m9_offset 4.317

@@ -48,12 +48,11 @@ set tap_distance 25
 # the core's, because a macro's current enters its M4 stripes.
 #
 # M8 and M9 carry no signals and spread the bumps' current to wherever the chip's bump array
-# leaves the block's corners far from a pad. M8 is at its widest (2 um, 1 um apart) at half the
-# M6 pitch, and is drawn on to the core's edges for both nets. M9 has no width limit, so it runs in
-# wide pairs, 5.118 um with 1 um gaps at a pitch of 12.236 um, 19 pairs from 3.961 um to the east
-# edge, with a 1.6 um VSS strap at each end: both nets then have M9 within 4 um of the west and
-# east edges. Per net this is 0.96 ohm per square along M9 and 1.23 across on M8, against 1.54
-# and 1.37 for the 1.6 and 1.8 um straps at 6.144 um before.
+# leaves the block's corners far from a pad. Both are at their widest: 2 um, 1 um apart, M8 at
+# half the M6 pitch and drawn on to the core's edges for both nets, M9 in pairs at 6 um from the
+# die's west edge. Per net this is 1.20 ohm per square along M9 and 1.23 across on M8, against
+# 1.54 and 1.37 for the 1.6 and 1.8 um straps at 6.144 um before. (M9 in 5.118 um pairs broke the
+# deck's 2 um maximum width of M9, which the kit's LEF does not state.)
 #
 # The stream table's register files draw 3 mW each on 281 um2, three times a history bank's
 # density, so over them M5 runs at 1.08 um and an M6 strap lies under every M8 strap.
@@ -75,11 +74,11 @@ set m8_spacing 1.0
 set m8_pitch 6.144
 set m8_offset 2.244
 set m8_to_core_edge 1
-set m9_width 5.118
+set m9_width 2.0
 set m9_spacing 1.0
-set m9_pitch 12.236
-set m9_offset 4.36
-set m9_edge_width 1.6
+set m9_pitch 6.0
+set m9_offset 0.2
+set m9_edge_width 0
 set v6_row_pitch 0.08
 set v7_cut_pitch 0.078
 set m7_stack_pitch 1.024
