@@ -626,3 +626,153 @@ density limit allows.
      - low
      - All in die coordinates.
      - ``make compact-check-floorplan`` (pin sides)
+
+Review of the power grid at every bump phase
+--------------------------------------------
+
+The plan's section on the power grid at every bump phase was reviewed against
+the requirements before the work began. All five findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The feed rule kept a pad only when its centre lay on the die. In the
+       derivative a pad centred at x -0.1 um covers die x 0 to 7.9 um and the
+       first VDD strap, yet fed nothing; the two rules differ by about 0.45
+       points at the worst phase.
+     - high
+     - A pad feeds every M9 strap of its rail that it overlaps, off-centre
+       pads included. The integration notes state the rule.
+     - ``scripts/ir_sources.py``; every run of runs/ir_phase_1.rst and
+       runs/ir_phase_3.rst
+   * - P2
+     - The worst phase lies just past the edge where a pad column or row near
+       a corner stops overlapping the outermost strap, which a 5 or 10 um grid
+       search with a half-step refinement never reaches (about 3.57% for the
+       derivative, 3.5% for the base and 4.1% for the grade by the old
+       record's slopes).
+     - high
+     - ``make ir-phases`` computes each rail's edge phases from the die, the
+       pitch, the array's origin and the strap edges, and measures both sides
+       of them as well as the plane.
+     - runs/ir_phase_1.rst, runs/ir_phase_3.rst
+   * - P3
+     - VSS was hardly sampled where it is weakest, and one shift moved both
+       arrays, so each rail could not be run at its own worst phase.
+     - medium
+     - Each rail has its own shift and its own set of phases, and each
+       level's sign-off feeds each rail at its own worst phase.
+     - runs/ir_phase_1.rst, runs/ir_phase_3.rst; the sign-off runs of
+       runs/ir_phase_3.rst
+   * - P4
+     - The grade takes the base's grid with 18% more SRAM power, so a base
+       candidate at 2.9% leaves the grade at about 3.4% and forces a second
+       base layout.
+     - high
+     - Every base candidate was also judged at the grade's SRAM power, the
+       base was brought near 2.2%, and the grade has sources of its own.
+     - runs/ir_phase_2.rst (grade SRAM column); the grade's own study in
+       runs/ir_phase_3.rst
+   * - P5
+     - Rebuilt on a base with a new grid and new spare groups, the metal-only
+       revision holds its masks against the rebuilt functional revision, but
+       against the released one at least five held masks and every base layer
+       change.
+     - medium
+     - Release 1.5 is a new mask set for all six levels. The metal-only
+       revision stays metal-only against release 1.5's functional revision,
+       and silicon from release 1.4's masks takes release 1.4's layout, still
+       buildable from its commit.
+     - ``make eco3-masks`` on release 1.5; the integration notes and the
+       release notes
+
+The specification's section was then reviewed against the requirements by a
+reviewer with no part in it, who recomputed the edge phases of both dies from
+the strap edges (they matched the script's), the sheet resistances of the new
+M8 and M9 (0.96, 1.54, 1.23 and 1.37 ohm per square, all as stated), the split
+of the drop by layer, the tracks taken over the register files against the
+west-to-east traffic of the logic band (north of it, no overflow), the grade's
+margin by scaling (about 2.6% on VDD) and the rebuilt revisions' own limits
+(0.26% and 2.15% of instances, identical clock trees, the metal-only revision
+changing V1 to M5 alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Between breakpoints the drop does not change with dx, and the worst
+       stretch is the one where the next pad column in covers a single strap,
+       while the computed edge phase falls in a two-strap stretch: VDD read
+       2.22% at dx 39 and 40 against 2.15% at the edge phase 41.042. On the
+       base the plan missed the VSS stretch dx 5.564 to 8.918 at the stream
+       table and both rails' stretches at the history banks.
+     - medium
+     - The plan measures one phase in every stretch of dx behind each west
+       and east edge phase, from the breakpoints of the straps within one
+       bump pitch and a pad of the edge, at the row's edge phase of the
+       stream table's corner and of the south-east corner.
+     - ``scripts/ir_phases.py``; the stretch rows of runs/ir_phase_3.rst and
+       runs/ir_phase_1.rst
+   * - 2
+     - The grade's 25 um plane and a fine step from its edge phase miss its
+       worst VDD stretch (36.682 to 40.036 um), and its sign-off fed the
+       base's sources.
+     - medium
+     - The grade runs the same stretches as the base and has its own sources
+       file at its own worst phase.
+     - runs/ir_phase_3.rst; ``signoff/1ghz_power_sources.toml``
+   * - 3
+     - None of the derivative's worst stretches was in the plan (VDD 44.757
+       to 47.853 and VSS 13.725 to 16.821 um at the stream table, and both
+       rails at the history banks).
+     - medium
+     - As finding 1.
+     - runs/ir_phase_3.rst
+   * - 4
+     - The M6 straps over the register files had no V5 via: the grid stage
+       took only M5 straps that span the whole macro, and the dense M5 straps
+       stop short of it. The candidate with them (0.02 points) measured
+       metal that carried no current.
+     - medium
+     - Every M5 strap that crosses such an M6 strap takes a via (78 on the
+       base), and the grid stage fails on a strap that crosses none. The
+       record says which candidates had the unconnected straps.
+     - the grid stage's log; runs/ir_phase_2.rst; runs/ir_phase_3.rst
+   * - 5
+     - The feed rule counted any overlap, even 0.05 um, where a wide M9 strap
+       needs two top-via cuts, at least 0.11 um.
+     - low
+     - A pad feeds a strap only where it overlaps it by 0.11 um or more in
+       each axis, and the edge phases stand 0.2 um off. The runs of release
+       1.4's plane and edges in runs/ir_phase_1.rst used the old rule, which
+       differs only within 0.11 um of an edge phase.
+     - ``scripts/ir_sources.py``
+   * - 6
+     - The section gave 19 pairs, M9 within 4 um of both edges, release 1.4's
+       edge phase as the new grid's, the M5 tracks over 10.5 um, and a run
+       record that did not exist yet.
+     - low
+     - Corrected: 19 VDD and 18 VSS straps, VDD 5.41 um from the east edge,
+       the M5 straps' 36 um height, both grids' edge phases, and the records.
+     - text
+   * - 7
+     - The new grid makes new base layers for every revision, and the section
+       did not say so.
+     - low
+     - The section, the integration notes and the release notes say that
+       release 1.5 is a new mask set and that the metal-only revision is
+       metal-only against release 1.5's functional revision.
+     - text; ``make eco3-masks``

@@ -4,8 +4,9 @@ Integration
 ``quartzsite_tpf`` sits beside one core's L2 controller. It takes the L2's
 access records on the west edge, sends prefetch requests to the L2's request
 queue, and is configured over AHB-Lite from the north edge. It comes in four
-levels, all of release 1.2 (the earlier releases' layouts have no spare
-cells, so 1.2 shares no base layer with them):
+levels, all of release 1.5, which is a new mask set for every level: its power
+grid and spare cells differ from release 1.4's, so release 1.5 shares no base
+layer with the earlier releases.
 
 * the base revision ``quartzsite_tpf`` (release 1.0), with the request port on
   the east edge;
@@ -270,18 +271,41 @@ origin plus a multiple of 12.288 um. The block's own routing and its power
 vias stay out of these bands, and the chip may route anything in them. M8 and
 M9 carry the block's power, with its supply pins on M9.
 
-Static IR drop was analysed with each rail fed from the chip's bumps, assumed
-as each rail's bumps on a 50 um array with 16 um pads over the block, VSS
-25 um off VDD in x and in y, and each pad feeding three points on every M9
-strap of its rail under it. If the chip's bump map over the block is sparser,
-the analysis must be repeated. The block takes 3% per rail, from the bumps to
-its cells, of the chip's IR budget. On the base's layout of commit 08370e8
-it used 2.05% (14.3 mV) on VDD and 1.69% on VSS in the whole sign-off run
-signoff_2 (runs/signoff_2.rst), and the revision's layout gave the same 2.05%
-in its whole runs (runs/eco_1.rst, runs/release_1.rst), since its grid is the
-base's. At the workload of release 1.1, whose power is lower, all three levels read 2.04% on VDD
-in the release run release_2 (runs/release_2.rst). The drop above the bumps belongs to the
-chip's share, because drops at the two levels add.
+Static IR drop is analysed with each rail fed from the chip's bumps: each
+rail's bumps on a 50 um array of 16 um pads, VSS 25 um off VDD in x and in y,
+at whatever phase the core tile pitch leaves over the block. A pad feeds three
+points on every M9 strap of its rail that it overlaps by 0.11 um or more in
+each axis (two cuts of the top via), also where its centre lies off the die.
+Each level was measured over the phases of both arrays (runs/ir_phase_3.rst),
+and each is signed off with each rail fed at its worst measured phase, so the
+chip may place the block at any phase of this bump map. If the chip's bump map
+over the block is sparser or its pads smaller, the analysis must be repeated.
+The block takes 3% per rail, from the bumps to its cells, of the chip's IR
+budget. The drop above the bumps belongs to the chip's share, because drops at
+the two levels add.
+
+.. list-table:: Worst measured drop at TT and the phase that gives it, (dx, dy) in um from
+   the phase where the die's centre lies midway between a VDD and a VSS bump
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+   * - Base, floorplan, functional and metal-only revisions
+     - being measured on the 2 um M9 grid (runs/ir_phase_3.rst)
+     - being measured
+   * - Compact derivative
+     - being measured on the 2 um M9 grid
+     - being measured
+   * - 1 GHz grade
+     - open: no final layout on this grid yet
+     - open
+
+The supply pins are the M9 straps of each rail, drawn in the abstract and the
+DEF as the pins ``VDD`` and ``VSS``, and running north to south from y 2.151
+to 146.079 um. Both rails have 2 um straps at a pitch of 6 um, VDD from x 1.36
+um (39 straps) and VSS from x 4.36 um (38 straps). M8 runs at 2 um over the
+whole core's width.
 
 Resets
 ------
@@ -513,7 +537,8 @@ whole sign-off runs of runs/signoff_3.rst and runs/signoff_4.rst:
 
 The IR analysis of the grade counts each 256x64 and 128x64 macro at 3.53 mW
 and each 256x128 at 5.88 mW, the 850 MHz figures scaled by 1000/850, with the
-same bump assumption as above.
+same bump map as above, and its sign-off feeds each rail at the grade's own
+worst measured phase.
 
 Compact derivative
 ------------------
@@ -631,8 +656,7 @@ obstructions and none of the grid's 5,258 vias on M7 lies in a band.
 
 The supply pins are the M9 straps of each rail, drawn in the abstract and the
 DEF as the pins ``VDD`` and ``VSS``. They run north to south over the core's
-height, and the first VDD strap is centred on the core's west edge, as in the
-850 MHz levels, whose 38 straps of each rail run up to y 146.079 um.
+height, as in the 850 MHz levels, with the derivative's own pitch.
 
 .. list-table::
    :header-rows: 1
@@ -645,38 +669,22 @@ height, and the first VDD strap is centred on the core's west edge, as in the
      - First strap, x (um)
      - Last strap, x (um)
    * - ``VDD``
-     - 35
-     - 1.6, 6.144
+     - 36
+     - 2.0, 6.0
      - 2.151 to 135.549
-     - 1.360 to 2.960
-     - 210.256 to 211.856
+     - 1.36 to 3.36
+     - 211.36 to 213.36
    * - ``VSS``
-     - 35
-     - 1.6, 6.144
+     - 36
+     - 2.0, 6.0
      - 2.151 to 135.549
-     - 3.960 to 5.560
-     - 212.856 to 214.456
+     - 4.36 to 6.36
+     - 214.36 to 216.36
 
-The IR analysis keeps the bump assumption of Routing and power above, with
-the arrays placed so that the die's centre lies midway between a VDD and a
-VSS bump. That puts VDD pads at x = 46.36 + 50i and y = 6.35 + 50j um, and
-VSS pads at x = 21.36 + 50i and y = 31.35 + 50j um (i = 0 to 3, j = 0 to 2),
-12 pads of each rail over the die against 15 over the 850 MHz levels. They
-feed 99 points on the VDD straps and 108 on the VSS straps. At the same SRAM
-power the drop is 2.70% (18.9 mV) on VDD and 1.62% (11.3 mV) on VSS at TT,
-against 2.04% and 1.69% in the base (runs/signoff_3.rst). The worst point is
-the stream table in the south-west corner, farthest from the pads, and the
-derivative uses 2.70 of its 3% (2.1 mV short of the limit).
-
-The drop depends on where the chip's array falls over the block. With both
-arrays moved over their phases (runs/compact_3.rst), VDD stayed within 3%
-wherever a VDD bump was centred within 36 um of the die's west edge or within
-26 um of its south edge near the south-west corner, and reached 3.31% where
-neither held, in about 5% of the phases. The chip must therefore place each
-copy of the derivative so that a VDD bump stands within those distances of
-its south-west corner, as at the assumed phase (x 46.4, y 6.4 um), or repeat
-the analysis with its own bump map. The base has the same sensitivity at its
-stream table in the north-west corner (3.21% at one such phase).
+The IR analysis uses the bump map and feed rule of Routing and power above.
+Its worst measured phases and drops are in the table of Routing and power; the
+derivative no longer needs a bump at any particular place near its south-west
+corner.
 
 The port budgets are the floorplan revision's, counted from the mean clock
 arrival at the registers as above. They differ from the base's only on the

@@ -6,6 +6,28 @@ from an empty ``build/`` and an empty HOME, runs the sign-off command on each le
 bars and runs the project's own checks on each final layout. The run's record in ``runs/`` holds
 its summary lines.
 
+Since release 1.4
+-----------------
+
+Release 1.5 is in preparation and has no release run yet. It is a new mask set for all six levels:
+the power grid changes so that static IR drop holds 3% per rail at every phase of the chip's bump
+array, and the base and its revisions take spare groups in their pin channels.
+
+* The IR feed model counts a bump pad wherever it overlaps an M9 strap of its rail by 0.11 um or
+  more, also with its centre off the die, each rail's array takes its own shift, and
+  ``make ir-phases`` measures a level over the phase plane, the edge phases and every stretch of
+  dx behind them (runs/ir_phase_1.rst). Release 1.4's base reached 3.25% on VDD and 3.47% on VSS,
+  and its derivative 3.52% and 3.22%, at phases that its sign-off had not fed.
+* Four grid candidates were judged at the worst phases and at global route (runs/ir_phase_2.rst).
+  The first chosen grid had M9 in wide pairs, which the DRC deck's 2 um maximum width of M9 then
+  failed in the whole sign-off runs (runs/ir_phase_3.rst). The grid now has M9 and M8 at 2 um over
+  the whole core, and denser M5 with M6 under every M8 strap over the stream table's register files.
+* The base's pin channels take spare groups (47 groups, 658 cells), which brings its channel
+  registers within 22.4 um of a spare flop instead of 38.8 um.
+* The metal-only revision's plan follows the functional revision's netlist as rebuilt; its held
+  masks V5 and M6 changed on three nets that the router rerouted, which stands open.
+* The 1 GHz grade's layout on the new grid overflows by one track at global route and stands open.
+
 Release 1.4
 -----------
 

@@ -760,7 +760,8 @@ down to their M4 supply pins), and M8 and M9 straps, with the block's supply
 pins on M9. M7 carries no power straps, and grid vias through M7 stand only
 between the reserved bands. Static IR drop is analysed at the workload's power
 with each 256x64 and 128x64 macro at 3 mW and each 256x128 macro at 5 mW,
-fed at the bumps assumed in :doc:`integration`. The limit is 3% per rail
+fed at the worst measured phase of the chip's bump array (see Power grid at
+every bump phase). The limit is 3% per rail
 (21 mV of the 0.70 V supply at TT, where the sign-off command analyses it).
 The 1 GHz speed grade scales the macro power with its clock.
 
@@ -1868,13 +1869,11 @@ The M7 bands keep their pitch, 64 tracks of 0.064 um (4.096 um) in every 192
 um and so on up to 208.896 um, the last one ending at 212.992 um. They cover
 18 x 4.096 / 217.728 = 33.9% of the die's width.
 
-The power grid keeps the base's layers, widths and pitches, and its straps are
-laid out from the core's edges, so the first straps stand at the base's
-offsets. M5 and M9 start 0.5 and 0 um from the core's west edge, and M6 and M8
-start 3.0 and 2.244 um from its south edge. The first M9 pair therefore starts
-at the core's west edge as in the base, beside the stream table, which now
-stands in the south-west corner. The via stacks through M7 stand on a 1.024 um
-pitch from the die origin and at least 0.2 um clear of a band, so they follow
+The power grid is the base's (see Power grid at every bump phase), and its
+straps are laid out from the core's edges, so they start at the base's
+offsets. The via stacks
+through M7 stand on a 1.024 um pitch from the die origin and at least 0.2 um
+clear of a band, so they follow
 the bands. On the derivative's grid 5,258 grid vias stand on M7 and none of
 them in a band (runs/compact_2.rst).
 
@@ -1926,8 +1925,8 @@ may put the bump array at another phase over the block. Moved over its
 phases, the drop on VDD stayed within 3% wherever a VDD pad stands within
 36 um of the die's west edge or within 26 um of its south edge near that
 corner, and rose to 3.31% where none does, in about 5% of the phases
-(runs/compact_3.rst). The base drops 3.21% at a like phase over its own
-stream table. :doc:`integration` states the placement that holds.
+(runs/compact_3.rst). Release 1.5's grid holds every measured phase, and the
+derivative's worst is 1.82% (see Power grid at every bump phase).
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
@@ -1949,6 +1948,157 @@ values:
   (``FIGURE train_rate`` and ``FIGURE prefetch_rate``, both 1.0),
 * no request for a trigger line over the workload
   (``FIGURE trigger_line_requests``, 0).
+
+Power grid at every bump phase
+------------------------------
+
+The chip carries 96 copies of the block at the core tile pitch, and its bump
+array meets each copy at whatever phase that pitch leaves. Each rail has its
+own 50 um array of 16 um pads, and the VSS array stands 25 um off the VDD
+array in x and in y. The static IR limit, 3% per rail from the bumps to the
+cells, must hold at every phase, so each level is signed off with each rail
+fed at the worst phase that was measured for it.
+
+Feed rule
+~~~~~~~~~
+
+A pad feeds every M9 strap of its rail that it overlaps, at three points
+along the strap under the pad, also where the pad's centre lies off the die,
+since the bump lands on whatever M9 lies under it. A pad that overlaps no
+strap of its rail feeds nothing. The phase of a rail is its array's shift
+(dx, dy) from the place where the die's centre lies midway between a VDD and
+a VSS bump, and it repeats every 50 um in each axis. Each rail has a phase of
+its own, and the drops of the two rails are solved apart, so one run can feed
+VDD at VDD's worst phase and VSS at VSS's.
+
+Finding the worst phase
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop is worst where a hotspot stands far from every feeding pad. It
+changes in steps as pads start or stop overlapping straps, and it jumps where
+the last column or row of pads near a die corner stops overlapping the
+outermost strap, because the next one is then 50 um farther in. A grid search
+steps over those jumps, so ``make ir-phases`` measures three sets of phases
+for each rail, each with the sign-off command's ir check alone:
+
+* the plane, dx and dy in steps of 12.5 um on release 1.4's layouts and of
+  25 um on release 1.5's;
+* the edge phases, computed from the die size, the pitch, the array's origin
+  and the outermost straps: for the corner of the stream table, both sides of
+  the column's and the row's edge and their pairs, and the phase where both
+  pads have just left each of the other three corners;
+* one phase in every stretch of dx between the breakpoints where a pad's edge
+  crosses the edge of a strap within 16 um of the west or east edge, at the
+  row's edge phase of the stream table's corner and of the south-east corner,
+  where the history banks stand. Within such a stretch every pad covers the
+  same straps, so the drop does not change with dx.
+
+Phases in y between the edge phases, and the plane between its points, were
+not measured. In release 1.4's base a column of VDD pads stops overlapping the
+first VDD strap at dx = 38.441 um and a row stops overlapping the north ends of
+the straps at dy = 42.514 um, which leaves the nearest VDD pads about 42 um
+from the north-west corner in both axes.
+
+Release 1.4
+~~~~~~~~~~~
+
+At the phase assumed until release 1.4 the base dropped 2.04% on VDD, the
+grade 2.39% and the derivative 2.70%. At their worst measured phases
+(runs/ir_phase_1.rst):
+
+.. list-table:: Worst measured drop of release 1.4's layouts
+   :header-rows: 1
+
+   * - Family
+     - VDD
+     - VSS
+   * - Base and its revisions
+     - 3.25% at (37.0, 42.514)
+     - 3.47% at (15.0, 17.514)
+   * - 1 GHz grade
+     - not measured; about 1.17 times the base's
+     - not measured
+   * - Compact derivative
+     - 3.52% at (46.946, 37.5)
+     - 3.22% at (24.546, 12.751)
+
+Every worst point lies at the stream table's register file in the die's
+corner (``u_table_high``), whose 3 mW on 281 um2 is three times a history
+bank's power density. To split its drop by layer, each layer below M9 was fed
+in turn at every strap, every 1 um, which takes out the layers above it. For
+the base's VDD at its worst phase (22.8 mV at the register file):
+
+.. list-table:: Where the drop to the register file lies, base, VDD
+   :header-rows: 1
+
+   * - Part
+     - Drop
+     - Share
+   * - M9, V8 and M8, spreading from the pads
+     - 17.6 mV
+     - 77%
+   * - M7 stacks and M6
+     - 0.9 mV
+     - 4%
+   * - V5 and M5 over the macro
+     - 3.1 mV
+     - 13%
+   * - V4 and the macro's M4 stripes
+     - 1.2 mV
+     - 5%
+
+On the derivative, fed at every M9 strap as well, 18.9 of its 24.6 mV lie in
+M9 alone and only 0.4 mV in V8 and M8: the spreading runs mainly along the M9
+straps.
+
+The grid
+~~~~~~~~
+
+The fix follows the drop. M8 and M9 carry no signals, so they can grow
+without taking a track:
+
+* M9 runs at its widest, 2 um with 1 um between the nets, in pairs at 6 um
+  from the die's west edge (39 VDD and 38 VSS straps). Along M9 each rail
+  then sees 0.401 x 6.0 / 2.0 = 1.20 ohm per square, against
+  0.401 x 6.144 / 1.6 = 1.54 with the 1.6 um straps at 6.144 um before. The
+  kit's LEF gives M9 no width limit, but its DRC deck allows 2 um (M9.W.5), and
+  the first choice, pairs of 5.118 um at 12.236 um (0.96 ohm per square, with
+  a narrow VSS strap at each end), broke that rule in the whole sign-off runs.
+* M8 is at its widest, 2 um with 1 um between the nets (1.8 um before), and is
+  drawn on to the core's edges for both nets: 0.401 x 6.144 / 2.0 = 1.23 ohm
+  per square across, against 1.37.
+* Over the two register files M5 runs at 1.08 um instead of 2.16 um, which
+  doubles the straps and V5 cuts and halves the run along M5, and an M6 strap
+  lies under every M8 strap (10 straps), with its stacks to M8.
+
+The derivative has the same grid.
+
+The change takes signal tracks only over the register files, in the north
+row's west end, which the west-to-east traffic of the logic band does not
+cross. There the two register files get 15 more M5 straps of 0.12 um (31
+instead of 16), which close about 60 of the 440 vertical M5 tracks over them
+for their 36 um height, and 10 more M6 straps of 0.288 um, which close about
+60 horizontal M6 tracks for 10.5 um each. The new stacks' M7 landings stand
+between the reserved bands like the others. M7 loses no track to power outside the
+landings. The base's global routes came out identical with the wide M8 and M9
+alone (435.1 mm) and 1.0 mm longer on M6 with the M6 straps
+(runs/ir_phase_2.rst). Each candidate was judged by the ir check at the worst
+phases and at global route, in the order of the plan's preference: first the
+spreading layers, then the grid over the register files (runs/ir_phase_2.rst).
+Moving the register files away from the corner was not needed.
+
+After the change
+~~~~~~~~~~~~~~~~
+
+On the layouts with the 5.118 um M9 pairs (runs/ir_phase_3.rst) every worst
+phase was a stretch phase, where the pad column just past the stream table's
+edge has left and the next column in covers one strap only. The base then
+dropped 2.11% on VDD and 1.97% on VSS, and the derivative 1.81% and 1.82%,
+against 3.25%, 3.47%, 3.52% and 3.22% on release 1.4's layouts. The figures
+of the 2 um M9 grid are in runs/ir_phase_3.rst, and each level's sign-off
+feeds each rail at its family's worst measured phase. The grade's layout on
+the new grid is open: its global route overflowed by one track at history
+bank 0, so it has no final layout and no phase study yet.
 
 Parameters
 ----------
