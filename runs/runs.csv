@@ -69,3 +69,12 @@ quartzsite_tpf_compact,compact_2,route,0.0640,0.000,0.0109,0,0,
 quartzsite_tpf_compact,compact_2,signoff,0.0813,0.000,0.0090,0,0,8019.2
 quartzsite_tpf_compact,compact_3,ir_phases,,,,,,
 quartzsite_tpf_compact,release_5,signoff,0.0813,0.000,0.0090,0,0,8019.2
+quartzsite_tpf,ir_phase_1,ir_phases,,,,,,
+quartzsite_tpf_compact,ir_phase_1,ir_phases,,,,,,
+quartzsite_tpf,ir_phase_2 wide_top,detailed_route,0.0286,0.000,0.0108,0,0,
+quartzsite_tpf,ir_phase_2 wide_top_dense_m6,detailed_route,0.0294,0.000,0.0103,0,0,
+quartzsite_tpf,ir_phase_2 wide_top_dense,detailed_route,0.0536,0.000,0.0120,0,0,
+quartzsite_tpf,ir_phase_2 edges_dense,detailed_route,0.0537,0.000,0.0120,0,0,
+quartzsite_tpf,ir_phase_3 wide M9,signoff,0.0569,0.000,0.0112,0,37,7796.4
+quartzsite_tpf_eco,ir_phase_3 wide M9,signoff,0.0568,0.000,0.0112,0,37,
+quartzsite_tpf_1ghz,ir_phase_3,global_route,0.0105,0.000,0.0108,1,,
