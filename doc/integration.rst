@@ -292,11 +292,11 @@ the two levels add.
      - VDD
      - VSS
    * - Base, floorplan, functional and metal-only revisions
-     - being measured on the 2 um M9 grid (runs/ir_phase_3.rst)
-     - being measured
+     - 2.23% at (38.291, 42.664), runs still going (runs/ir_phase_3.rst)
+     - 2.45% at (16.291, 17.664)
    * - Compact derivative
-     - being measured on the 2 um M9 grid
-     - being measured
+     - 2.13% at (46.796, 37.399)
+     - 2.31% at (23.996, 12.601)
    * - 1 GHz grade
      - open: no final layout on this grid yet
      - open

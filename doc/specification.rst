@@ -2094,8 +2094,9 @@ On the layouts with the 5.118 um M9 pairs (runs/ir_phase_3.rst) every worst
 phase was a stretch phase, where the pad column just past the stream table's
 edge has left and the next column in covers one strap only. The base then
 dropped 2.11% on VDD and 1.97% on VSS, and the derivative 1.81% and 1.82%,
-against 3.25%, 3.47%, 3.52% and 3.22% on release 1.4's layouts. The figures
-of the 2 um M9 grid are in runs/ir_phase_3.rst, and each level's sign-off
+against 3.25%, 3.47%, 3.52% and 3.22% on release 1.4's layouts. On the 2 um M9
+grid the worst phases measured so far give the base 2.23% and 2.45% and the
+derivative 2.13% and 2.31% (runs/ir_phase_3.rst), and each level's sign-off
 feeds each rail at its family's worst measured phase. The grade's layout on
 the new grid is open: its global route overflowed by one track at history
 bank 0, so it has no final layout and no phase study yet.

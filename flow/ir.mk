@@ -45,9 +45,9 @@ grid-study-%: FORCE
 IR_SOURCES_quartzsite_tpf = signoff/power_sources.toml
 IR_SOURCES_quartzsite_tpf_1ghz = signoff/1ghz_power_sources.toml
 IR_SOURCES_quartzsite_tpf_compact = signoff/compact_power_sources.toml
-IR_WORST_quartzsite_tpf = --vdd-shift 38.359 42.664 --vss-shift 7.241 17.664
-IR_WORST_quartzsite_tpf_1ghz = --vdd-shift 38.359 42.664 --vss-shift 7.241 17.664
-IR_WORST_quartzsite_tpf_compact = --vdd-shift 46.305 37.601 --vss-shift 15.273 12.601
+IR_WORST_quartzsite_tpf = --vdd-shift 38.291 42.664 --vss-shift 16.291 17.664
+IR_WORST_quartzsite_tpf_1ghz = --vdd-shift 38.291 42.664 --vss-shift 16.291 17.664
+IR_WORST_quartzsite_tpf_compact = --vdd-shift 46.796 37.399 --vss-shift 23.996 12.601
 
 .PHONY: ir-sources
 ir-sources: $(IR_DEF) scripts/ir_sources.py

@@ -66,10 +66,27 @@ grid follow.
 2 um M9
 -------
 
-The base's full plan (23 phases a rail) and the derivative's edge and stretch phases (18) were
-started on the layouts of commit d772a01 and had not ended when this record was written; their
-figures, and the sign-off sources that follow from them, are not in this record yet. The sign-off
-files in ``signoff/`` still feed the worst phases of the wide-pair layouts above.
+The base's full plan (23 phases a rail) and the derivative's edge and stretch phases (18) ran on
+the layouts of commit d772a01. When this record was written 16 of the base's runs and 15 of the
+derivative's had ended; the others were still running and are not in it.
+
+.. list-table:: Worst drop so far at TT, 2 um M9
+   :header-rows: 1
+
+   * - Family
+     - VDD
+     - VSS
+   * - Base and its revisions
+     - 2.23% at (38.291, 42.664)
+     - **2.45%** at (16.291, 17.664), ``u_table_high``
+   * - Compact derivative
+     - 2.13% at (46.796, 37.399)
+     - **2.31%** at (23.996, 12.601), ``u_table_high``
+
+Both hold 3%, with less margin than the wide pairs. The sign-off files in ``signoff/`` feed these
+phases (``make ir-sources``); the grade's file feeds the base's phases on the base's strap list,
+which is the grade's. The grade, by the base's VSS figure and release 1.4's ratio at the assumed
+phase (2.39 against 2.04%), would be near 2.9%, an estimate only.
 
 The grade
 ---------
