@@ -47,7 +47,7 @@ IR_SOURCES_quartzsite_tpf_1ghz = signoff/1ghz_power_sources.toml
 IR_SOURCES_quartzsite_tpf_compact = signoff/compact_power_sources.toml
 IR_WORST_quartzsite_tpf = --vdd-shift 38.291 42.664 --vss-shift 16.291 17.664
 IR_WORST_quartzsite_tpf_1ghz = --vdd-shift 38.291 42.664 --vss-shift 16.291 17.664
-IR_WORST_quartzsite_tpf_compact = --vdd-shift 46.796 37.399 --vss-shift 23.996 12.601
+IR_WORST_quartzsite_tpf_compact = --vdd-shift 46.796 37.399 --vss-shift 24.796 12.399
 
 .PHONY: ir-sources
 ir-sources: $(IR_DEF) scripts/ir_sources.py
