@@ -85,6 +85,18 @@ if {[file exists $congestion_report]} {
   close $file
 }
 
+# Every other net's wiring is marked fixed for the detailed route, so that the router leaves it where
+# it lies. Without this it moved sound wires to make way and gave three nets that the change does
+# not touch new V5 and M6 shapes, on masks that the revision holds. Each net takes its own wire
+# type back after the route.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} { continue }
+  lappend held_nets [list $net [$net getWireType]]
+  $net setWireType FIXED
+}
+puts "nets with wiring held fixed: [llength $held_nets]"
+
 set drc_report [file join $reports round_${round}_drc.rpt]
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
@@ -99,6 +111,10 @@ while {[gets $file line] >= 0} {
 close $file
 set antennas [check_antennas -report_file [file join $reports round_${round}_antennas.txt]]
 
+foreach entry $held_nets {
+  lassign $entry net wire_type
+  $net setWireType $wire_type
+}
 save_round round_$round
 
 # Reports
