@@ -78,3 +78,12 @@ quartzsite_tpf,ir_phase_2 edges_dense,detailed_route,0.0537,0.000,0.0120,0,0,
 quartzsite_tpf,ir_phase_3 wide M9,signoff,0.0569,0.000,0.0112,0,37,7796.4
 quartzsite_tpf_eco,ir_phase_3 wide M9,signoff,0.0568,0.000,0.0112,0,37,
 quartzsite_tpf_1ghz,ir_phase_3,global_route,0.0105,0.000,0.0108,1,,
+quartzsite_tpf_1ghz,ir_phase_3 no strip,global_route,0.0207,0.000,0.0106,1,,
+quartzsite_tpf_1ghz,ir_phase_3 channels 55,global_route,0.0200,0.000,0.0115,0,,
+quartzsite_tpf_1ghz,ir_phase_3 channels 55,detailed_route,0.0385,0.000,0.0115,0,0,
+quartzsite_tpf,signoff_5,signoff,0.0574,0.000,0.0114,0,0,7796.2
+quartzsite_tpf_eco,signoff_5,signoff,0.0573,0.000,0.0114,0,0,7811.5
+quartzsite_tpf_eco2,signoff_5,signoff,0.0491,0.000,0.0114,8,0,7944.0
+quartzsite_tpf_eco3,signoff_5,signoff,0.0386,0.000,0.0114,8,0,7944.0
+quartzsite_tpf_1ghz,signoff_5,signoff,0.0504,0.000,0.0113,0,0,8001.3
+quartzsite_tpf_compact,signoff_5,signoff,0.0793,0.000,0.0092,0,0,7982.6
