@@ -66,37 +66,102 @@ grid follow.
 2 um M9
 -------
 
-The base's full plan (23 phases a rail) and the derivative's edge and stretch phases (18) ran on
-the layouts of commit d772a01. When this record was written 16 of the base's runs and 15 of the
-derivative's had ended; the others were still running and are not in it.
+Every figure below is one run of the sign-off command's ir check alone (``make ir-phases``), at TT
+with the workload's power, on the final layouts built from commit a0a697c (the base's and the
+derivative's were unchanged from commit d772a01, the grade's came from commit 6192b82). The base's
+figures hold for its three revisions, whose grid, macros and supply straps are the base's.
 
-.. list-table:: Worst drop so far at TT, 2 um M9
+For each rail the plan held the plane at a step of 25 um (4 phases: dx and dy of 0 and 25 um), the
+edge phases of the stream table's corner (both sides of the column's and the row's edge, 0.4 um
+apart, and their pairs) and both pads gone at the other three corners, and one phase in every
+stretch of dx behind the west and east edge phases, at the row's edge phase of the stream table's
+corner and of the south-east corner: 23 phases for each rail of the base and the grade. The
+derivative's edge and stretch phases (18) ran first and its plane (4) in a run of its own
+(build/ir_phases/compact_r16_plane). The edge phases 0.4 um apart on each side of the worst are the
+fine step. Other phases were not measured.
+
+.. list-table:: Worst measured drop at TT against the 3% limit (21 mV), 2 um M9
    :header-rows: 1
 
    * - Family
      - VDD
      - VSS
+     - Plane (VDD, VSS)
+     - At the phase assumed until release 1.4 (VDD, VSS)
+     - Release 1.4 (runs/ir_phase_1.rst)
    * - Base and its revisions
-     - 2.23% at (38.291, 42.664)
-     - **2.45%** at (16.291, 17.664), ``u_table_high``
+     - 2.23% (15.6 mV) at (38.291, 42.664), a clock buffer at the north edge beside the stream
+       table
+     - **2.45%** (17.2 mV) at (16.291, 17.664), ``u_table_high``
+     - 0.95 to 1.42%, 0.93 to 1.38%
+     - 1.24%, 1.01%
+     - 3.25%, 3.47%
+   * - 1 GHz grade
+     - 2.55% (17.9 mV) at (38.291, 42.664), ``u_table_high``
+     - **2.88%** (20.1 mV) at (16.291, 17.664), ``u_table_high``
+     - 1.11 to 1.63%, 1.10 to 1.62%
+     - 1.39%, 1.18%
+     - not measured (the runs failed when the build disk filled)
    * - Compact derivative
-     - 2.13% at (46.796, 37.399)
-     - **2.31%** at (23.996, 12.601), ``u_table_high``
+     - 2.13% (14.9 mV) at (46.796, 37.399), ``u_table_high``
+     - **2.31%** (16.2 mV) at (24.796, 12.399), ``u_table_high``
+     - 0.81 to 1.03%, 0.87 to 2.01%
+     - 0.81%, 0.92%
+     - 3.52%, 3.22%
 
-Both hold 3%, with less margin than the wide pairs. The sign-off files in ``signoff/`` feed these
-phases (``make ir-sources``); the grade's file feeds the base's phases on the base's strap list,
-which is the grade's. The grade, by the base's VSS figure and release 1.4's ratio at the assumed
-phase (2.39 against 2.04%), would be near 2.9%, an estimate only.
+Every worst phase is an edge phase or the stretch that holds it: the pad column just past the
+stream table's west edge has left the outermost strap of its rail, and the row has just left the
+straps' ends. The stretches at the south-east corner, where the history banks stand, stayed
+lower (base 0.89 to 1.71% on VDD and 1.01 to 2.04% on VSS). Against the wide pairs the base's worst rose by 0.12 points on VDD and 0.48
+on VSS, and the derivative's by 0.32 and 0.49.
+
+The sign-off configurations feed each rail at its family's worst measured phase
+(``make ir-sources``, the phases in flow/ir.mk): the base and its revisions
+``signoff/power_sources.toml``, the grade ``signoff/1ghz_power_sources.toml`` and the derivative
+``signoff/compact_power_sources.toml``. The whole sign-off runs of all six levels with these feeds
+are in runs/signoff_5.rst; their ir check gives the same figures as the phase runs above.
 
 The grade
 ---------
 
 The grade's first layout on the new grid was built before the M6 straps over the register files
 had their V5 vias, and its phase runs on that layout were stopped when that was found. Rebuilt with
-the vias, its global route overflowed by one track twice, first vertically in the pin channel
-between history banks 0 and 1 and then, with the channels held to 50%, horizontally at the west
-edge of bank 0. A third attempt without the corridor failed at its pin stage, which takes the
-corridor's window. The grade's layout therefore stands open, with no final layout on this grid
-and no phase study. Its sources file feeds the base's worst phases, since its strap list is the
-base's. By the base's figures and the ratio at the assumed phase in release 1.4 (2.39 against
-2.04%), the grade would drop about 2.5% at these phases, an estimate only.
+the vias, it was laid out with the settings below, each judged at global route.
+
+.. list-table:: The grade's global route on the 2 um M9 grid
+   :header-rows: 1
+
+   * - Settings
+     - Overflow
+     - Where, and why
+   * - The base's: pin channels and the strip west of history bank 0 at 60%
+     - 1 edge, vertical
+     - in the pin channel between history banks 0 and 1: the grade's cells take 2.7% more area
+       than the base's (7,923 against 7,717 um2 after global route), and the channel fills with
+       logic of the replay contexts
+   * - Channels and strip at 50%
+     - 1 edge, M6 horizontal
+     - at (140.2, 76.9) um, bank 0's west edge: the logic that left the channel moved west of the
+       bank, and its wires to the channel cross the bank on M6, the only horizontal layer over it
+       (8 wires on 7 tracks)
+   * - The base's, without the strip (build/1ghz_g1)
+     - 1 edge
+     - as in the first row; the strip does not cause it
+   * - Channels and strip at 55% (build/1ghz_g2, then ``1ghz/settings.tcl``)
+     - none
+     - setup +20.0 ps at global route, +38.5 ps after detailed route, 0 router violations; the
+       tightest area, at bank 0's west edge, stays at 119% of what detailed routing can fill
+
+Another try without the corridor failed at its pin stage, which takes the corridor's window.
+
+55% lies between the two settings that each overflowed one edge, one in the channel and one at
+the bank's edge, and the grade at 55% routes with neither. The grade keeps its margin of one track
+there, which a larger grade logic would use up. The base and the derivative keep 60%.
+
+The grade's phases, with the base's strap list and its own SRAM power (3.53 and 5.88 mW), gave the
+figures in the table above. Its worst phases are the base's, as its strap list is the base's, and its drop
+there is 1.14 times the base's on VDD and 1.17 times on VSS, close to its SRAM power's 1.18. The
+grade holds 3% with 0.12 points to spare (0.9 mV), the least margin of the six levels: the base
+came out at 2.45%, near the 2.5% that the plan asked of it for this reason. The stretches at the
+south-east corner gave 1.04 to 2.00% on VDD and 1.18 to 2.39% on VSS. Its sources file feeds the
+base's phases, the grade's own worst.
