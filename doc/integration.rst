@@ -28,6 +28,10 @@ layer with the earlier releases.
   sends the trigger-word positions as release 1.0 does. Every base layer and
   the masks M1, M6 to M9 and V5 to V8 equal the functional revision's, so
   silicon can take it as a metal fix. Chain 12 holds one more flip-flop.
+  It is a metal fix of release 1.5's functional revision only. Silicon made
+  from release 1.4's masks takes release 1.4's metal-only layout, which
+  commit c77ff4c still builds, with that release's bump placement
+  requirement.
 
 All four are the cell ``quartzsite_tpf`` in every view, so any of them drops
 into the same instance. A fifth level, the 1 GHz speed grade
@@ -292,14 +296,19 @@ the two levels add.
      - VDD
      - VSS
    * - Base, floorplan, functional and metal-only revisions
-     - 2.23% at (38.291, 42.664), runs still going (runs/ir_phase_3.rst)
+     - 2.23% at (38.291, 42.664)
      - 2.45% at (16.291, 17.664)
+   * - 1 GHz grade
+     - 2.55% at (38.291, 42.664)
+     - 2.88% at (16.291, 17.664)
    * - Compact derivative
      - 2.13% at (46.796, 37.399)
-     - 2.31% at (23.996, 12.601)
-   * - 1 GHz grade
-     - open: no final layout on this grid yet
-     - open
+     - 2.31% at (24.796, 12.399)
+
+The figures come from the phase study of runs/ir_phase_3.rst on the layouts
+of commit a0a697c, and each level's whole sign-off run with its rails fed
+there gave the same (runs/signoff_5.rst). The grade holds 3% with the least
+margin, 0.12 points on VSS.
 
 The supply pins are the M9 straps of each rail, drawn in the abstract and the
 DEF as the pins ``VDD`` and ``VSS``, and running north to south from y 2.151

@@ -11,22 +11,41 @@ Since release 1.4
 
 Release 1.5 is in preparation and has no release run yet. It is a new mask set for all six levels:
 the power grid changes so that static IR drop holds 3% per rail at every phase of the chip's bump
-array, and the base and its revisions take spare groups in their pin channels.
+array, and the base and its revisions take spare groups in their pin channels. Its six layouts,
+built from commit a0a697c, were signed off whole (runs/signoff_5.rst): SIGNOFF PASS for the base,
+the floorplan and functional revisions, the grade and the derivative, and SIGNOFF OPEN for the
+metal-only revision on its 'tool:' row alone; every own check passed on all six.
+
+.. csv-table:: Worst static IR drop at TT over the measured bump phases, VDD and VSS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   Family, Release 1.4 (runs/ir_phase_1.rst), Release 1.5 (runs/ir_phase_3.rst)
+   Base and its revisions, "3.25%, 3.47%", "2.23%, 2.45%"
+   1 GHz grade, not measured, "2.55%, 2.88%"
+   Compact derivative, "3.52%, 3.22%", "2.13%, 2.31%"
 
 * The IR feed model counts a bump pad wherever it overlaps an M9 strap of its rail by 0.11 um or
   more, also with its centre off the die, each rail's array takes its own shift, and
   ``make ir-phases`` measures a level over the phase plane, the edge phases and every stretch of
-  dx behind them (runs/ir_phase_1.rst). Release 1.4's base reached 3.25% on VDD and 3.47% on VSS,
-  and its derivative 3.52% and 3.22%, at phases that its sign-off had not fed.
+  dx behind them (runs/ir_phase_1.rst). Release 1.4's levels missed 3% at phases that their
+  sign-off had not fed.
 * Four grid candidates were judged at the worst phases and at global route (runs/ir_phase_2.rst).
   The first chosen grid had M9 in wide pairs, which the DRC deck's 2 um maximum width of M9 then
   failed in the whole sign-off runs (runs/ir_phase_3.rst). The grid now has M9 and M8 at 2 um over
   the whole core, and denser M5 with M6 under every M8 strap over the stream table's register files.
+* Each level's sign-off feeds each rail at its family's worst measured phase
+  (``make ir-sources``); the integration notes drop the bump-placement requirement.
 * The base's pin channels take spare groups (47 groups, 658 cells), which brings its channel
   registers within 22.4 um of a spare flop instead of 38.8 um.
-* The metal-only revision's plan follows the functional revision's netlist as rebuilt; its held
-  masks V5 and M6 changed on three nets that the router rerouted, which stands open.
-* The 1 GHz grade's layout on the new grid overflows by one track at global route and stands open.
+* The grade holds its pin channels and the strip beside history bank 0 at 55%, between the 60% and
+  50% that each overflowed one track at global route.
+* The metal-only revision's plan follows the functional revision's netlist as rebuilt (16 spares),
+  and its rounds hold every untouched net's wiring fixed during the detailed route, so the held
+  masks stay unchanged (``make eco3-masks``); before that the router had moved three untouched
+  nets onto new V5 and M6 shapes.
+* Silicon made from release 1.4's masks takes release 1.4's metal-only layout, which commit
+  c77ff4c still builds.
 
 Release 1.4
 -----------

@@ -2094,12 +2094,42 @@ On the layouts with the 5.118 um M9 pairs (runs/ir_phase_3.rst) every worst
 phase was a stretch phase, where the pad column just past the stream table's
 edge has left and the next column in covers one strap only. The base then
 dropped 2.11% on VDD and 1.97% on VSS, and the derivative 1.81% and 1.82%,
-against 3.25%, 3.47%, 3.52% and 3.22% on release 1.4's layouts. On the 2 um M9
-grid the worst phases measured so far give the base 2.23% and 2.45% and the
-derivative 2.13% and 2.31% (runs/ir_phase_3.rst), and each level's sign-off
-feeds each rail at its family's worst measured phase. The grade's layout on
-the new grid is open: its global route overflowed by one track at history
-bank 0, so it has no final layout and no phase study yet.
+against 3.25%, 3.47%, 3.52% and 3.22% on release 1.4's layouts. That grid
+broke the DRC deck's maximum M9 width, and on the 2 um M9 grid the study gave
+(runs/ir_phase_3.rst):
+
+.. list-table:: Worst measured drop of release 1.5's layouts
+   :header-rows: 1
+
+   * - Family
+     - VDD
+     - VSS
+     - Release 1.4
+   * - Base and its revisions
+     - 2.23% at (38.291, 42.664)
+     - 2.45% at (16.291, 17.664)
+     - 3.25%, 3.47%
+   * - 1 GHz grade
+     - 2.55% at (38.291, 42.664)
+     - 2.88% at (16.291, 17.664)
+     - not measured
+   * - Compact derivative
+     - 2.13% at (46.796, 37.399)
+     - 2.31% at (24.796, 12.399)
+     - 3.52%, 3.22%
+
+Every worst phase is an edge phase at the stream table's corner, and the worst
+point the register file ``u_table_high`` (the base's VDD: a clock buffer beside
+it). Each level's sign-off feeds each rail at its family's worst measured
+phase, and the six whole sign-off runs gave these figures (runs/signoff_5.rst).
+The grade has the least margin, 0.12 points on VSS, since its SRAMs draw 18%
+more than the base's.
+
+The grade's cells take 2.7% more area than the base's, and with the base's
+spare groups in the pin channels its global route overflowed by one track,
+in the channel between history banks 0 and 1 at the base's 60% and at bank
+0's west edge at 50%. The grade holds its pin channels and the strip beside
+bank 0 at 55%, where neither overflows (``1ghz/settings.tcl``).
 
 Parameters
 ----------
