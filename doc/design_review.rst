@@ -676,8 +676,9 @@ the requirements before the work began. All five findings changed the plan.
        candidate at 2.9% leaves the grade at about 3.4% and forces a second
        base layout.
      - high
-     - Every base candidate was also judged at the grade's SRAM power, the
-       base was brought near 2.2%, and the grade has sources of its own.
+     - Every base candidate was also judged at the grade's SRAM power. The
+       base came to 2.45% at its worst phase and the grade, which has
+       sources of its own, to 2.88%.
      - runs/ir_phase_2.rst (grade SRAM column); the grade's own study in
        runs/ir_phase_3.rst
    * - P5

@@ -522,27 +522,25 @@ the registers are 232.8, 173.2 and 140.2 ps at SS, TT and FF, and the
 
 The grade draws more power, almost all of it in the SRAMs, whose access rate
 per second rises with the clock. Its leakage is nearly the 850 MHz levels',
-because 0.63% of its cells are SLVT. Figures at TT at the workload, from the
-whole sign-off runs of runs/signoff_3.rst and runs/signoff_4.rst:
+because 0.76% of its cells are SLVT. Figures at TT at the workload, from the
+whole sign-off runs of release 1.5's layouts (runs/signoff_5.rst), the IR
+drop at each level's worst measured bump phase:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Power
-     - SRAMs
      - Leakage
      - IR drop, VDD / VSS
    * - Base, 850 MHz
-     - 85.58 mW
-     - 77.66 mW
-     - 1.561 mW
-     - 2.04 / 1.69%
+     - 85.68 mW
+     - 1.562 mW
+     - 2.23 / 2.45%
    * - 1 GHz grade
-     - 100.37 mW
-     - 91.07 mW
-     - 1.566 mW
-     - 2.39 / 1.98%
+     - 100.52 mW
+     - 1.568 mW
+     - 2.55 / 2.88%
 
 The IR analysis of the grade counts each 256x64 and 128x64 macro at 3.53 mW
 and each 256x128 at 5.88 mW, the 850 MHz figures scaled by 1000/850, with the
