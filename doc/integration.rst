@@ -185,7 +185,8 @@ The hand-off constraints give each budget against one reference register,
 the one whose clock arrival lies nearest the mean at that corner, so there is
 one file for each mode and corner. The file names that register's clock pin
 and gives its arrival and the mean in a comment. The mean arrivals of the
-base (``make views`` on the layout of commit 08370e8) are:
+base (``make views`` in release 1.5's clean-clone run, runs/release_6.rst)
+are:
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +196,17 @@ base (``make views`` on the layout of commit 08370e8) are:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 233.3
-     - 173.8
-     - 141.0
+     - 219.3
+     - 162.8
+     - 131.6
    * - ``fabric_clk``
-     - 78.2
-     - 56.1
-     - 44.2
+     - 93.0
+     - 67.7
+     - 53.9
 
-The revision's clock tree is the base's. On its database from ``make eco``
-(round 1) the ``core_clk`` means are 233.5, 174.0 and 141.2 ps, and the
-``fabric_clk`` means are the base's.
+The revisions' clock trees are the base's. The ``core_clk`` means are 219.6,
+163.0 and 131.8 ps on the floorplan revision and 219.9, 163.3 and 131.9 ps
+on the functional revision, and the ``fabric_clk`` means are the base's.
 
 Timing models
 -------------
@@ -233,7 +234,7 @@ model does not take the slow corner's clock-to-output. The top must apply:
    * - Clock uncertainty
      - the top's own on the port arcs, which hold none; the block was closed
        with 35 ps setup and 8 ps hold, and the models' minimum periods
-       include the 35 ps (1.061 ns for ``core_clk`` and 0.511 ns for
+       include the 35 ps (1.062 ns for ``core_clk`` and 0.515 ns for
        ``fabric_clk`` at SS in the base)
 
 No port path of the block passes through an SRAM, because every port is
@@ -248,17 +249,28 @@ give these clock-to-output ranges:
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - Base, layout of commit 08370e8
-     - 205.9 to 598.2
-     - 139.1 to 419.0
-     - 101.7 to 315.5
-   * - Revision, ``make eco`` round 1
-     - 205.9 to 599.4
-     - 139.1 to 419.9
-     - 101.7 to 316.1
+   * - Base
+     - 204.7 to 562.1
+     - 142.8 to 386.5
+     - 108.3 to 290.3
+   * - Floorplan revision
+     - 204.7 to 563.1
+     - 142.8 to 390.2
+     - 108.3 to 311.2
+   * - Functional revision
+     - 204.7 to 562.3
+     - 142.8 to 390.3
+     - 108.3 to 311.5
+   * - Metal-only revision
+     - 204.7 to 563.1
+     - 142.8 to 390.2
+     - 108.3 to 311.3
 
-The longest is ``scan_out[6]`` at every corner, and the shortest
-``ahb_hreadyout`` at SS and ``scan_out[15]`` at TT and FF.
+The figures come from the models of release 1.5's clean-clone run
+(runs/release_6.rst). The shortest is ``ahb_hreadyout`` at every corner. The
+longest is ``scan_out[11]`` at SS and TT and ``scan_out[4]`` at FF on the
+base, and ``scan_out[11]`` at SS and ``pf_data[7]`` at TT and FF on the
+revisions.
 
 Routing and power
 -----------------
@@ -516,9 +528,13 @@ The L2 must return each credit on ``pf_credit`` at most 6 cycles after its
 ``pf_valid`` at the pins, as at 850 MHz, which is now 6 ns. A return in 7
 cycles lowers the request rate to 8/9. The crossing bounds of the grade's
 constraints are one core period, 1,000 ps, and the shift mode is unchanged.
-On the grade's layout of commit a260c1b the mean ``core_clk`` arrivals at
-the registers are 232.8, 173.2 and 140.2 ps at SS, TT and FF, and the
-``fabric_clk`` means 77.4, 55.8 and 44.1 ps (``make views-1ghz``).
+On the grade's layout of release 1.5 the mean ``core_clk`` arrivals at the
+registers are 229.7, 171.0 and 138.5 ps at SS, TT and FF, and the
+``fabric_clk`` means 93.9, 68.3 and 54.3 ps. Its models give clock-to-output
+from 213.4 to 564.6 ps at SS, 147.3 to 415.0 ps at TT and 110.5 to 328.5 ps
+at FF (longest ``scan_out[2]``), and minimum periods of 0.899 ns for
+``core_clk`` and 0.519 ns for ``fabric_clk`` at SS (``make views-1ghz`` in
+the clean-clone run of runs/release_6.rst).
 
 The grade draws more power, almost all of it in the SRAMs, whose access rate
 per second rises with the clock. Its leakage is nearly the 850 MHz levels',

@@ -6,10 +6,13 @@ from an empty ``build/`` and an empty HOME, runs the sign-off command on each le
 bars and runs the project's own checks on each final layout. The run's record in ``runs/`` holds
 its summary lines.
 
-Since release 1.4
------------------
+Release 1.5
+-----------
 
-Release 1.5 is in preparation and has no release run yet. It is a new mask set for all six levels:
+Release 1.5 is commit e962ea3, and its record is runs/release_6.rst. Its clean-clone run took
+10,489 s (2 h 54 min): SIGNOFF PASS for the base, the floorplan and functional revisions, the
+grade and the derivative, SIGNOFF FAIL for the metal-only revision on its 'tool:' row alone, and
+every own check passed. It is a new mask set for all six levels:
 the power grid changes so that static IR drop holds 3% per rail at every phase of the chip's bump
 array, and the base and its revisions take spare groups in their pin channels. Its six layouts,
 built from commit a0a697c, were signed off whole (runs/signoff_5.rst): SIGNOFF PASS for the base,
