@@ -93,6 +93,7 @@ include eco3/eco3.mk
 include 1ghz/1ghz.mk
 include compact/compact.mk
 include flow/ir.mk
+include flow/release.mk
 
 # landing checks, as CI runs them
 .PHONY: ci
