@@ -11,7 +11,7 @@ GRADE_SETTINGS = 1ghz/settings.tcl
 
 # the patched copy, with its vectors made again by the patched model
 GRADE_SRC_INPUTS = $(ECO2_PATCH) $(ECO3_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.f tb/*.mk tb/cases.list)
+  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
 $(GRADE_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(GRADE_SRC_INPUTS),'$(ECO2_COPIED)')
@@ -24,10 +24,10 @@ $(GRADE_SRC)/rtl/files.f: $(GRADE_DIR)/src.sha256
 	patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $(ECO3_PATCH)
 	$(PYTHON) $(GRADE_SRC)/model/gen_cases.py --output $(GRADE_SRC)/tests/cases
 	sed -i -e 's|^rtl/|$(GRADE_SRC)/rtl/|' $(GRADE_SRC)/rtl/files.f
-	printf '%s\n' '-f $(GRADE_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+$(GRADE_SRC)/tb' '-f $(GRADE_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' $(GRADE_SRC)/tb/files.f | sed -e 's|^tb/|$(GRADE_SRC)/tb/|') > $(GRADE_SRC)/tb/files.f.new
 	mv $(GRADE_SRC)/tb/files.f.new $(GRADE_SRC)/tb/files.f
-	printf '%s\n' '-f $(GRADE_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+$(GRADE_SRC)/tb' '-f $(GRADE_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' $(GRADE_SRC)/tb/xcheck.f | sed -e 's|^tb/|$(GRADE_SRC)/tb/|') > $(GRADE_SRC)/tb/xcheck.f.new
 	mv $(GRADE_SRC)/tb/xcheck.f.new $(GRADE_SRC)/tb/xcheck.f
 
@@ -117,7 +117,7 @@ GRADE_CHAIN_LOAD_DIR = $(GRADE_DIR)/chain_load
 	rm -rf $(GRADE_CHAIN_LOAD_DIR)
 	mkdir -p $(GRADE_CHAIN_LOAD_DIR)/tb
 	sed -n -e 's|^build/|$(CURDIR)/build/|p' $(GRADE_SRC)/rtl/files.f > $(GRADE_CHAIN_LOAD_DIR)/tb/files.f
-	sed -n -e 's#^\(macros\|build\)/#$(CURDIR)/\1/#p' $(GRADE_SRC)/tb/files.f >> $(GRADE_CHAIN_LOAD_DIR)/tb/files.f
+	sed -n -e 's#^\(+incdir+\)\{0,1\}\(macros\|build\)/#\1$(CURDIR)/\2/#p' $(GRADE_SRC)/tb/files.f >> $(GRADE_CHAIN_LOAD_DIR)/tb/files.f
 	cp $(GRADE_SRC)/tb/chain_load_probe.sv $(GRADE_SRC)/tb/chain_load_bind.sv $(GRADE_SRC)/tb/cases.list \
 	  $(GRADE_CHAIN_LOAD_DIR)/tb/
 	mkdir -p $(GRADE_CHAIN_LOAD_DIR)/tests

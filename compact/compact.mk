@@ -12,7 +12,7 @@ COMPACT_SETTINGS = compact/settings.tcl
 
 # the patched copy, with its vectors made again by the patched model
 COMPACT_SRC_INPUTS = $(ECO2_PATCH) $(ECO3_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.f tb/*.mk tb/cases.list)
+  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
 $(COMPACT_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(COMPACT_SRC_INPUTS),'$(ECO2_COPIED)')
@@ -25,10 +25,10 @@ $(COMPACT_SRC)/rtl/files.f: $(COMPACT_DIR)/src.sha256
 	patch -p1 --no-backup-if-mismatch -d $(COMPACT_SRC) < $(ECO3_PATCH)
 	$(PYTHON) $(COMPACT_SRC)/model/gen_cases.py --output $(COMPACT_SRC)/tests/cases
 	sed -i -e 's|^rtl/|$(COMPACT_SRC)/rtl/|' $(COMPACT_SRC)/rtl/files.f
-	printf '%s\n' '-f $(COMPACT_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+$(COMPACT_SRC)/tb' '-f $(COMPACT_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' $(COMPACT_SRC)/tb/files.f | sed -e 's|^tb/|$(COMPACT_SRC)/tb/|') > $(COMPACT_SRC)/tb/files.f.new
 	mv $(COMPACT_SRC)/tb/files.f.new $(COMPACT_SRC)/tb/files.f
-	printf '%s\n' '-f $(COMPACT_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+$(COMPACT_SRC)/tb' '-f $(COMPACT_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' $(COMPACT_SRC)/tb/xcheck.f | sed -e 's|^tb/|$(COMPACT_SRC)/tb/|') > $(COMPACT_SRC)/tb/xcheck.f.new
 	mv $(COMPACT_SRC)/tb/xcheck.f.new $(COMPACT_SRC)/tb/xcheck.f
 
@@ -105,7 +105,7 @@ compact-chain-load: $(COMPACT_SRC)/rtl/files.f
 	rm -rf $(COMPACT_CHAIN_LOAD_DIR)
 	mkdir -p $(COMPACT_CHAIN_LOAD_DIR)/tb
 	sed -n -e 's|^build/|$(CURDIR)/build/|p' $(COMPACT_SRC)/rtl/files.f > $(COMPACT_CHAIN_LOAD_DIR)/tb/files.f
-	sed -n -e 's#^\(macros\|build\)/#$(CURDIR)/\1/#p' $(COMPACT_SRC)/tb/files.f >> $(COMPACT_CHAIN_LOAD_DIR)/tb/files.f
+	sed -n -e 's#^\(+incdir+\)\{0,1\}\(macros\|build\)/#\1$(CURDIR)/\2/#p' $(COMPACT_SRC)/tb/files.f >> $(COMPACT_CHAIN_LOAD_DIR)/tb/files.f
 	cp $(COMPACT_SRC)/tb/chain_load_probe.sv $(COMPACT_SRC)/tb/chain_load_bind.sv $(COMPACT_SRC)/tb/cases.list \
 	  $(COMPACT_CHAIN_LOAD_DIR)/tb/
 	mkdir -p $(COMPACT_CHAIN_LOAD_DIR)/tests

@@ -9,7 +9,7 @@ ECO2_COPIED = rtl model tests tb
 
 # the patched copy, with its vectors made again by the patched model
 ECO2_SRC_INPUTS = $(ECO2_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.f tb/cases.list)
+  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/cases.list)
 $(ECO2_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(ECO2_SRC_INPUTS),'$(ECO2_COPIED)')
@@ -21,9 +21,9 @@ $(ECO2_SRC)/rtl/files.f: $(ECO2_DIR)/src.sha256
 	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
 	$(PYTHON) $(ECO2_SRC)/model/gen_cases.py --output $(ECO2_SRC)/tests/cases
 	sed -i -e 's|^rtl/|$(ECO2_SRC)/rtl/|' $(ECO2_SRC)/rtl/files.f
-	printf '%s\n' '-f $(ECO2_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+tb' '-f $(ECO2_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' tb/files.f) > $(ECO2_SRC)/tb/files.f
-	printf '%s\n' '-f $(ECO2_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+tb' '-f $(ECO2_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' tb/xcheck.f) > $(ECO2_SRC)/tb/xcheck.f
 	@git diff --no-index --stat tests/cases $(ECO2_SRC)/tests/cases || true
 

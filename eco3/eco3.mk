@@ -9,7 +9,7 @@ ECO3_PATCH = eco3/trigger_repeat.patch
 
 # the patched copy, with its vectors made again by the patched model
 ECO3_SRC_INPUTS = $(ECO2_PATCH) $(ECO3_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.f tb/*.mk tb/cases.list)
+  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
 $(ECO3_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(ECO3_SRC_INPUTS),'$(ECO2_COPIED)')
@@ -22,10 +22,10 @@ $(ECO3_SRC)/rtl/files.f: $(ECO3_DIR)/src.sha256
 	patch -p1 --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO3_PATCH)
 	$(PYTHON) $(ECO3_SRC)/model/gen_cases.py --output $(ECO3_SRC)/tests/cases
 	sed -i -e 's|^rtl/|$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/rtl/files.f
-	printf '%s\n' '-f $(ECO3_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+$(ECO3_SRC)/tb' '-f $(ECO3_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' $(ECO3_SRC)/tb/files.f | sed -e 's|^tb/|$(ECO3_SRC)/tb/|') > $(ECO3_SRC)/tb/files.f.new
 	mv $(ECO3_SRC)/tb/files.f.new $(ECO3_SRC)/tb/files.f
-	printf '%s\n' '-f $(ECO3_SRC)/rtl/files.f' $(MACRO_MODELS) \
+	printf '%s\n' '+incdir+$(ECO3_SRC)/tb' '-f $(ECO3_SRC)/rtl/files.f' $(MACRO_MODELS) \
 	  $$(grep '^tb/' $(ECO3_SRC)/tb/xcheck.f | sed -e 's|^tb/|$(ECO3_SRC)/tb/|') > $(ECO3_SRC)/tb/xcheck.f.new
 	mv $(ECO3_SRC)/tb/xcheck.f.new $(ECO3_SRC)/tb/xcheck.f
 	@git diff --no-index --stat tests/cases $(ECO3_SRC)/tests/cases || true

@@ -13,7 +13,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
 REVISIONS=${REVISIONS:-"base eco eco2 eco3 1ghz compact"}
-CHECKS=${CHECKS:-"views signoff scan-shift four-state clock-skew slvt-share floorplan"}
+CHECKS=${CHECKS:-"rtl-release views signoff scan-shift four-state clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
 
@@ -76,60 +76,115 @@ wait_for_other_runs() {
   done
 }
 
-failed=0
-summary=()
-
-# The final database is never remade here: make takes it as it stands.
-for revision in $REVISIONS; do
-  layout=${LAYOUT[$revision]}
-  keep=()
+# One part of one revision, its summary line kept in a file. The final database is never remade
+# here: make takes it as it stands.
+run_part() {
+  local revision=$1 part=$2
+  local layout=${LAYOUT[$revision]}
+  local keep=() file log status verdict result
   for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do
     keep+=(-o "$layout/$file")
   done
-  for part in ${PARTS[$revision]}; do
-    log=$LOG_DIR/${revision}_$part.log
-    case $part in
-      views) $MAKE --no-print-directory "views-$revision" "${keep[@]}" > "$log" 2>&1 ;;
-      signoff)
-        if wait_for_other_runs; then
-          $SIGNOFF run "${CONFIG[$revision]}" $SIGNOFF_OPTIONS -j "$SIGNOFF_JOBS" > "$log" 2>&1
-        else
-          echo "another whole sign-off run went on for $SIGNOFF_WAIT_S s" > "$log"
-          false
-        fi ;;
-      scan-shift) $MAKE --no-print-directory scan-shift SCAN_NETLIST="$layout/6_final.v" \
-                    SCAN_CHAINS="$layout/scan_chains.txt" SCAN_DIR="$BUILD/scan_shift_final_$revision" > "$log" 2>&1 ;;
-      four-state) SIM=$SIM PERIOD_NS=${PERIOD[$revision]} XCHECK_FILES=${XCHECK[$revision]} OUT=$BUILD/tb/fourstate_$revision tools/sim_fourstate.sh \
-                    > "$log" 2>&1 ;;
-      clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final SKEW_SDC="${SKEW_MODE[$revision]}" \
-                    SKEW_PORT_WINDOW_PS="${PORT_WINDOW[$revision]}" "${keep[@]}" \
-                    > "$log" 2>&1 ;;
-      slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
-      # The revision's check reads the base's floorplan, so the base's folder goes with it.
-      floorplan) $MAKE --no-print-directory "${FLOORPLAN_GOAL[$revision]}" LAYOUT_DIR="$layout" \
-                   ECO_BASE_DIR="${LAYOUT[base]}" "${keep[@]}" \
-                   > "$log" 2>&1 ;;
-      *) $MAKE --no-print-directory "$part" "${keep[@]}" > "$log" 2>&1 ;;
-    esac
-    status=$?
+  log=$LOG_DIR/${revision}_$part.log
+  case $part in
+    views) $MAKE --no-print-directory "views-$revision" "${keep[@]}" > "$log" 2>&1 ;;
+    signoff)
+      if wait_for_other_runs; then
+        $SIGNOFF run "${CONFIG[$revision]}" $SIGNOFF_OPTIONS -j "$SIGNOFF_JOBS" > "$log" 2>&1
+      else
+        echo "another whole sign-off run went on for $SIGNOFF_WAIT_S s" > "$log"
+        false
+      fi ;;
+    scan-shift) $MAKE --no-print-directory scan-shift SCAN_NETLIST="$layout/6_final.v" \
+                  SCAN_CHAINS="$layout/scan_chains.txt" SCAN_DIR="$BUILD/scan_shift_final_$revision" > "$log" 2>&1 ;;
+    four-state) SIM=$SIM PERIOD_NS=${PERIOD[$revision]} XCHECK_FILES=${XCHECK[$revision]} OUT=$BUILD/tb/fourstate_$revision tools/sim_fourstate.sh \
+                  > "$log" 2>&1 ;;
+    clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final SKEW_SDC="${SKEW_MODE[$revision]}" \
+                  SKEW_PORT_WINDOW_PS="${PORT_WINDOW[$revision]}" "${keep[@]}" \
+                  > "$log" 2>&1 ;;
+    rtl-release) $MAKE --no-print-directory "rtl-release-$revision" > "$log" 2>&1 ;;
+    slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
+    # The revision's check reads the base's floorplan, so the base's folder goes with it.
+    floorplan) $MAKE --no-print-directory "${FLOORPLAN_GOAL[$revision]}" LAYOUT_DIR="$layout" \
+                 ECO_BASE_DIR="${LAYOUT[base]}" "${keep[@]}" \
+                 > "$log" 2>&1 ;;
+    *) $MAKE --no-print-directory "$part" "${keep[@]}" > "$log" 2>&1 ;;
+  esac
+  status=$?
 
-    # Only SIGNOFF PASS passes: OPEN exits 0 but is not signed off.
-    if [ "$part" = signoff ]; then
-      verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
-      case $verdict in
-        "SIGNOFF PASS"*) result="pass: $verdict" ;;
-        "") result="FAIL: no verdict (exit $status): $(grep -v '^\s*$' "$log" | tail -1)"; failed=1 ;;
-        *) result="FAIL: $verdict"; failed=1 ;;
-      esac
-    elif [ $status -eq 0 ]; then
-      result="pass: $(grep -v '^\s*$' "$log" | tail -1)"
+  # Only SIGNOFF PASS passes: OPEN exits 0 but is not signed off.
+  if [ "$part" = signoff ]; then
+    verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
+    case $verdict in
+      "SIGNOFF PASS"*) result="pass: $verdict" ;;
+      "") result="FAIL: no verdict (exit $status): $(grep -v '^\s*$' "$log" | tail -1)" ;;
+      *) result="FAIL: $verdict" ;;
+    esac
+  elif [ $status -eq 0 ]; then
+    result="pass: $(grep -v '^\s*$' "$log" | tail -1)"
+  else
+    result="FAIL (exit $status): $(grep -v '^\s*$' "$log" | tail -1)"
+  fi
+  echo "${NAME[$revision]} $part: $result" > "$LOG_DIR/result_${revision}_$part.txt"
+}
+
+# The bench regression over seeds and phases, once for every level
+run_bench_phases() {
+  local log=$LOG_DIR/bench_phases.log status line
+  $MAKE --no-print-directory bench-phases > "$log" 2>&1
+  status=$?
+  line=$(grep -E '^BENCH-PHASES (PASS|FAIL)' "$log" | tail -1)
+  if [ $status -eq 0 ] && [[ $line == "BENCH-PHASES PASS"* ]]; then
+    echo "bench-phases: pass: $line"
+  else
+    echo "bench-phases: FAIL (exit $status): ${line:-$(grep -v '^\s*$' "$log" | tail -1)}"
+  fi > "$LOG_DIR/result_bench_phases.txt"
+}
+
+# Whole sign-off runs go one after another, while the other parts of every revision and the bench
+# regression run beside them.
+rm -f "$LOG_DIR"/result_*.txt
+(
+  for revision in $REVISIONS; do
+    for part in ${PARTS[$revision]}; do
+      [ "$part" = signoff ] && run_part "$revision" "$part"
+    done
+  done
+) &
+signoff_lane=$!
+(
+  for revision in $REVISIONS; do
+    for part in ${PARTS[$revision]}; do
+      [ "$part" != signoff ] && run_part "$revision" "$part"
+    done
+  done
+  run_bench_phases
+) &
+check_lane=$!
+wait "$signoff_lane" "$check_lane"
+
+# summary in the order of the revisions and their parts; a missing line fails
+failed=0
+summary=()
+for revision in $REVISIONS; do
+  for part in ${PARTS[$revision]}; do
+    result_file=$LOG_DIR/result_${revision}_$part.txt
+    if [ -s "$result_file" ]; then
+      summary+=("$(cat "$result_file")")
+      grep -q "^${NAME[$revision]} $part: pass: " "$result_file" || failed=1
     else
-      result="FAIL (exit $status): $(grep -v '^\s*$' "$log" | tail -1)"
+      summary+=("${NAME[$revision]} $part: FAIL: no result")
       failed=1
     fi
-    summary+=("${NAME[$revision]} $part: $result")
   done
 done
+if [ -s "$LOG_DIR/result_bench_phases.txt" ]; then
+  summary+=("$(cat "$LOG_DIR/result_bench_phases.txt")")
+  grep -q "^bench-phases: pass: " "$LOG_DIR/result_bench_phases.txt" || failed=1
+else
+  summary+=("bench-phases: FAIL: no result")
+  failed=1
+fi
 
 echo "sign-off summary (logs in $LOG_DIR)"
 printf '  %s\n' "${summary[@]}"
