@@ -85,6 +85,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/test.mk
 include tb/chain_load.mk
+include tb/stream_table.mk
 include flow/views.mk
 include flow/spares.mk
 include eco/eco.mk

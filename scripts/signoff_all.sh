@@ -13,7 +13,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
 REVISIONS=${REVISIONS:-"base eco eco2 eco3 1ghz compact"}
-CHECKS=${CHECKS:-"rtl-release views signoff scan-shift four-state clock-skew slvt-share floorplan"}
+CHECKS=${CHECKS:-"rtl-release views signoff scan-shift four-state stream-table-probe clock-skew slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
 
@@ -63,6 +63,15 @@ PERIOD[base]=1.176; PERIOD[eco]=1.176; PERIOD[eco2]=1.176; PERIOD[eco3]=1.176; P
 SKEW_MODE[base]=constraints/func.sdc; SKEW_MODE[eco]=constraints/func.sdc; SKEW_MODE[eco2]=constraints/func.sdc
 SKEW_MODE[eco3]=constraints/func.sdc; SKEW_MODE[1ghz]=1ghz/constraints/func.sdc
 SKEW_MODE[compact]=eco/constraints/func.sdc
+# the stream table probe on each level's RTL, bench and vectors, and on its final netlist
+declare -A PROBE_SOURCES
+PROBE_SOURCES[base]=""
+PROBE_SOURCES[eco]=""
+PROBE_SOURCES[eco2]="STREAM_TABLE_RTL=${LAYOUT[eco2]}/src/rtl/files.f STREAM_TABLE_CASES=${LAYOUT[eco2]}/src/tests/cases"
+for revision in eco3 1ghz compact; do
+  PROBE_SOURCES[$revision]="STREAM_TABLE_RTL=${LAYOUT[$revision]}/src/rtl/files.f STREAM_TABLE_TB=${LAYOUT[$revision]}/src/tb \
+STREAM_TABLE_CASES=${LAYOUT[$revision]}/src/tests/cases"
+done
 declare -A PORT_WINDOW
 PORT_WINDOW[base]=58.8; PORT_WINDOW[eco]=58.8; PORT_WINDOW[eco2]=58.8; PORT_WINDOW[eco3]=58.8; PORT_WINDOW[1ghz]=50; PORT_WINDOW[compact]=58.8
 
@@ -102,6 +111,9 @@ run_part() {
     clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final SKEW_SDC="${SKEW_MODE[$revision]}" \
                   SKEW_PORT_WINDOW_PS="${PORT_WINDOW[$revision]}" "${keep[@]}" \
                   > "$log" 2>&1 ;;
+    stream-table-probe) $MAKE --no-print-directory stream-table-probe ${PROBE_SOURCES[$revision]} \
+                          STREAM_TABLE_PERIOD_NS=${PERIOD[$revision]} STREAM_TABLE_NETLIST="$layout/6_final.v" \
+                          STREAM_TABLE_DIR="$BUILD/stream_table_$revision" "${keep[@]}" > "$log" 2>&1 ;;
     rtl-release) $MAKE --no-print-directory "rtl-release-$revision" > "$log" 2>&1 ;;
     slvt-share) $MAKE --no-print-directory slvt-share LAYOUT_DIR="$layout" "${keep[@]}" > "$log" 2>&1 ;;
     # The revision's check reads the base's floorplan, so the base's folder goes with it.

@@ -85,3 +85,11 @@ reason = "held stable while req is high; the register block reads them only once
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.err"]
 reason = "held stable while ack is high; the bridge reads them only once its synchronized ack is high"
+
+# faults
+
+[[fault]]
+name = "stream_table_write_address"
+patch = "tests/faults/stream_table_write_address.patch"
+command = "make -f tb/stream_table.mk stream-table-probe STREAM_TABLE_TESTS=workload STREAM_TABLE_DIR=stream_table_fault"
+says = "write pins changed between clock edges"
