@@ -11,7 +11,7 @@ GRADE_SETTINGS = 1ghz/settings.tcl
 
 # the patched copy, with its vectors made again by the patched model
 GRADE_SRC_INPUTS = $(ECO2_PATCH) $(ECO3_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
+  $(wildcard tests/cases/*.stim tests/cases/drops/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
 $(GRADE_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(GRADE_SRC_INPUTS),'$(ECO2_COPIED)')

@@ -12,7 +12,7 @@ COMPACT_SETTINGS = compact/settings.tcl
 
 # the patched copy, with its vectors made again by the patched model
 COMPACT_SRC_INPUTS = $(ECO2_PATCH) $(ECO3_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
+  $(wildcard tests/cases/*.stim tests/cases/drops/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
 $(COMPACT_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(COMPACT_SRC_INPUTS),'$(ECO2_COPIED)')

@@ -701,24 +701,152 @@ takes it, whether or not any of the successor's lines is sent.
 Dropped work
 ------------
 
-Each drop counter is exact where the queue's inputs and the resource that
-drains it are known cycle by cycle, and only bounded elsewhere.
+Each drop counter is exact where the inputs of its queue and the resource
+that drains it are known cycle by cycle, and only bounded elsewhere. The
+exact rules below use these times, counted from the cycle in which a record
+is accepted:
 
-* Lookups and inserts, with the index otherwise idle and the insert queue
-  empty: count the first of ``n`` misses of one stream, one a cycle, as
-  cycle 0. The insert of the stream's word ``j`` is ready in cycle
-  ``3j + 2`` and the lookups take cycles 1 to ``n``. Words 1 to 3 wait in the
-  queue, and every later word that is ready by cycle ``n`` fills the queue and
-  takes one lookup. For ``n = 60`` that is words 4 to 19, so ``LOOKUP_DROPS``
-  rises by exactly 16, while ``INSERTS`` and ``HIST_WRITES`` rise by 20 and
-  neither ``INSERT_DROPS`` nor ``HIST_DROPS`` moves, because no more than one
-  word a cycle arrives.
-* Chain updates, with no context reading the chain table: an update is
-  written 3 cycles after the request that found the table idle, and the next
-  one 3 cycles after that. A burst of ``n`` learning requests, one a cycle,
-  into an empty queue therefore applies ``min(n, 5 + (n - 5) // 3)`` of them
-  (6 of 9) and drops the rest, and three confidence updates in consecutive
-  cycles drop the third.
+* the lookup of a miss accepted in cycle ``r`` takes the index in cycle
+  ``r + 1``,
+* a full word completed by the record of cycle ``r`` reaches the history
+  writer in cycle ``r + 2``, and the padded word of a stream flushed in cycle
+  ``f`` reaches it in cycle ``f + 1`` (``f`` is ``t + Q + 1`` for a stream
+  whose latest record was in cycle ``t``, when no older stream expires with
+  it). Either word can be written from the next cycle on.
+
+The history writer has a history queue and an insert queue of 4 words each.
+Every word it takes goes into both, the history word and the insert of its
+first line, and when a full word and a padded word arrive in one cycle the
+full word goes first. In each cycle, ahead of the arrivals:
+
+* the history queue writes its oldest word, because a history write always
+  wins its bank,
+* the insert queue writes its oldest insert if no lookup wants the index. A
+  lookup takes the index instead, unless 4 inserts are queued, in which case
+  the oldest insert takes it and the lookup is dropped (``LOOKUP_DROPS``).
+
+A word or insert that arrives while 4 are still queued after that is dropped
+(``HIST_DROPS``, ``INSERT_DROPS``). A full queue always writes, so only the
+second word of a cycle, a padded one, can be dropped. The history word and
+the insert of one word are dropped independently, and the history word of a
+dropped insert can still be replayed by a context that walks into it.
+
+.. list-table:: Exact drop counts and the runs that check them
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Counter
+     - Case
+     - Checked in
+   * - ``LOOKUP_DROPS``
+     - ``n`` misses of one stream, one a cycle, on an idle index
+     - registers run (``n`` = 60), drops run (13, 14, 17), vector
+       ``lookup_drops``
+   * - ``INSERT_DROPS``
+     - a padded word beside a full word while misses keep the insert queue
+       at 3 or 4, or ``n`` cycles with a flush beside a full word on an idle
+       index
+     - vectors ``insert_drop`` and ``history_drops``, drops run
+   * - ``HIST_DROPS``
+     - ``n`` cycles in a row with a flush beside a full word
+     - vector ``history_drops``, drops run (``n`` = 3, 4, 6, 8)
+   * - ``CHAIN_DROPS``
+     - a burst of learning requests or confidence updates with no context
+       reading the chain table
+     - registers run (9 requests), drops run (4, 5, 6, 8, 12 requests and
+       the cases ``learn_burst`` and ``feedback_burst``)
+   * - ``FILTER_DROPS``
+     - repeats of the last 48 lines sent (see Filter)
+     - vectors, drops run
+
+Lookups in a burst of misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take ``n`` misses of one stream, one a cycle, from cycle 0, with the index
+otherwise idle. The lookups take cycles 1 to ``n``, and the insert of word
+``j`` can be written from cycle ``3j + 5``. Words 0 to 3 wait, so 4 inserts
+are queued in cycle 14, which drops that cycle's lookup and writes word 0.
+From then on every word that can be written by cycle ``n`` fills the queue
+again and takes one lookup, so ``LOOKUP_DROPS`` rises by the number of words
+``j >= 3`` with ``3j + 5 <= n``, which is ``max(0, (n - 5) // 3 - 2)``. That
+is 0 for ``n = 13``, 1 for 14, 2 for 17 and 16 for 60. No more than one word
+a cycle arrives, so ``INSERT_DROPS`` and ``HIST_DROPS`` stay at 0, and
+``INSERTS`` and ``HIST_WRITES`` rise by 20 for ``n = 60``.
+
+A dropped lookup is lost with its trigger. In the vector ``lookup_drops``,
+stream B misses 13 times, a probe misses on the first line of an earlier
+stream A, B misses once more and the probe misses on that line again, all in
+consecutive cycles. The probe's first lookup falls in cycle 14 and is
+dropped, its second one hits, so one context replays A. B's later words take
+four more lookups, 5 in all.
+
+A padded word's insert
+~~~~~~~~~~~~~~~~~~~~~~
+
+While a burst of misses goes on, the insert queue holds 3 or 4 inserts once
+it has first filled: 4 in the cycle after a word arrives, which then takes
+the lookup's cycle, and 3 otherwise. A padded word that arrives in the same
+cycle as a full word then finds 4 queued and loses its insert. In the vector
+``insert_drop``, ``QUIET`` is 27, stream P records one line in cycle -1 and
+stream A misses in cycles 0 to 29. P is flushed in cycle 27, and its padded
+word reaches the writer in cycle 28 with A's word 8, which the record of
+cycle 26 completed. The queue holds 3 in cycle 28, the lookup takes the
+index, A's insert makes 4 and P's insert is dropped. ``INSERT_DROPS`` is 1,
+``HIST_DROPS`` is 0, ``HIST_WRITES`` is one more than ``INSERTS``, and a later
+miss on P's line does not hit.
+
+The history queue
+~~~~~~~~~~~~~~~~~
+
+The history queue writes a word every cycle, so it fills only in cycles in
+which two words arrive, a flush beside a full word. With ``n`` such cycles in
+a row into empty queues, and no lookup meanwhile, each queue holds 0, 2, 3
+and 4 words at the start of the first four, and from the fourth on every such
+cycle drops the padded word and its insert. ``HIST_DROPS`` and
+``INSERT_DROPS`` therefore both rise by ``max(0, n - 3)``, and ``HIST_WRITES``
+and ``INSERTS`` by ``2n`` less that.
+
+The flushes must leave one a cycle, which needs ``n`` streams whose latest
+records are in consecutive cycles, and each full word needs a stream that
+holds two lines of an open word, so ``2n`` streams must stay live, at most the
+8 slots and the 8 entries of the quiet list. In the vector ``history_drops``
+(``n = 8``, ``QUIET`` 30, ``LEARN_WINDOW`` 0):
+
+1. streams P0 to P7 record one line each in cycles 0 to 7,
+2. streams F0 to F7 record two lines each in cycles 8 to 23, so P0 to P7 move
+   to the quiet list as F0 to F7 take the slots,
+3. Fk records its third line in cycle ``30 + k``, as a record with hit and
+   prefetch hit set, which trains and asks no lookup.
+
+Pk's latest record is in cycle ``k``, so it is flushed in cycle ``31 + k`` and
+its padded word reaches the writer in cycle ``32 + k``, with Fk's full word.
+The queues drop the padded words of P3 to P7, 5 of each, and write 11 words
+and 11 inserts. ``LEARN_WINDOW`` 0 keeps the flushes from learning, because
+each Pk noted a stream allocated one cycle after its record. A later miss on
+P0's line triggers on its padded word, and one on P7's line does not hit.
+The drops run repeats the pattern for ``n`` = 3, 4, 6 and 8 (0, 1, 3 and 5
+drops), with ``QUIET - 3n`` idle cycles before the third lines.
+
+Chain updates
+~~~~~~~~~~~~~
+
+With no context reading the chain table, an update is written 3 cycles after
+the request that found the table idle, and the next one 3 cycles after that.
+A burst of ``n`` learning requests, one a cycle, into an empty queue
+therefore applies ``min(n, 5 + (n - 5) // 3)`` of them and drops the rest:
+4 of 4, 5 of 5, 5 of 6, 6 of 8, 6 of 9 and 7 of 12. The bench makes such a
+burst from ``n + 1`` new streams that record one line each in consecutive
+cycles, since each notes the next and all expire one a cycle. Three
+confidence updates in consecutive cycles drop the third.
+
+These cases drop chain updates, so they are kept out of the workload,
+vectors and core_reset runs, which the chain-table load check holds to no
+chain drop (specification, section Chain updates). The model's cases
+``learn_burst`` and ``feedback_burst`` are written to ``tests/cases/drops``
+and played by the drops run.
+
+Bounds
+~~~~~~
 
 Where contexts read the chain table, or misses, full words and flushes come
 at irregular times, the counts depend on how the pipeline lines them up. The
@@ -861,11 +989,31 @@ quiet-list entry and not in the write-back register, and it is written only
 from the write-back register or by the sweep. A record of the stream that is
 being written back is served from the write-back register, and the sweep ends
 before ``train_ready`` rises, so no record reaches the table while it runs. A
-read and a write in one cycle therefore never address the same row. The write address and data come from
-registers and hold for the whole cycle. A write that lands half a cycle early
-(the lower register file's write clock inverted, for example) therefore
-changes no output, and the testbench cannot catch it. That mutant stays a
-survivor.
+read and a write in one cycle therefore never address the same row. The write
+enable, address and data come from registers and hold for the whole cycle. A
+write that lands half a cycle early (the lower register file's write clock
+inverted, for example) therefore changes no output of the block, and that
+mutant stays listed as equivalent.
+
+The premise is tested by a probe that is bound into every ``fakeregfile_128x64``
+macro, so it sees the pins of both register files (``u_table_low`` and
+``u_table_high``) alike in RTL and in every netlist. With zero delays, held
+through the cycle means that ``wen_in``, ``waddr_in``, ``wdata_in`` and
+``wmask_in`` change only in a time step in which the read clock rises. A run
+fails when a write pin changes in any other time step, when the read and write
+clocks do not rise in the same time step, or when a read and a write of one row
+fall in one cycle. The inverted write clock breaks the second rule at the first
+edge. ``make stream-table-probe`` runs every bench test with the probe on a
+level's RTL and, with ``STREAM_TABLE_NETLIST`` set, on its final netlist. It
+passes when every run ends with BENCH PASS and both register files report reads
+and writes. The sign-off fault ``stream_table_write_address`` takes the write
+address straight from ``train_data``, and the probe then reports that the write
+pins changed between clock edges.
+
+Note that no bench run sends a record of the stream that is in the write-back
+register, so the case that keeps a read off the row being written has not been
+exercised. A read and a write in the same cycle are rare (at most 9 cycles in a
+run), and each was of two different rows.
 
 Test vectors
 ------------
@@ -877,17 +1025,27 @@ in cycle 0 is looked up in cycle 1, allocates its context in cycle 3, offers
 in cycle 5 and sends in cycle 7, a context offers at most one position a
 cycle, the arbiter takes one offer a cycle, a confirmation or feedback takes
 effect one cycle after its record, a chain update takes 3 cycles, and a
-credit comes back 8 cycles after its request. The model is exact where this
-page is exact, and approximate where the outcome depends on pipeline timing
-(queues that fill, order between contexts). Its generator writes only cases
-whose requests and counters stay the same when those latencies are varied
-(chain updates of 4 cycles included), when the next history word is read
-early or late, and when ``FILTER_DEPTH`` is 32 or 40. In the metal-only
-revision a timed register write is taken to land 12 cycles after it starts,
-and the cases also hold when it lands after 4, 8 or 30. Cases space their
-quiet flushes so that no chain update is dropped.
+credit comes back 8 cycles after its request. The history writer's queues
+and the index port follow the exact rules of Dropped work, so the model
+predicts lookup, insert and history drops. The model is exact where this page
+is exact, and approximate where the outcome depends on pipeline timing (chain
+update queues that fill, order between contexts). Its generator writes only
+cases whose requests and counters stay the same when those latencies are
+varied (chain updates of 4 cycles included), when a history word is seen by
+a replay up to 2 cycles after it is written, when the next history word is
+read early or late, and when ``FILTER_DEPTH`` is 32 or 40. A later lookup
+moves the index port as a whole, the arrivals at the history writer with it,
+because the drops depend only on their order. In the metal-only revision a
+timed register write is taken to land 12 cycles after it starts, and the
+cases also hold when it lands after 4, 8 or 30.
 
-The reference model writes directed vectors into ``tests/cases``. A
+No case of the vectors run drops a chain update, and the generator refuses
+one that does. Cases that drop chain updates are written to
+``tests/cases/drops`` and played by the drops run instead.
+
+The reference model writes directed vectors into ``tests/cases``, and
+``tests/tb_cases.py`` lists them in ``tb/cases.list`` for the vectors run and
+in ``tests/cases/drops/cases.list`` for the drops run. A
 ``.stim`` file has one event a line, ``GAP KIND HEX``, where ``GAP`` is the
 number of idle ``core_clk`` cycles before it (decimal) and ``KIND`` is ``T``
 (training record, 16 hex digits of ``train_data``), ``F`` (feedback, 12 hex

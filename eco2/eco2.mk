@@ -9,7 +9,7 @@ ECO2_COPIED = rtl model tests tb
 
 # the patched copy, with its vectors made again by the patched model
 ECO2_SRC_INPUTS = $(ECO2_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/cases.list)
+  $(wildcard tests/cases/*.stim tests/cases/drops/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/cases.list)
 $(ECO2_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(ECO2_SRC_INPUTS),'$(ECO2_COPIED)')

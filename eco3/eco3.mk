@@ -9,7 +9,7 @@ ECO3_PATCH = eco3/trigger_repeat.patch
 
 # the patched copy, with its vectors made again by the patched model
 ECO3_SRC_INPUTS = $(ECO2_PATCH) $(ECO3_PATCH) $(RTL_LIST) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/*.py) \
-  $(wildcard tests/cases/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
+  $(wildcard tests/cases/*.stim tests/cases/drops/*.stim) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.mk tb/cases.list)
 $(ECO3_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	$(call stamp,$(ECO3_SRC_INPUTS),'$(ECO2_COPIED)')

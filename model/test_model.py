@@ -54,6 +54,45 @@ def test_enable_off_allocates_nothing():
     assert model.counters[EV["CONTEXTS"]] == 0
 
 
+def burst_counters(misses):
+    records = [(10 + number, "T", train_record(0x50_0000_0000 + number * 0x10101, PC_A)) for number in range(misses)]
+    model, _ = play(records)
+    return [model.counters[EV[name]] for name in ("LOOKUP_DROPS", "INSERT_DROPS", "HIST_DROPS")]
+
+
+def test_miss_bursts_drop_lookups_as_the_interface_counts():
+    # the insert of word j can be written from cycle 3j + 5 and the lookups take cycles 1 to n
+    for misses, dropped in ((13, 0), (14, 1), (16, 1), (17, 2), (60, 16)):
+        assert burst_counters(misses) == [dropped, 0, 0], misses
+
+
+def test_two_words_a_cycle_fill_the_history_queue():
+    # eight flushes beside full words: the queues hold 0, 2, 3, 4 words, then drop one a cycle
+    _, counters = gen_cases.history_drops().simulate()
+    assert counters[EV["HIST_DROPS"]] == 5 and counters[EV["INSERT_DROPS"]] == 5
+    assert counters[EV["HIST_WRITES"]] == counters[EV["INSERTS"]]
+
+
+def test_padded_word_beside_a_full_word_loses_its_insert_in_a_miss_burst():
+    _, counters = gen_cases.insert_drop().simulate()
+    assert counters[EV["INSERT_DROPS"]] == 1 and counters[EV["HIST_DROPS"]] == 0
+    assert counters[EV["HIST_WRITES"]] == counters[EV["INSERTS"]] + 1
+
+
+def test_chain_drops_stay_out_of_the_vectors():
+    for factory in gen_cases.CASES:
+        case = factory()
+        _, counters = case.simulate()
+        assert (case.run == "drops") == (counters[EV["CHAIN_DROPS"]] > 0), case.name
+    case = gen_cases.learn_burst()
+    case.run = "vectors"
+    try:
+        gen_cases.build(lambda: case)
+    except AssertionError:
+        return
+    raise AssertionError("a case with a chain drop was accepted for the vectors run")
+
+
 def test_learning_rules():
     model = Model()
     model.learn_queue.extend([(PC_A, (2, 2), PC_B, (0, 0))])
@@ -273,14 +312,15 @@ def test_generator_is_deterministic_and_matches_committed_vectors():
         second = gen_cases.build(factory)
         assert first[1:] == second[1:]
         name = first[0].name
+        folder = gen_cases.case_folder(CASES_DIR, first[0])
         for suffix, text in ((".stim", first[1]), (".exp", first[2])):
-            path = CASES_DIR / (name + suffix)
+            path = folder / (name + suffix)
             assert path.exists(), path
             assert path.read_text() == text, f"{path} differs from the generator"
 
 
 def test_vector_files_parse():
-    paths = sorted(CASES_DIR.glob("*.stim"))
+    paths = sorted(CASES_DIR.glob("*.stim")) + sorted((CASES_DIR / "drops").glob("*.stim"))
     assert len(paths) == len(gen_cases.CASES)
     for path in paths:
         text = path.read_text().splitlines()

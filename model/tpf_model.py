@@ -46,8 +46,10 @@ class Timing:
     """Pipeline latencies in core_clk cycles (a trigger in cycle 0 sends in cycle 7).
 
     These are assumptions, not the RTL's exact pipeline. The model is exact only
-    where the outcome does not depend on them: records spaced so that no queue
-    fills and no two contexts compete for the arbiter.
+    where the outcome does not depend on them: records spaced so that no chain
+    update queue fills and no two contexts compete for the arbiter. The history
+    writer's queues and the index port follow the interface's exact rules, with
+    lookups and inserts moving together when lookup and writer change.
     """
 
     lookup: int = 1           # record to index read
@@ -59,9 +61,9 @@ class Timing:
     chain_read: int = 2       # chain request to answer
     hop: int = 2              # hop to the successor's first offer
     advance: int = 1          # offer to the next position being known
-    history_write: int = 1    # queue entry to bank write
+    history_write: int = 1    # bank write to the word being seen by a replay read
     update: int = 3           # chain read-modify-write, read to write inclusive
-    insert_write: int = 1     # queue entry to index write
+    writer: int = 2           # record or flush to the history writer's queues, lookup + 1
     eager_next_word: bool = True   # read word w+1 when w becomes current
     credit_return: int = 6    # pf_valid to pf_credit at the pins
     credit_count: int = 2     # pf_credit to its use in pf_valid
@@ -175,6 +177,7 @@ class Model:
 
         self.history_queue = deque()
         self.insert_queue = deque()
+        self.arrivals = {}
         self.learn_queue = deque()
         self.confidence_queue = deque()
         self.update = None          # (queue, write cycle) of the update in flight
@@ -244,31 +247,40 @@ class Model:
         return self.history.get((stream, word), SWEPT_WORD)
 
     def queue_word(self, stream, state):
-        """Queue the partial word, padded with its last line, and the insert of its first line.
+        """Send the partial word, padded with its last line, to the history writer.
 
         Only a full word moves the tail. A padded word stays partial, so later lines complete it
         and it is written and inserted again.
         """
         lines = tuple(state.partial + [state.partial[-1]] * (3 - len(state.partial)))
         owner_bits = state.owner >> 7 & 0x7F
-        if len(self.history_queue) >= QUEUE_DEPTH:
-            self.count("HIST_DROPS")
-        else:
-            ready = self.cycle + self.timing.history_write
-            self.history_queue.append((ready, stream, state.word, HistoryWord(lines, owner_bits, state.lap)))
-        if len(self.insert_queue) >= QUEUE_DEPTH:
-            self.count("INSERT_DROPS")
-        else:
-            ready = self.cycle + self.timing.insert_write
-            self.insert_queue.append((ready, lines[0], state.owner, state.word))
+        full = len(state.partial) == 3
+        word = (stream, state.word, HistoryWord(lines, owner_bits, state.lap), state.owner)
+        self.arrivals.setdefault(self.cycle + self.timing.writer, []).append((not full, word))
         state.pending = False
-        if len(state.partial) < 3:
+        if not full:
             return
         state.partial = []
         state.word += 1
         if state.word == 8:
             state.word = 0
             state.lap ^= 1
+
+    def take_arrivals(self):
+        """Words that reach the history writer in this cycle, the full word ahead of the padded one.
+
+        Both queues hold 4. Their heads left earlier in the cycle, so a word that finds 4 still
+        queued is dropped, and its insert likewise.
+        """
+        for _, (stream, word, content, owner) in sorted(self.arrivals.pop(self.cycle, []), key=lambda item: item[0]):
+            if len(self.history_queue) >= QUEUE_DEPTH:
+                self.count("HIST_DROPS")
+            else:
+                self.history_queue.append((stream, word, content))
+            if len(self.insert_queue) >= QUEUE_DEPTH:
+                self.count("INSERT_DROPS")
+            else:
+                self.insert_queue.append((content.lines[0], owner, word))
 
     def lookup(self, line):
         line_set = index_set(line)
@@ -279,8 +291,8 @@ class Model:
         return None
 
     def index_port(self, lookup_line):
+        # an insert takes the index when no lookup wants it, or a lookup's cycle when the queue is full
         urgent = len(self.insert_queue) >= QUEUE_DEPTH
-        ready = self.insert_queue and self.insert_queue[0][0] <= self.cycle
         if lookup_line is not None and not urgent:
             hit = self.lookup(lookup_line)
             if hit is not None:
@@ -289,8 +301,8 @@ class Model:
             return
         if lookup_line is not None:
             self.count("LOOKUP_DROPS")
-        if ready:
-            _, line, owner, word = self.insert_queue.popleft()
+        if self.insert_queue:
+            line, owner, word = self.insert_queue.popleft()
             self.index[self.insert_way][index_set(line)] = (line >> 8, owner, word)
             self.insert_way = (self.insert_way + 1) % 4
             self.count("INSERTS")
@@ -397,10 +409,17 @@ class Model:
             self.flush(entry)
 
     def drain_history(self):
-        if self.history_queue and self.history_queue[0][0] <= self.cycle:
-            _, stream, word, content = self.history_queue.popleft()
-            self.history[(stream, word)] = content
+        # one word a cycle, which a replay sees history_write - 1 cycles after the write
+        if self.history_queue:
+            stream, word, content = self.history_queue.popleft()
+            if self.timing.history_write > 1:
+                self.schedule(self.cycle + self.timing.history_write - 1, self.write_history, stream, word, content)
+            else:
+                self.write_history(stream, word, content)
             self.count("HIST_WRITES")
+
+    def write_history(self, stream, word, content):
+        self.history[(stream, word)] = content
 
     # chain table
 
@@ -643,7 +662,7 @@ class Model:
     # main loop
 
     def busy(self):
-        return bool(self.slots or self.quiet or self.history_queue or self.insert_queue
+        return bool(self.slots or self.quiet or self.history_queue or self.insert_queue or self.arrivals
                     or self.learn_queue or self.confidence_queue or self.update is not None
                     or any(key >= self.cycle for key in self.pending))
 
@@ -669,6 +688,7 @@ class Model:
             self.index_port(self.lookup_line)
             self.flush_quiet()
             self.drain_history()
+            self.take_arrivals()
             self.step_contexts()
             self.arbitrate()
             self.step_updates()

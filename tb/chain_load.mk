@@ -6,7 +6,7 @@ endif
 
 BUILD ?= build
 CHAIN_LOAD_DIR ?= $(BUILD)/chain_load
-CHAIN_LOAD_TESTS ?= workload latency credits vectors core_reset fabric_reset resets registers random
+CHAIN_LOAD_TESTS ?= workload latency credits vectors core_reset fabric_reset resets registers random drops
 CHAIN_LOAD_SEED ?= 1
 PERIOD_NS ?= 1.176
 
