@@ -95,6 +95,7 @@ include 1ghz/1ghz.mk
 include compact/compact.mk
 include flow/ir.mk
 include flow/release.mk
+include tools/sim.mk
 
 # landing checks, as CI runs them
 .PHONY: ci

@@ -61,25 +61,25 @@
       "build/1ghz/src/tb/tpf_port_checker.sv",
       "build/1ghz/src/tb/tpf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/1ghz/src/tb"
+    ],
     "data": [
       "build/1ghz/src/tests/cases",
       "build/1ghz/src/tb/cases.list"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=1.000",
-      "+test=latency +period_ns=1.000",
-      "+test=credits +period_ns=1.000",
-      "+test=vectors +cases=build/1ghz/src/tests/cases +cases_list=build/1ghz/src/tb/cases.list +period_ns=1.000",
-      "+test=core_reset +period_ns=1.000",
-      "+test=fabric_reset +period_ns=1.000",
-      "+test=resets +period_ns=1.000",
-      "+test=registers +period_ns=1.000",
-      "+test=random +period_ns=1.000",
-      "+test=core_reset +period_ns=1.000 +fabric_phase_ns=0.35",
-      "+test=fabric_reset +period_ns=1.000 +fabric_phase_ns=0.35",
-      "+test=resets +period_ns=1.000 +fabric_phase_ns=0.85"
+      "+test=workload +seed=1 +period_ns=1.000",
+      "+test=latency +seed=125 +period_ns=1.000",
+      "+test=credits +seed=2 +period_ns=1.000",
+      "+test=vectors +cases=build/1ghz/src/tests/cases +cases_list=build/1ghz/src/tb/cases.list +seed=875 +period_ns=1.000",
+      "+test=core_reset +seed=525 +period_ns=1.000",
+      "+test=fabric_reset +seed=375 +period_ns=1.000",
+      "+test=resets +seed=25 +period_ns=1.000",
+      "+test=registers +seed=625 +period_ns=1.000",
+      "+test=random +seed=3 +period_ns=1.000",
+      "+test=drops +cases=build/1ghz/src/tests/cases +seed=4 +period_ns=1.000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,22 +61,25 @@
       "tb/tpf_port_checker.sv",
       "tb/tpf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "build/eco2/src/tests/cases",
       "tb/cases.list"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=credits",
-      "+test=vectors +cases=build/eco2/src/tests/cases",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=resets",
-      "+test=registers",
-      "+test=random"
+      "+test=workload +seed=1",
+      "+test=latency +seed=125",
+      "+test=credits +seed=2",
+      "+test=vectors +cases=build/eco2/src/tests/cases +seed=875",
+      "+test=core_reset +seed=525",
+      "+test=fabric_reset +seed=375",
+      "+test=resets +seed=25",
+      "+test=registers +seed=625",
+      "+test=random +seed=3",
+      "+test=drops +cases=build/eco2/src/tests/cases +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

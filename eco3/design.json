@@ -61,22 +61,25 @@
       "build/eco3/src/tb/tpf_port_checker.sv",
       "build/eco3/src/tb/tpf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco3/src/tb"
+    ],
     "data": [
       "build/eco3/src/tests/cases",
       "build/eco3/src/tb/cases.list"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=credits",
-      "+test=vectors +cases=build/eco3/src/tests/cases +cases_list=build/eco3/src/tb/cases.list",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=resets",
-      "+test=registers",
-      "+test=random"
+      "+test=workload +seed=1",
+      "+test=latency +seed=125",
+      "+test=credits +seed=2",
+      "+test=vectors +cases=build/eco3/src/tests/cases +cases_list=build/eco3/src/tb/cases.list +seed=875",
+      "+test=core_reset +seed=525",
+      "+test=fabric_reset +seed=375",
+      "+test=resets +seed=25",
+      "+test=registers +seed=625",
+      "+test=random +seed=3",
+      "+test=drops +cases=build/eco3/src/tests/cases +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,3 +1,4 @@
++incdir+tb
 -f rtl/files.f
 macros/fakeram_256x128.sv
 macros/fakeram_256x64.sv

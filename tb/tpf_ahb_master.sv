@@ -144,7 +144,7 @@ module tpf_ahb_master (
         for (int i = (data_index >= 0 ? data_index : addr_index); i < count; i++) begin
           tr_resp[i] = ABORTED;
         end
-        drive_idle();
+        idle_cycles(1);
         done = 1'b1;
       end else if (hready === 1'b1) begin
         if (data_index >= 0) begin
@@ -169,7 +169,7 @@ module tpf_ahb_master (
           for (int i = (data_index >= 0 ? data_index : addr_index); i < count; i++) begin
             tr_resp[i] = HUNG;
           end
-          drive_idle();
+          idle_cycles(1);
           done = 1'b1;
         end
       end

@@ -76,17 +76,24 @@ module tpf_tb;
   // ---------------------------------------------------------------------------------------
   // clocks and ports
 
+  // Every clock edge falls on an even picosecond: the half periods (588 or 500 ps, and 1250 ps)
+  // are even and the fabric phase is taken to a 2 ps step. Both skews are odd, so every drive
+  // and sample point lies on an odd picosecond and no input can change on an edge of either
+  // clock, whatever the phase.
   real core_period   = 1.176;
   real fabric_period = 2.5;
   real fabric_phase  = 0.0;
-  real drive_skew    = 0.1;
-  real sample_skew   = 0.05;
+  real drive_skew    = 0.101;
+  real sample_skew   = 0.051;
+  localparam int PHASE_STEP_PS = 2;
+  localparam int PHASE_STEPS   = 1250;
+  localparam int PHASE_SCRAMBLE = 617;
+  int seed = 1;
 
   logic core_clk   = 1'b0;
   logic fabric_clk = 1'b0;
   longint core_cycle   = 0;
   longint fabric_cycle = 0;
-  realtime core_edge_time = 0.0;
 
   logic        core_rst_n   = 1'b0;
   logic        fabric_rst_n = 1'b0;
@@ -300,6 +307,8 @@ module tpf_tb;
   bit     train_busy = 1'b0;
   bit     train_flush = 1'b0;
   bit     players_hold = 1'b0;
+  bit     random_inputs = 1'b0;
+  bit     random_ahb = 1'b0;
   longint train_offered = 0;
   longint train_accepted = 0;
   longint records_trained = 0;
@@ -567,52 +576,66 @@ module tpf_tb;
     end
   endfunction
 
-  // A fall at the instant of an edge that has not run yet may be sampled by that edge or the
-  // next, so the later one is taken.
+  // The pin changes only at drive points, so the next edge is the first to sample it.
   always @(negedge core_rst_n) begin
-    if ($realtime >= core_edge_time + core_period - 0.0005) begin
-      core_reset_falls(core_cycle + 2);
-    end else begin
-      core_reset_falls(core_cycle + 1);
-    end
+    core_reset_falls(core_cycle + 1);
   end
+
+  // Each pin is held low for a number of its own cycles and rises at a drive point. Random
+  // inputs of its domain stop at that same drive point, so no random value reaches a port
+  // that has left reset.
+  task automatic core_reset_low(input int cycles);
+    bit quiet;
+    core_rst_n = 1'b0;
+    repeat (cycles - 1) begin
+      core_drive_point();
+    end
+    @(posedge core_clk);
+    quiet = random_inputs;
+    random_inputs = 1'b0;
+    #(drive_skew);
+    core_rst_n = 1'b1;
+    if (quiet) begin
+      train_valid = 1'b0;
+      fb_valid = 1'b0;
+      noise_credit = 1'b0;
+      players_hold = 1'b0;
+    end
+  endtask
+
+  task automatic fabric_reset_low(input int cycles);
+    bit quiet;
+    fabric_rst_n = 1'b0;
+    repeat (cycles - 1) begin
+      fabric_drive_point();
+    end
+    @(posedge fabric_clk);
+    quiet = random_ahb;
+    random_ahb = 1'b0;
+    #(drive_skew);
+    fabric_rst_n = 1'b1;
+    if (quiet) begin
+      u_ahb.drive_idle();
+    end
+  endtask
 
   task automatic core_reset(input int cycles);
     core_drive_point();
-    core_rst_n = 1'b0;
-    repeat (cycles) begin
-      core_drive_point();
-    end
-    core_rst_n = 1'b1;
+    core_reset_low(cycles);
   endtask
 
   task automatic fabric_reset(input int cycles);
     fabric_drive_point();
-    fabric_rst_n = 1'b0;
-    repeat (cycles) begin
-      fabric_drive_point();
-    end
-    fabric_rst_n = 1'b1;
+    fabric_reset_low(cycles);
   endtask
 
-  // Both pins fall together and each rises after its own number of cycles.
+  // The fabric pin falls first and the core pin at the next core drive point, each in its own
+  // domain. Each rises after its own number of cycles.
   task automatic both_resets(input int core_cycles, input int fabric_cycles);
     fabric_drive_point();
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
     fork
-      begin
-        repeat (core_cycles) begin
-          core_drive_point();
-        end
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (fabric_cycles) begin
-          fabric_drive_point();
-        end
-        fabric_rst_n = 1'b1;
-      end
+      fabric_reset_low(fabric_cycles);
+      core_reset(core_cycles);
     join
   endtask
 
@@ -1540,6 +1563,7 @@ module tpf_tb;
     expect_response("back to back", 10, OKAY, 32'd1024, 1'b1);
 
     // a transfer offered while another slave holds HREADY low is not taken
+    fabric_drive_point();
     u_ahb.other_slave_waits = 1'b1;
     u_ahb.drive_raw(1'b1, REG_DEGREE, 32'h9, 3);
     u_ahb.other_slave_waits = 1'b0;
@@ -2049,10 +2073,17 @@ module tpf_tb;
           previous = data;
         end
 
-        // no transfer is taken while the bridge is in reset
+        // No transfer is taken while the bridge is in reset. The address phase starts at the
+        // third drive point, because one sampled by the first two edges after the pin falls is
+        // taken before the internal reset acts, and its write can reach the registers.
         fork
           fabric_reset(FABRIC_RESET_MIN);
-          u_ahb.drive_raw(1'b1, REG_DEGREE, 32'h3, FABRIC_RESET_MIN + 2);
+          begin
+            repeat (2) begin
+              fabric_drive_point();
+            end
+            u_ahb.drive_raw(1'b1, REG_DEGREE, 32'h3, FABRIC_RESET_MIN);
+          end
         join
         u_ahb.idle_cycles(4);
         reg_expect(REG_DEGREE, 32'h6, "write offered during the fabric reset");
@@ -2074,11 +2105,8 @@ module tpf_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // +test=resets: both resets at their minimum length, from random port states and across
-  // transfers
-
-  bit random_inputs = 1'b0;
-  bit random_ahb = 1'b0;
+  // +test=resets: the resets at their minimum length, alone and together, from random states
+  // and across transfers
 
   // Random values on every input while random_inputs is set.
   task automatic input_noise();
@@ -2108,18 +2136,6 @@ module tpf_tb;
         end
       end
     join_none
-  endtask
-
-  // Waits past the drive point, so no random value lands after it.
-  task automatic quiet_inputs();
-    #(drive_skew / 2.0);
-    random_inputs = 1'b0;
-    random_ahb = 1'b0;
-    train_valid = 1'b0;
-    fb_valid = 1'b0;
-    noise_credit = 1'b0;
-    u_ahb.drive_idle();
-    players_hold = 1'b0;
   endtask
 
   // After both resets: the first access is refused while the core sweeps, then everything is
@@ -2168,7 +2184,6 @@ module tpf_tb;
     random_ahb = 1'b1;
     core_wait(6);
     both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
-    quiet_inputs();
     u_check.fabric_armed = 1'b1;
     check_after_both("both resets from a random start", 92, 9);
 
@@ -2189,7 +2204,6 @@ module tpf_tb;
         players_hold = 1'b1;
         random_inputs = 1'b1;
         both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
-        quiet_inputs();
         ahb_loop_stop = 1'b1;
       end
     join
@@ -2261,14 +2275,139 @@ module tpf_tb;
       reg_expect(REG_DEGREE, 32'h4, $sformatf("DEGREE after both resets %0d cycles into an access", delay));
       reg_write(REG_DEGREE, 7);
     end
+    core_alone_from_random();
+    fabric_alone_from_random();
     bench_counters_expect("resets");
+  endtask
+
+  // Random records, feedback and configuration writes, so that a reset meets the design in a
+  // state of its own. Records are still queued when this returns.
+  task automatic random_state(output logic [31:0] shadow[6]);
+    int          stream;
+    int          index;
+    logic [31:0] data;
+
+    for (int i = 0; i < 300 + $urandom_range(300); i++) begin
+      stream = 60 + $urandom_range(7);
+      index = $urandom_range(40);
+      train_q.push_back(make_record($urandom_range(99) < 60 ? 0 : $urandom_range(3),
+                                    $urandom_range(99) < 70 ? MISS : DEMAND, pc_of(stream, stream),
+                                    line_of(stream, index, 12)));
+      if ($urandom_range(99) < 10) begin
+        fb_q.push_back({16'($urandom_range(20)), line_of(stream, index, 12), 7'(stream), 1'($urandom)});
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_read(rw_addr[i], shadow[i]);
+    end
+    for (int i = 1; i < 6; i++) begin
+      data = (i == 4) ? 32'(20 + $urandom_range(2000)) : ($urandom & rw_mask[i]);
+      reg_write(rw_addr[i], data);
+      shadow[i] = data;
+    end
+    core_wait(100 + $urandom_range(400));
+  endtask
+
+  // Core reset alone at its minimum length, from a random state and with random core inputs
+  // while it is low. An access starts in the first fabric cycle after the pin rises and another
+  // in the first one after train_ready rises, and a record waits on the port for that cycle.
+  task automatic core_alone_from_random();
+    logic [31:0] shadow[6];
+    logic [63:0] held_data;
+    bit          found;
+
+    random_state(shadow);
+    players_hold = 1'b1;
+    random_inputs = 1'b1;
+    train_q.delete();
+    fb_q.delete();
+    train_flush = 1'b1;
+    held_data = record_data(line_of(94, 0, 9), pc_of(94, 94), 1'b0, 1'b0);
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        core_wait(RESET_REACTION + 1);
+        train_q.push_back(make_record(0, MISS, pc_of(94, 94), line_of(94, 0, 9)));
+      end
+      begin
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        u_ahb.clear();
+        u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_DEGREE, 3'b010, 32'h0);
+        u_ahb.run();
+      end
+    join
+    wait_train_ready(SWEEP_CYCLES * 2);
+    judge_core_reset_access("first access after a core reset from a random state", 0, 1'b0, rst_fall_time,
+                            ready_rise_time, shadow[1], 32'h4);
+    if (u_ahb.tr_resp[0] != ERROR) begin
+      fail("core reset from a random state: access in the first fabric cycle after the reset not refused");
+    end
+
+    u_ahb.clear();
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_DEGREE, 3'b010, 32'h0);
+    u_ahb.run();
+    judge_core_reset_access("first access after the sweep from a random state", 0, 1'b0, rst_fall_time,
+                            ready_rise_time, shadow[1], 32'h4);
+    note($sformatf("core reset from a random state: access after the sweep answered %0d after %0d wait states",
+                   u_ahb.tr_resp[0], u_ahb.tr_waits[0]));
+
+    found = 1'b0;
+    for (int i = 0; i < accept_data.size(); i++) begin
+      if (accept_data[i] == held_data && accept_cycle[i] == ready_rise_cycle) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("core reset from a random state: held record not accepted in cycle %0d, when train_ready rose",
+                     ready_rise_cycle));
+    end
+    repeat (6) begin
+      fabric_drive_point();
+    end
+    expect_reset_values("after a core reset from a random state");
+    bench_counters_expect("after a core reset from a random state");
+  endtask
+
+  // Fabric reset alone at its minimum length, from a random configuration with core traffic
+  // going on. The bus is random while the bridge is in reset and a read starts in the first
+  // cycle in which the bridge can take it.
+  task automatic fabric_alone_from_random();
+    logic [31:0] shadow[6];
+    logic [31:0] data;
+    int          resp;
+
+    random_state(shadow);
+    fork
+      fabric_reset(FABRIC_RESET_MIN);
+
+      // The bus turns random only from the fourth edge after the fall, when the bridge acts on
+      // its internal reset, since a transfer sampled earlier would be taken.
+      begin
+        repeat (2) begin
+          fabric_drive_point();
+        end
+        @(posedge fabric_clk);
+        random_ahb = 1'b1;
+      end
+    join
+    fabric_drive_point();
+    u_ahb.read(REG_DEGREE, data, resp);
+    if (resp != OKAY || data !== shadow[1]) begin
+      fail($sformatf("fabric reset from a random state: first access read %h with response %0d, expected %h",
+                     data, resp, shadow[1]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(rw_addr[i], shadow[i], "after a fabric reset from a random state");
+    end
+    train_drain(4000);
+    core_wait(300);
   endtask
 
   // ---------------------------------------------------------------------------------------
   // +test=random: random traffic, loose scoreboard
 
   task automatic test_random();
-    int          seed;
     int          pcs;
     int          stream_of[12];
     int          owner_of[12];
@@ -2282,8 +2421,6 @@ module tpf_tb;
     int          resp;
     bit          traffic_done;
 
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     note($sformatf("random seed %0d", seed));
 
@@ -2588,7 +2725,8 @@ module tpf_tb;
   longint watchdog_ns;
 
   initial begin
-    int  hash;
+    longint phase_ps;
+    longint half_period_ps;
     real phase;
 
     void'($value$plusargs("cases=%s", cases_dir));
@@ -2598,16 +2736,27 @@ module tpf_tb;
     end
     void'($value$plusargs("period_ns=%f", core_period));
 
-    // fabric_clk phase differs from run to run
-    hash = 0;
-    for (int i = 0; i < test_name.len(); i++) begin
-      hash = (hash * 31 + int'(test_name[i])) % 1000003;
+    // fabric phase and random numbers from the seed
+    void'($value$plusargs("seed=%d", seed));
+    if (seed < 0) begin
+      fail($sformatf("seed %0d is negative", seed));
     end
-    fabric_phase = 0.05 + 0.1 * (hash % 24);
+    phase_ps = PHASE_STEP_PS * ((longint'(seed) * PHASE_SCRAMBLE) % PHASE_STEPS);
+
+    // A named phase is taken to the nearest step, to keep the edges on even picoseconds.
     if ($value$plusargs("fabric_phase_ns=%f", phase)) begin
-      fabric_phase = phase;
+      phase_ps = PHASE_STEP_PS * longint'($floor(phase * 1000.0 / PHASE_STEP_PS + 0.5));
+      phase_ps = ((phase_ps % (PHASE_STEP_PS * PHASE_STEPS)) + PHASE_STEP_PS * PHASE_STEPS)
+                 % (PHASE_STEP_PS * PHASE_STEPS);
     end
-    void'($urandom(hash));
+    fabric_phase = phase_ps / 1000.0;
+    void'($urandom(seed));
+
+    half_period_ps = longint'(core_period * 500.0);
+    if (half_period_ps % PHASE_STEP_PS != 0 || half_period_ps * 2.0 / 1000.0 != core_period) begin
+      fail($sformatf("core_clk period %0.4f ns is not a whole number of %0d ps half periods", core_period,
+                     PHASE_STEP_PS));
+    end
 
     u_l2.drive_delay = drive_skew;
     u_l2.sample_delay = core_period - drive_skew - sample_skew;
@@ -2618,7 +2767,6 @@ module tpf_tb;
 
     // The resets run starts out of reset, from whatever state the design powers up in. The
     // other runs hold core_rst_n low from time 0, so the first edge samples it.
-    core_edge_time = -core_period / 2.0;
     if (test_name == "resets") begin
       core_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
@@ -2626,8 +2774,8 @@ module tpf_tb;
       core_reset_falls(1);
     end
 
-    $display("INFO: test %s, core_clk %0.3f ns, fabric_clk %0.3f ns with phase %0.3f ns",
-             test_name, core_period, fabric_period, fabric_phase);
+    $display("INFO: test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns with phase %0.3f ns",
+             test_name, seed, core_period, fabric_period, fabric_phase);
 
     fork
       forever begin
@@ -2635,7 +2783,6 @@ module tpf_tb;
         core_clk = ~core_clk;
         if (core_clk) begin
           core_cycle++;
-          core_edge_time = $realtime;
         end
       end
       begin
@@ -2679,6 +2826,7 @@ module tpf_tb;
       "resets":       test_resets();
       "registers":    test_registers();
       "random":       test_random();
+      "drops":        test_drops();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2707,5 +2855,7 @@ module tpf_tb;
     end
     $finish;
   endfunction
+
+  `include "tpf_drop_tests.svh"
 
 endmodule
