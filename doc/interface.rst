@@ -1010,10 +1010,14 @@ and writes. The sign-off fault ``stream_table_write_address`` takes the write
 address straight from ``train_data``, and the probe then reports that the write
 pins changed between clock edges.
 
-Note that no bench run sends a record of the stream that is in the write-back
-register, so the case that keeps a read off the row being written has not been
-exercised. A read and a write in the same cycle are rare (at most 9 cycles in a
-run), and each was of two different rows.
+Two vector cases bring a record of a stream in the one cycle in which it stands
+in the write-back register and its row is written. In ``writeback_return`` the
+stream returns right after the record that evicted it, and in ``flush_return``
+exactly ``QUIET + 1`` cycles after its latest record. With ``table_claim``
+planted without its ``~writeback_hit`` term, such a record reads the row being
+written, and the probe reports 9 same-row cycles while the bench loses 6
+requests of ``flush_return``. On the released RTL both cases pass with no
+same-row cycle.
 
 Test vectors
 ------------
