@@ -474,46 +474,54 @@ vectors and core_reset runs drop no chain update.
      - 126, 0
      - 108, 0, 0
      - 5, 5
-     - 125 of 6,935
+     - 125 of 6,931
    * - credits
      - 28, 4
      - 0, 0, 0
      - 11, none
-     - 18 of 2,249
+     - 18 of 2,252
    * - registers
      - 8, 3
      - 0, 0, 0
      - 11, none
-     - 3 of 13,497
+     - 3 of 13,510
    * - vectors
-     - 8, 0
+     - 0, 0
      - 0, 0, 0
-     - 3, none
-     - 9 of 3,239
+     - none, none
+     - 17 of 6,554
    * - core_reset
      - 1, 0
      - 0, 0, 0
      - 3, none
-     - 2 of 1,798
+     - 2 of 1,810
    * - random
-     - 206, 2
-     - 36, 0, 0
-     - 12, 6
-     - 1,917 of 10,728
+     - 203, 2
+     - 39, 3, 0
+     - 13, 6
+     - 1,847 of 10,730
+   * - drops
+     - 32, 9
+     - 0, 0, 0
+     - 11, none
+     - 6 of 14,598
 
 The latency, fabric_reset and resets runs make no chain update. The cycles
-are counted from the end of the last core reset, and the vectors row gives
-its last case only, because every case starts with a core reset. The workload
-run is described below.
+are counted from the end of the last core reset, and the vectors and drops
+rows give what follows their last core reset only, because every case that
+they play starts with one. The vectors are written so that no case drops a
+chain update, and each case's own ``CHAIN_DROPS`` count of 0 is checked. The
+workload run is described below. The figures are from ``make chain-load`` at
+seed 1 on release 1.6's bench.
 
-Every learning request dropped in the other runs came in a burst of 6 to 9
-requests within 12 cycles, from streams that went quiet in consecutive
-cycles, and no context read was granted in those 12 cycles. These are the
-overflows described under Load beyond the budget, and no confidence update
-was dropped. The longest wait, 12 cycles in the random run, includes 1 cycle
-held back by a read. The random run in the two-state simulator that sign-off
-uses draws other stimulus (142 learning requests, all written), and there the
-longest wait is 15 cycles, 3 of them held back by reads.
+Every learning request dropped in the credits, registers and random runs came
+in a burst of 6 to 9 requests within 12 cycles, from streams that went quiet
+in consecutive cycles, and no context read was granted in those 12 cycles.
+These are the overflows described under Load beyond the budget. The drops run
+makes such bursts on purpose and checks their exact counts (interface, section
+Dropped work). The longest wait, 13 cycles in the random run, includes 2
+cycles held back by reads. The random run in the two-state simulator that
+sign-off uses draws other stimulus, which the probe did not measure.
 
 Workload run
 ~~~~~~~~~~~~
@@ -1495,27 +1503,18 @@ cycle is exactly 2.5 core cycles. In one run the fabric edges then meet
 plus 0.5 ns. At 1.176 ns they step through 294 alignments 4 ps apart,
 because 2.5 ns is 2 periods plus 0.148 ns and 0.148 / 1.176 = 37 / 294.
 
-The fabric phase is fixed per test by a hash of the test's name (0.05 + 0.1
-x (hash mod 24) ns), and the seed does not change it, so every run of a test
-sees the same two alignments. ``+fabric_phase_ns`` sets another phase.
-Phases equal to 0.25 ns modulo 0.5 ns (0.25, 0.75, 1.25 ns and so on) are
-ties. One fabric edge in two lands exactly on a ``core_clk`` edge and the
-other halfway between two, so every handshake resolves late, and an access
-that finds the handshake idle always takes 5 wait states. The hash puts
-core_reset (0.75 ns) and fabric_reset (1.75 ns) on such ties, while resets
-(2.05 ns) and registers (0.45 ns) are not. The sign-off command takes at most
-12 bench runs, so the grade's bench list adds three to the nine: core_reset
-and fabric_reset at 0.35 ns and resets at 0.85 ns, which are not ties and see
-both wait-state classes, 4 and 5.
-
-The testbench has a race at phases equal to 0.15 ns modulo 0.5 ns. There the
-resets test (its ``both_resets`` task) drives ``core_rst_n`` 0.1 ns after a
-fabric edge, which is exactly on a ``core_clk`` edge, so the design may take
-either edge as the first to sample it, and the monitor accepts only the
-later one. The test then fails with "train_ready 0 in cycle 2 after
-core_rst_n fell, before the internal reset acts". This is an open item of
-the testbench (``tb-resets-phase-race`` in ``signoff/pending``), and no
-resets run of the grade uses such a phase.
+The seed of a run (``+seed=N``) sets its fabric phase, 2 ps x ((617 N) mod
+1250), and seeds its random numbers, and ``+fabric_phase_ns`` names a phase
+instead. Phases equal to 0.25 ns modulo 0.5 ns are ties at both periods (seeds
+375, 1125, 625, 125 and 875). One fabric edge in two then lands exactly on a
+``core_clk`` edge and the other halfway between two, so every handshake
+resolves late, and an access that finds the handshake idle takes 5 wait
+states. The grade's list runs fabric_reset, registers, latency and vectors on
+ties, and core_reset (0.35 ns) and resets (0.85 ns) off them, where accesses
+see both wait-state classes, 4 and 5. ``make bench-phases`` runs every test at
+both periods over many seeds and every tie. Clock edges lie on even
+picoseconds and drive and sample points on odd ones (skews of 101 and 51 ps),
+so no input changes on a clock edge at any phase.
 
 The testbench's reset lengths are counted in cycles of each clock and hold
 at 1.000 ns. The figures in Chain updates and Workload run were measured at
