@@ -76,7 +76,8 @@ says where its spares stand and which it uses.
      - parasitics, extracted as sign-off extracts them; one set serves every
        corner, because ASAP7 has one set of extraction rules
    * - ``NAME_func_SS.sdc`` and so on
-     - constraints of each mode (``func``, ``shift``) at each corner
+     - constraints of each mode (``func``, ``shift``) at each corner, in
+       ports and clocks alone (see Port budgets)
 
 ``make views`` ends with a read-back of every file (see Checking the views
 below), and stops when it fails.
@@ -181,12 +182,74 @@ request outputs.
 Every hold budget is 0. In the shift mode every port has 3.0 ns each way
 against the 10 ns clocks.
 
-The hand-off constraints give each budget against one reference register,
-the one whose clock arrival lies nearest the mean at that corner, so there is
-one file for each mode and corner. The file names that register's clock pin
-and gives its arrival and the mean in a comment. The mean arrivals of the
-base (``make views`` in release 1.5's clean-clone run, runs/release_6.rst)
-are:
+Sign-off counts each budget from the register whose clock arrival lies
+nearest the mean at that corner, so the hand-off constraints hold one file
+for each mode and corner. They name ports and clocks alone, and so fit any
+netlist of the level. ``core_clk`` and ``fabric_clk`` are created on their
+ports and propagated. Each budget is given against a virtual clock of the
+real clock's period, ``core_clk_launch`` or ``fabric_clk_launch`` for the
+inputs and ``core_clk_capture`` or ``fabric_clk_capture`` for the outputs,
+with the real clock's uncertainty (35 ps setup, 8 ps hold). Their source
+latencies are the early and late clock arrivals of that register, with the
+block's 5% derates, at that corner.
+
+The launch clock takes the early arrival as its early latency and the late one
+as its late latency. The capture clock holds them the other way round.
+Sign-off's reference register sets an output's setup check at its late arrival
+and the hold check at its early one, while a timer takes a capture clock's
+early latency for setup and its late one for hold. Source latency is used
+because it counts whether or not a flow propagates the clock, where a network
+latency counts only on an ideal clock. (The open timer of the read-back kept a
+virtual clock's network latency too, with every clock propagated, but a timer
+may drop it.) An integrator's timer then finds every port's setup and hold
+slack as sign-off does, and the views' read-back shows it (see Checking the
+views).
+
+Here is the functional mode of the base at SS (``quartzsite_tpf_func_SS.sdc``).
+The register nearest the mean ``core_clk`` arrival of 219.248 ps sees its
+clock at 200.560 ps early and 237.937 ps late, so the file holds:
+
+.. code-block:: tcl
+
+   create_clock -name core_clk_launch -period 1176
+   set_clock_latency -source -early 200.560 [get_clocks core_clk_launch]
+   set_clock_latency -source -late 237.937 [get_clocks core_clk_launch]
+   create_clock -name core_clk_capture -period 1176
+   set_clock_latency -source -early 237.937 [get_clocks core_clk_capture]
+   set_clock_latency -source -late 200.560 [get_clocks core_clk_capture]
+   set_input_delay -clock core_clk_launch -max $train_input_delay $train_inputs
+   set_output_delay -clock core_clk_capture -max $request_output_delay $request_outputs
+
+The training input ``train_valid`` (612 ps) launches at 237.937 + 612 =
+849.937 ps for setup and at 200.560 ps for hold. The request output
+``pf_valid`` (470 ps) must arrive by 1,176 + 237.937 - 35 - 470 = 908.937 ps
+for setup, and no earlier than 200.560 + 8 = 208.560 ps for hold. The open
+timer gives these slacks with the hand-off file, and with the mode file as
+sign-off reads it, on the same netlist and SPEF (``make views-base``,
+``handoff_slack_func_SS.txt`` and ``signoff_slack_func_SS.txt`` of
+``build/views/base/work``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget (ps)
+     - Setup slack, hand-off / sign-off (ps)
+     - Hold slack, hand-off / sign-off (ps)
+   * - ``train_valid`` (in)
+     - 612
+     - +126.157 / +126.157
+     - +185.790 / +185.790
+   * - ``pf_valid`` (out)
+     - 470
+     - +408.077 / +408.077
+     - +220.210 / +220.210
+
+With the capture clock's latencies the other way round, every ``core_clk``
+output would read 37.377 ps (the late less the early arrival) worse than
+sign-off, in setup and in hold.
+
+The mean arrivals of the base (the same run) are:
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +268,7 @@ are:
      - 53.9
 
 The revisions' clock trees are the base's. The ``core_clk`` means are 219.6,
-163.0 and 131.8 ps on the floorplan revision and 219.9, 163.3 and 131.9 ps
+163.0 and 131.7 ps on the floorplan revision and 219.9, 163.3 and 131.9 ps
 on the functional revision, and the ``fabric_clk`` means are the base's.
 
 Timing models
@@ -577,10 +640,10 @@ bands, the supply straps and the spare groups are new. In every view it is
 the cell ``quartzsite_tpf``, as the other levels are, but it fits none of
 their instances, so it needs a top-level floorplan of its own, and a library
 holds either its views or those of the other levels. The figures below come
-from its layout of commit 2a0f380, its whole sign-off run and the project's
-checks on that layout (runs/compact_2.rst), and from its abstract
-``quartzsite_tpf_compact.lef`` and final DEF, which give the same place for
-every signal and supply pin.
+from its layout of release 1.5, which is the layout of the whole sign-off runs
+of runs/signoff_5.rst, from the project's checks on it, and from ``make
+views-compact`` on that layout. The abstract ``quartzsite_tpf_compact.lef``
+and the final DEF give the same place for every signal and supply pin.
 
 Coordinates are in um from the die's lower-left corner, the origin of every
 view. The core lies 2.16 um inside the die on every side, as in the other
@@ -674,8 +737,8 @@ to 17. All 18 are whole, and the last ends at 212.992 um, 4.736 um short of
 the east edge, where the 850 MHz levels have 20 bands with the last cut to
 1.266 um. The block's M7 tracks lie at x = 0.016 + 0.064j um as before, and
 the rules of Routing and power above for the block's orientation, its origin
-and the top's bands hold unchanged. None of the abstract's 1,766 M7
-obstructions and none of the grid's 5,258 vias on M7 lies in a band.
+and the top's bands hold unchanged. None of the abstract's 1,882 M7
+obstructions lies in a band.
 
 The supply pins are the M9 straps of each rail, drawn in the abstract and the
 DEF as the pins ``VDD`` and ``VSS``. They run north to south over the core's
@@ -741,9 +804,9 @@ request outputs.
 
 Every hold budget is 0, and in the shift mode every port has 3.0 ns each way.
 The hand-off constraints are written from the floorplan revision's mode files.
-The mean arrivals at the registers are these, beside the floorplan revision's
-on its layout of release 1.2 (whole run of runs/signoff_3.rst), which differ
-from those of its earlier layout in Port budgets above.
+The mean arrivals at the registers of release 1.5's layouts are these
+(``make views-compact`` and ``make views-eco``, arrivals files of the
+constraints step):
 
 .. list-table::
    :header-rows: 1
@@ -755,31 +818,32 @@ from those of its earlier layout in Port budgets above.
      - FF (ps)
    * - ``core_clk``
      - Derivative
-     - 227.5
-     - 170.0
-     - 138.4
+     - 235.0
+     - 173.9
+     - 139.9
    * - ``core_clk``
      - Floorplan revision
-     - 226.8
-     - 168.0
-     - 135.8
+     - 219.6
+     - 163.0
+     - 131.7
    * - ``fabric_clk``
      - Derivative
-     - 94.0
-     - 68.2
-     - 54.2
+     - 78.4
+     - 57.0
+     - 45.3
    * - ``fabric_clk``
      - Floorplan revision
-     - 94.5
-     - 68.6
-     - 54.5
+     - 93.0
+     - 67.7
+     - 53.9
 
-Each hand-off SDC counts from a register near the mean. Sign-off found every
-one of the 170 ``core_clk`` port registers within 17.7 ps of the mean (5% of
-the period is 58.8 ps) and the 67 ``fabric_clk`` port registers within
-6.1 ps. The request outputs meet 0.647 ns with 203.3 ps to spare at SS, where
-the floorplan revision, whose request nets run about 240 um from the east,
-leaves 143.8 ps, and the training inputs meet 0.612 ns with 151.9 ps.
+The derivative's whole sign-off run of runs/signoff_5.rst found every one of
+the 170 ``core_clk`` port registers within 12.0 ps of the mean at SS (5% of
+the period is 58.8 ps). The request outputs meet 0.647 ns with 213.9 ps to
+spare at SS, where the floorplan revision, whose request nets run about 240 um
+from the east, leaves 132.5 ps (same runs). The training inputs meet 0.612 ns
+with 131.5 ps (``train_data[8]``, in the sign-off slacks of ``make
+views-compact``).
 
 The credit return is that of L2 request queue above. The L2 must return one
 credit on ``pf_credit`` for every request, at most 6 ``core_clk`` cycles
@@ -788,35 +852,37 @@ the request rate to 8 requests in 9 cycles. The derivative has the metal-only
 revision's registers between the pins and the credit counter, so the loop is
 unchanged.
 
-Power at the workload is the base's, because the SRAMs take 91% of it and the
-logic kept its cells. Leakage is the same too, with 0.14% of the cells SLVT.
-Figures at TT:
+Power at the workload is the base's within 0.1 mW, because the SRAMs take
+about 91% of it (77.65 of 85.61 mW on release 1.4's layout, runs/compact_2.rst)
+and the logic kept its cells. Leakage is the same too, with 0.15% of the cells
+SLVT. Figures at TT from the whole sign-off runs of release 1.5's layouts
+(runs/signoff_5.rst), the IR drop at each level's worst measured bump phase:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Power
-     - SRAMs
      - Leakage
      - IR drop, VDD / VSS
-   * - Base (runs/signoff_3.rst)
-     - 85.58 mW
-     - 77.66 mW
-     - 1.561 mW
-     - 2.04 / 1.69%
-   * - Compact derivative (runs/compact_2.rst)
-     - 85.61 mW
-     - 77.65 mW
-     - 1.563 mW
-     - 2.70 / 1.62%
+   * - Base
+     - 85.68 mW
+     - 1.562 mW
+     - 2.23 / 2.45%
+   * - Compact derivative
+     - 85.59 mW
+     - 1.562 mW
+     - 2.13 / 2.31%
 
 ``make views-compact`` writes the views to ``build/views/compact``:
 ``quartzsite_tpf_compact.gds``, ``.lef``, ``.v`` and ``.spef``,
 ``quartzsite_tpf_compact_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the six
 constraint files ``quartzsite_tpf_compact_func_SS.sdc`` to ``_shift_FF.sdc``,
 and the spare list ``quartzsite_tpf_compact_spares.csv`` and ``.txt``. Their
-read-back (``views_check.txt``, see Checking the views) found this:
+read-back (``views_check.txt``, see Checking the views) on release 1.5's
+layout found this (``make views-compact``, the same in release 1.5's
+clean-clone run of runs/release_6.rst but for the constraints row, which
+that run checked line by line):
 
 .. list-table::
    :header-rows: 1
@@ -826,63 +892,140 @@ read-back (``views_check.txt``, see Checking the views) found this:
      - Read back
    * - Abstract
      - 217.728 x 137.7 um, 290 signal pins (115 west on M4, 123 north and 52
-       south on M5, none east), 2 supply pins, 1,766 M7 obstructions and none
+       south on M5, none east), 2 supply pins, 1,882 M7 obstructions and none
        in a band
    * - Timing models
-     - 290 pins and 466 arcs at each corner; clock-to-output 210.0 to 579.6
-       ps at SS, 144.7 to 401.3 ps at TT and 107.2 to 305.6 ps at FF, falling
+     - 290 pins and 466 arcs at each corner; clock-to-output 196.1 to 578.7
+       ps at SS, 132.9 to 401.5 ps at TT and 97.9 to 300.3 ps at FF, falling
        from corner to corner on every clocked output
    * - Netlist
-     - 290 ports, 47,117 cells
+     - 290 ports, 46,595 cells
    * - Parasitics
      - every loaded net annotated; 658 drivers without a load carry none
    * - Constraints
-     - each file alone holds 570 port delays and 909 constraint lines, all
-       equal to its mode as resolved on the final layout
+     - each file alone: 458 port slacks equal to sign-off's within 1 ps
+       (worst difference 0.001 ps), 122 checks without a timed path in
+       either timing
    * - GDS
      - top cell ``quartzsite_tpf``, 217.728 x 137.700 um, all 290 signal pins
        labelled
 
-The shortest clock-to-output is ``ahb_hrdata[21]`` at SS and ``scan_out[15]``
-at TT and FF, and the longest ``scan_out[4]`` at SS and TT and ``scan_out[3]``
-at FF. The scan
+The shortest clock-to-output is ``scan_out[15]`` and the longest
+``scan_out[4]`` at every corner. The scan
 chains differ in content from the other levels' (15 ``core_clk`` chains of
 711 or 712 flip-flops and one ``fabric_clk`` chain of 88), and their order is
 written with the layout.
 
-The derivative holds 36 groups of the same 14 spare cells, 504 cells or 1.07%
-of its cells: 29 on a grid of 8 columns and 5 rows whose other 11 points lie
+The derivative holds 36 groups of the same 14 spare cells, 504 cells or 1.08%
+of its 46,583 logic cells: 29 on a grid of 8 columns and 5 rows whose other 11 points lie
 over macros or pin channels, and 7 inside the pin channels (``spare_chN_P``),
 where no grid group reaches. They are named and used as in Spare cells above,
 and none is used. Every register outside the six pin channels lies within
-18.5 um of a spare flop, and every one inside them within 23.7 um.
+18.5 um of a spare flop and 18.7 um of a group's gates, and every one inside
+them within 23.5 um and 24.4 um (the spare list of ``make views-compact``).
 ``make compact-spare-list`` writes the list, with each spare's place, to
 ``build/compact``, and ``make views-compact`` copies it into the views.
 
 Checking the views
 ------------------
 
-Each hand-off SDC is read alone in the open timer, with the netlist and the
-kit's cell views and nothing else. It may source no file and name no folder
-of the build machine, and every constraint that the timer then holds (909
-lines a file, 570 of them port delays) must equal those of the mode file as
-read on the final layout with the extracted parasitics and the tree built,
-the way sign-off reads it. On the base, sign-off's whole run signoff_2 chose
-the same reference registers in both modes at every corner. The rest of the
-check reads the abstract, the three models, the netlist, the SPEF and the GDS,
-and fails on a missing or empty file, a model that can't be read, a pin that
-the netlist lacks or a netlist port that a view lacks, a request pin off its
-revision's edge, an M7 obstruction in a band, a loaded net without parasitics,
-a GDS whose top cell, outline or pin labels differ from the abstract, or a
-clock-to-output that does not fall from SS to TT to FF.
+Each hand-off SDC is read alone in the open timer with the level's netlist
+and SPEF and the kit's cell views. It may source no file and name no pin,
+cell, net or folder of the build machine. The timer then gives each port's
+worst setup and hold slack, and these must equal sign-off's within 1 ps.
+Sign-off's slacks come from the constraints step of the same ``make views``,
+which reads the mode file as sign-off does (the helper resolving the
+reference registers, the tree built, the SPEF read again after the mode) on
+the same netlist and SPEF. Both timings use the sequential cells without the
+clock gates' enable condition, as sign-off does, so that the gated registers
+are timed in the shift mode.
 
-The check was seen to fail on damaged copies of the base's views. An emptied
-FF model stopped ``make views`` with "quartzsite_tpf_FF.lib is missing or
-empty", and one cut off after its cell header stopped it with a Liberty read
-error. An abstract whose pin ``pf_credit`` was renamed ``pf_credix`` gave
-"the abstract has 1 pins that the netlist lacks, the first pf_credix" and the
-same port missing from the abstract, and the GDS check found the renamed pin
-without a label. A func SDC with ``source /opt/signoff/sdc.tcl`` put back
-failed as not standing alone, and one whose request budget was changed from
-470 to 480 ps failed on the first ``set_output_delay`` of ``pf_data`` that no
-longer matched the resolved mode.
+The tolerance follows from what differs between the two timings. A faithful
+file repeats sign-off's arithmetic, and only its latencies and the two slack
+reports are rounded to 0.001 ps, so they agree within 0.002 ps. 1 ps leaves
+room for the float rounding of another timer and still catches a latency or
+budget that is off by a few ps, since that moves every port that it serves.
+A port that has a timed path in one timing and none in the other fails, as
+does a missing report or an unparsed line. 57 ports with a budget reach no
+register in either timing, on every level and in both modes
+(``ahb_hwdata[31:16]``, ``ahb_htrans[0]`` and ``fb_data[47:8]``), so their
+checks are counted apart, and the other ports of their virtual clock show
+that clock's latencies.
+
+The read-back gave these worst differences on release 1.5's layouts
+(``make views`` with these files, the ``views:`` lines of each
+``views_check.txt``):
+
+.. list-table:: Worst difference from sign-off's port slack, setup / hold, over both modes
+   :header-rows: 1
+
+   * - Level
+     - Checks a file, and without a timed path
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Base
+     - 458, 122
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+   * - Floorplan revision
+     - 458, 122
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+   * - Functional revision
+     - 458, 122
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+   * - Metal-only revision
+     - 458, 122
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+   * - 1 GHz grade
+     - 458, 122
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+   * - Compact derivative
+     - 458, 122
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+     - 0.001 / 0.001
+
+Every file of every level compared 458 setup and hold checks (230 ports, of
+which the two reset inputs have a bound and no hold check). The 122 checks
+without a timed path in either timing are those of the two clocks,
+``scan_en``, the 57 ports above and the resets' hold. A worst difference of
+0.001 ps is the rounding of the two reports.
+
+The rest of the check reads the abstract, the three models, the netlist, the
+SPEF and the GDS, and fails on a missing or empty file, a model that can't be
+read, a pin that the netlist lacks or a netlist port that a view lacks, a
+request pin off its revision's edge, an M7 obstruction in a band, a loaded
+net without parasitics, a GDS whose top cell, outline or pin labels differ
+from the abstract, or a clock-to-output that does not fall from SS to TT to
+FF.
+
+The slack check was seen to fail on a damaged copy of the base's
+``quartzsite_tpf_func_SS.sdc``, in which the late latency of
+``core_clk_launch`` was raised by 20 ps (237.937 to 257.937 ps). Read back
+with the base's netlist, SPEF and sign-off slacks, it listed the 90
+``core_clk`` inputs that have a timed path, each 20 ps short in setup and
+equal in hold, and stopped with "90 faults in the views":
+
+.. code-block:: text
+
+   views fault: quartzsite_tpf_func_SS port slack beyond 1.0 ps: fb_data[0] setup: sign-off 320.665 ps, hand-off 300.665 ps
+   views fault: quartzsite_tpf_func_SS port slack beyond 1.0 ps: train_valid setup: sign-off 126.157 ps, hand-off 106.157 ps
+   Error: views_check.tcl, 159 90 faults in the views
+
+The rest of the check was seen to fail on damaged copies of the base's views
+in an earlier release. An emptied FF model stopped ``make views`` with
+"quartzsite_tpf_FF.lib is missing or empty", and one cut off after its cell
+header stopped it with a Liberty read error. An abstract whose pin
+``pf_credit`` was renamed ``pf_credix`` gave "the abstract has 1 pins that
+the netlist lacks, the first pf_credix" and the same port missing from the
+abstract, and the GDS check found the renamed pin without a label.

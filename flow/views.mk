@@ -74,7 +74,8 @@ $(1)_FILES = $$($(1)_STEM).gds $$($(1)_STEM).lef $$($(1)_STEM).v $$($(1)_STEM).s
   $$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_STEM)_$$(corner).lib) \
   $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_STEM)_$$(mode)_$$(corner).sdc))
 $(1)_WORK_FILES = $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
-  $$($(1)_WORK)/resolved_$$(mode)_$$(corner).sdc $$($(1)_WORK)/arrivals_$$(mode)_$$(corner).txt)) \
+  $$($(1)_WORK)/resolved_$$(mode)_$$(corner).sdc $$($(1)_WORK)/arrivals_$$(mode)_$$(corner).txt \
+  $$($(1)_WORK)/signoff_slack_$$(mode)_$$(corner).txt)) \
   $$(foreach corner,$$(VIEWS_CORNERS),$$($(1)_WORK)/model_$$(corner).sdc)
 $(1)_READBACKS = $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
   $$($(1)_WORK)/readback_$$(mode)_$$(corner).txt))
@@ -102,9 +103,9 @@ $$($(1)_STEM).spef: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final.
 	  > $$($(1)_WORK)/parasitics.log 2>&1 || { tail -30 $$($(1)_WORK)/parasitics.log; exit 1; }
 	@grep -h '^views:' $$($(1)_WORK)/parasitics.log
 
-# Each mode at each corner as sign-off reads it, then written to stand alone
-$$($(1)_WORK)/resolved_%.sdc $$($(1)_WORK)/arrivals_%.txt: flow/views.tcl $$($(1)_LAYOUT)/6_final.def \
-    $$($(1)_STEM).spef $$($(1)_SDC_INPUTS) $$(VIEWS_SEQ_LIBS)
+# Each mode at each corner as sign-off reads it, with every port's slack, then written to stand alone
+$$($(1)_WORK)/resolved_%.sdc $$($(1)_WORK)/arrivals_%.txt $$($(1)_WORK)/signoff_slack_%.txt: flow/views.tcl \
+    flow/port_slack.tcl $$($(1)_STEM).v $$($(1)_STEM).spef $$($(1)_SDC_INPUTS) $$(VIEWS_SEQ_LIBS)
 	@mkdir -p $$($(1)_WORK)
 	$$($(1)_ENV) VIEWS_SEQ_DIR=$$(VIEWS_SEQ_DIR) VIEWS_STEP=constraints VIEWS_MODE=$$(word 1,$$(subst _, ,$$*)) \
 	  VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_MODE_FILE=$(views_modes_$(1))/$$(word 1,$$(subst _, ,$$*)).sdc \
@@ -131,13 +132,15 @@ $$($(1)_STEM)_%.lib: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final
 	  $$(PNR_RUN) flow/views.tcl > $$($(1)_WORK)/timing_$$*.log 2>&1 || { tail -30 $$($(1)_WORK)/timing_$$*.log; exit 1; }
 	@grep -h '^views:' $$($(1)_WORK)/timing_$$*.log
 
-# Read back each hand-off SDC alone: the netlist, the kit's Liberty and the file
-$$($(1)_WORK)/readback_%.txt: flow/views_check.tcl $$($(1)_STEM)_%.sdc $$($(1)_STEM).v $$($(1)_WORK)/resolved_%.sdc
-	PLATFORM_DIR=$$(PLATFORM_DIR) VIEWS_STEP=constraints VIEWS_NETLIST=$$($(1)_STEM).v \
-	  VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_SDC=$$($(1)_STEM)_$$*.sdc \
-	  VIEWS_RESOLVED=$$($(1)_WORK)/resolved_$$*.sdc VIEWS_REPORT=$$@ \
+# Read back each hand-off SDC alone on the netlist and SPEF, each port's slack against sign-off's
+$$($(1)_WORK)/readback_%.txt: flow/views_check.tcl flow/port_slack.tcl $$($(1)_STEM)_%.sdc $$($(1)_STEM).v \
+    $$($(1)_STEM).spef $$($(1)_WORK)/signoff_slack_%.txt $$(VIEWS_SEQ_LIBS)
+	PLATFORM_DIR=$$(PLATFORM_DIR) VIEWS_STEP=constraints VIEWS_NETLIST=$$($(1)_STEM).v VIEWS_SPEF=$$($(1)_STEM).spef \
+	  VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_SDC=$$($(1)_STEM)_$$*.sdc VIEWS_SEQ_DIR=$$(VIEWS_SEQ_DIR) \
+	  VIEWS_SIGNOFF_SLACK=$$($(1)_WORK)/signoff_slack_$$*.txt VIEWS_REPORT=$$@ \
 	  $$(OPENROAD) -exit -no_splash -threads $$(THREADS) flow/views_check.tcl > $$($(1)_WORK)/readback_$$*.log 2>&1 \
 	  || { grep -E '^views|Error' $$($(1)_WORK)/readback_$$*.log | tail -20; rm -f $$@; exit 1; }
+	@cat $$@
 
 # Read back the rest: the abstract's pins by edge against the netlist, the M7 bands, every model's
 # pins, the SPEF on the netlist, the GDS's top cell and outline, and the clock-to-output falling

@@ -54,9 +54,14 @@ foreach macro $macro_masters {
   read_lef [file join $lef_dir $macro.lef]
 }
 
-# The open timer can't read the router's database, so its steps take the DEF.
-if {$step in {parasitics constraints}} {
+# The open timer can't read the router's database, so extraction takes the DEF. The constraints
+# step times the hand-off netlist, so that sign-off's port slack and the read-back's come from the
+# same netlist and SPEF.
+if {$step eq "parasitics"} {
   read_def [file join $layout_dir 6_final.def]
+} elseif {$step eq "constraints"} {
+  read_verilog [file join $views_dir $views_name.v]
+  link_design quartzsite_tpf
 } else {
   read_db [file join $layout_dir 6_final.odb]
 }
@@ -99,8 +104,11 @@ if {$step eq "parasitics"} {
 #
 # One mode at one corner on the extracted layout, with the tree built, so that each port budget
 # counts from the register nearest the mean clock arrival. The session writes the constraints in
-# effect and, for each clock, that register with its arrival and the mean.
+# effect, each clock's reference register with its mean, early and late arrival, and the setup and
+# hold slack of every port. The SPEF is read again after the mode, as sign-off does, because the
+# port loads are set after the first read.
 if {$step eq "constraints"} {
+  source [file join $flow_dir port_slack.tcl]
   set mode_file $::env(VIEWS_MODE_FILE)
   set work_dir $::env(VIEWS_WORK_DIR)
   set label $::env(VIEWS_MODE)_$corner
@@ -109,7 +117,7 @@ if {$step eq "constraints"} {
   read_sdc $mode_file
 
   set arrivals [open [file join $work_dir arrivals_$label.txt] w]
-  puts $arrivals "# clock, reference register's clock pin, mean arrival and the pin's arrival (ps), $label"
+  puts $arrivals "# clock, reference register's clock pin, mean arrival, the pin's midway, early and late arrival (ps), $label"
   foreach clock [get_clocks *] {
     set name [get_name $clock]
     set reference [at_mean_arrival $name]
@@ -117,14 +125,27 @@ if {$step eq "constraints"} {
       error "$name has no reference register: $reference"
     }
     set pin [lindex $reference 3]
-    set at [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set at [expr {($early + $late) / 2.0}]
     set mean [mean_clock_arrival $name]
-    puts $arrivals [list $name [get_full_name $pin] [format %.3f $mean] [format %.3f $at]]
-    puts "views: $label $name counts from [get_full_name $pin] at [format %.2f $at] ps, mean [format %.2f $mean] ps"
+    puts $arrivals [list $name [get_full_name $pin] [format %.3f $mean] [format %.3f $at] \
+      [format %.3f $early] [format %.3f $late]]
+    puts "views: $label $name counts from [get_full_name $pin] at [format %.2f $at] ps\
+      (early [format %.2f $early], late [format %.2f $late]), mean [format %.2f $mean] ps"
   }
   close $arrivals
   write_sdc -no_timestamp [file join $work_dir resolved_$label.sdc]
   require_output [file join $work_dir resolved_$label.sdc]
+
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  read_spef $spef
+  write_port_slack [file join $work_dir signoff_slack_$label.txt] "$label, the mode file as sign-off reads it"
+  require_output [file join $work_dir signoff_slack_$label.txt]
 }
 
 # Timing model of one corner, from the functional mode without port drivers or derates

@@ -11,13 +11,16 @@ set lib_dir [file join $platform_dir lib NLDM]
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 set faults {}
 
-proc read_kit_liberty {corner} {
+proc read_kit_liberty {corner {seq_dir ""}} {
+  if {$seq_dir eq ""} {
+    set seq_dir $::lib_dir
+  }
   foreach vt {RVT LVT SLVT} {
     foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner}_nldm_220123.lib] {
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
       read_liberty [file join $::lib_dir asap7sc7p5t_$group]
     }
+    read_liberty [file join $seq_dir asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   foreach macro $::macro_masters {
     read_liberty [file join $::lib_dir $macro.lib]
@@ -52,51 +55,105 @@ proc finish {} {
 
 # One hand-off SDC alone
 #
-# The file may source nothing and name no folder of the build machine. Read with the netlist and
-# the kit's views only, its constraints as the timer holds them must equal those of the mode file
-# as resolved on the final layout, port delays and reference registers included.
+# The file may source nothing and name no pin, instance or folder of the build machine. Timed on
+# the netlist and the SPEF, each port's worst setup and hold slack must equal sign-off's on the
+# same netlist and SPEF (the constraints step of flow/views.tcl) within the tolerance below. The
+# two timings differ only by the file's latencies and the slacks being rounded to 0.001 ps, so a
+# faithful file matches within 0.002 ps. 1 ps leaves room for a timer's float rounding and still
+# catches a latency or budget that is a few ps off. The sequential cells are the copies without
+# the clock gates' enable condition, as in the constraints step, because sign-off times the gated
+# registers in the shift mode.
 if {$step eq "constraints"} {
+  source [file join $flow_dir port_slack.tcl]
+  set tolerance 1.0
   set sdc $::env(VIEWS_SDC)
   set label [file rootname [file tail $sdc]]
   foreach line [read_lines $sdc] {
+    if {[string match #* [string trim $line]]} { continue }
     if {[regexp {^\s*(source|read_sdc)\s} $line] || [regexp {at_mean_arrival|mean_clock_arrival} $line]
-        || [regexp {(^|[^\w.])/(opt|work|var|tmp|home|root|usr)/} $line]} {
+        || [regexp {get_pins|get_cells|get_nets|-reference_pin} $line]} {
       lappend faults "$label does not stand alone: [string trim $line]"
     }
   }
+  foreach line [read_lines $sdc] {
+    if {[regexp {(^|[^\w.])/(opt|work|var|tmp|home|root|usr)/|build/} $line]} {
+      lappend faults "$label names a path of the build machine: [string trim $line]"
+    }
+  }
 
-  read_kit_liberty $::env(VIEWS_CORNER)
+  read_kit_liberty $::env(VIEWS_CORNER) $::env(VIEWS_SEQ_DIR)
   read_kit_lef
   read_verilog $::env(VIEWS_NETLIST)
   link_design $top
+  read_spef $::env(VIEWS_SPEF)
   read_sdc $sdc
-  set readback [file join [file dirname $::env(VIEWS_REPORT)] [file rootname [file tail $::env(VIEWS_REPORT)]].sdc]
-  write_sdc -no_timestamp $readback
+  read_spef $::env(VIEWS_SPEF)
+  set handoff_slack [file join [file dirname $::env(VIEWS_REPORT)] \
+    [string map {readback_ handoff_slack_} [file tail $::env(VIEWS_REPORT)]]]
+  write_port_slack $handoff_slack "$label, the hand-off file"
 
-  set held [lsort [lmap line [read_lines $readback] { if {[string trim $line] eq ""} continue; set line }]]
-  set resolved [lsort [lmap line [read_lines $::env(VIEWS_RESOLVED)] { if {[string trim $line] eq ""} continue; set line }]]
-  set port_delays [llength [lsearch -all -regexp $held {^set_(input|output)_delay }]]
-  set referenced [llength [lsearch -all -regexp $held {^set_(input|output)_delay .*-reference_pin }]]
-  set resolved_delays [llength [lsearch -all -regexp $resolved {^set_(input|output)_delay }]]
-  if {$port_delays == 0 || $port_delays != $resolved_delays} {
-    lappend faults "$label holds $port_delays port delays against $resolved_delays in the resolved mode"
+  # Each port's slack against sign-off's
+  proc read_slack {path} {
+    set slack [dict create]
+    foreach line [read_lines $path] {
+      if {[string trim $line] eq "" || [string match #* $line]} { continue }
+      if {[catch {llength $line} count] || $count != 3} {
+        error "$path: an unparsed line: $line"
+      }
+      lassign $line port setup hold
+      foreach value [list $setup $hold] {
+        if {$value ne "none" && ![string is double -strict $value]} {
+          error "$path: an unparsed slack: $line"
+        }
+      }
+      dict set slack $port [list $setup $hold]
+    }
+    if {[dict size $slack] == 0} {
+      error "$path holds no port"
+    }
+    return $slack
   }
-  foreach line $held {
-    if {[lsearch -exact -sorted $resolved $line] < 0} {
-      lappend faults "$label holds a line that the resolved mode lacks: $line"
-      break
+  set signoff [read_slack $::env(VIEWS_SIGNOFF_SLACK)]
+  set handoff [read_slack $handoff_slack]
+  set timed 0
+  set untimed 0
+  set worst [dict create setup {0.0 -} hold {0.0 -}]
+  set beyond {}
+  foreach port [lsort -unique [concat [dict keys $signoff] [dict keys $handoff]]] {
+    if {![dict exists $signoff $port] || ![dict exists $handoff $port]} {
+      lappend beyond "$port (in one timing only)"
+      continue
+    }
+    foreach side {setup hold} expected [dict get $signoff $port] found [dict get $handoff $port] {
+      if {$expected eq "none" && $found eq "none"} {
+        incr untimed
+        continue
+      }
+      if {$expected eq "none" || $found eq "none"} {
+        lappend beyond "$port $side: sign-off $expected, hand-off $found"
+        continue
+      }
+      incr timed
+      set difference [expr {abs($found - $expected)}]
+      if {$difference > [lindex [dict get $worst $side] 0]} {
+        dict set worst $side [list $difference $port]
+      }
+      if {$difference > $tolerance} {
+        lappend beyond "$port $side: sign-off $expected ps, hand-off $found ps"
+      }
     }
   }
-  foreach line $resolved {
-    if {[lsearch -exact -sorted $held $line] < 0} {
-      lappend faults "$label lacks a line of the resolved mode: $line"
-      break
-    }
+  if {$timed == 0} {
+    lappend faults "$label: no port slack to compare"
+  }
+  foreach miss $beyond {
+    lappend faults "$label port slack beyond $tolerance ps: $miss"
   }
   finish
   set report [open $::env(VIEWS_REPORT) w]
-  puts $report "views: $label alone: $port_delays port delays ($referenced from a reference register)\
-    and [llength $held] constraint lines, all equal to the mode as resolved on the final layout"
+  puts $report [format "views: %s alone: %d port slacks equal sign-off's within %.1f ps, worst difference\
+    setup %.3f ps (%s) and hold %.3f ps (%s), %d checks without a timed path in either" \
+    $label $timed $tolerance {*}[dict get $worst setup] {*}[dict get $worst hold] $untimed]
   close $report
   exit
 }
