@@ -9,6 +9,7 @@ SIM=${SIM:?the simulator comes from tools/tools.mk through make signoff}
 BUILD=${BUILD:-build}
 SIGNOFF=${SIGNOFF:-signoff}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+VIEWS_JOBS=${VIEWS_JOBS:-3}
 # The release bars by default: every check runs and nothing may stand open.
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
@@ -96,7 +97,8 @@ run_part() {
   done
   log=$LOG_DIR/${revision}_$part.log
   case $part in
-    views) $MAKE --no-print-directory "views-$revision" "${keep[@]}" > "$log" 2>&1 ;;
+    # each mode and corner of the views is a session of its own, so several go at once
+    views) $MAKE --no-print-directory -j "$VIEWS_JOBS" "views-$revision" "${keep[@]}" > "$log" 2>&1 ;;
     signoff)
       if wait_for_other_runs; then
         $SIGNOFF run "${CONFIG[$revision]}" $SIGNOFF_OPTIONS -j "$SIGNOFF_JOBS" > "$log" 2>&1
