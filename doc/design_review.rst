@@ -777,3 +777,74 @@ changing V1 to M5 alone).
        release 1.5 is a new mask set and that the metal-only revision is
        metal-only against release 1.5's functional revision.
      - text; ``make eco3-masks``
+
+Review of the bench and hand-off constraints of release 1.6
+-----------------------------------------------------------
+
+The plan for release 1.6 (the bench's drive points, phases, resets and drop
+counts, the stream table probe, and hand-off constraints of ports and clocks
+alone) was reviewed against the requirements before the work began. All five
+findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The chain-table load check holds the workload, vectors and core_reset
+       runs to no chain drops, and the grade's and the derivative's
+       ``make signoff`` run it, so chain-drop cases among the vectors would
+       fail it on those levels.
+     - high
+     - Chain-drop cases (``learn_burst``, ``feedback_burst``) play in the
+       drops run, outside that list, and the generator refuses a vector case
+       with a chain drop. The vectors gain lookup and insert drops instead.
+     - ``make chain-load``, ``make 1ghz-chain-load``,
+       ``make compact-chain-load``; the drops run
+   * - P2
+     - ``make signoff`` runs the sign-off command at the release bars, so a
+       new exact count that fails on the released RTL, listed as pending in
+       the sign-off bench, would turn five SIGNOFF PASS into FAIL.
+     - high
+     - A new test enters the sign-off bench lists only when it passes on the
+       released RTL. One that fails would stay in ``make bench-phases``,
+       listed in ``signoff/pending`` under a key without a colon. No new test
+       failed on the released RTL.
+     - ``make bench-phases`` (runs/bench_phases_1.rst); the sign-off runs of
+       runs/release_7.rst
+   * - P3
+     - The survivor's premise needs the stream table's read and write ports,
+       but the sign-off bench may not reach inside the design and the RTL is
+       frozen.
+     - medium
+     - A probe bound into both register file macros, run by
+       ``make stream-table-probe`` on every level's RTL and final netlist,
+       with a planted fault in the sign-off configuration.
+     - ``make stream-table-probe``; the fault ``stream_table_write_address``
+       (runs/mutants_2.rst)
+   * - P4
+     - Virtual clocks with ideal latency are about 11 ps looser than sign-off
+       at SS (mean arrival 219.3 ps against the reference register's derated
+       arrivals of about 230 and 208 ps), and a line-by-line read-back cannot
+       judge a file written with virtual clocks.
+     - medium
+     - Launch and capture virtual clocks carry the reference register's
+       derated early and late arrivals at each corner as source latencies,
+       and the read-back compares every port's setup and hold slack with the
+       sign-off mode file's within 1 ps.
+     - ``make views-LEVEL`` on all six levels (0.001 ps at worst); a latency
+       20 ps off fails 90 ports (integration notes, Checking the views)
+   * - P5
+     - HIST_DROPS was to be reached by replay reads holding the history queue
+       back, but history writes always win the banks, so that cannot fill
+       the queue.
+     - low
+     - ``history_drops`` and the drops run give cycles in a row with a flush
+       beside a full word, within the 8 slots and the 8-entry quiet list, and
+       check the exact count (interface, section Dropped work).
+     - ``history_drops`` (vectors), the drops run

@@ -28,7 +28,7 @@ chain-load:
 	  log=$(CHAIN_LOAD_DIR)/$$test.log; \
 	  status=0; \
 	  no_drops=$$(printf ' %s ' $(CHAIN_NO_DROP_TESTS) | grep -q " $$test " && echo +chain_no_drops || true); \
-	  $(SIM_RUN) -f $(CHAIN_LOAD_DIR)/files.f --top tpf_tb --seed $(CHAIN_LOAD_SEED) +test=$$test \
+	  $(SIM_RUN) -f $(CHAIN_LOAD_DIR)/files.f --top tpf_tb --seed $(CHAIN_LOAD_SEED) +seed=$(CHAIN_LOAD_SEED) +test=$$test \
 	    +period_ns=$(PERIOD_NS) +chain_wait_limit=$(CHAIN_WAIT_LIMIT) $$no_drops > $$log 2>&1 || status=$$?; \
 	  grep -q '^BENCH PASS' $$log && grep -q "^CHAIN_LOAD PASS $$test\$$" $$log \
 	    && ! grep -qE '^(BENCH FAIL|CHAIN_LOAD FAIL)' $$log && [ $$status -eq 0 ] \

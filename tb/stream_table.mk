@@ -79,7 +79,7 @@ endif
 	  kind=$${run%%:*}; test=$${run#*:}; log=$(STREAM_TABLE_DIR)/$$kind-$$test.log; \
 	  status=0; start=$$(date +%s); \
 	  SIM=$(SIM) SEED=$(STREAM_TABLE_SEED) tools/stream_table_sim.sh $$kind $(STREAM_TABLE_DIR)/$$kind.f $$log \
-	    +test=$$test +period_ns=$(STREAM_TABLE_PERIOD_NS) +cases=$(STREAM_TABLE_CASES) \
+	    +test=$$test +seed=$(STREAM_TABLE_SEED) +period_ns=$(STREAM_TABLE_PERIOD_NS) +cases=$(STREAM_TABLE_CASES) \
 	    +cases_list=$(STREAM_TABLE_TB)/cases.list || status=$$?; \
 	  verdict=$$(awk -v status=$$status "$$STREAM_TABLE_JUDGE" $$log 2>&1 || echo "FAIL unreadable log $$log"); \
 	  case $$verdict in pass*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
