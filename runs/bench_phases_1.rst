@@ -119,7 +119,8 @@ Reset cases
 The reset lengths are counted in cycles of each clock (4 core cycles, 4 fabric cycles), so every
 case below runs the same way at both periods. The sign-off lists run each test once at its
 level's period, and ``make bench-phases`` runs each at both periods over 220 seeds. The last two
-rows of the resets run are new in this release.
+rows of the resets run are new in this release, and the sweep-end row and the offsets of the core
+reset sweep were added after the bench was reviewed (see Review findings).
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +169,24 @@ rows of the resets run are new in this release.
      - no
      - as above
    * - ``resets``
-     - core reset alone at each of 28 core cycles of a read or write
+     - core reset alone at each of 28 core cycles from the address phase's edge, each at 8
+       positions of the access against ``core_clk`` (0 to 7 idle fabric cycles ahead of it),
+       reads and writes
      - core
      - no
      - yes
      - no
-     - 28 core cycles
+     - 28 core cycles, 224 steps
      - the access itself judged
+   * - ``resets``
+     - core reset alone, one read whose first data-phase cycle ends at the second and one at the
+       third fabric edge after the busy flag falls
+     - core
+     - no
+     - yes
+     - no
+     - no
+     - ERROR and OKAY
    * - ``resets``
      - both resets at each of 12 fabric cycles of an access
      - no
@@ -194,8 +206,8 @@ rows of the resets run are new in this release.
      - read in the first fabric cycle after the pin rises (ERROR), read in the first after the
        sweep, record taken in the first ``train_ready`` cycle
    * - ``resets``
-     - fabric reset alone after a random configuration with core traffic, random bus while the
-       bridge is in reset
+     - fabric reset alone after a random configuration with core traffic, random bus in all 4
+       edges that the bridge ignores, a write to ``TIMEOUT`` in one of them
      - fabric
      - yes
      - yes
@@ -294,14 +306,119 @@ two-state binary of the base's sign-off bench::
 
     BENCH-PHASES PASS runs 25000, failures 0, tests workload latency credits vectors core_reset fabric_reset resets registers random drops, seeds 1250, phases 1250, periods 1.176 1.000 ns, 873 s
 
+Review findings
+---------------
+
+The bench was reviewed with scratch copies of the RTL that carry planted faults. Four of its
+reset checks were too loose, and each is now held to the edge counts of the interface
+description's "Resets at the ports".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Finding
+     - Fix
+     - Planted fault
+     - Result
+   * - ``train_ready`` was accepted 256 to 272 cycles after ``core_rst_n`` rose
+     - it must rise at exactly the 259th edge, and the resets run adds one read whose first
+       data-phase cycle ends at the second fabric edge after that core edge (ERROR) and one at
+       the third (OKAY)
+     - the sweep held active 8 cycles longer, which moves ``train_ready`` and the busy flag
+       together
+     - 20 of 20 runs (the 10 runs of the list at both periods) fail with "train_ready rose 267
+       cycles after core_rst_n, not 259", and the resets run's OKAY read gets ERROR
+   * - accesses across a core reset were judged in windows of 3 core and 4 fabric periods
+     - an access is judged by the fabric edge that ends its first data-phase cycle: either
+       response before the third fabric edge after the fourth core edge, ERROR from there to
+       the third fabric edge after the flag falls, OKAY after that. An access whose req can
+       only have risen after the pin fell must get ERROR.
+     - a third flop on the bridge's busy synchronizer
+     - the resets run fails at all 10 seeds tried at both periods (20 of 20), at the sweep-end
+       read, and in 13 of them also at the first read after the sweep from a random state
+   * - the core reset sweep counted core cycles from the call of the master's ``run``, so no
+       reset fell in the core cycle in which req rises
+     - the cycles are counted from the address phase's fabric edge, and 0 to 7 idle fabric
+       cycles ahead of each access move it against ``core_clk``
+     - none, a probe in a scratch copy logged req and the reset pin instead
+     - at both periods every core cycle from 7 (1.000 ns) or 5 (1.176 ns) before req rises to
+       24 after gets a fall, and the core cycle of the rise gets one before and one after it
+   * - the bus was random in only 2 of the 4 edges in which the bridge ignores transfers, and
+       about 44% of seeds offered no transfer
+     - the bus is random from the drive point ahead of the first ignored edge to the one ahead
+       of the last, and one of the 4 cycles, chosen at random, offers a write to ``TIMEOUT``
+     - none
+     - every seed offers a write, which the register read-back after the reset would show
+
+In the sweep-end reads the busy flag falls at the 259th core edge and the bridge's two-flop
+synchronizer passes it on at the second fabric edge after that, so the access decided at the
+third edge is the first one served. In simulation this is exact at every phase, which is why the
+bench asks for ERROR at the second edge. The sweep of 224 steps makes the resets run longer
+(86 us at 1.176 ns, up from about 21 us of simulated time).
+
+The planted faults were run in scratch copies of the tree with the new bench, in the two-state
+simulator::
+
+    sweep held 8 cycles longer, every test of the list, 1.176 and 1.000 ns:
+    BENCH FAIL workload: 1 failed checks, first: train_ready rose 267 cycles after core_rst_n, not 259
+    BENCH FAIL resets: 243 failed checks, first: train_ready rose 267 cycles after core_rst_n, not 259
+    third flop on the busy synchronizer, resets, seeds 1 2 3 25 125 375 525 625 875 1625, 1.176 and 1.000 ns:
+    BENCH FAIL resets: 3 failed checks, first: sweep end, access decided 3 fabric edges after the busy flag falls: ... got ERROR
+
+Every list was run again with ``signoff run CONFIG --only design,bench`` on the released RTL,
+the grade's, derivative's and metal-only revision's lists on a fresh patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Period
+     - Runs passed
+     - Bench check
+     - Wall time of the runs
+   * - base (also the floorplan revision)
+     - 1.176 ns
+     - 10 of 10
+     - PASS, 47 s with the build
+     - 2.50 s
+   * - 1 GHz grade
+     - 1.000 ns
+     - 10 of 10
+     - PASS, 47 s
+     - 2.49 s
+   * - compact derivative
+     - 1.176 ns
+     - 10 of 10
+     - PASS, 47 s
+     - 2.62 s
+   * - functional revision
+     - 1.176 ns
+     - 10 of 10
+     - PASS, 43 s
+     - 2.17 s
+   * - metal-only revision
+     - 1.176 ns
+     - 10 of 10
+     - PASS, 47 s
+     - 2.65 s
+
+``make bench-phases`` on the same tree ended::
+
+    BENCH-PHASES PASS runs 6800, failures 0, levels base eco2 eco3, tests workload latency credits vectors core_reset fabric_reset resets registers random drops, seeds 220, phases 204, periods 1.176 1.000 ns, 568 s
+
 Not checked
 -----------
 
-* The sign-off command's mutants, coverage and gate-level checks were not run with the new bench.
+* The sign-off command's mutants and coverage checks ran on the bench before the review's fixes
+  (runs/mutants_2.rst), and its gate-level check on the base alone; the whole sign-off runs of
+  runs/release_7.rst run all three on the final bench.
 * The four-state runs of ``make bench-fourstate`` still list the nine tests without ``drops``.
 * ``make bench-phases`` reads the working tree, so an edit of the RTL or the vectors while it runs
   shows up as failures.
-* ``make bench-phases`` runs the base's RTL only. The revisions' patched RTL was swept over the
-  220 seeds in the two-state simulator alone.
-* The fabric reset is swept over the cycles of a write only, and the core reset alone over 28
-  core cycles of alternating reads and writes.
+* ``make bench-phases`` runs the base's RTL with 200 seeds and the functional and metal-only
+  revisions' copies (the latter is the grade's and the derivative's RTL) with 40 seeds each, all
+  with 4 on each tie. The full 1,250-phase sweep ran in the two-state simulator alone, and on the
+  bench before the review's fixes.
+* The fabric reset is swept over the cycles of a write only. At 1.000 ns the idle fabric cycles
+  of the core reset sweep give only two positions against ``core_clk``, 500 ps apart.

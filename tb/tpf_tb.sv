@@ -54,12 +54,13 @@ module tpf_tb;
   localparam int CREDITS          = 8;
   localparam int CONTEXTS         = 8;
   localparam int SWEEP_CYCLES     = 256;
-  localparam int SWEEP_SLACK      = 16;
   localparam int RESET_REACTION   = 3;
   localparam int CORE_RESET_MIN   = 4;
   localparam int FABRIC_RESET_MIN = 4;
   localparam int TRIGGER_LATENCY  = 7;
   localparam int LATENCY_LIMIT    = 8;
+  localparam int SWEPT_CYCLES     = 28;
+  localparam int SWEPT_OFFSETS    = 8;
 
   typedef struct packed {
     logic [15:0] gap;
@@ -324,6 +325,8 @@ module tpf_tb;
   longint  rst_rise_cycle = -1;
   longint  ready_rise_cycle = -1;
   realtime rst_fall_time = 0.0;
+  realtime rst_rise_time = 0.0;
+  realtime pin_fall_time = 0.0;
   realtime ready_rise_time = 0.0;
   int      sweep_cycles = -1;
   bit      reset_pending = 1'b0;
@@ -496,6 +499,7 @@ module tpf_tb;
       end else if (core_rst_seen_low) begin
         core_rst_seen_low = 1'b0;
         rst_rise_cycle = core_cycle;
+        rst_rise_time = $realtime;
         recorded.delete();
         prefetched.delete();
         records_trained = 0;
@@ -522,9 +526,9 @@ module tpf_tb;
             ready_rise_cycle = core_cycle;
             ready_rise_time = $realtime;
             sweep_cycles = int'(core_cycle - rst_rise_cycle);
-            if (sweep_cycles < SWEEP_CYCLES || sweep_cycles > SWEEP_CYCLES + SWEEP_SLACK) begin
-              fail($sformatf("train_ready rose %0d cycles after core_rst_n, not %0d to %0d",
-                             sweep_cycles, SWEEP_CYCLES, SWEEP_CYCLES + SWEEP_SLACK));
+            if (sweep_cycles != SWEEP_CYCLES + RESET_REACTION) begin
+              fail($sformatf("train_ready rose %0d cycles after core_rst_n, not %0d",
+                             sweep_cycles, SWEEP_CYCLES + RESET_REACTION));
             end
           end else begin
             if (train_ready !== 1'b0) begin
@@ -578,6 +582,7 @@ module tpf_tb;
 
   // The pin changes only at drive points, so the next edge is the first to sample it.
   always @(negedge core_rst_n) begin
+    pin_fall_time = $realtime;
     core_reset_falls(core_cycle + 1);
   end
 
@@ -750,53 +755,80 @@ module tpf_tb;
     end
   endtask
 
-  // Judges an access made across a core reset whose pin fell at fall_time. The bridge may
-  // still answer OKAY until it can have seen core_busy. An access taken before the sweep
-  // ended gets ERROR, and one taken after core_busy has crossed back gets OKAY.
+  // edge times in whole picoseconds
+  function automatic longint to_ps(input realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  // The n-th rising fabric edge strictly after time_ps. An edge at the same instant samples
+  // the old value, so it is not counted.
+  function automatic longint fabric_edge_after(input longint time_ps, input int n);
+    longint first;
+    longint period;
+    longint k;
+    first = to_ps(fabric_phase) + to_ps(fabric_period) / 2;
+    period = to_ps(fabric_period);
+    k = (time_ps < first) ? 0 : (time_ps - first) / period + 1;
+    return first + (k + n - 1) * period;
+  endfunction
+
+  // The 259th core edge after core_rst_n rose, where the busy flag falls.
+  function automatic longint flag_fall_ps();
+    return to_ps(rst_rise_time) + to_ps(sample_skew) + (SWEEP_CYCLES + RESET_REACTION - 1) * to_ps(core_period);
+  endfunction
+
+  // Judges an access made across a core reset whose pin was first sampled low at the edge
+  // after fall_time. The access is judged by the edge that ends its first data-phase cycle.
+  // Either response is allowed until the busy flag can have reached the bridge (4 core and 3
+  // fabric edges), unless its req can only have risen after the pin fell. ERROR is required
+  // until 3 fabric edges after the flag falls, and OKAY from then on.
   function automatic void judge_core_reset_access(input string what, input int index, input logic write,
                                                   input realtime fall_time, input realtime ready_time,
                                                   input logic [31:0] old_value, input logic [31:0] new_value);
     int          resp;
     logic [31:0] data;
     realtime     start_time;
-    realtime     taken_time;
     realtime     end_time;
-    realtime     known;
-    realtime     sweep_end;
-    realtime     cleared;
+    longint      decided;
+    longint      known;
+    longint      served;
 
     resp = u_ahb.tr_resp[index];
     data = u_ahb.tr_rdata[index];
     start_time = u_ahb.tr_start_time[index];
-    taken_time = start_time - drive_skew + fabric_period;
     end_time = u_ahb.tr_end_time[index];
-    known = fall_time + 3 * core_period + 4 * fabric_period;
-    sweep_end = ready_time - 3 * core_period;
-    cleared = ready_time + 4 * fabric_period;
+    decided = to_ps(start_time) - to_ps(drive_skew) + 2 * to_ps(fabric_period);
+    known = fabric_edge_after(to_ps(fall_time) + to_ps(sample_skew) + RESET_REACTION * to_ps(core_period), 3);
+    served = fabric_edge_after(flag_fall_ps(), 3);
 
     if (resp == HUNG || resp == ABORTED) begin
       fail($sformatf("%s: access started at %0t never completed", what, start_time));
-    end else if (end_time <= fall_time || end_time < known) begin
-      if (resp == OKAY && !write && data !== old_value) begin
+    end else if (end_time <= fall_time) begin
+      if (resp != OKAY) begin
+        fail($sformatf("%s: access ending at %0t, before the reset, got ERROR", what, end_time));
+      end else if (!write && data !== old_value) begin
+        fail($sformatf("%s: read ending at %0t, before the reset, returned %h, expected %h",
+                       what, end_time, data, old_value));
+      end
+    end else if (decided < known) begin
+      if (resp == OKAY && decided > to_ps(pin_fall_time)) begin
+        fail($sformatf("%s: access whose first data-phase cycle ended at %0d ps, after the pin fell at %0d ps, got OKAY",
+                       what, decided, to_ps(pin_fall_time)));
+      end else if (resp == OKAY && !write && data !== old_value) begin
         fail($sformatf("%s: read ending at %0t, before the reset was known, returned %h, expected %h",
                        what, end_time, data, old_value));
       end
-      if (end_time <= fall_time && resp != OKAY) begin
-        fail($sformatf("%s: access ending at %0t, before the reset, got ERROR", what, end_time));
-      end
-    end else if (taken_time < sweep_end) begin
+    end else if (decided < served) begin
       if (resp != ERROR) begin
-        fail($sformatf("%s: access taken at %0t, ending at %0t, across the core reset or sweep (%0t to %0t), got OKAY",
-                       what, taken_time, end_time, fall_time, ready_time));
+        fail($sformatf("%s: access whose first data-phase cycle ended at %0d ps, between %0d and %0d ps, got OKAY",
+                       what, decided, known, served));
       end
-    end else if (resp == OKAY) begin
-      if (!write && data !== new_value) begin
-        fail($sformatf("%s: read taken at %0t after the sweep returned %h, expected %h", what, taken_time, data,
-                       new_value));
-      end
-    end else if (taken_time >= cleared) begin
-      fail($sformatf("%s: access taken at %0t, after the sweep ended at %0t, got ERROR", what, taken_time,
-                     ready_time));
+    end else if (resp != OKAY) begin
+      fail($sformatf("%s: access whose first data-phase cycle ended at %0d ps, after the sweep (served from %0d ps, train_ready at %0t), got ERROR",
+                     what, decided, served, ready_time));
+    end else if (!write && data !== new_value) begin
+      fail($sformatf("%s: read served at %0d ps after the sweep returned %h, expected %h", what, decided, data,
+                     new_value));
     end
   endfunction
 
@@ -2172,6 +2204,43 @@ module tpf_tb;
     expect_stream_requests(what, from, stream, 1, 5, salt);
   endtask
 
+  // Core reset alone, then one access whose first data-phase cycle ends at the given fabric
+  // edge after the busy flag falls, the 259th core edge after the pin rises.
+  task automatic sweep_end_access(input int edge_number, input int expected);
+    longint flag_fall;
+    longint decided;
+    longint start;
+
+    core_reset(CORE_RESET_MIN);
+    flag_fall = to_ps($realtime) - to_ps(drive_skew) + (SWEEP_CYCLES + RESET_REACTION) * to_ps(core_period);
+    decided = fabric_edge_after(flag_fall, edge_number);
+
+    // The address phase is driven after the edge two fabric cycles ahead, so the run starts
+    // half a cycle before that edge.
+    start = decided - 2 * to_ps(fabric_period) - to_ps(fabric_period) / 2;
+    #((start - to_ps($realtime)) / 1000.0);
+    u_ahb.clear();
+    u_ahb.add(1'b1, HTRANS_NONSEQ, 1'b0, REG_DEGREE, 3'b010, 32'h0);
+    u_ahb.run();
+    wait_train_ready(SWEEP_CYCLES * 2);
+    if (flag_fall != flag_fall_ps()) begin
+      fail($sformatf("sweep end: core_rst_n rose at a core edge other than the one planned (%0d, %0d ps)",
+                     flag_fall, flag_fall_ps()));
+    end
+    judge_core_reset_access($sformatf("sweep end, access decided %0d fabric edges after the busy flag falls", edge_number),
+                            0, 1'b0, rst_fall_time, ready_rise_time, 32'h0, 32'h4);
+    note($sformatf("sweep end: access decided at %0d ps, %0d fabric edges after the flag fell at %0d ps: response %0d",
+                   to_ps(u_ahb.tr_start_time[0]) - to_ps(drive_skew) + 2 * to_ps(fabric_period), edge_number,
+                   flag_fall, u_ahb.tr_resp[0]));
+    if (u_ahb.tr_resp[0] != expected) begin
+      fail($sformatf("sweep end: access decided %0d fabric edges after the busy flag fell got %0d, expected %0d",
+                     edge_number, u_ahb.tr_resp[0], expected));
+    end
+    repeat (6) begin
+      fabric_drive_point();
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int          resp;
@@ -2209,12 +2278,18 @@ module tpf_tb;
     join
     check_after_both("both resets in mid-traffic", 93, 9);
 
-    // the core reset alone in each cycle of a transfer, reads and writes in turn
+    // the core reset alone in each core cycle of a transfer, reads and writes
     reg_write(REG_DEGREE, 7);
     swept_errors = 0;
-    for (int delay = 0; delay < 28; delay++) begin
+    for (int step = 0; step < SWEPT_CYCLES * SWEPT_OFFSETS; step++) begin
       bit write;
-      write = delay[0];
+      int delay;
+      delay = step / SWEPT_OFFSETS;
+      write = step[1];
+
+      // Idle fabric cycles ahead of the access move its address phase against core_clk, so
+      // the reset's fall takes every offset within a core cycle over the steps.
+      u_ahb.idle_cycles(step % SWEPT_OFFSETS);
       fork
         begin
           u_ahb.clear();
@@ -2223,7 +2298,10 @@ module tpf_tb;
         end
         begin
           wait (u_ahb.busy);
-          core_wait(delay);
+          @(posedge fabric_clk);
+          repeat (delay) begin
+            @(posedge core_clk);
+          end
           core_reset(CORE_RESET_MIN);
         end
       join
@@ -2233,8 +2311,9 @@ module tpf_tb;
       if (u_ahb.tr_resp[0] == ERROR) begin
         swept_errors++;
       end
-      note($sformatf("core reset %0d cycles into a %s taking %0d wait states: response %0d",
-                     delay, write ? "write" : "read", u_ahb.tr_waits[0], u_ahb.tr_resp[0]));
+      note($sformatf("core reset %0d cycles into a %s, %0d ps after its address phase, taking %0d wait states: response %0d",
+                     delay, write ? "write" : "read", to_ps(pin_fall_time) - to_ps(u_ahb.tr_start_time[0]) + to_ps(drive_skew),
+                     u_ahb.tr_waits[0], u_ahb.tr_resp[0]));
       repeat (6) begin
         fabric_drive_point();
       end
@@ -2242,8 +2321,9 @@ module tpf_tb;
       reg_write(REG_DEGREE, 7);
     end
 
-    note($sformatf("core reset swept over 28 cycles of a transfer: %0d answered ERROR", swept_errors));
-    if (swept_errors == 0 || swept_errors == 28) begin
+    note($sformatf("core reset swept over %0d cycles of a transfer at %0d offsets: %0d answered ERROR", SWEPT_CYCLES,
+                   SWEPT_OFFSETS, swept_errors));
+    if (swept_errors == 0 || swept_errors == SWEPT_CYCLES * SWEPT_OFFSETS) begin
       fail("the core reset sweep did not cross the end of the transfer");
     end
 
@@ -2275,6 +2355,8 @@ module tpf_tb;
       reg_expect(REG_DEGREE, 32'h4, $sformatf("DEGREE after both resets %0d cycles into an access", delay));
       reg_write(REG_DEGREE, 7);
     end
+    sweep_end_access(2, ERROR);
+    sweep_end_access(3, OKAY);
     core_alone_from_random();
     fabric_alone_from_random();
     bench_counters_expect("resets");
@@ -2370,28 +2452,50 @@ module tpf_tb;
   endtask
 
   // Fabric reset alone at its minimum length, from a random configuration with core traffic
-  // going on. The bus is random while the bridge is in reset and a read starts in the first
-  // cycle in which the bridge can take it.
+  // going on. The bus is random in each of the 4 edges in which the bridge ignores it, and a
+  // read starts in the first cycle in which the bridge can take it.
   task automatic fabric_alone_from_random();
     logic [31:0] shadow[6];
     logic [31:0] data;
     int          resp;
+    int          forced;
 
     random_state(shadow);
+    forced = $urandom_range(FABRIC_RESET_MIN - 1);
     fork
       fabric_reset(FABRIC_RESET_MIN);
 
-      // The bus turns random only from the fourth edge after the fall, when the bridge acts on
-      // its internal reset, since a transfer sampled earlier would be taken.
+      // The bus is random from the drive point ahead of the third edge after the fall, the
+      // first that the internal reset holds off, to the one ahead of the second edge after
+      // the rise, the last. A transfer sampled earlier or later would be taken. TIMEOUT never
+      // holds 0, so a write to it shows in the register whatever data follows.
       begin
-        repeat (2) begin
+        repeat (3) begin
           fabric_drive_point();
         end
-        @(posedge fabric_clk);
-        random_ahb = 1'b1;
+        for (int i = 0; i < FABRIC_RESET_MIN; i++) begin
+          u_ahb.hsel = 1'($urandom);
+          u_ahb.htrans = 2'($urandom);
+          u_ahb.haddr = 12'($urandom);
+          u_ahb.hwrite = 1'($urandom);
+          u_ahb.hsize = 3'($urandom);
+          u_ahb.hwdata = $urandom;
+          if (i == forced) begin
+            u_ahb.hsel = 1'b1;
+            u_ahb.htrans = HTRANS_NONSEQ;
+            u_ahb.haddr = REG_TIMEOUT;
+            u_ahb.hwrite = 1'b1;
+            u_ahb.hsize = 3'b010;
+          end
+          if (i == forced + 1) begin
+            u_ahb.hwdata = shadow[4] ^ rw_mask[4];
+          end
+          if (i < FABRIC_RESET_MIN - 1) begin
+            fabric_drive_point();
+          end
+        end
       end
     join
-    fabric_drive_point();
     u_ahb.read(REG_DEGREE, data, resp);
     if (resp != OKAY || data !== shadow[1]) begin
       fail($sformatf("fabric reset from a random state: first access read %h with response %0d, expected %h",
