@@ -848,3 +848,68 @@ findings changed the plan.
        beside a full word, within the 8 slots and the 8-entry quiet list, and
        check the exact count (interface, section Dropped work).
      - ``history_drops`` (vectors), the drops run
+
+The bench's changes were then reviewed by a reviewer with no part in them,
+who read the requirements, the interface's changed sections and the bench and
+worked the resets at each cycle of a transfer between clocks at both periods,
+the phase ties, each drop counter at its queue-full corner and the probe's
+premise across the sweep and the write-back. The ties, the drive grid, the
+exact drop counts (a planted queue depth of 5 fails the drops, registers and
+vectors runs) and the probe (an inverted write clock and a read of the row
+being written back both fail it) held. Two faults and three weaknesses were
+shown, each with a planted fault or an instrumented run, and all were fixed
+in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The bench accepted a sweep of 256 to 272 cycles where the interface
+       gives ``train_ready`` and the busy flag at exactly the 259th edge. A
+       sweep held 8 cycles longer passed all ten runs at both periods.
+     - medium
+     - ``train_ready`` must rise at exactly the 259th edge, and the resets
+       run reads once at the 2nd fabric edge after it (ERROR) and once at the
+       3rd (OKAY). The long sweep now fails all 20 runs.
+     - every bench run; the resets run's ``sweep_end_access``
+       (runs/bench_phases_1.rst, Review findings)
+   * - 2
+     - The core-alone reset sweep waited for the master's start, not for the
+       address phase's edge, so at 1.176 ns its falls jittered from 284 to
+       2,052 ps apart and none fell in the core cycle in which the bridge's
+       request rises.
+     - low
+     - The sweep counts core cycles from the address phase's edge, at 28
+       delays and 8 sub-cycle offsets, so a reset falls in every core cycle
+       of the handshake, before and after the request, at both periods.
+     - the resets run, with an instrumented scratch run
+       (runs/bench_phases_1.rst)
+   * - 3
+     - The resets run judged an access around a core reset within windows of
+       3 core and 4 fabric periods, looser than the interface's edge counts.
+       A third flop in the bridge's busy synchronizer passed 20 of 20 runs.
+     - low
+     - Each access is judged at the edge that ends its first data-phase
+       cycle, with the interface's counts. The planted flop fails 20 of 20.
+     - the resets run
+   * - 4
+     - The fabric-alone case drove a random bus on only 2 of the 4 ignored
+       edges, and in about 44% of seeds offered no transfer at all.
+     - low
+     - The bus is random on all 4 ignored edges, and a write of a new value
+       to TIMEOUT is forced on one of them, which the register read-back
+       would show if taken. No planted fault was written for it.
+     - the resets run
+   * - 5
+     - The chain-load and stream table probe runs passed the seed to the
+       simulator alone, so every probe run took bench seed 1.
+     - low
+     - Both pass ``+seed`` to the bench as well. The figures stay those of
+       seed 1, which is the default.
+     - ``make chain-load``, ``make stream-table-probe``
