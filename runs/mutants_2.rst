@@ -43,7 +43,12 @@ the text of its expression and the RTL did not change.
      - 99.62%, 99.52%
      - 99.31%, 99.07%
 
-The floorplan revision has the base's RTL and bench, and its configuration was not run here.
+The floorplan revision has the base's RTL and bench, and its configuration was not run here. The
+table's after columns come from the bench before the review's fixes (runs/bench_phases_1.rst,
+Review findings). On the final bench the base and the functional revision were run again
+(build/lead_mut2, ``-j 2``, 404 and 393 s): 29 of 30 and 20 of 20 on both, lines 99.52% on
+both, branches 99.30% and 99.31%. The longer resets run reaches the saturated idle count again,
+so branches are back at release 1.5's figure.
 
 Mutant 103
 ----------
@@ -84,13 +89,13 @@ Coverage
 --------
 
 Both bars hold (90% of lines and of branches). Lines fell by 0.09 points and branches by 0.23
-points, because the random run now draws its stimulus from its seed and no longer reaches two
-lines that it reached before: the learning update over an entry whose confidence is above 1
+points on the bench before the review's fixes, because the random run now draws its stimulus from
+its seed and no longer reaches two lines that it reached before: the learning update over an entry whose confidence is above 1
 (``tpf_chain_updater.sv:91``) and the saturated idle count of a slot entry
 (``tpf_train_frontend.sv:313``). The grade's runs at 1.000 ns missed the first of them in release
 1.5 as well, so its lines rose, by the history writer's branch below. The history writer's full-queue branch
-(``tpf_history_writer.sv:98``), unreached in release 1.5, is now reached by ``history_drops``. No
-test was added for the two lines that are no longer reached.
+(``tpf_history_writer.sv:98``), unreached in release 1.5, is now reached by ``history_drops``. On the
+final bench only the first of the two stays unreached, and no test was added for it.
 
 Not run here: the gate-level simulations of the mutants. The sign-off command's gatesim check
 passed on the base with the new bench (``--only gatesim``, 20 of 20 items, 445 s); the other
