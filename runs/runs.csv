@@ -87,3 +87,9 @@ quartzsite_tpf_eco2,signoff_5,signoff,0.0491,0.000,0.0114,8,0,7944.0
 quartzsite_tpf_eco3,signoff_5,signoff,0.0386,0.000,0.0114,8,0,7944.0
 quartzsite_tpf_1ghz,signoff_5,signoff,0.0504,0.000,0.0113,0,0,8001.3
 quartzsite_tpf_compact,signoff_5,signoff,0.0793,0.000,0.0092,0,0,7982.6
+quartzsite_tpf,release_7,signoff,0.0574,0.000,0.0114,,0,7796.2
+quartzsite_tpf_eco,release_7,signoff,0.0573,0.000,0.0114,,0,7811.5
+quartzsite_tpf_eco2,release_7,signoff,0.0491,0.000,0.0114,,0,7944.0
+quartzsite_tpf_eco3,release_7,signoff,0.0386,0.000,0.0114,,0,7944.0
+quartzsite_tpf_1ghz,release_7,signoff,0.0504,0.000,0.0113,,0,8001.3
+quartzsite_tpf_compact,release_7,signoff,0.0793,0.000,0.0092,,0,7982.6
