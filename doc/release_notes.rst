@@ -6,6 +6,51 @@ from an empty ``build/`` and an empty HOME, runs the sign-off command on each le
 bars and runs the project's own checks on each final layout. The run's record in ``runs/`` holds
 its summary lines.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit b05e8b1, and its record is runs/release_7.rst. It keeps release 1.5's mask
+set: the RTL of every level is byte-identical to release 1.5's (``make rtl-release``), and each
+level rebuilt to release 1.5's layout. What changed is the testbench, the reference model, the
+vectors and the hand-off constraints. Its clean-clone run took 6,473 s (1 h 48 min), with the
+whole sign-off runs one after another and every other check beside them: SIGNOFF PASS for the base,
+the floorplan and functional revisions, the grade and the derivative, SIGNOFF FAIL for the
+metal-only revision on its 'tool:' row alone, every own check passing, ``make bench-phases``
+passing (6,800 runs), and the six final DEFs byte-identical to release 1.5's.
+
+* The bench drives every input, the resets included, 101 ps after an edge of its own clock and
+  samples 51 ps before the next, on a time grid that no clock edge shares, so no input changes on
+  an edge at any phase (runs/bench_phases_1.rst). The race of ``both_resets`` went with it, and
+  ``tb-resets-phase-race`` left ``signoff/pending``.
+* The seed sets the fabric phase, on a 2 ps grid over the whole fabric period, and the random
+  numbers. ``make bench-phases`` runs every test over many seeds and every tie phase at 1.176 and
+  1.000 ns, on the base's RTL and the functional and metal-only revisions' copies, and
+  ``make signoff`` runs it once. The grade's bench list dropped its three phase work-arounds.
+* The resets run adds each reset alone from a random state in mid-traffic, and the reset cases
+  cover each cycle of a transfer between clocks at both periods. The fabric_reset case no longer
+  expects a write offered at the reset's first edge to be ignored, which the phase sweep showed
+  to be the bench's error.
+* The model predicts lookup, insert and history drops by the interface's exact rules, and the
+  vectors include them. Every drop counter is non-zero in some run with its exact count checked,
+  history drops by cycles in a row with a flush beside a full word (``history_drops`` and the
+  drops run). Chain-drop cases moved to the new drops run, outside the runs that the chain-table
+  load check holds to no chain drops.
+* The stream table probe, bound into both register file macros, tests the premise on which the
+  surviving mutant's equivalence rests, on every level's RTL and final netlist
+  (``make stream-table-probe``), and a planted fault in the sign-off configuration makes it fail.
+* Mutant 103 of the functional revision's RTL, alive but unlisted in release 1.5's runs on four
+  levels, is caught by the new case ``trigger_word_contexts`` (runs/mutants_2.rst).
+* The hand-off constraints give every port budget against launch and capture virtual clocks that
+  carry the reference register's derated arrivals, and name ports and clocks alone. The views'
+  read-back compares every port's setup and hold slack with sign-off's within 1 ps.
+* An independent review of the bench's changes showed two faults and three weaknesses (the sweep's
+  length was only bounded, the core-alone reset sweep missed the request's cycle, the AHB windows
+  around a core reset were loose, the fabric-alone case offered little, the probe runs took one
+  seed); each was fixed and seen to catch its planted fault (design review).
+* ``make signoff`` checks every level's RTL against release 1.5's hashes (``make rtl-release``).
+* The derivative's integration section gives its release 1.5 layout's arrivals, clock-to-output
+  and power.
+
 Release 1.5
 -----------
 
