@@ -4,7 +4,7 @@ Mutants and coverage on release 1.6's bench
 Release 1.6 changes the testbench, the model and the vectors, so the sign-off command's coverage
 and mutant checks were run again on every level's RTL with the new bench, each with its own
 output folder: ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``
-(build/lead_mut/NAME, 214 to 279 s a level). The figures before are those of release 1.5's
+(each in its own folder under build/, 214 to 279 s a level). The figures before are those of release 1.5's
 clean-clone run (runs/release_6.rst). The draw is the same in both, because each mutant comes from
 the text of its expression and the RTL did not change.
 
@@ -46,7 +46,7 @@ the text of its expression and the RTL did not change.
 The floorplan revision has the base's RTL and bench, and its configuration was not run here. The
 table's after columns come from the bench before the review's fixes (runs/bench_phases_1.rst,
 Review findings). On the final bench the base and the functional revision were run again
-(build/lead_mut2, ``-j 2``, 404 and 393 s): 29 of 30 and 20 of 20 on both, lines 99.52% on
+(``-j 2``, 404 and 393 s): 29 of 30 and 20 of 20 on both, lines 99.52% on
 both, branches 99.30% and 99.31%. The longer resets run reaches the saturated idle count again,
 so branches are back at release 1.5's figure.
 
