@@ -917,9 +917,9 @@ Where requests meet
      - One is flushed a cycle, the one with the older latest record first.
    * - A flush and a full word in the same cycle
      - The history queue takes the full word first and then the padded word,
-       and writes one word a cycle. Only a padded word can be dropped, when
-       both arrive while 4 words are queued. An insert is dropped when 4 are
-       queued and none leaves in that cycle. Each drop is counted.
+       and writes one word a cycle. A word or insert that arrives while 4
+       are still queued after that cycle's write is dropped, so only the
+       padded word can be, and each drop is counted (see Dropped work).
    * - An AHB access against a core reset
      - An access is open until the register block acknowledges it. One not
        yet acknowledged when the core reset reaches the register block gets
