@@ -532,13 +532,13 @@ that covers each.
        and both overlaps); the three arrangements at global route
        (runs/compact_1.rst)
    * - P4
-     - ``cells = 96000`` with the sign-off command's size ratio of 1.5 allows
-       144,000 synthesized cells against about 48,000 planned.
+     - A size limit of twice the planned count, with the sign-off command's
+       size ratio of 1.5, would allow three times the planned 48,000 cells.
      - medium
-     - No change. The ceiling is the base's and the grade's, and guards
-       against a runaway synthesis only; the size against the plan is held
-       by the README's table.
-     - sign-off's size check; 47,105 placed cells in the README
+     - The limits of the base, the grade and the derivative set
+       ``cells = 48000``, the planned count, so the size check fails a
+       synthesized netlist above 72,000 cells.
+     - sign-off's size check on every level
 
 The plan's review also estimated about 2.55% of IR drop from 12 bump pads a
 rail instead of 15, about 28 spare groups and hold buffers that fit channels

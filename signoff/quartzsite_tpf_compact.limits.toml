@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 96000  # twice the planned 48,000, since synthesis settings alone move the count by half
+cells = 48000  # the planned count; sign-off allows synthesized netlists up to 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0
