@@ -1,10 +1,14 @@
 // A replay context checks the trigger's history word and then offers the lines that follow
 // it, one at a time, keeping the current word and the next one in two buffers so that it can
 // offer a line every cycle. With a chain answer it hops to the successor's region after its
-// end position. Each sent request stays unconfirmed, with its stream, until confirmed.
+// end position, once the trigger word has passed its check. Each sent request stays
+// unconfirmed, with its stream, until confirmed. A context whose offers the filter keeps
+// dropping ends after FILTER_DEPTH of them in a row.
 module tpf_replay_context
   import tpf_pkg::*;
-(
+#(
+  parameter int FILTER_DEPTH = 48
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                flush,
@@ -63,6 +67,8 @@ module tpf_replay_context
   input  logic                issue_pending,
   input  logic                sent,
   input  logic [STREAM_W-1:0] sent_stream,
+  input  logic                dropped,
+  output logic                filtered_end,
 
   // confirmations
   input  logic                confirm_valid,
@@ -145,7 +151,8 @@ module tpf_replay_context
   logic want_next;
   logic read_buf;
 
-  assign want_cur = busy && cur_state == W_EMPTY && !hop_pending;
+  // the trigger word is read even when a hop is already pending, because the hop waits for it
+  assign want_cur = busy && cur_state == W_EMPTY && (!hop_pending || trig_check);
   assign want_next = busy && cur_state == W_GOOD && next_state == W_EMPTY && !hop_pending;
   assign rd_req = want_cur || want_next;
   assign read_buf = want_cur ? cur : !cur;
@@ -168,6 +175,7 @@ module tpf_replay_context
   logic [47:0]         read_check;
   logic [STREAM_W-1:0] read_owner;
   logic                land;
+  logic                swept;
   logic                word_good;
 
   // The checked fields (lap, owner, slot 0) take their own copy of the bank select, so that
@@ -182,10 +190,15 @@ module tpf_replay_context
   end
 
   assign read_owner = rd_succ ? chain_hash[13:7] : owner_bits;
+
+  // A successor's start word takes the lap that it holds, so a word that the sweep wrote
+  // (lap 1, line 0 in slot 0) would pass for any successor with owner bits 0. It ends the hop.
+  assign swept = read_check[47] && read_check[39:0] == '0;
   assign land = rd_q && buf_state[rd_buf] == W_READ;
   assign word_good = read_check[46:40] == read_owner
                   && (rd_adopt || read_check[47] == rd_lap)
-                  && (!rd_trig || read_check[39:0] == line_buf[1][0]);
+                  && (!rd_trig || read_check[39:0] == line_buf[1][0])
+                  && !(rd_adopt && !rd_trig && swept);
 
   // chain answer
   logic rsp_take;
@@ -240,7 +253,8 @@ module tpf_replay_context
   logic chain_ready;
 
   assign chain_ready = !started || answer_known || !cfg_chain_enable;
-  assign cand_valid = busy && cur_state == W_GOOD && !hop_pending && chain_ready && room;
+  assign cand_valid = busy && cur_state == W_GOOD && !hop_pending && chain_ready && room
+                   && !filtered_end;
   assign cand_chained = cand_chained_q;
   assign cand_first = !started && !cand_chained_q;
   assign cand_conf = cand_conf_q;
@@ -259,11 +273,14 @@ module tpf_replay_context
   logic release_now;
 
   assign expire = busy && timer == 16'd1 && !confirmed;
-  // a stream that ends keeps its context until its last offer has left the issue register
-  assign stream_end = busy && cur_state == W_STOP && !hop_pending && chain_ready && !issue_pending;
-  assign release_now = flush || expire || stream_end;
+  // A stream that ends keeps its context until its last offer has left the issue register.
+  // A trigger word that fails its check ends the context even with a hop pending.
+  assign stream_end = busy && cur_state == W_STOP && (!hop_pending || trig_check) && chain_ready
+                   && !issue_pending;
+  assign release_now = flush || expire || stream_end || filtered_end;
 
-  assign hop_req = busy && hop_pending && !flush && !expire && !(next_succ && next_state == W_READ);
+  assign hop_req = busy && hop_pending && !trig_check && !flush && !expire && !filtered_end
+                && !(next_succ && next_state == W_READ);
   assign hop_set = hop_set_q;
   assign hop_way = hop_way_q;
 
@@ -337,8 +354,11 @@ module tpf_replay_context
       trig_hop <= 1'b0;
       next_succ <= 1'b0;
     end else begin
+      // a failing trigger word keeps trig_check set, which holds off the hop
       if (land && rd_adopt && !rd_succ) begin
         first_word <= 1'b0;
+      end
+      if (land && rd_trig && word_good) begin
         trig_check <= 1'b0;
       end
       if (sel) begin
@@ -530,6 +550,23 @@ module tpf_replay_context
       timer <= timeout;
     end else if (busy) begin
       timer <= timer - 16'd1;
+    end
+  end
+
+  // Offers dropped by the filter since the latest request sent, across hops. Drops and sends
+  // arrive a cycle late, from registers, to keep the filter compare off this path, and the
+  // engine discards whatever this context has in the issue register when the last drop arrives.
+  localparam int FILTERED_W = $clog2(FILTER_DEPTH);
+
+  logic [FILTERED_W-1:0] filtered_count;
+
+  assign filtered_end = busy && dropped && filtered_count == FILTERED_W'(FILTER_DEPTH - 1);
+
+  always_ff @(posedge clk) begin
+    if (alloc || sent) begin
+      filtered_count <= '0;
+    end else if (dropped) begin
+      filtered_count <= filtered_count + FILTERED_W'(1);
     end
   end
 

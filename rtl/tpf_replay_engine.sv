@@ -102,6 +102,7 @@ module tpf_replay_engine
   logic [CONTEXTS-1:0][LINE_W-1:0]    cand_line;
   logic [CONTEXTS-1:0]                cand_chained;
   logic [CONTEXTS-1:0][CONF_W-1:0]    cand_conf;
+  logic [CONTEXTS-1:0]                filtered_end;
 
   // trigger: skip a stream and word that a context replays now
   logic                trig_go;
@@ -223,17 +224,21 @@ module tpf_replay_engine
   logic                sent_gen;
   logic [STREAM_W-1:0] sent_stream;
   logic [CONTEXTS-1:0] sent_here;
+  logic [CONTEXTS-1:0] dropped_here;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       issue_pending[c] = issue_valid && issue_ctx == CTX_W'(c) && issue_gen == gen[c];
       sent_here[c] = sent_q && sent_ctx == CTX_W'(c) && sent_gen == gen[c];
+      dropped_here[c] = ev_filter_drops && sent_ctx == CTX_W'(c) && sent_gen == gen[c];
     end
   end
 
   // contexts
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
-    tpf_replay_context u_context (
+    tpf_replay_context #(
+      .FILTER_DEPTH (FILTER_DEPTH)
+    ) u_context (
       .clk              (clk),
       .rst              (rst),
       .flush            (flush),
@@ -281,6 +286,8 @@ module tpf_replay_engine
       .issue_pending    (issue_pending[c]),
       .sent             (sent_here[c]),
       .sent_stream      (sent_stream),
+      .dropped          (dropped_here[c]),
+      .filtered_end     (filtered_end[c]),
       .confirm_valid    (confirm_valid),
       .confirm_stream   (confirm_stream)
     );
@@ -302,7 +309,7 @@ module tpf_replay_engine
   assign first_hold = issue_first && cfg_chain_enable && !chain_ready_now[issue_ctx];
   assign discard = issue_valid
                 && (!busy[issue_ctx] || gen[issue_ctx] != issue_gen
-                    || (issue_first && first_cancel[issue_ctx]));
+                    || (issue_first && first_cancel[issue_ctx]) || filtered_end[issue_ctx]);
   assign live = issue_valid && !discard && !first_hold;
   assign drop = live && dup;
 
@@ -356,7 +363,9 @@ module tpf_replay_engine
     .pf_credit    (pf_credit)
   );
 
-  // sent requests become unconfirmed in their context one cycle later
+  // Sent requests become unconfirmed in their context one cycle later, and dropped offers
+  // reach their context's count then. The issue register's context is kept for every live
+  // offer, so that a drop (ev_filter_drops) finds its context as a send does.
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_q <= 1'b0;
@@ -366,7 +375,7 @@ module tpf_replay_engine
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (live) begin
       sent_ctx <= issue_ctx;
       sent_gen <= issue_gen;
       sent_stream <= issue_stream;

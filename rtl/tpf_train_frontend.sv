@@ -9,6 +9,7 @@ module tpf_train_frontend
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_early,
   input  logic                sweep_active,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]          sweep_row,
@@ -76,7 +77,8 @@ module tpf_train_frontend
     logic [POS_W-1:0]  start;
   } successor_t;
 
-  // input register
+  // Input register. train_ready also falls with the first reset synchronizer stage, so that
+  // it is low at the first edge that the logic behind it spends in reset.
   logic                record_valid;
   logic [LINE_W-1:0]   record_line;
   logic [HASH_W-1:0]   record_hash;
@@ -90,7 +92,7 @@ module tpf_train_frontend
       lookup_valid <= 1'b0;
       confirm_valid <= 1'b0;
     end else begin
-      train_ready <= ~sweep_active;
+      train_ready <= ~sweep_active & ~rst_early;
       record_valid <= train_valid & train_ready & (~train_data[1] | train_data[0]);
       lookup_valid <= train_valid & train_ready & ~train_data[1];
       confirm_valid <= train_valid & train_ready & train_data[0];
