@@ -10,7 +10,7 @@ ECO_LAST_ROUND := $(lastword $(ECO_ROUNDS))
 ECO_REPORTS = $(ECO_DIR)/reports
 
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(ECO_DIR) ECO_SDC=$(ECO_SDC)
-ECO_COMMON = eco/common.tcl flow/settings.tcl
+ECO_COMMON = eco/common.tcl flow/settings.tcl flow/synchronizers.tcl
 ECO_SDC_FILES = $(wildcard eco/constraints/*.sdc) $(LAYOUT_SDC_FILES)
 ECO_SETTINGS = '$(PNR_VERSION)' '$(ECO_ENV) $(PNR_RUN)'
 

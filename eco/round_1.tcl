@@ -2,6 +2,7 @@
 # route the changes on the base's routed database
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join $flow_dir synchronizers.tcl]
 
 set round 1
 read_routed $::env(ECO_INPUT)
@@ -25,6 +26,7 @@ foreach net [$block getNets] {
   }
 }
 puts "scope: [dict size $scope_insts] cells, [dict size $scope_nets] nets"
+keep_synchronizers
 
 remove_fillers
 global_route -start_incremental
@@ -42,6 +44,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+keep_synchronizers
 
 # Legalize the new and resized cells alone
 set changed [dict create]

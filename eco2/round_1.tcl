@@ -3,6 +3,7 @@
 # extracted parasitics, and routed again only where nets changed
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] eco common.tcl]
+source [file join $flow_dir synchronizers.tcl]
 
 set round 1
 read_routed $::env(ECO_INPUT)
@@ -150,6 +151,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+keep_synchronizers
 repair_design
 repair_timing -setup -sequence buffer,size -skip_last_gasp
 repair_timing -hold -hold_margin 5
@@ -159,6 +161,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+keep_synchronizers
 set changed [legalize_changed $before]
 check_placement -verbose
 
@@ -246,6 +249,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+keep_synchronizers
 repair_timing -setup -sequence size,buffer -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
@@ -292,6 +296,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+keep_synchronizers
 remove_fillers
 set changed_second [legalize_changed $before_second]
 check_placement -verbose

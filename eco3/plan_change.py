@@ -283,17 +283,23 @@ def main():
     inverters = []
     taken = {register_group, logic_group}
 
-    def true_copy(flop, name):
-        copy = nearest_copy(layout, layout.net(flop, "QN"), 1, logic_place, required=False)
+    # A copy of the flop's QN at the given polarity, 1 being the register's value, made by a
+    # spare inverter where no buffered copy of that polarity can be rewired
+    def output_copy(flop, polarity, name):
+        copy = nearest_copy(layout, layout.net(flop, "QN"), polarity, logic_place, required=False)
         if copy is not None:
             return copy
-        source = nearest_copy(layout, layout.net(flop, "QN"), 0, logic_place)
+        source = nearest_copy(layout, layout.net(flop, "QN"), polarity ^ 1, logic_place)
         group = nearest_group(logic_place, ["inv"], taken)
         taken.add(group)
         inverters.append((groups[group]["inv"], source, f"eco3_{name}"))
         return f"eco3_{name}"
 
-    reset = true_copy(reset_flop, "reset")
+    def true_copy(flop, name):
+        return output_copy(flop, 1, name)
+
+    # The reset synchronizer's second stage holds the inverted reset, so its QN is the reset.
+    reset = output_copy(reset_flop, 0, "reset")
     wdata = true_copy(wdata_flop, "wdata")
 
     # Where the revision's AND2 of two inverted address bits is wired on a held layer, a spare NOR2

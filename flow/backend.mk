@@ -86,6 +86,38 @@ clock-skew: $(LAYOUT_DIR)/$(SKEW_STAGE).odb scripts/clock_skew.tcl scripts/clock
 	  || { tail -20 $(LAYOUT_DIR)/clock_skew_$(SKEW_STAGE).log; rm -f $(SKEW_REPORT); exit 1; }
 	$(PYTHON) scripts/clock_skew.py $(SKEW_REPORT) --port-window-ps $(SKEW_PORT_WINDOW_PS)
 
+# Settling time of every synchronizer at SS, from the final DEF and its SPEF in the level's mode
+SETTLING_SDC ?= constraints/func.sdc
+SETTLING_REPORT = $(REPORTS)/settling.txt
+.PHONY: settling eco-settling eco2-settling eco3-settling 1ghz-settling compact-settling
+settling: $(LAYOUT_DIR)/6_final.def flow/settling.tcl flow/synchronizers.tcl $(BACKEND_SETTINGS)
+	@mkdir -p $(REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SETTLING_DEF=$< SETTLING_SPEF=$(LAYOUT_DIR)/6_final.spef SETTLING_SDC=$(SETTLING_SDC) \
+	  SETTLING_REPORT=$(SETTLING_REPORT) $(PNR_RUN) flow/settling.tcl > $(LAYOUT_DIR)/settling.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/settling.log; test -s $(SETTLING_REPORT) && cat $(SETTLING_REPORT); rm -f $(SETTLING_REPORT); exit 1; }
+	@cat $(SETTLING_REPORT)
+
+# Each level's own, on its final layout in its sign-off mode. The revisions and the derivative
+# take the floorplan revision's mode, the grade its own. -o keeps make from rebuilding the layout.
+SETTLING_KEEP = $(foreach file,6_final.odb 6_final.def,-o $(1)/$(file))
+eco-settling:
+	$(MAKE) --no-print-directory $(call SETTLING_KEEP,$(ECO_DIR)) settling LAYOUT_DIR=$(ECO_DIR) SETTLING_SDC=eco/constraints/func.sdc
+eco2-settling:
+	$(MAKE) --no-print-directory $(call SETTLING_KEEP,$(ECO2_DIR)) settling LAYOUT_DIR=$(ECO2_DIR) SETTLING_SDC=eco/constraints/func.sdc
+eco3-settling:
+	$(MAKE) --no-print-directory $(call SETTLING_KEEP,$(ECO3_DIR)) settling LAYOUT_DIR=$(ECO3_DIR) SETTLING_SDC=eco/constraints/func.sdc
+1ghz-settling:
+	$(GRADE_MAKE) $(GRADE_KEEP) settling SETTLING_SDC=1ghz/constraints/func.sdc
+compact-settling:
+	$(COMPACT_MAKE) $(COMPACT_KEEP) settling SETTLING_SDC=eco/constraints/func.sdc
+
+# MTBF of the chip's synchronizers from each level's settling table. A missing table fails.
+MTBF_TABLES ?= $(foreach dir,$(LAYOUT_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(GRADE_DIR) $(COMPACT_DIR),\
+  $(dir)/reports/settling.txt)
+.PHONY: mtbf
+mtbf:
+	$(PYTHON) scripts/mtbf.py $(MTBF_TABLES)
+
 slvt-share: $(LAYOUT_DIR)/6_final.odb scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/6_final.def
 

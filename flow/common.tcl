@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir synchronizers.tcl]
 
 # A trial may change settings from a file of its own, without touching the flow's
 if {[info exists ::env(LAYOUT_TRIAL_SETTINGS)]} {

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir synchronizers.tcl]
 set_thread_count $threads
 set platform_dir $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
@@ -39,6 +40,7 @@ read_sdc $::env(LAYOUT_SDC)
 source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
+keep_synchronizers
 
 set block [ord::get_db_block]
 set cells_before [dict create]

@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
-LAYOUT_COMMON = flow/common.tcl flow/settings.tcl
+LAYOUT_COMMON = flow/common.tcl flow/settings.tcl flow/synchronizers.tcl
 LAYOUT_SDC_FILES = $(wildcard constraints/*.sdc)
 
 # One stage: script, log beside the database, and the log's tail on failure

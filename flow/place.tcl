@@ -87,6 +87,10 @@ if {$bank_edge_width > 0} {
     [expr {double($bottom) / [dbu 1]}] [expr {double($top) / [dbu 1]}]]
 }
 
+# The nets between the synchronizer stages are held from the start, because timing-driven
+# placement keeps the buffers that its repair puts in.
+hold_synchronizers [synchronizer_pairs]
+
 # First placement, for the scan stitch
 global_placement -timing_driven -routability_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
 
@@ -110,6 +114,10 @@ foreach blockage $channels {
   lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
+
+# Synchronizer stages side by side, fixed before the spares and legalization take their sites
+place_synchronizers [synchronizer_pairs]
+keep_synchronizers
 
 source [file join $flow_dir spares.tcl]
 

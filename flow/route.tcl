@@ -3,6 +3,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir synchronizers.tcl]
 set_thread_count $threads
 set platform_dir $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
@@ -49,6 +50,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+keep_synchronizers
 set block [ord::get_db_block]
 
 # Reading and writing reports

@@ -184,16 +184,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each synchronizer's second stage follows its first, so that the first stage's QN reaches no
+# flop but its second stage, at D and SI.
+set second_stages [dict create]
+foreach pair [synchronizer_pairs] {
+  dict set second_stages [[dict get $pair first] getName] [dict get $pair second]
+}
+proc pair_stages {order} {
+  set seconds [dict values $::second_stages]
+  set paired {}
+  foreach inst $order {
+    if {$inst in $seconds} { continue }
+    lappend paired $inst
+    if {[dict exists $::second_stages [$inst getName]]} {
+      lappend paired [dict get $::second_stages [$inst getName]]
+    }
+  }
+  if {[llength $paired] != [llength $order]} {
+    error "a synchronizer's two stages are on different clocks"
+  }
+  return $paired
+}
+
+# A chain that would end between the two stages of a synchronizer ends instead on the next flop
+# outside every synchronizer, which moves forward to that place. The chains keep their lengths.
+proc end_outside_pairs {order last} {
+  if {![dict exists $::second_stages [[lindex $order $last] getName]]} { return $order }
+  set seconds [dict values $::second_stages]
+  for {set index [expr {$last + 1}]} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    if {![dict exists $::second_stages [$inst getName]] && $inst ni $seconds} {
+      return [linsert [lreplace $order $index $index] $last $inst]
+    }
+  }
+  error "no flop after the synchronizer stage [[lindex $order $last] getName]"
+}
+
 # Balanced core chains along the gated serpentine, and the fabric chain
-set core_order [gated_serpentine $core_flops]
+set core_order [pair_stages [gated_serpentine $core_flops]]
 set total [llength $core_order]
+for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
+  set core_order [end_outside_pairs $core_order [expr {($chain + 1) * $total / $core_chains - 1}]]
+}
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
   lappend chains [list $chain core_clk [fix_chain_end [lrange $core_order $first $last]]]
 }
-lappend chains [list $fabric_chain fabric_clk [fix_chain_end [gated_serpentine $fabric_flops]]]
+lappend chains [list $fabric_chain fabric_clk [fix_chain_end [pair_stages [gated_serpentine $fabric_flops]]]]
 
 set report [open [file join $layout_dir scan_chains.txt] w]
 puts $report "# Scan chains in shift order, from scan_in to scan_out. Each chain opens with a line"
@@ -207,7 +246,11 @@ foreach entry $chains {
   set net [input_net "scan_in\[$chain\]"]
   set previous ""
   foreach inst $flops {
+    # a synchronizer's dont_touch net takes its second stage's scan input all the same
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm SI] connect $net
+    $net setDoNotTouch $held
     set qn [$inst findITerm QN]
     set net [$qn getNet]
     if {$net eq "NULL"} {

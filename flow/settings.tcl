@@ -90,6 +90,7 @@ set core_chains 15
 set fabric_chain 15
 set serpentine_strip 4.32
 set synchronizer_first_stages {*.stage1*}
+set synchronizer_count 5
 
 # Placement
 set signal_layers M2-M7

@@ -14,11 +14,11 @@ set spare_grid_pitch [expr {$spare_reach * sqrt(2.0)}]
 set spare_columns [expr {int(ceil([$core dx] / double([dbu $spare_grid_pitch])))}]
 set spare_rows [expr {int(ceil([$core dy] / double([dbu $spare_grid_pitch])))}]
 
-# Occupied stretches of each row, by row origin y: taps and pin channels. The taps alone are
-# kept too, for groups inside the channels.
+# Occupied stretches of each row, by row origin y: fixed cells (the taps and the synchronizer
+# stages) and pin channels. The fixed cells alone are kept too, for groups inside the channels.
 set occupied [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { continue }
+  if {[[$inst getMaster] isBlock] || ![is_fixed $inst]} { continue }
   set box [$inst getBBox]
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }

@@ -14,7 +14,7 @@ VIEWS_JOBS=${VIEWS_JOBS:-3}
 SIGNOFF_OPTIONS=${SIGNOFF_OPTIONS:---release}
 SIGNOFF_WAIT_S=${SIGNOFF_WAIT_S:-7200}
 REVISIONS=${REVISIONS:-"base eco eco2 eco3 1ghz compact"}
-CHECKS=${CHECKS:-"rtl-release views signoff scan-shift four-state stream-table-probe clock-skew slvt-share floorplan"}
+CHECKS=${CHECKS:-"rtl-release views signoff scan-shift four-state stream-table-probe clock-skew settling slvt-share floorplan"}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
 
@@ -64,6 +64,11 @@ PERIOD[base]=1.176; PERIOD[eco]=1.176; PERIOD[eco2]=1.176; PERIOD[eco3]=1.176; P
 SKEW_MODE[base]=constraints/func.sdc; SKEW_MODE[eco]=constraints/func.sdc; SKEW_MODE[eco2]=constraints/func.sdc
 SKEW_MODE[eco3]=constraints/func.sdc; SKEW_MODE[1ghz]=1ghz/constraints/func.sdc
 SKEW_MODE[compact]=eco/constraints/func.sdc
+# the settling time in each level's sign-off mode
+declare -A SETTLING_MODE
+SETTLING_MODE[base]=constraints/func.sdc; SETTLING_MODE[eco]=eco/constraints/func.sdc; SETTLING_MODE[eco2]=eco/constraints/func.sdc
+SETTLING_MODE[eco3]=eco/constraints/func.sdc; SETTLING_MODE[1ghz]=1ghz/constraints/func.sdc
+SETTLING_MODE[compact]=eco/constraints/func.sdc
 # the stream table probe on each level's RTL, bench and vectors, and on its final netlist
 declare -A PROBE_SOURCES
 PROBE_SOURCES[base]=""
@@ -113,6 +118,8 @@ run_part() {
     clock-skew) $MAKE --no-print-directory clock-skew LAYOUT_DIR="$layout" SKEW_STAGE=6_final SKEW_SDC="${SKEW_MODE[$revision]}" \
                   SKEW_PORT_WINDOW_PS="${PORT_WINDOW[$revision]}" "${keep[@]}" \
                   > "$log" 2>&1 ;;
+    settling) $MAKE --no-print-directory settling LAYOUT_DIR="$layout" SETTLING_SDC="${SETTLING_MODE[$revision]}" "${keep[@]}" \
+                > "$log" 2>&1 ;;
     stream-table-probe) $MAKE --no-print-directory stream-table-probe ${PROBE_SOURCES[$revision]} \
                           STREAM_TABLE_PERIOD_NS=${PERIOD[$revision]} STREAM_TABLE_NETLIST="$layout/6_final.v" \
                           STREAM_TABLE_DIR="$BUILD/stream_table_$revision" "${keep[@]}" > "$log" 2>&1 ;;
