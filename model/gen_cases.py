@@ -9,6 +9,8 @@ import sys
 
 from tpf_model import (COUNTER_NAMES, Model, Timing, feedback_record,
                        index_set, train_record)
+from cases_hop_checks import (hop_into_start_word_of_swept_form, hop_into_swept_word,
+                              stale_trigger_hop)
 from cases_trigger_word import trigger_word_contexts
 from cases_writeback import flush_return, writeback_return
 
@@ -766,6 +768,10 @@ CASES = (
     trigger_other_context,
     trigger_hop_back,
     trigger_repeat_degree,
+    lambda: stale_trigger_hop(1),
+    lambda: stale_trigger_hop(2),
+    hop_into_swept_word,
+    hop_into_start_word_of_swept_form,
     lookup_drops,
     insert_drop,
     history_drops,

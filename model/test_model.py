@@ -6,8 +6,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases
-from tpf_model import (EV, Model, Timing, feedback_record, request_fields,
-                       train_record)
+from tpf_model import (EV, HistoryWord, Model, Timing, feedback_record,
+                       request_fields, train_record)
 
 CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 PC_A = 0x2A5A5
@@ -266,6 +266,108 @@ def test_successor_starts_where_it_records_next():
     model, _ = play(records)
     entry = model.chain[0][PC_A & 0xFF]
     assert (entry.succ, entry.end, entry.start) == (PC_B, (0, 1), (0, 1))
+
+
+def test_start_word_of_the_swept_form_ends_the_hop():
+    # B has owner bits 0 and starts lap 1 with line 0, so its word 0 reads as the sweep wrote it
+    pc_b = PC_B & ~(0x7F << 7)
+    b_lines = lines(0xA0_0000_0000, 24) + [0]
+    a_lines = lines(0xB0_0000_0000, 3)
+    records = [(10 + number, "T", train_record(line, pc_b, 1, 1)) for number, line in enumerate(b_lines[:24])]
+    records += [(100 + number, "T", train_record(line, PC_A, 1, 1)) for number, line in enumerate(a_lines)]
+    records.append((104, "T", train_record(b_lines[24], pc_b, 1, 1)))
+    records.append((400, "T", train_record(a_lines[0], 0x3F0F0)))
+    model, requests = play(records, [(0x004, 8)])
+    assert (model.chain[0][PC_A & 0xFF].succ, model.chain[0][PC_A & 0xFF].start) == (pc_b, (0, 0))
+    assert model.history_word(pc_b & 0x7F, 0) == HistoryWord((0, 0, 0), 0, 1)
+    assert [request_fields(data)["line"] for data in requests] == a_lines[1:]
+    assert model.counters[EV["HOPS"]] == 1
+
+    # the same stream starting lap 1 with another line is replayed
+    b_lines[24] = 0xA0_0000_5555
+    records[-2] = (104, "T", train_record(b_lines[24], pc_b, 1, 1))
+    model, requests = play(records, [(0x004, 8)])
+    assert [request_fields(data)["line"] for data in requests] == a_lines[1:] + [b_lines[24]]
+    assert model.counters[EV["HOPS"]] == 1
+
+
+def test_hop_into_a_swept_word_ends_after_the_hop():
+    requests, counters = gen_cases.hop_into_swept_word().simulate()
+    assert [request_fields(data)["chained"] for data in requests] == [0] * 5
+    assert counters[EV["HOPS"]] == 1 and counters[EV["FILTER_DROPS"]] == 0
+
+
+def test_failed_trigger_check_never_hops():
+    for spacing in (1, 2):
+        case = gen_cases.stale_trigger_hop(spacing)
+        requests, counters = case.simulate()
+        assert len(requests) == 8 and not any(request_fields(data)["chained"] for data in requests)
+        assert counters[EV["HOPS"]] == 0 and counters[EV["CONTEXTS"]] == 2
+
+
+def filter_loop(first_pass, returned, trigger, filter_depth=48):
+    """X and Y chained into a loop, replayed with every request confirmed.
+
+    X records lines 0 to first_pass - 1 and Y six lines. X's lines 'returned' come after X's
+    flush and before Y's, so Y learns X as its successor.
+    """
+    pc_x, pc_y, probe = 0x1D46E, 0x2A36F, 0x31370
+    # lines in distinct index sets, so that no insert pushes out another
+    x_lines = [0xC0_0000_0000 + 0x10101 * (number + 1) for number in range(42)]
+    y_lines = [0xD0_0000_0000 + 0x10101 * (number + 1) for number in range(6)]
+    records = [(10 + number, "T", train_record(x_lines[number], pc_x, 1, 1)) for number in range(first_pass)]
+    records += [(10 + first_pass + number, "T", train_record(line, pc_y, 1, 1)) for number, line in enumerate(y_lines)]
+    records += [(first_pass + 37 + cycle, "T", train_record(x_lines[number], pc_x, 1, 1))
+                for cycle, number in enumerate(returned)]
+    records.append((400, "T", train_record(x_lines[trigger], probe)))
+
+    # prefetch hits of each stream's last line append nothing and confirm its oldest request
+    for cycle in range(401, 501, 2):
+        records.append((cycle, "T", train_record(x_lines[returned[-1]], pc_x, 1, 1)))
+        records.append((cycle + 1, "T", train_record(y_lines[-1], pc_y, 1, 1)))
+    registers = [(0x004, 8), (0x008, 24), (0x010, 2000), (0x014, 0)]
+    model, requests = play(records, registers, Model(filter_depth=filter_depth))
+    return model, [request_fields(data)["line"] for data in requests], x_lines, y_lines
+
+
+def test_hop_takes_the_lap_of_its_start_word():
+    # X23 again after X's flush notes X at (0,0) when X's next line would start lap 1, while
+    # X's word 0 holds lap 0. The hop back into X is taken and sends X0, then the walk goes
+    # round the loop with every offer dropped until the 48th.
+    model, requested, x_lines, y_lines = filter_loop(24, [23], 0)
+    assert model.chain[0][0x2A36F & 0xFF].start == (0, 0)
+    assert requested == x_lines[1:24] + y_lines + [x_lines[0]]
+    assert model.counters[EV["FILTER_DROPS"]] == 48
+    assert all(context is None for context in model.contexts)
+
+
+def test_learn_window_is_compared_when_the_successor_is_noted():
+    # A's last record is 5 cycles before B starts, and LEARN_WINDOW changes before A's flush
+    a_lines, b_lines = lines(0x60_0000_0000, 6), lines(0x70_0000_0000, 6)
+    records = [(10 + number, "T", train_record(line, PC_A)) for number, line in enumerate(a_lines)]
+    records += [(20 + number, "T", train_record(line, PC_B)) for number, line in enumerate(b_lines)]
+    for noted, flushed, learned in ((32, 0, 1), (0, 32, 0)):
+        model = Model()
+        model.write(0x00C, noted)
+        model.schedule(40, model.write, 0x00C, flushed)
+        play(records, model=model)
+        assert model.counters[EV["CHAIN_LEARNS"]] == learned, (noted, flushed)
+        assert (model.chain[0][PC_A & 0xFF] is not None) == bool(learned)
+
+
+def test_context_ends_after_a_filter_depth_of_drops():
+    # X returns at (6,0) and lap 0 and then writes words 6 and 7 and words 0 to 5 of lap 1
+    model, requested, x_lines, y_lines = filter_loop(18, range(18, 42), 18)
+    assert requested == x_lines[19:] + y_lines + [x_lines[18]]
+    assert model.counters[EV["REQUESTS"]] == 30
+
+    # two hops after the last request take the walk back to X's word 6, and the 48th drop ends it
+    assert model.counters[EV["HOPS"]] == 4
+    assert model.counters[EV["FILTER_DROPS"]] == 48
+    assert all(context is None for context in model.contexts)
+
+    model, _, _, _ = filter_loop(18, range(18, 42), 18, filter_depth=40)
+    assert model.counters[EV["FILTER_DROPS"]] == 40
 
 
 def test_confirmations_follow_each_request_stream():

@@ -105,7 +105,7 @@ class ActiveStream:
     stream: int
     state: StreamState
     latest: int
-    note: tuple = None        # (successor owner, start position, allocation cycle)
+    note: tuple = None        # (successor owner, start position, within LEARN_WINDOW)
 
 
 @dataclass
@@ -143,6 +143,7 @@ class Context:
         self.chained = 0
         self.conf = 0
         self.unconfirmed = deque()
+        self.dropped = 0           # offers dropped by the filter since its own last request
         self.offer = None          # position ready to offer
         self.offer_ready = 0
         self.move_ready = 0
@@ -377,10 +378,11 @@ class Model:
         return slot
 
     def note_allocation(self, pc, own_entry, start=(0, 0)):
-        # every active or quiet stream without a note notes the newcomer, the one it displaces included
+        # Every active or quiet stream without a note notes the newcomer, the one it displaces
+        # included. LEARN_WINDOW is compared here, so a later write to it leaves the note as it is.
         for entry in self.slots + self.quiet:
             if entry is not own_entry and entry.note is None and entry.latest < self.cycle:
-                entry.note = (pc, start, self.cycle)
+                entry.note = (pc, start, self.cycle - entry.latest <= self.learn_window)
 
     def expired(self, entry):
         return self.cycle - entry.latest >= self.quiet_cycles
@@ -392,7 +394,7 @@ class Model:
 
     def flush(self, entry):
         state = entry.state
-        if entry.note is not None and entry.note[2] - entry.latest <= self.learn_window:
+        if entry.note is not None and entry.note[2]:
             self.queue_learn(state.owner, state.end(), entry.note[0], entry.note[1])
         if state.pending:
             self.queue_word(entry.stream, state)
@@ -583,7 +585,12 @@ class Model:
             content = self.history_word(successor & 0x7F, start_word)
             self.count("HOPS")
             self.hop_log.append((successor & 0x7F, chain_set, way))
+
+            # The start word's lap is taken as it is, so a word that the sweep wrote would pass
+            # for any successor with owner bits 0. A start word of that form ends the walk.
             if content.owner_bits != successor >> 7 & 0x7F:
+                return False
+            if content.lap == SWEPT_WORD.lap and content.lines[0] == SWEPT_WORD.lines[0]:
                 return False
             context.owner = successor
             context.lap = content.lap
@@ -645,7 +652,11 @@ class Model:
             context.move_ready = self.cycle + self.timing.advance
             if line in self.filter:
                 self.count("FILTER_DROPS")
+                context.dropped += 1
+                if context.dropped >= self.filter_depth:
+                    self.contexts[number] = None
                 return
+            context.dropped = 0
             self.filter.append(line)
             if len(self.filter) > self.filter_depth:
                 self.filter.popleft()

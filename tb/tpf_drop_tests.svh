@@ -152,6 +152,214 @@
     drops_expect(what, earlier, later, CNT_HIST_DROPS, 0);
   endtask
 
+  // Two streams X and Y chained into a loop whose lines are all in the filter, beside contexts
+  // with lines to send. Every request is confirmed in the next cycle by a prefetch hit of its
+  // stream's last line, which appends nothing.
+  localparam int LOOP_X       = 110;
+  localparam int LOOP_Y       = 111;
+  localparam int LOOP_PROBE   = 112;
+  localparam int LOOP_Z       = 113;
+  localparam int LOOP_W       = 114;
+  localparam int LOOP_SALT    = 41;
+  localparam int LOOP_WINDOW  = 300;
+  localparam int FILTER_DEPTH = 48;
+
+  // Z's 23 requests take 24 cycles alone (0.96 a cycle). Against a context that takes every
+  // other issue cycle they take about 45 (0.51), so 0.9 leaves room for one lost turn.
+  localparam real LOOP_RATE_MIN = 0.9;
+
+  bit          loop_confirming = 1'b0;
+  logic [39:0] loop_last_line[int];
+
+  task automatic loop_confirmer();
+    int seen;
+    int stream;
+    seen = u_l2.req_data.size();
+    while (loop_confirming) begin
+      @(posedge core_clk);
+      for (; seen < u_l2.req_data.size(); seen++) begin
+        stream = int'(pf_stream(u_l2.req_data[seen]));
+        if (loop_last_line.exists(stream)) begin
+          train_q.push_back(make_record(0, PFHIT, pc_of(stream, stream), loop_last_line[stream]));
+        end
+      end
+    end
+  endtask
+
+  function automatic void loop_records(input int stream, input int first, input int last, input int gap);
+    for (int i = first; i <= last; i++) begin
+      train_q.push_back(make_record(i == first ? gap : 0, PFHIT, pc_of(stream, stream),
+                                    line_of(stream, i, LOOP_SALT)));
+    end
+  endfunction
+
+  // 24 new lines as prefetch hits, then a probe's miss on the first: the context sends lines
+  // 1 to 23 and stops at word 0, which is still at lap 0.
+  task automatic loop_replay_rate(input string what, input int stream);
+    int     from;
+    int     count;
+    longint first;
+    longint last;
+    real    rate;
+
+    loop_records(stream, 0, 23, 0);
+    loop_last_line[stream] = line_of(stream, 23, LOOP_SALT);
+    train_drain(200);
+    core_wait(50);
+    from = u_l2.req_data.size();
+    train_q.push_back(make_record(0, MISS, pc_of(LOOP_PROBE, LOOP_PROBE), line_of(stream, 0, LOOP_SALT)));
+    train_drain(100);
+    core_wait(200);
+    expect_stream_requests(what, from, stream, 1, 23, LOOP_SALT);
+
+    // from the stream's first request to its last
+    count = 0;
+    first = -1;
+    last = -1;
+    for (int i = from; i < u_l2.req_data.size(); i++) begin
+      if (int'(pf_stream(u_l2.req_data[i])) == stream) begin
+        count++;
+        if (first < 0) begin
+          first = u_l2.req_cycle[i];
+        end
+        last = u_l2.req_cycle[i];
+      end
+    end
+    rate = count > 0 ? real'(count) / real'(last - first + 1) : 0.0;
+    note($sformatf("%s: %0d requests in %0d cycles, %0.3f a cycle", what, count, last - first + 1, rate));
+    if (rate < LOOP_RATE_MIN) begin
+      fail($sformatf("%s: %0.3f requests a cycle, at least %0.2f", what, rate, LOOP_RATE_MIN));
+    end
+  endtask
+
+  task automatic loop_start();
+    core_reset(CORE_RESET_MIN);
+    wait_train_ready(SWEEP_CYCLES * 2);
+    repeat (6) begin
+      fabric_drive_point();
+    end
+    reg_write(REG_DEGREE, 8);
+    reg_write(REG_TIMEOUT, 2000);
+    reg_write(REG_CONF_MIN, 0);
+    reg_write(REG_QUIET, 24);
+    loop_last_line.delete();
+  endtask
+
+  // A probe's miss on X's line 'trigger' must send exactly 'expected', then the context may take
+  // at most two more hops and the given number of dropped offers in the window after its last
+  // request. A new stream's replay then keeps its rate beside it.
+  task automatic loop_walk(input string what, input int trigger, input logic [49:0] expected[$],
+                           input int hops_in_requests, input int drops_after);
+    logic [31:0] hops_before;
+    logic [31:0] drops_before;
+    logic [31:0] hops_after;
+    logic [31:0] drops_after_seen;
+    int          from;
+    int          hops;
+    int          drops;
+    longint      last_send;
+
+    counter_read(CNT_HOPS, hops_before);
+    counter_read(CNT_FILTER_DROPS, drops_before);
+    loop_confirming = 1'b1;
+    fork
+      loop_confirmer();
+    join_none
+    from = u_l2.req_data.size();
+    train_q.push_back(make_record(0, MISS, pc_of(LOOP_PROBE, LOOP_PROBE), line_of(LOOP_X, trigger, LOOP_SALT)));
+    train_drain(100);
+    core_wait(60);
+    if (requests_since(from) != expected.size()) begin
+      fail($sformatf("%s: %0d requests from the loop's trigger, expected %0d", what, requests_since(from),
+                     expected.size()));
+    end
+    for (int i = 0; i < expected.size() && from + i < u_l2.req_data.size(); i++) begin
+      if (u_l2.req_data[from + i] !== expected[i]) begin
+        fail($sformatf("%s: request %0d is %s, expected %s", what, i, describe(u_l2.req_data[from + i]),
+                       describe(expected[i])));
+        break;
+      end
+    end
+
+    last_send = u_l2.req_cycle[u_l2.req_cycle.size() - 1];
+    core_wait(int'(last_send + LOOP_WINDOW - core_cycle));
+    counter_read(CNT_HOPS, hops_after);
+    counter_read(CNT_FILTER_DROPS, drops_after_seen);
+    hops = int'(hops_after - hops_before) - hops_in_requests;
+    drops = int'(drops_after_seen - drops_before);
+    note($sformatf("%s: in the %0d cycles after its %0d requests, %0d hops and %0d dropped offers", what,
+                   LOOP_WINDOW, requests_since(from), hops, drops));
+    if (hops < 0 || hops > 2) begin
+      fail($sformatf("%s: %0d hops after the loop's last request, at most 2", what, hops));
+    end
+    if (drops != drops_after) begin
+      fail($sformatf("%s: %0d offers dropped after the loop's last request, expected %0d", what, drops,
+                     drops_after));
+    end
+    loop_replay_rate({what, ": Z beside the loop"}, LOOP_Z);
+    loop_confirming = 1'b0;
+    core_wait(100);
+  endtask
+
+  task automatic filter_loop();
+    logic [49:0] expected[$];
+
+    // X0 to X23 fill words 0 to 7 and Y0 to Y5 follow, so X learns end (7,2) to Y at (0,0). X23
+    // again after X's flush and before Y's makes Y learn end (1,2) to X at (0,0). A walk from X0
+    // sends X1 to X23, Y0 to Y5 and X0, since the hop back takes the lap of X's word 0. It then
+    // goes round the loop and must end at its 48th dropped offer, two hops later.
+    loop_start();
+    loop_records(LOOP_X, 0, 23, 0);
+    loop_records(LOOP_Y, 0, 5, 0);
+    loop_records(LOOP_X, 23, 23, 21);
+    train_drain(200);
+    core_wait(300);
+    for (int i = 1; i < 24; i++) begin
+      expected.push_back({line_of(LOOP_X, i, LOOP_SALT), 7'(LOOP_X), 3'b000});
+    end
+    for (int i = 0; i < 6; i++) begin
+      expected.push_back({line_of(LOOP_Y, i, LOOP_SALT), 7'(LOOP_Y), 3'b101});
+    end
+    expected.push_back({line_of(LOOP_X, 0, LOOP_SALT), 7'(LOOP_X), 3'b101});
+    loop_last_line[LOOP_X] = line_of(LOOP_X, 23, LOOP_SALT);
+    loop_last_line[LOOP_Y] = line_of(LOOP_Y, 5, LOOP_SALT);
+    loop_walk("filter loop from X0", 0, expected, 2, FILTER_DEPTH);
+
+    // X0 to X17 fill words 0 to 5, so X learns end (5,2) to Y at (0,0). X returns after its flush
+    // and before Y's, so Y learns end (1,2) to X at (6,0). X then writes words 6 and 7 and
+    // words 0 to 5 of lap 1 and learns nothing more, so a walk from X18 returns to word 6
+    // through Y without end, 30 positions a lap. It must end at its 48th dropped offer, after
+    // the two hops that take it back to X18.
+    loop_start();
+    loop_records(LOOP_X, 0, 17, 0);
+    loop_records(LOOP_Y, 0, 5, 0);
+    loop_records(LOOP_X, 18, 41, 21);
+    train_drain(200);
+    core_wait(300);
+    expected.delete();
+    for (int i = 19; i < 42; i++) begin
+      expected.push_back({line_of(LOOP_X, i, LOOP_SALT), 7'(LOOP_X), 3'b000});
+    end
+    for (int i = 0; i < 6; i++) begin
+      expected.push_back({line_of(LOOP_Y, i, LOOP_SALT), 7'(LOOP_Y), 3'b101});
+    end
+    expected.push_back({line_of(LOOP_X, 18, LOOP_SALT), 7'(LOOP_X), 3'b101});
+    loop_last_line[LOOP_X] = line_of(LOOP_X, 41, LOOP_SALT);
+    loop_last_line[LOOP_Y] = line_of(LOOP_Y, 5, LOOP_SALT);
+    loop_walk("filter loop", 18, expected, 2, FILTER_DEPTH);
+
+    // a replay alone, every context freed
+    loop_confirming = 1'b1;
+    fork
+      loop_confirmer();
+    join_none
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_CTRL, 32'h3);
+    loop_replay_rate("filter loop: W after CTRL.ENABLE is written 0 and 1", LOOP_W);
+    loop_confirming = 1'b0;
+    core_wait(100);
+  endtask
+
   task automatic test_drops();
     drop_cases();
 
@@ -178,4 +386,9 @@
 
     bench_counters_expect("after the drop bursts");
     drop_counters_expect("after the drop bursts");
+
+    // a context whose offers are all dropped
+    filter_loop();
+    bench_counters_expect("after the filter loop");
+    drop_counters_expect("after the filter loop");
   endtask

@@ -338,6 +338,12 @@ module tpf_tb;
   int      window_requests = 0;
   int      window_records = 0;
 
+  // train_ready is low in the cycle that ends at the third edge, so the record offered there
+  // stays offered through the reset and the sweep
+  bit          held_offered = 1'b0;
+  logic [63:0] held_record = '0;
+  longint      held_offer_cycle = -1;
+
   // The core outputs are defined from the third core_clk edge after core_rst_n falls, counting
   // the first edge that samples the pin. Nothing on them is judged before the first reset.
   longint  core_reset_acts = -1;
@@ -493,6 +499,7 @@ module tpf_tb;
           window_live = !reset_pending && core_judged();
           window_requests = 0;
           window_records = 0;
+          held_offered = 1'b0;
           reset_pending = 1'b1;
         end
         core_rst_seen_low = 1'b1;
@@ -513,9 +520,17 @@ module tpf_tb;
       // and request ports are idle.
       if (reset_pending) begin
         if (in_reset_window()) begin
-          if (train_ready !== 1'b1) begin
+          if (core_cycle < core_reset_acts - 1 && train_ready !== 1'b1) begin
             fail($sformatf("train_ready %b in cycle %0d after core_rst_n fell, before the internal reset acts",
                            train_ready, core_cycle - rst_fall_cycle));
+          end
+          if (core_cycle == core_reset_acts - 1) begin
+            if (train_ready !== 1'b0) begin
+              fail($sformatf("train_ready %b at the third core_clk edge after core_rst_n fell", train_ready));
+            end
+            held_offered = (train_valid === 1'b1);
+            held_record = train_data;
+            held_offer_cycle = core_cycle;
           end
           if (train_valid === 1'b1 && train_ready === 1'b1) begin
             window_records++;
@@ -566,6 +581,38 @@ module tpf_tb;
 
   function automatic bit in_reset_window();
     return reset_pending && window_live && core_reset_acts >= 0 && core_cycle < core_reset_acts;
+  endfunction
+
+  // Records of one stream, one a cycle, to be offered across the fall of core_rst_n
+  function automatic void offer_across_reset(input int stream, input int records, input int salt);
+    for (int i = 0; i < records; i++) begin
+      train_q.push_back(make_record(0, MISS, pc_of(stream, stream), line_of(stream, i, salt)));
+    end
+  endfunction
+
+  // With a record offered in every cycle, those of the first two edges after the fall are
+  // taken. The one offered at the third is taken in the first cycle of train_ready after the
+  // sweep, and in no cycle before.
+  function automatic void held_record_expect(input string what);
+    longint taken;
+    taken = -1;
+    if (!held_offered) begin
+      fail($sformatf("%s: no record offered at the third edge after core_rst_n fell", what));
+      return;
+    end
+    if (window_records != RESET_REACTION - 1) begin
+      fail($sformatf("%s: %0d records taken in the cycles before the internal reset acted, expected %0d", what,
+                     window_records, RESET_REACTION - 1));
+    end
+    for (int i = accept_cycle.size() - 1; i >= 0 && accept_cycle[i] >= held_offer_cycle; i--) begin
+      if (accept_data[i] == held_record) begin
+        taken = accept_cycle[i];
+      end
+    end
+    if (taken != ready_rise_cycle) begin
+      fail($sformatf("%s: record %h offered at the third edge after core_rst_n fell (cycle %0d) taken in cycle %0d, train_ready rose in %0d",
+                     what, held_record, held_offer_cycle, taken, ready_rise_cycle));
+    end
   endfunction
 
   // ---------------------------------------------------------------------------------------
@@ -1909,9 +1956,6 @@ module tpf_tb;
   task automatic test_core_reset();
     int          salt;
     int          from;
-    longint      held_cycle;
-    logic [63:0] held_data;
-    bit          found;
 
     salt = 5;
     reg_write(REG_DEGREE, 8);
@@ -1941,18 +1985,19 @@ module tpf_tb;
           fail("no requests before the core reset");
         end
 
-        // the first record after the reset waits on the port through the reset and sweep
+        // Records of stream 53 are offered in every cycle across the fall. Those of the first
+        // two edges are taken, and the one of the third waits through the reset and sweep.
         train_q.delete();
         fb_q.delete();
         train_flush = 1'b1;
-        held_data = record_data(line_of(50, 0, salt), pc_of(50, 50), 1'b0, 1'b0);
+        offer_across_reset(53, 8, salt);
         u_l2.returning = 1'b0;
         fork
           core_reset(CORE_RESET_MIN);
           reset_noise(150);
           begin
             core_wait(RESET_REACTION + 1);
-            train_q.push_back(make_record(0, MISS, pc_of(50, 50), line_of(50, 0, salt)));
+            train_q.delete();
           end
         join
         wait_train_ready(SWEEP_CYCLES * 2);
@@ -1968,29 +2013,15 @@ module tpf_tb;
       end
     join
     judge_ahb_loop("core reset", rst_fall_time, ready_rise_time, 32'h8, 32'h4);
-
-    // the held record is taken in the first cycle of train_ready
-    found = 1'b0;
-    held_cycle = -1;
-    for (int i = 0; i < accept_data.size(); i++) begin
-      if (accept_data[i] == held_data && accept_cycle[i] >= ready_rise_cycle) begin
-        found = 1'b1;
-        held_cycle = accept_cycle[i];
-        break;
-      end
-    end
-    if (!found || held_cycle != ready_rise_cycle) begin
-      fail($sformatf("record offered through the reset accepted in cycle %0d, train_ready rose in %0d",
-                     held_cycle, ready_rise_cycle));
-    end
+    held_record_expect("core reset");
 
     // configuration and counters are back at their reset values, feedback was ignored
     expect_reset_values("after core reset");
     bench_counters_expect("after core reset");
 
-    // stream 50 again with two words, and stream 54 with four, far enough apart that no
-    // chain is learned
-    for (int i = 1; i < 6; i++) begin
+    // Stream 50 again with two words, and stream 54 with four, far enough apart that no
+    // chain is learned. The held record of stream 53 is more than LEARN_WINDOW cycles older.
+    for (int i = 0; i < 6; i++) begin
       train_q.push_back(make_record(0, MISS, pc_of(50, 50), line_of(50, i, salt)));
     end
     queue_stream(54, 12, salt, 100);
@@ -2288,8 +2319,10 @@ module tpf_tb;
       write = step[1];
 
       // Idle fabric cycles ahead of the access move its address phase against core_clk, so
-      // the reset's fall takes every offset within a core cycle over the steps.
+      // the reset's fall takes every offset within a core cycle over the steps. Records are
+      // offered in every cycle until the one that waits through the reset.
       u_ahb.idle_cycles(step % SWEPT_OFFSETS);
+      offer_across_reset(95, 48, 10 + step % 8);
       fork
         begin
           u_ahb.clear();
@@ -2305,7 +2338,9 @@ module tpf_tb;
           core_reset(CORE_RESET_MIN);
         end
       join
+      train_q.delete();
       wait_train_ready(SWEEP_CYCLES * 2);
+      held_record_expect($sformatf("core reset %0d cycles into a %s", delay, write ? "write" : "read"));
       judge_core_reset_access($sformatf("core reset %0d cycles into a %s", delay, write ? "write" : "read"),
                               0, write, rst_fall_time, ready_rise_time, 32'h7, 32'h4);
       if (u_ahb.tr_resp[0] == ERROR) begin
@@ -2327,8 +2362,9 @@ module tpf_tb;
       fail("the core reset sweep did not cross the end of the transfer");
     end
 
-    // both resets in each cycle of a transfer
+    // both resets in each cycle of a transfer, records offered across them
     for (int delay = 0; delay < 12; delay++) begin
+      offer_across_reset(96, 48, 10 + delay);
       fork
         begin
           u_ahb.clear();
@@ -2343,12 +2379,14 @@ module tpf_tb;
           both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
         end
       join
+      train_q.delete();
       fabric_drive_point();
       u_ahb.read(REG_DEGREE, data, resp);
       if (resp != ERROR) begin
         fail($sformatf("both resets %0d cycles into an access: next access got %0d during the sweep", delay, resp));
       end
       wait_train_ready(SWEEP_CYCLES * 2);
+      held_record_expect($sformatf("both resets %0d cycles into an access", delay));
       repeat (6) begin
         fabric_drive_point();
       end
