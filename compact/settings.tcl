@@ -31,3 +31,8 @@ set north_pin_high 211.0
 # chain ways stand against the history banks' west edge, so no strip is held beside it either.
 set corridor_width 0
 set bank_edge_width 0
+
+# Pin channels at 50%. The channel between history banks 0 and 1 carries the history read and
+# write buses beside the chain ways' own pins, and at 60% it overflowed by one vertical track on
+# M3, M5 and M7 at global route; at 50% the tightest area is at 101% (runs/signoff_6.rst).
+set channel_max_density 50
