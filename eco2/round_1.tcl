@@ -7,6 +7,11 @@ source [file join $flow_dir synchronizers.tcl]
 
 set round 1
 read_routed $::env(ECO_INPUT)
+
+# The patch's new and rerouted nets stay on M2 to M5, below the masks that a later metal-only
+# change keeps, so that such a change can still rewire them.
+set patch_top_layer M5
+set_routing_layers -signal M2-$patch_top_layer -clock $::clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 set block [ord::get_db_block]
 set before [instance_table]
@@ -209,7 +214,7 @@ if {[file exists $congestion_report]} {
 # Detailed route. A stop without pin access (DRT-1231) names its pin; the stage then fails, so
 # that the pin's cause is found and mended, rather than every net being routed again.
 set drc_report [file join $reports round_${round}_drc.rpt]
-set route_options [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+set route_options [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $patch_top_layer -verbose 1]
 file delete $drc_report
 detailed_route {*}$route_options
 if {![file exists $drc_report]} {

@@ -184,11 +184,28 @@ def main():
     enable_flop = "u_regs.cfg_enable$_SDFFE_PP1P_"
     expect_master(layout, enable_flop, r"SDFH")
     enable_next = layout.driver(layout.net(enable_flop, "D"))
-    expect_master(layout, enable_next[0], r"OA33x")
-    # cfg_enable's next state is rst | (write ? wdata[0] : q), an OA33 of (rst, write, q) and
-    # (rst, !write, wdata[0])
-    write = layout.net(enable_next[0], "A2")
-    write_n = layout.net(enable_next[0], "B2")
+    expect_master(layout, enable_next[0], r"(OA33x|AO221x)")
+    # cfg_enable's next state is rst | (write ? wdata[0] : q): an OA33 of (rst, write, q) and
+    # (rst, !write, wdata[0]), or an AO221 of (q, !write), (wdata[0], write) and rst
+    if re.match(r"OA33x", layout.master(enable_next[0])):
+        write = layout.net(enable_next[0], "A2")
+        write_n = layout.net(enable_next[0], "B2")
+    else:
+        enable_q = layout.net(enable_flop, "QN")
+        pairs = [(layout.net(enable_next[0], f"{side}1"), layout.net(enable_next[0], f"{side}2")) for side in "AB"]
+        def holds_q(net):
+            driver = layout.driver(net)
+            return re.match(r"INVx", layout.master(driver[0])) and layout.net(driver[0], "A") == enable_q
+        hold = [pair for pair in pairs if any(holds_q(net) for net in pair)]
+        if len(hold) != 1:
+            fail(f"cfg_enable's AO221 has {len(hold)} terms with the register's own value, not one")
+        write_n = hold[0][1] if holds_q(hold[0][0]) else hold[0][0]
+        other = pairs[1] if hold[0] is pairs[0] else pairs[0]
+        inverted = [net for net in other if re.match(r"INVx", layout.master(layout.driver(net)[0]))
+                    and layout.net(layout.driver(net)[0], "A") == write_n]
+        if len(inverted) != 1:
+            fail(f"cfg_enable's AO221 has no term with the inverse of {write_n}")
+        write = inverted[0]
     expect_master(layout, layout.driver(write)[0], r"INVx")
     if layout.net(layout.driver(write)[0], "A") != write_n:
         fail(f"{write} is not the inverse of {write_n}")
@@ -223,8 +240,7 @@ def main():
         if all(any(address_n[bit].get(i) == 0 for i in inputs) for bit in (2, 3)) and \
                 all(any(address_n[bit].get(i) == 0 for bit in (2, 3)) for i in inputs):
             select_low = net if select_low is None or layout.rewirable(net) else select_low
-    if select_high is None or select_low is None:
-        fail("no AND2 of the inverted address bits 4 and 6, or 2 and 3")
+    # Where synthesis left no such AND2, a spare NOR2 of the true bits makes that half too.
 
     trig_flop = "u_replay.u_arbiter.issue_trig$_DFFE_PP_"
     expect_master(layout, trig_flop, r"SDFH")
@@ -307,7 +323,7 @@ def main():
     nors = []
     selects = {}
     for name, net, bits in (("select_high", select_high, (4, 6)), ("select_low", select_low, (2, 3))):
-        if layout.rewirable(net):
+        if net is not None and layout.rewirable(net):
             selects[name] = net
             continue
         group = nearest_group(logic_place, ["nor2_a"], taken)
