@@ -1,7 +1,7 @@
-# Each level's RTL against the hashes of release 1.5, whose layouts this release keeps. Included
+# Each level's RTL against the hashes of release 1.7, the RTL that its layouts are built from. Included
 # after every level's make file, since the patched copies are their rules.
 
-RTL_RELEASE_MANIFEST ?= signoff/rtl_release_1.5.sha256
+RTL_RELEASE_MANIFEST ?= signoff/rtl_release_1.7.sha256
 rtl_release_dir_base = rtl
 rtl_release_dir_eco = rtl
 rtl_release_dir_eco2 = $(ECO2_SRC)/rtl

@@ -49,7 +49,7 @@ STEPS = [
     ("early sign-off of the 1 GHz grade's synthesized netlist",
      f"signoff run {GRADE_CONFIG} --early build/1ghz/synth/quartzsite_tpf.v --out build/signoff/1ghz_ci_early"),
     ("compact derivative's patches on a copy", "make compact-src"),
-    ("every level's RTL against release 1.5's", "make rtl-release"),
+    ("every level's RTL against release 1.7's", "make rtl-release"),
     ("compact derivative's synthesis", "make compact-synth"),
     ("compact derivative's placement", "make compact-place"),
     ("compact derivative's floorplan and scan targets", "make compact-check-floorplan COMPACT_CHECK_STAGE=3_place"),
