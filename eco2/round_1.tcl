@@ -7,11 +7,6 @@ source [file join $flow_dir synchronizers.tcl]
 
 set round 1
 read_routed $::env(ECO_INPUT)
-
-# The patch's new and rerouted nets stay on M2 to M5, below the masks that a later metal-only
-# change keeps, so that such a change can still rewire them.
-set patch_top_layer M5
-set_routing_layers -signal M2-$patch_top_layer -clock $::clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 set block [ord::get_db_block]
 set before [instance_table]
@@ -76,6 +71,39 @@ for {set pass 0} {$pass < 8 && [llength $unplaced] > 0} {incr pass} {
 if {[llength $unplaced] > 0} {
   error "[llength $unplaced] patch cells have no placed neighbour: [lrange $unplaced 0 4]"
 }
+
+# The trigger-line register stands on the gate that its output feeds, and its scan output goes
+# on through a buffer there, so that the net between register and gate stays short and off the
+# masks that the metal-only revision keeps, where that revision rewires it.
+set trig_flop [$block findInst {u_replay.u_arbiter.issue_trig$_DFFE_PP_}]
+if {$trig_flop eq "NULL"} {
+  error "no issue_trig register in the patched netlist"
+}
+set trig_net [[$trig_flop findITerm QN] getNet]
+set trig_gates {}
+set trig_scan {}
+foreach term [$trig_net getITerms] {
+  if {![$term isInputSignal]} { continue }
+  if {[[[$term getInst] getMaster] isSequential]} {
+    lappend trig_scan $term
+  } else {
+    lappend trig_gates [$term getInst]
+  }
+}
+if {[llength $trig_gates] != 1 || [llength $trig_scan] != 1 || [[$trig_scan getMTerm] getName] ne "SI"} {
+  error "issue_trig drives [llength $trig_gates] gates and [llength $trig_scan] flops, not one gate and one scan input"
+}
+set trig_place [[lindex $trig_gates 0] getLocation]
+$trig_flop setLocation {*}$trig_place
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco2_trigger_scan_buffer]
+set scan_net [odb::dbNet_create $block eco2_trigger_scan]
+$trig_scan disconnect
+$trig_scan connect $scan_net
+[$scan_buffer findITerm A] connect $trig_net
+[$scan_buffer findITerm Y] connect $scan_net
+$scan_buffer setLocation {*}$trig_place
+$scan_buffer setPlacementStatus PLACED
+lappend patch_cells $scan_buffer
 set patch_names [dict create]
 foreach inst $patch_cells {
   dict set patch_names [$inst getName] $inst
@@ -214,7 +242,7 @@ if {[file exists $congestion_report]} {
 # Detailed route. A stop without pin access (DRT-1231) names its pin; the stage then fails, so
 # that the pin's cause is found and mended, rather than every net being routed again.
 set drc_report [file join $reports round_${round}_drc.rpt]
-set route_options [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $patch_top_layer -verbose 1]
+set route_options [list -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
 file delete $drc_report
 detailed_route {*}$route_options
 if {![file exists $drc_report]} {
@@ -332,6 +360,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   detailed_route {*}$route_options
   incr antenna_rounds
 }
+
 set antennas [check_antennas -report_file [file join $reports round_${round}_antennas.txt]]
 set violations 0
 set file [open $drc_report]

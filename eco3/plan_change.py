@@ -256,7 +256,10 @@ def main():
     trig_polarity = 1
     trig_mux = None
     while True:
-        trig_users = [pin for pin in layout.loads(trig_net) if pin[1] != "SI"]
+        # a scan input, directly or through a buffer that feeds only scan inputs, is no use
+        trig_users = [pin for pin in layout.loads(trig_net) if pin[1] != "SI"
+                      and not (re.match(r"BUFx", layout.master(pin[0]))
+                               and all(load[1] == "SI" for load in layout.loads(layout.net(pin[0], "Y"))))]
         if len(trig_users) != 1:
             fail(f"{trig_net} on issue_trig's path has {len(trig_users)} functional loads, not one")
         trig_user = trig_users[0]

@@ -103,12 +103,27 @@ detailed_route -output_drc $drc_report -verbose 1
 if {![file exists $drc_report]} {
   error "the router wrote no report of its violations"
 }
-set violations 0
-set file [open $drc_report]
-while {[gets $file line] >= 0} {
-  if {[string match "violation type:*" $line]} { incr violations }
+proc count_drc {report} {
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $file
+  return $count
 }
-close $file
+set violations [count_drc $drc_report]
+
+# A route that stops with a few violations among the touched nets is routed again from its wires,
+# which clears what is left where the spare groups' pins stand close together.
+set reroutes 0
+while {$violations > 0 && $reroutes < 3} {
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [count_drc $drc_report]
+  incr reroutes
+  puts "route again $reroutes: $violations violations"
+}
 set antennas [check_antennas -report_file [file join $reports round_${round}_antennas.txt]]
 
 foreach entry $held_nets {
