@@ -55,14 +55,19 @@ ECO3_PLAN_DIR = $(ECO3_DIR)/plan
 ECO3_EDITS = $(ECO3_PLAN_DIR)/edits.tcl
 ECO3_PLAN_INPUTS = eco3/plan_change.py $(ECO2_DIR)/6_final.def $(ECO2_DIR)/scan_chains.txt
 
+# Group spare_05_4's inverter and buffer outputs could not be routed clear of the group's tie net
+# on the functional revision's layout (a short on M2 beside the tie cell after four routes), so
+# the change and its repair take their cells elsewhere.
+ECO3_AVOID_GROUPS = spare_05_4
+
 $(ECO3_PLAN_DIR)/inputs.sha256: $(ECO3_PLAN_INPUTS) FORCE
 	@mkdir -p $(@D)
-	$(call stamp,$(ECO3_PLAN_INPUTS),)
+	$(call stamp,$(ECO3_PLAN_INPUTS),'$(ECO3_AVOID_GROUPS)')
 
 $(ECO3_EDITS): $(ECO3_PLAN_DIR)/inputs.sha256
 	$(PYTHON) eco3/plan_change.py --def $(ECO2_DIR)/6_final.def --chains $(ECO2_DIR)/scan_chains.txt \
 	  --tcl $@.new --chains-out $(ECO3_PLAN_DIR)/scan_chains.txt --nets-out $(ECO3_PLAN_DIR)/nets.txt \
-	  --report $(ECO3_PLAN_DIR)/report.txt
+	  --report $(ECO3_PLAN_DIR)/report.txt $(addprefix --avoid ,$(ECO3_AVOID_GROUPS))
 	mv $@.new $@
 
 # round 1 on the functional revision's routed database
@@ -85,11 +90,12 @@ ECO3_REPAIR_INPUTS = eco3/plan_repair.py eco3/plan_change.py eco3/compare_wiring
 
 $(ECO3_REPAIR_DIR)/inputs.sha256: $(ECO3_REPAIR_INPUTS) FORCE
 	@mkdir -p $(@D)
-	$(call stamp,$(ECO3_REPAIR_INPUTS) $(ECO3_DIR)/round_1.def,)
+	$(call stamp,$(ECO3_REPAIR_INPUTS) $(ECO3_DIR)/round_1.def,'$(ECO3_AVOID_GROUPS)')
 
 $(ECO3_REPAIR_EDITS): $(ECO3_REPAIR_DIR)/inputs.sha256
 	$(PYTHON) eco3/plan_repair.py --def $(ECO3_DIR)/round_1.def --nets $(ECO3_PLAN_DIR)/nets.txt \
-	  --tcl $@.new --nets-out $(ECO3_REPAIR_DIR)/nets.txt --report $(ECO3_REPAIR_DIR)/report.txt
+	  --tcl $@.new --nets-out $(ECO3_REPAIR_DIR)/nets.txt --report $(ECO3_REPAIR_DIR)/report.txt \
+	  $(addprefix --avoid ,$(ECO3_AVOID_GROUPS))
 	mv $@.new $@
 
 ECO3_ROUND_2_INPUTS = eco3/round.tcl $(ECO_COMMON) $(ECO_SDC_FILES) $(ECO3_REPAIR_EDITS) $(ECO3_DIR)/round_1.odb

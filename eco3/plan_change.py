@@ -174,6 +174,8 @@ def main():
     parser.add_argument("--chains-out", required=True, help="scan chain list with the used flop")
     parser.add_argument("--nets-out", required=True, help="nets whose wiring the change rewrites")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--avoid", action="append", default=[], metavar="GROUP",
+                        help="a spare group whose cells the change must not use")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
@@ -290,17 +292,21 @@ def main():
         return best[1]
 
     issue_anchor = layout.place(trig_user[0])
-    register_group = nearest_group(issue_anchor, ["flop", "nand2_a", "inv", "mux"], set())
+    for name in args.avoid:
+        if name not in groups:
+            fail(f"no spare group {name} to avoid")
+    register_group = nearest_group(issue_anchor, ["flop", "nand2_a", "inv", "mux"], set(args.avoid))
     block_anchor = tuple(sum(c) / 3 for c in zip(layout.place(read_inverter), layout.place(layout.driver(write)[0]),
                                                  layout.place(layout.driver(read_low)[0])))
-    logic_group = nearest_group(block_anchor, ["nor2_a", "nor2_b", "aoi21", "nand2_a", "oai21", "inv"], {register_group})
+    logic_group = nearest_group(block_anchor, ["nor2_a", "nor2_b", "aoi21", "nand2_a", "oai21", "inv"],
+                                {register_group, *args.avoid})
     spare = dict(groups[register_group])
     logic = dict(groups[logic_group])
     logic_place = group_place(layout, groups[logic_group])
     # Each of these needs the register's true value. Where every inverted copy of its QN is wired
     # on a held layer, a spare inverter of the nearest free group makes one from a rewirable copy.
     inverters = []
-    taken = {register_group, logic_group}
+    taken = {register_group, logic_group, *args.avoid}
 
     # A copy of the flop's QN at the given polarity, 1 being the register's value, made by a
     # spare inverter where no buffered copy of that polarity can be rewired

@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--nets-out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--avoid", action="append", default=[], metavar="GROUP",
+                        help="a spare group whose cells the repair must not use")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
@@ -36,7 +38,11 @@ def main():
         master_pins = [pin for pin in layout.pin_net if pin[0] == inst]
         return all(layout.pin_net[pin].startswith("spare_") for pin in master_pins if pin[1] != "Y")
 
-    free_buffers = {group["buf"] for group in groups.values() if "buf" in group and unused(group["buf"])}
+    for name in args.avoid:
+        if name not in groups:
+            fail(f"no spare group {name} to avoid")
+    free_buffers = {group["buf"] for name, group in groups.items()
+                    if "buf" in group and unused(group["buf"]) and name not in args.avoid}
     edits = []
     touched = set()
     lines = []
