@@ -406,10 +406,11 @@ and both clocks must run while they are low.
      - Rule
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - Also resets the L2 request queue. After it rises, ``train_ready``
-       stays low for the 256-cycle sweep, until the 259th ``core_clk`` edge,
-       and the records and accesses offered meanwhile are refused (AHB
-       accesses get ERROR). It may be given alone.
+     - Also resets the L2 request queue. ``train_ready`` is low from the
+       third ``core_clk`` edge after it falls, and after it rises stays low
+       for the 256-cycle sweep, until the 259th ``core_clk`` edge. The
+       records and accesses offered meanwhile are refused (AHB accesses get
+       ERROR). It may be given alone.
    * - ``fabric_rst_n``
      - the longer of 4 ``fabric_clk`` cycles and 1 ``fabric_clk`` + 5
        ``core_clk`` cycles

@@ -273,13 +273,16 @@ The registers are 32-bit words on the AHB-Lite port at 12-bit byte offsets.
      - RW
      - 32
      - [15:0] a successor allocated at most this many cycles after the
-       predecessor's latest record is learned
+       predecessor's latest record is learned. The value is compared when the
+       successor is noted, so a write does not apply to a note made before it.
    * - 0x010
      - TIMEOUT
      - RW
      - 1024
      - [15:0] cycles without a confirmation after which a context is freed
-       (0 acts as 1)
+       (0 acts as 1). A context loads it at its allocation and at each
+       confirmation, so a write applies from a context's next allocation or
+       confirmation.
    * - 0x014
      - CONF_MIN
      - RW
@@ -401,8 +404,9 @@ below. A simulation of the RTL gives 5 for a read and 6 for a write.
    * - register access right after another one
      - 5 to 7, at most 9
      - OKAY
-   * - first access after a fabric reset
-     - 2 more than above
+   * - first access after a fabric reset whose address phase ends at the
+       third or fourth ``fabric_clk`` edge after ``fabric_rst_n`` rises
+     - 2 more than above at the third edge, 1 more at the fourth
      - OKAY
    * - ``ahb_hsize`` not 3'b010, or the core domain in reset or sweeping
      - 1
@@ -430,32 +434,41 @@ it had waiting.
 
 The context checks slot 0 of the trigger word against the trigger line and
 the word's owner bits against the trigger's owner PC hash[13:7], and ends at
-once on a difference. It then offers, in this order:
+once on a difference, whichever of the trigger word's read and the chain
+answer arrives first. Such a context sends nothing and takes no hop, so
+neither ``HOPS`` nor the hop log changes. Otherwise it offers, in this order:
 
 1. slots 1 and 2 of the trigger word,
 2. the slots of each following word of the stream's region, in order and
    wrapping from word 7 to word 0, while the word has the trigger word's
    owner bits and lap (the opposite lap after a wrap),
 3. after a hop, the successor's start position and the positions after it,
-   under the same rules, with the lap of the successor's start word.
+   under the same rules, with the lap of the successor's start word, unless
+   that word is one that the sweep wrote (see below).
 
 A hop happens right after the end position of the selected chain entry is
-offered (at once if the trigger position is the end position) and only if
-``CTRL.CHAIN_ENABLE`` is 1 in the cycle in which the end position is
-offered. The selected entry is the valid way in the
-stream's chain set whose predecessor equals the stream's owner and whose
-confidence is at least ``CONF_MIN`` (as it is in the cycle after the read is
-granted), the higher confidence first and way 0 on a tie. The context reads
-it when it starts and after every hop, and waits
-for the answer before it moves past any position. Every offered position
-goes through the filter and then counts against ``DEGREE`` if it is sent.
+offered (at once if the trigger position is the end position, as soon as the
+trigger word has passed its check) and only if ``CTRL.CHAIN_ENABLE`` is 1 in
+the cycle in which the end position is offered. The selected entry is the
+valid way in the stream's chain set whose predecessor equals the stream's
+owner and whose confidence is at least ``CONF_MIN`` (as it is in the cycle
+after the read is granted), the higher confidence first and way 0 on a tie.
+The context reads it when it starts and after every hop, and waits for the
+answer before it moves past any position. Every offered position goes through
+the filter and then counts against ``DEGREE`` if it is sent.
 
 A context moves on as soon as it has offered a position, whether or not it
 may send the next one. So a hop is taken, counted and logged right after the
 end position is offered, even while the context holds ``DEGREE`` unconfirmed
 requests, and a context whose next word fails the check is freed right after
-it offers its last position. A hop into a start word with other owner bits
-is counted and logged, and the context then ends.
+it offers its last position. A hop into a start word with other owner bits,
+or with lap 1 and line 0 in slot 0, is counted and logged, and the context
+then ends without offering from it. The sweep after a core reset writes
+exactly such a word (lap 1, owner bits 0, lines 0) everywhere, and a new
+stream's first lap is 0, so neither a walk nor a hop reaches a word that has
+not been written since the core reset. A real start word of that form (a
+successor with owner bits 0 whose start word holds line 0 in slot 0 in lap 1)
+ends the hop in the same way.
 
 Requests of a context's own stream carry chained = 0 and confidence 0.
 Requests after a hop carry chained = 1, the successor's stream, and the
@@ -491,11 +504,20 @@ or earlier, and its confirmation takes effect in cycle ``r + 1``. A context
 held at ``DEGREE`` can send its next request in cycle ``r + 4`` at the
 earliest. A position waiting in the issue register counts against
 ``DEGREE`` too, so a context never has more than ``DEGREE`` requests sent and
-unconfirmed.
+unconfirmed. A context that holds ``DEGREE`` unconfirmed requests offers
+nothing, so it skips no filtered position and reaches no new end position
+until a confirmation lets it offer again, and ``TIMEOUT`` can free it first.
+A hop due for an end position that it has already offered is still taken, as
+described above.
 
-A context is freed when its stream ends without a hop, when ``CTRL.ENABLE``
-is written 0, or at the end of cycle ``a + TIMEOUT``, where ``a`` is the
-cycle of its allocation or of its latest confirmation. Its unconfirmed requests are forgotten.
+A context is freed when its stream ends without a hop, when the filter has
+dropped 48 of its offers in a row (see Filter), when ``CTRL.ENABLE`` is
+written 0, or at the end of cycle ``a + TIMEOUT``. Here ``a`` is the cycle in
+which the context was allocated (cycle 3 after its trigger) or in which its
+latest confirmation took effect (``r + 1``), so the context's last cycle is
+``a + TIMEOUT``. ``TIMEOUT`` is the value that the context loaded in cycle
+``a``, and a later write does not shorten or lengthen that wait. Its
+unconfirmed requests are forgotten.
 
 Filter
 ~~~~~~
@@ -506,6 +528,14 @@ The line of the 48th most recent request still drops it, and that of the 49th
 does not. A line enters the filter when its request is sent, the oldest entry
 leaving. The filter holds lines only, so a line is dropped whatever its
 stream or chained bit. It is emptied by a core reset only.
+
+A context ends when the filter has dropped 48 of its offers in a row
+(``FILTER_DEPTH``) with no request of its own sent in between, and every
+request that it sends starts the count again. A walk whose positions are all
+in the filter, for example a loop of chained streams that have all been sent
+recently, therefore gives up its issue cycles, chain reads and hop-log
+entries within 48 offers instead of holding them until ``TIMEOUT``. The count
+does not change while ``DEGREE`` keeps the context from offering.
 
 In the functional revision a position of a context's trigger word that
 repeats the trigger line is dropped too, whatever the filter holds (see
@@ -573,10 +603,10 @@ The bit acts on the position that is in the issue register. In every cycle in
 which a trigger-word position that repeats the trigger line waits there, the
 bit's value in that cycle decides whether the position is dropped (0) or
 offered to the filter (1). A write therefore takes effect from the cycle after
-the register block writes it, as every other setting does, also for a context
-that is in the middle of its trigger word: that context's slots that leave the
-issue register before that cycle follow the old value, and the rest follow the
-new one. A position dropped before the write is not offered again.
+the register block writes it, as the other bits of ``CTRL`` do, also for a
+context that is in the middle of its trigger word: that context's slots that
+leave the issue register before that cycle follow the old value, and the rest
+follow the new one. A position dropped before the write is not offered again.
 
 Every ``CTRL`` write sets all three bits. Software that clears or sets
 ``ENABLE`` or ``CHAIN_ENABLE`` must write bit 2 as it wants it, for example by
@@ -599,9 +629,11 @@ issue register, ahead of the filter, and the arbiter takes nothing else
 meanwhile. It is compared with the filter again in every cycle. If it becomes
 a duplicate it is dropped and counted at once, credit or not, and the arbiter
 then stays idle for one cycle. If its context is freed while it waits
-(``TIMEOUT``, ``CTRL.ENABLE`` written 0, or taken over by a new trigger) it
-is discarded without being counted. A context whose stream ends stays until
-its last position has left the issue register.
+(``TIMEOUT``, ``CTRL.ENABLE`` written 0, or taken over by a new trigger), it
+is discarded without being counted, unless its credit check passes in the
+context's last cycle. It then loads the output register in that cycle and is
+sent in the next, after the context has been freed. A context whose stream
+ends stays until its last position has left the issue register.
 
 Latency
 ~~~~~~~
@@ -614,9 +646,9 @@ After a context's first request there is one idle cycle before its second. A
 hop sends the successor's start position 2 cycles after the request of the
 end position, and the next position 3 cycles after that, when the successor's
 chain entry has been read. A trigger whose position is itself the end
-position hops at once, and its first request (the successor's start
-position) leaves in cycle 12. One hop is taken a cycle over all contexts,
-lowest context first, whatever ``DEGREE`` allows.
+position hops as soon as the trigger word has passed its check, and its first
+request (the successor's start position) leaves in cycle 12. One hop is taken
+a cycle over all contexts, lowest context first, whatever ``DEGREE`` allows.
 
 Chain learning and feedback
 ---------------------------
@@ -625,10 +657,10 @@ A stream is allocated by every training record that does not find it in an
 active slot under the same owner: a claim from the stream table, a return
 from the quiet list, or an owner change. Every active or quiet stream without
 a note notes the first stream allocated after its own latest record, with
-that stream's start position and the allocation cycle. The start position is
-where the successor will record its next line, (0,0) for a new owner. The
-stream that the newcomer displaces notes it too, and a stream's own record
-clears its note.
+that stream's start position and the allocation cycle. The start position
+is where the successor will record its next line, as the stream table has it
+then, (0,0) for a new owner. The stream that the newcomer displaces notes it
+too, and a stream's own record clears its note.
 
 Every training record makes its stream the most recently used, a repeated
 line and a return from the quiet list included. A stream that is not in a
@@ -649,9 +681,10 @@ oldest latest record first, and its learning request and padded word leave
 at the earliest in cycle ``t + Q + 3``. At the flush:
 
 * the chain table learns (owner, end position, successor's owner, start
-  position) if the successor was allocated before the flush cycle and at most
-  ``LEARN_WINDOW`` cycles after ``t``, the end position being that of the
-  stream's last recorded line;
+  position) if the successor was allocated before the flush cycle
+  and at most ``LEARN_WINDOW`` cycles after ``t``, as ``LEARN_WINDOW`` was
+  when the successor was noted, the end position being that of the stream's
+  last recorded line;
 * a partial word that has gained a line since it was last written is
   padded with its last line, one line L as {L, L, L} and two lines A, L as
   {A, L, L}, written to history with the stream's owner bits and lap, and
@@ -670,10 +703,10 @@ both pointing at word 1. A successor noted by another stream when it returns
 has the start position (1,1).
 
 Learning follows the rules in :doc:`specification`: the same predecessor and
-successor overwrite their positions and keep their confidence, an invalid way
-takes a new entry at confidence 1, and otherwise the weaker way is replaced
-if at most 1 or lowered by one. ``CHAIN_LEARNS`` counts every learning
-request written, one that only lowers a stronger way included.
+successor overwrite their positions and keep their confidence, an invalid
+way takes a new entry at confidence 1, and otherwise the weaker way is
+replaced if at most 1 or lowered by one. ``CHAIN_LEARNS`` counts every
+learning request written, one that only lowers a stronger way included.
 
 The chain table applies one read-modify-write at a time, and each takes at
 least 3 cycles. Its read and its write each need a cycle in which no context
@@ -936,7 +969,9 @@ Where requests meet
        is taken while the bridge is in reset.
    * - A register write and an event in the same cycle
      - A counter clear wins over the event. A configuration write takes
-       effect in the next cycle.
+       effect in the next cycle, except that ``LEARN_WINDOW`` applies to
+       successors noted after the write and ``TIMEOUT`` from a context's next
+       allocation or confirmation (see Registers).
 
 Resets at the ports
 -------------------
@@ -947,17 +982,22 @@ that samples the new pin value. The internal reset of a domain starts at the
 second edge after its pin falls and ends at the second edge after its pin
 rises, and every port of the domain acts on it from the next edge.
 
-* Training: ``train_ready`` falls at the third ``core_clk`` edge after
-  ``core_rst_n`` falls and rises at the 259th edge after ``core_rst_n``
-  rises, when the 256-cycle sweep has ended. Records offered before
-  ``train_ready`` falls may be lost. The first record is accepted in the
-  first cycle with ``train_ready`` high.
+* Training: ``train_ready`` falls at the second ``core_clk`` edge after
+  ``core_rst_n`` falls, the edge at which the internal core reset starts, so
+  it is low at the third edge. It rises at the 259th edge after
+  ``core_rst_n`` rises, when the 256-cycle sweep has ended. Records taken at
+  the first and second edges are taken before the internal reset, and the
+  reset and the sweep clear what they did. A record offered at the third edge
+  stays offered and is taken in the first cycle after the sweep, the first
+  cycle with ``train_ready`` high.
 * Feedback and credits: ignored from the first cycle of the internal core
   reset until ``train_ready`` rises. The credit count stays 8 through the
   reset and the sweep, and the L2 (which shares ``core_rst_n``) must not
   return credits for requests sent before the reset.
-* Requests: ``pf_valid`` is low from the first cycle of the internal core
-  reset until the first trigger after the sweep.
+* Requests: ``pf_valid`` falls at the third edge after ``core_rst_n`` falls,
+  so a request loaded at the second edge is still sent, in the first cycle
+  of the internal core reset. It stays low until the first trigger after the
+  sweep.
 * AHB-Lite, core reset alone: every access gets ERROR once the core's busy
   flag reaches the bridge, at most 4 ``core_clk`` edges and 3 ``fabric_clk``
   edges after ``core_rst_n`` falls. The flag falls at the 259th ``core_clk``
@@ -974,10 +1014,12 @@ rises, and every port of the domain acts on it from the next edge.
   ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and every transfer is
   ignored, so the master must be idle (it normally shares the reset). The
   first address phase may end at the third ``fabric_clk`` edge after
-  ``fabric_rst_n`` rises at the earliest. That access waits until 3 settling
-  cycles have passed and the synchronized acknowledge of a handshake that the
-  reset cut off is low, which gives it 2 more wait states than usual.
-  Configuration and counters keep their values.
+  ``fabric_rst_n`` rises at the earliest. The first access waits until 3
+  settling cycles have passed and the synchronized acknowledge of a handshake
+  that the reset cut off is low. The settling cycles give it 2 more wait
+  states than usual if its address phase ends at the third edge, 1 more if it
+  ends at the fourth, and none from the fifth on. Configuration and counters
+  keep their values.
 * Both resets: each does what it does alone. Once the fabric reset has
   ended, accesses get ERROR until the sweep ends.
 

@@ -69,12 +69,16 @@ it). A record trains only if hit = 0 or prefetch hit = 1.
 * ``learn_*``: one chain transition, a single-cycle pulse. The chain unit
   queues it or drops and counts it.
 * ``train_ready`` is a flip-flop that is high outside reset and the sweep.
+  It falls at the edge at which ``core_rst`` starts, so it is already low
+  in the cycle in which the reset clears the input register.
 
 An evicted stream moves to the quiet list with its state, its partial word,
 its noted successor and the time of its latest record. A stream found in
 the quiet list returns to a slot from there and leaves the list. An entry
 whose stream sees no record for ``QUIET`` cycles is flushed as a quiet slot
-is: chain learning if the noted successor came within ``LEARN_WINDOW``, the
+is: chain learning if the noted successor came within ``LEARN_WINDOW``
+(compared when the successor is noted, and kept in the note with the
+successor's owner and start position), the
 partial word padded with its last line, written and its first line queued
 for insert if it has gained a line since it was last written, and the state
 written back to the table. The tail stays where it is, so the stream's next
@@ -139,23 +143,30 @@ A trigger allocates a free context, or else the one allocated longest ago,
 unless a context already replays that stream and word. The context reads
 the trigger word, ends at once if slot 0 differs from the trigger line or
 the owner bits differ, and otherwise issues from slot 1 on, reading the next
-word while it issues the current one. Its lap is the trigger word's lap bit;
+word while it issues the current one. A hop at the trigger position waits for
+that check, and a failing check ends the context whether the word or the
+chain answer arrived first. Its lap is the trigger word's lap bit;
 a word with another lap (or, past word 7, the same lap) or another owner
 ends the stream. The context asks the chain unit for its owner's transition
 when it starts and again after each hop. When it has issued its end
 position (sent or dropped by the filter) it continues at the successor's
 start position (a hop), reports the hop, and the successor's lines go out
 with the chained bit and the entry's confidence. After a hop the context
-checks only the owner bits of the successor's start word and takes its lap.
+checks the successor's start word against the successor's owner bits, takes
+its lap, and ends on a difference or on a word that the sweep wrote (lap 1
+with line 0 in slot 0).
 A context that reaches its end position before the chain answer has arrived
 waits for it.
 
 Every issued request is held with its stream as unconfirmed. A context keeps
-at most ``DEGREE`` unconfirmed requests. A training record with prefetch
-hit = 1 from stream ``s`` confirms the oldest unconfirmed request of stream
-``s`` in every context that has one, whichever stream the context replays
-now. A context is freed when its stream ends without a hop or when it has
-had no confirmation for ``TIMEOUT`` cycles.
+at most ``DEGREE`` unconfirmed requests and offers nothing while it holds that
+many. A training record with prefetch hit = 1 from stream ``s`` confirms the
+oldest unconfirmed request of stream ``s`` in every context that has one,
+whichever stream the context replays now. A context is freed when its stream
+ends without a hop, when it has had no confirmation for ``TIMEOUT`` cycles, or
+when the filter has dropped 48 of its offers in a row. Its timer loads
+``TIMEOUT`` at allocation and at each confirmation, and it counts the filter's
+drops of its own offers since its last sent request.
 
 The issue arbiter takes one candidate a cycle, round-robin over the
 contexts, into the issue register. The filter drops a candidate equal to one

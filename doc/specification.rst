@@ -81,8 +81,14 @@ position is 5 bits, ``{word[2:0], slot[1:0]}`` with slot 0 to 2, written
 (w,s) below. A stream writes its words in order and wraps from word 7 to
 word 0. Each word carries a lap bit, which a new stream's first pass writes as
 0 and which flips at every wrap. The sweep after a core reset writes lap 1
-into every word, the opposite of a new stream's first lap, so a replay stops
-at any word that has not been written since the reset.
+into every word, the opposite of a new stream's first lap. A walk checks the
+lap of every word it enters. A hop takes the lap of the successor's start
+word, so it ends instead on a start word of the sweep's form, lap 1 with line
+0 in slot 0. A replay therefore stops at any word that has not been written
+since the reset. The history word has no spare bit to mark a swept word, so a
+real start word of that form also ends the hop. It needs a successor with
+owner bits 0 and line 0 recorded first in a word of its second lap, and costs
+only the hop.
 
 .. list-table:: Port records
    :header-rows: 1
@@ -137,15 +143,18 @@ Quiet streams and chain learning
 Each slot and quiet-list entry notes the first stream allocated after its own
 latest record (allocated means that it claimed a slot or was taken over by a
 new owner), with that stream's
-start position (where it will record its next line) and the time. A
+start position (where it will record its next line, as the stream table
+has it then) and the time. A
 new record of the stream clears its note. A stream that sees no record for
 ``QUIET`` cycles, in a slot or in the quiet list, is flushed, one stream a
 cycle and the oldest first:
 
 * if its noted successor was allocated at most ``LEARN_WINDOW`` cycles after
   the stream's latest record, the transition (this owner, its end position,
-  the successor's owner, its start position) is sent to the chain table to be
-  learned, where the end position is that of the stream's last appended line;
+  the successor's owner and its start position) is sent to the chain
+  table to be learned, where the end position is that of the stream's last
+  appended line. ``LEARN_WINDOW`` is compared when the successor is noted,
+  so a write between the note and the flush does not apply to that stream;
 * its partial word, if it has gained a line since it was last written, is
   padded with its last line ({L, L, L} for one line, {first, last, last} for
   two) and written to history, and its first line is inserted into the
@@ -187,30 +196,43 @@ allocated while ``CTRL.ENABLE`` is 0.
 
 The context reads the trigger word and ends at once if slot 0 differs from the
 trigger line or the word's owner bits (PC hash[13:7]) differ from the
-trigger's owner. Otherwise it takes the word's lap and offers the following
-positions in order, starting at slot 1 of the trigger word. Each following
-word must have the same owner bits and the same lap, or the opposite lap when
-the walk wraps from word 7 to word 0. The first word that fails ends the
-stream.
+trigger's owner. It then sends nothing and takes no hop, whether the word's
+read or the chain answer arrives first. Otherwise it takes the word's lap and
+offers the following positions in order, starting at slot 1 of the trigger
+word. Each following word must have the same owner bits and the same lap, or
+the opposite lap when the walk wraps from word 7 to word 0. The first word
+that fails ends the stream.
 
 When a context starts, and again after each hop, it reads the chain entry of
 the stream it replays. The selector takes a valid way whose predecessor
 matches the full owner hash and whose confidence is at least ``CONF_MIN``,
 the higher confidence first and way 0 on a tie. When the context has offered
-the selected entry's end position (or when the trigger position is the end
-position), and ``CTRL.CHAIN_ENABLE`` is 1, it hops: it continues at the
-successor's start position, which is offered next, checks only the owner bits
-of that word and takes its lap. Requests after a hop carry chained = 1 and the
-confidence of the entry that was read. A context without a selected entry
-replays its own stream until the stream ends.
+the selected entry's end position (or, when the trigger position is the end
+position, once the trigger word has passed its check), and
+``CTRL.CHAIN_ENABLE`` is 1, it hops. It continues at the successor's start
+position, which is offered next if its word has the successor's owner bits
+and is not a word of the sweep's form (lap 1 with line 0 in slot 0). The
+context takes that word's lap. Otherwise the hop is still counted and logged,
+and the context then ends. Requests after a hop carry
+chained = 1 and the confidence of the entry that was read. A context without
+a selected entry replays its own stream until the stream ends.
 
 A context keeps at most ``DEGREE`` requests unconfirmed, and each request is
 held with its stream. A training record with prefetch hit = 1 from stream
 ``s`` confirms the oldest unconfirmed request of stream ``s`` in every context
-that holds one, whichever stream that context replays now. A context is freed
-when its stream ends without a hop, when ``TIMEOUT`` cycles pass without a
-confirmation (counted from allocation or the latest confirmation), or when
-``CTRL.ENABLE`` is cleared.
+that holds one, whichever stream that context replays now. A context that
+holds ``DEGREE`` unconfirmed requests offers nothing until a confirmation lets
+it offer again. It meanwhile skips no filtered position and reaches no new end
+position, and ``TIMEOUT`` can free it first.
+
+A context is freed when its stream ends without a hop, when the filter has
+dropped 48 of its offers in a row (``FILTER_DEPTH``) with no request of its
+own sent in between, when ``TIMEOUT`` cycles pass without a confirmation, or
+when ``CTRL.ENABLE`` is cleared. Each request that the context sends starts
+the count of dropped offers again, and the count does not change while
+``DEGREE`` keeps the context from offering. ``TIMEOUT`` is loaded into the
+context at its allocation and at each confirmation and counted from there, so
+a write applies from a context's next allocation or confirmation.
 
 Issue
 ~~~~~
@@ -221,7 +243,8 @@ of the last ``FILTER_DEPTH`` requests sent. Otherwise it is sent when a
 credit is left, and its line then enters the filter (the oldest leaving).
 Without a credit the position waits in the issue register and is compared
 with the filter again in every cycle, while the arbiter takes nothing else.
-A dropped position costs the context no ``DEGREE`` budget. The L2 returns one
+A dropped position costs the context no ``DEGREE`` budget, but it counts
+toward the 48 dropped offers that end the context. The L2 returns one
 credit per request on ``pf_credit``.
 
 In the functional revision ``quartzsite_tpf_eco2`` the filter also drops a
@@ -267,9 +290,12 @@ overflow the learning queue, and the requests that are lost are counted.
 Register changes
 ~~~~~~~~~~~~~~~~
 
-Configuration takes effect in the cycle after the register block writes it.
-Clearing ``CTRL.ENABLE`` frees every context at once. A context already
-running keeps the chain entry that it read.
+Configuration takes effect in the cycle after the register block writes it,
+with two exceptions. ``LEARN_WINDOW`` is compared when a stream notes its
+successor, and ``TIMEOUT`` when a context is allocated or confirmed (see
+Quiet streams and chain learning, and Triggers and replay). Clearing
+``CTRL.ENABLE`` frees every context at once. A context already running keeps
+the chain entry that it read.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -414,6 +440,15 @@ sustained (``FIGURE train_rate`` and ``FIGURE prefetch_rate``, both 1.0).
 Training is never stalled, as shown above. For requests, one context alone can
 offer a position a cycle, because it reads a word every 3 cycles and holds the
 next word while it issues the current one.
+
+A position that the filter drops still takes an issue cycle, and the arbiter
+shares the issue cycles round-robin among the contexts that offer. A walk
+whose positions are all in the filter, such as a loop of chained streams that
+were all sent within the last 48 requests, would take its share of the issue
+cycles, chain reads and hop-log entries until ``TIMEOUT``. Such a context
+ends instead once the filter has dropped 48 of its offers in a row (see
+Triggers and replay), which gives the issue cycles back to the contexts with
+lines to send within 48 of its offers.
 
 The request port is limited by its credits. A request leaves in cycle ``c``
 (``pf_valid`` high). The L2 returns its credit on ``pf_credit`` in cycle
@@ -881,7 +916,8 @@ The same lengths at 1.000 ns are worked in 1 GHz speed grade.
      - fabric reset alone
      - both
    * - Training
-     - ``train_ready`` low, nothing accepted, until the sweep ends
+     - ``train_ready`` low from the first cycle of the internal reset until
+       the sweep ends, nothing accepted
      - unaffected
      - as core reset
    * - Feedback
@@ -889,7 +925,9 @@ The same lengths at 1.000 ns are worked in 1 GHz speed grade.
      - unaffected
      - as core reset
    * - Prefetch request
-     - ``pf_valid`` low, ``pf_credit`` ignored, credit count back to 8
+     - ``pf_valid`` low from the second cycle of the internal reset (a
+       request loaded at its first edge is still sent), ``pf_credit``
+       ignored, credit count back to 8
      - unaffected
      - as core reset
    * - AHB-Lite
@@ -906,6 +944,125 @@ reset clears the stream, index and chain tables (through the sweep), every
 context, the filter, the queues, the configuration and the counters. A fabric
 reset alone changes no register. The exact cycles are given in
 :doc:`interface`.
+
+Synchronizers
+-------------
+
+The block has five two-flop synchronizers: the core and fabric reset
+synchronizers, ``req`` into the core domain, and the acknowledge and
+``core_busy`` into the fabric domain. The second stage holds the complement of
+the first, so the first flip-flop's QN drives the second's D with nothing but
+the wire between them. The core reset synchronizer's first stage also clears
+``train_ready`` (see Resets), which is the only other load on any first
+stage's output.
+
+Placement finds every first stage by its name (``*.stage1*``) and its second
+stage as the flip-flop that its output reaches. After global placement it
+fixes the first stage on the nearest free site and the second stage on the
+site that abuts it in the same row, and every repair, the revisions' rounds
+included, leaves the net between them alone. The scan stitch puts each second
+stage right after its first. ``make settling`` (``eco-settling`` and so on for
+the other levels) reports each synchronizer's settling time, the setup slack
+from its first stage to its second at SS on the final layout with propagated
+clocks, and fails if a synchronizer is missing, split, unconstrained or has a
+cell between its stages.
+
+.. list-table:: Settling time at SS on each level's final layout, ps (runs/signoff_6.rst)
+   :header-rows: 1
+   :widths: 22 18 13 13 13 13
+
+   * - Level
+     - Core reset (to ``train_ready``)
+     - ``req``
+     - Fabric reset
+     - Acknowledge
+     - ``core_busy``
+   * - Base
+     - 893.8 (809.5)
+     - 1,008.8
+     - 2,340.2
+     - 2,341.3
+     - 2,331.8
+   * - Floorplan, functional and metal-only revisions
+     - 893.8 (809.5 to 810.0)
+     - 1,008.8
+     - 2,340.2
+     - 2,341.3
+     - 2,331.8
+   * - 1 GHz grade
+     - 815.8 (740.1)
+     - 839.7
+     - 2,340.7
+     - 2,340.1
+     - 2,338.2
+   * - Compact derivative
+     - 1,012.0 (962.8)
+     - 1,015.2
+     - 2,340.3
+     - 2,339.9
+     - 2,340.2
+
+Every pair stands 1.35 to 1.40 um apart, centre to centre, with nothing but
+the wire between. The core reset synchronizer's first stage loses about
+115 ps against ``req``'s, because its output also runs to the gate in front of
+``train_ready``, and that path leaves 809.5 ps in the base.
+
+A two-flop synchronizer fails on average once in
+
+.. math::
+
+   \text{MTBF} = \frac{e^{t / \tau}}{T_w \, f_\text{clock} \, f_\text{data}}
+
+where t is its settling time, tau the resolution time constant of the first
+stage, T_w its window, and the two frequencies those of its clock and of the
+changes at its input. The kit gives no metastability data, so we assume:
+
+* tau = 30 ps, twice half the fan-out-of-4 inverter delay that the kit's
+  Liberty gives at SS (29.3 ps), because tau grows faster than gate delay as
+  the supply falls,
+* T_w = 40 ps, the scan flip-flop's setup and hold at SS added together, which
+  bounds the window from above,
+* ``req`` and the acknowledge rise and fall once per register access, at most
+  one access every 6 ``fabric_clk`` cycles (15 ns), and each reset pin and
+  ``core_busy`` change twice per reset, counted as one reset a millisecond.
+
+``make mtbf`` (``scripts/mtbf.py``) reads the six levels' settling tables and
+gives these figures.
+
+.. list-table:: MTBF of 96 blocks, years, T_w = 40 ps (runs/signoff_6.rst)
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - tau and access rate
+     - Base and revisions
+     - 1 GHz grade
+     - Compact derivative
+   * - 30 ps, accesses back to back
+     - 0.029
+     - 0.000089
+     - 0.036
+   * - 30 ps, 10^5 accesses a second
+     - 2.1
+     - 0.046
+     - 23
+   * - 25 ps, accesses back to back
+     - 23
+     - 0.024
+     - 32
+   * - 20 ps, accesses back to back
+     - 4.4 x 10^5
+     - 106
+     - 8.1 x 10^5
+
+At the assumed tau of 30 ps the chip's MTBF is short of any usual target, and
+``req`` sets it at back-to-back accesses (2.8 years a block in the base). At a
+realistic access rate the core reset synchronizer's path to ``train_ready``
+sets it instead. The figure follows tau steeply, so the kit's real time
+constant decides whether the two stages are enough. A third stage on ``req``
+would add a ``core_clk`` cycle to every register access, and placing the core
+reset pair beside ``train_ready``'s register would give that path the
+settling time of the others. Neither is done, and the open items in the README
+list the figure.
 
 Scan
 ----
@@ -1246,7 +1403,7 @@ in the grade's final DEF), and the kit's Liberty (SEQ_RVT_SS) gives its CLK
 to QN as 71 to 80 ps at SS for a 5 ps clock edge and 0.72 to 1.44 fF of
 load, or about 75 to 85 ps with the 5% late derate. We take 85 ps in both
 columns, in place of the 50 ps of Sizes and margins. Slower clock edges and
-real loads give more (see Synchronizers).
+real loads give more (see Synchronizers for each layout's settling time).
 
 .. list-table:: Figures that depend on the core_clk period
    :header-rows: 1
@@ -1362,9 +1519,11 @@ and it lands in the first fabric cycle when it comes within 2.5 ns. The wait
 states in :doc:`interface` (section Register access) therefore hold at
 1.000 ns. An access that finds the handshake idle takes 4 or 5 (6 at most,
 when a synchronizer resolves a cycle late), one right after another access
-5 to 7 (9 at most), and the first after a fabric reset 2 more. The refusals
-that need no handshake take 1, as before, because the bridge decides them
-in its own domain. Since the answer now comes 2.0 to 3.0 ns after ``req``,
+5 to 7 (9 at most). The first after a fabric reset takes 2 more if its
+address phase ends at the third ``fabric_clk`` edge after ``fabric_rst_n``
+rises, 1 more if it ends at the fourth, and the usual count later. The
+refusals that need no handshake take 1, as before, because the bridge decides
+them in its own domain. Since the answer now comes 2.0 to 3.0 ns after ``req``,
 4 wait states are more common than at 1.176 ns.
 
 A core reset can also take an access that the register block has already
@@ -1418,50 +1577,17 @@ All 80 runs passed. With ``BRIDGE_RESET_OPTIONS=+expect_okay``, which holds
 the one-edge reads to OKAY too, the check fails on the 12 runs that ended
 ERROR.
 
-Synchronizers
-~~~~~~~~~~~~~
+Synchronizers at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification has given no MTBF for the synchronizers at 850 MHz. The
-kit gives no metastability data for its flip-flops (the resolution time
-constant and the window at SS), so no absolute MTBF is derived at either
-period, and none has been checked. What the faster clock changes can still
-be given. A two-flop synchronizer fails on average once in
-
-.. math::
-
-   \text{MTBF} = \frac{e^{t / \tau}}{T_0 \, f_\text{clock} \, f_\text{data}}
-
-where t is the settling time between its two stages, tau the time constant,
-T0 the window, and the two frequencies those of its clock and of changes on
-its input. We take t as one period less the first stage's clock to output
-(85 ps, the library's figure in Figures worked again at 1.000 ns), the
-second stage's setup (about 30 ps) and the setup uncertainty (35 ps).
-
-* The synchronizers on ``fabric_clk`` (the acknowledge, ``core_busy`` and
-  the fabric reset) keep their clock and their settling time. Their inputs
-  change at most twice per register access and at resets, a rate bounded in
-  fabric cycles, so their MTBF does not change.
-* The synchronizers on ``core_clk`` (``req`` and the core reset) lose
-  176 ps of settling time (0.850 ns against 1.026 ns) and are clocked 1000 /
-  850 times as often. ``req`` changes twice per register access, a rate
-  that the fabric side sets. Their MTBF is therefore multiplied by
-  850 / 1000 x e^(-176 ps / tau), which is about 1/7,800 for a tau of 20 ps
-  and about 1/415 for 30 ps, for example.
-
-The hand figure takes the two stages side by side. In the grade's layout the
-core reset synchronizer's stages stand about 32 um apart (``stage1`` at
-x = 134.5, y = 139.3 um and ``stage2`` at x = 125.2, y = 116.4 um in the
-final DEF), with an inverter between them because ``stage1`` drives its QN
-output, and the settling time must allow for that wire and the inverter. A
-timing report from ``stage1`` to ``stage2`` on the grade's first layout (SS,
-functional mode, the flow's extraction, propagated clocks) gives +747.5 ps
-of setup slack, which is the settling time that the layout leaves. That is
-102 ps short of the hand figure: the clock to QN is 106 ps under the stage's
-real load and a 36 ps clock edge, the inverter and the wire take 44 ps, the
-setup is 37 ps, and clock skew with OCV takes 30 ps. The two stages of the
-``req`` synchronizer leave +814.0 ps in the same report. The factors above
-compare the hand figures, and any layout loses the same 176 ps when the
-period shrinks, so they stand.
+The synchronizers on ``fabric_clk`` (the acknowledge, ``core_busy`` and the
+fabric reset) keep their clock and their settling time. Those on ``core_clk``
+(``req`` and the core reset) lose 176 ps of the period and are clocked
+1000 / 850 times as often, so at the same settling margin their MTBF is
+multiplied by 850 / 1000 x e^(-176 ps / tau). The grade's layout leaves 839.7 ps
+for ``req`` and 815.8 ps for the core reset (Synchronizers), which gives 96
+grade blocks an MTBF of 0.000089 years (47 minutes) at tau = 30 ps with
+back-to-back accesses and 106 years at 20 ps.
 
 Credit loop
 ~~~~~~~~~~~
