@@ -48,25 +48,18 @@ module quartzsite_tpf
 
   // resets
   logic core_rst;
-  logic core_rst_early;
   logic fabric_rst;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic fabric_rst_early;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   tpf_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .rst       (core_rst),
-    .rst_early (core_rst_early)
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .rst   (core_rst)
   );
 
-  // the bridge keeps ahb_hreadyout high through its reset, so it has no use for the early stage
   tpf_reset_sync u_fabric_reset (
-    .clk       (fabric_clk),
-    .rst_n     (fabric_rst_n),
-    .rst       (fabric_rst),
-    .rst_early (fabric_rst_early)
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .rst   (fabric_rst)
   );
 
   // SRAM sweep after a core reset
@@ -154,7 +147,6 @@ module quartzsite_tpf
   tpf_train_frontend u_frontend (
     .clk              (core_clk),
     .rst              (core_rst),
-    .rst_early        (core_rst_early),
     .sweep_active     (sweep_active),
     .sweep_row        (sweep_row),
     .cfg_quiet        (cfg_quiet),

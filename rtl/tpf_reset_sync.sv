@@ -2,8 +2,7 @@
 module tpf_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst,
-  output logic rst_early
+  output logic rst
 );
 
   logic stage1;
@@ -17,8 +16,5 @@ module tpf_reset_sync (
   end
 
   assign rst = ~stage2;
-
-  // first stage, a cycle ahead of rst, for a ready flag that must be low in the first reset cycle
-  assign rst_early = stage1;
 
 endmodule

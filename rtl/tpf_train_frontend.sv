@@ -9,7 +9,6 @@ module tpf_train_frontend
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic                rst_early,
   input  logic                sweep_active,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]          sweep_row,
@@ -77,22 +76,26 @@ module tpf_train_frontend
     logic [POS_W-1:0]  start;
   } successor_t;
 
-  // Input register. train_ready also falls with the first reset synchronizer stage, so that
-  // it is low at the first edge that the logic behind it spends in reset.
+  // Input register. train_ready is its flag gated by the reset itself, so that it is low in
+  // the first cycle of the reset. Only the synchronizer's second stage may drive logic, and the
+  // flag alone would fall one edge later.
+  logic                ready_q;
   logic                record_valid;
   logic [LINE_W-1:0]   record_line;
   logic [HASH_W-1:0]   record_hash;
   logic [STREAM_W-1:0] record_stream;
   logic [STREAM_W-1:0] search_stream [2];
 
+  assign train_ready = ready_q & ~rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      train_ready <= 1'b0;
+      ready_q <= 1'b0;
       record_valid <= 1'b0;
       lookup_valid <= 1'b0;
       confirm_valid <= 1'b0;
     end else begin
-      train_ready <= ~sweep_active & ~rst_early;
+      ready_q <= ~sweep_active;
       record_valid <= train_valid & train_ready & (~train_data[1] | train_data[0]);
       lookup_valid <= train_valid & train_ready & ~train_data[1];
       confirm_valid <= train_valid & train_ready & train_data[0];
