@@ -45,24 +45,6 @@ read_spef $spef_file
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The train_ready register, back from its port through buffers and inverters
-set net [[$block findBTerm train_ready] getNet]
-set ready_register ""
-while {$net ne "NULL"} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { break }
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isSequential]} {
-    set ready_register $inst
-    break
-  }
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { break }
-  set net [[$inst findITerm A] getNet]
-}
-if {$ready_register eq ""} {
-  error "no register drives train_ready through buffers and inverters alone"
-}
-
 # Setup slack at SS from a register's clock pin to a pin: {timed SLACK}, {unconstrained} or {none}
 proc setup_path {from to} {
   set from_pin [get_pins [$from getName]/CLK]
@@ -121,6 +103,9 @@ foreach pair $pairs {
     lappend others [$term getInst]
   }
   set other_names [lmap inst $others {string map {\\ {}} [$inst getName]}]
+  if {[llength $others] > 0} {
+    lappend faults "$name: the first stage also drives [join $other_names {, }]"
+  }
 
   set settling ""
   set clock "-"
@@ -132,14 +117,7 @@ foreach pair $pairs {
   } else {
     lappend faults "$name: the path from [$first getName] to [$second getName] is [expr {$path eq "none" ? "missing" : "unconstrained"}]"
   }
-  set ready ""
-  set path [setup_path $first [$ready_register getName]/D]
-  if {[lindex $path 0] eq "timed"} {
-    set ready [lindex $path 1]
-  } elseif {$path eq "unconstrained"} {
-    lappend faults "$name: the path to [$ready_register getName] is unconstrained"
-  }
-  lappend rows [list $name $clock $period [$first getName] [$second getName] $distance $settling $ready \
+  lappend rows [list $name $clock $period [$first getName] [$second getName] $distance $settling \
     [expr {[llength $between] ? [join $between ,] : "wire"}] [expr {[llength $others] ? [join $other_names ,] : "-"}]]
 }
 
@@ -147,16 +125,14 @@ set out [open $report_file w]
 puts $out "# def $def_file"
 puts $out "# spef $spef_file"
 puts $out "# mode $::env(SETTLING_SDC), SS, propagated clocks"
-puts $out "# train_ready register [$ready_register getName]"
-puts $out [format "%-20s %-10s %9s %-38s %-38s %11s %11s %14s %-9s %s" synchronizer clock period_ps stage1 stage2 \
-  distance_um settling_ps train_ready_ps between other_loads]
+puts $out [format "%-20s %-10s %9s %-38s %-38s %11s %11s %-9s %s" synchronizer clock period_ps stage1 stage2 \
+  distance_um settling_ps between other_loads]
 set least ""
 foreach row [lsort -index 0 $rows] {
-  lassign $row name clock period first second distance settling ready between others
-  puts $out [format "%-20s %-10s %9s %-38s %-38s %11.2f %11s %14s %-9s %s" $name $clock \
+  lassign $row name clock period first second distance settling between others
+  puts $out [format "%-20s %-10s %9s %-38s %-38s %11.2f %11s %-9s %s" $name $clock \
     [expr {$period eq "" ? "-" : [format %.1f $period]}] [string map {\\ {}} $first] [string map {\\ {}} $second] \
-    $distance [expr {$settling eq "" ? "-" : [format %.1f $settling]}] [expr {$ready eq "" ? "-" : [format %.1f $ready]}] \
-    $between $others]
+    $distance [expr {$settling eq "" ? "-" : [format %.1f $settling]}] $between $others]
   if {$settling ne "" && ($least eq "" || $settling < [lindex $least 0])} {
     set least [list $settling $name]
   }

@@ -25,7 +25,7 @@ KINDS = {
     "u_bridge.u_busy_sync": ("core_busy", "reset"),
 }
 COLUMNS = ["synchronizer", "clock", "period_ps", "stage1", "stage2", "distance_um", "settling_ps",
-           "train_ready_ps", "between", "other_loads"]
+           "between", "other_loads"]
 YEAR_S = 365.25 * 24 * 3600
 
 
@@ -58,7 +58,6 @@ def read_table(path):
         try:
             row["period_ps"] = float(row["period_ps"])
             row["settling_ps"] = float(row["settling_ps"])
-            row["train_ready_ps"] = None if row["train_ready_ps"] == "-" else float(row["train_ready_ps"])
         except ValueError:
             sys.exit(f"{path}: cannot parse {line!r}")
         rows[row["synchronizer"]] = row
@@ -101,9 +100,6 @@ def main():
             changes = changes_per_s[source]
             row = rows[name]
             entries.append((kind, row["settling_ps"], row["period_ps"], changes))
-            # a first stage that also feeds another register gives that register its own exposure
-            if row["train_ready_ps"] is not None:
-                entries.append((f"{kind} to train_ready", row["train_ready_ps"], row["period_ps"], changes))
         for kind, settling, period, changes in entries:
             seconds = mtbf_s(settling, period, changes, arguments.tau_ps, arguments.window_ps)
             rate += BLOCKS / seconds
