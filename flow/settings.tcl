@@ -108,9 +108,11 @@ set eco_pin_low 2.0
 set eco_pin_high 83.0
 set eco_output_delay 647
 
-# SRAM pin channels, and the logic beside the history banks' west edge
+# SRAM pin channels, and the logic beside the history banks' west edge. The strip is 12 um wide,
+# because at 10 um the gcells just west of it overflowed by one track at global route in the base
+# and the grade (runs/signoff_6.rst).
 set channel_max_density 60
-set bank_edge_width 10.0
+set bank_edge_width 12.0
 
 # Spare cells
 #
