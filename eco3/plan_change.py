@@ -221,10 +221,9 @@ def main():
     # register outputs that the read mux of rdata[0] already uses
     read_flop = "u_regs.rdata[2]$_DFFE_PP_"
     expect_master(layout, read_flop, r"SDFH")
-    read_inverter = layout.driver(layout.net(read_flop, "D"))[0]
-    expect_master(layout, read_inverter, r"INVx")
-    read_low = layout.net(read_inverter, "A")
-    expect_master(layout, layout.driver(read_low)[0], r"AND4x")
+    # rdata's registers are clock-gated by the access, so D is the read value alone
+    read_d = layout.net(read_flop, "D")
+    read_driver = layout.driver(read_d)[0]
     address_flops = {bit: f"u_bridge.addr[{bit}]$_DFFE_PP_" for bit in (2, 3, 4, 6)}
     address_n = {}
     for bit, flop in address_flops.items():
@@ -296,8 +295,8 @@ def main():
         if name not in groups:
             fail(f"no spare group {name} to avoid")
     register_group = nearest_group(issue_anchor, ["flop", "nand2_a", "inv", "mux"], set(args.avoid))
-    block_anchor = tuple(sum(c) / 3 for c in zip(layout.place(read_inverter), layout.place(layout.driver(write)[0]),
-                                                 layout.place(layout.driver(read_low)[0])))
+    block_anchor = tuple(sum(c) / 3 for c in zip(layout.place(read_driver), layout.place(layout.driver(write)[0]),
+                                                 layout.place(read_flop)))
     logic_group = nearest_group(block_anchor, ["nor2_a", "nor2_b", "aoi21", "nand2_a", "oai21", "inv"],
                                 {register_group, *args.avoid})
     spare = dict(groups[register_group])
@@ -374,7 +373,7 @@ def main():
     #   mux_n = !((write && wdata) || hold)             AOI21
     #   bit_next = !(rst || mux_n)                      NOR2, the synchronous reset
     #   select_n = !(read select high && low)           NAND2
-    #   read_low_new = read_low && (select_n || bit_n)  OAI21 and an inverter, into rdata[2]'s inverter
+    #   read_d_new = read_d || !(select_n || bit_n)     an inverter and OAI21, into rdata[2]'s D
     #   trig_pass = !(issue_trig && bit_n)              inverter and NAND2, where the net is !issue_trig
     #   trig_hold = issue_trig && bit_n                 NAND2 and inverter, where it is issue_trig
     #   out = bit ? other input : gate output           inverter and AO22, where neither may be rewired
@@ -398,11 +397,11 @@ def main():
         (logic["nand2_a"], "Y", "eco3_read_select_n"),
         (logic["oai21"], "A1", "eco3_read_select_n"),
         (logic["oai21"], "A2", bit_n),
-        (logic["oai21"], "B", read_low),
-        (logic["oai21"], "Y", "eco3_read_low_n"),
-        (logic["inv"], "A", "eco3_read_low_n"),
-        (logic["inv"], "Y", "eco3_read_low"),
-        (read_inverter, "A", "eco3_read_low"),
+        (logic["inv"], "A", read_d),
+        (logic["inv"], "Y", "eco3_read_d_n"),
+        (logic["oai21"], "B", "eco3_read_d_n"),
+        (logic["oai21"], "Y", "eco3_read_d"),
+        (read_flop, "D", "eco3_read_d"),
     ]
     for inverter, source, output in inverters:
         edits += [(inverter, "A", source), (inverter, "Y", output)]
@@ -485,7 +484,7 @@ def main():
         out.write(f"register {flop} holds u_regs.cfg_trigger_repeat\n")
         out.write(f"logic group {logic_group} at ({logic_place[0]:.1f}, {logic_place[1]:.1f})\n")
         out.write(f"write {write}, wdata {wdata}, reset {reset}\n")
-        out.write(f"read select {select_high} and {select_low}, read_low {read_low} into {read_inverter}\n")
+        out.write(f"read select {select_high} and {select_low}, read value {read_d} into {read_flop}\n")
         if trig_mux is not None:
             out.write(f"issue_trig's gate {trig_user[0]}: {trig_mux[1]} or, with the bit set, {trig_mux[0]}, by {spare['mux']}\n")
         else:
