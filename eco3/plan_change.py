@@ -221,9 +221,18 @@ def main():
     # register outputs that the read mux of rdata[0] already uses
     read_flop = "u_regs.rdata[2]$_DFFE_PP_"
     expect_master(layout, read_flop, r"SDFH")
-    # rdata's registers are clock-gated by the access, so D is the read value alone
+    # rdata's registers are clock-gated by the access, so D is the read value alone. The term goes
+    # in at D, or where D is wired on a held layer, at the lone OR input of the AO cell driving it.
+    read_target = (read_flop, "D")
     read_d = layout.net(read_flop, "D")
     read_driver = layout.driver(read_d)[0]
+    if not layout.rewirable(read_d):
+        lone_inputs = {"AO21x": "B", "AO211x": "B", "AO31x": "B", "AO221x": "C"}
+        lone = next((pin for prefix, pin in lone_inputs.items() if layout.master(read_driver).startswith(prefix)), None)
+        if lone is None:
+            fail(f"rdata[2]'s D is wired on a held layer and its driver {read_driver} has no lone OR input")
+        read_target = (read_driver, lone)
+        read_d = layout.net(read_driver, lone)
     address_flops = {bit: f"u_bridge.addr[{bit}]$_DFFE_PP_" for bit in (2, 3, 4, 6)}
     address_n = {}
     for bit, flop in address_flops.items():
@@ -401,7 +410,7 @@ def main():
         (logic["inv"], "Y", "eco3_read_d_n"),
         (logic["oai21"], "B", "eco3_read_d_n"),
         (logic["oai21"], "Y", "eco3_read_d"),
-        (read_flop, "D", "eco3_read_d"),
+        (*read_target, "eco3_read_d"),
     ]
     for inverter, source, output in inverters:
         edits += [(inverter, "A", source), (inverter, "Y", output)]
@@ -484,7 +493,7 @@ def main():
         out.write(f"register {flop} holds u_regs.cfg_trigger_repeat\n")
         out.write(f"logic group {logic_group} at ({logic_place[0]:.1f}, {logic_place[1]:.1f})\n")
         out.write(f"write {write}, wdata {wdata}, reset {reset}\n")
-        out.write(f"read select {select_high} and {select_low}, read value {read_d} into {read_flop}\n")
+        out.write(f"read select {select_high} and {select_low}, read value {read_d} into {read_target[0]}/{read_target[1]}\n")
         if trig_mux is not None:
             out.write(f"issue_trig's gate {trig_user[0]}: {trig_mux[1]} or, with the bit set, {trig_mux[0]}, by {spare['mux']}\n")
         else:
