@@ -55,10 +55,11 @@ ECO3_PLAN_DIR = $(ECO3_DIR)/plan
 ECO3_EDITS = $(ECO3_PLAN_DIR)/edits.tcl
 ECO3_PLAN_INPUTS = eco3/plan_change.py $(ECO2_DIR)/6_final.def $(ECO2_DIR)/scan_chains.txt
 
-# Group spare_05_4's inverter and buffer outputs could not be routed clear of the group's tie net
-# on the functional revision's layout (a short on M2 beside the tie cell after four routes), so
-# the change and its repair take their cells elsewhere.
-ECO3_AVOID_GROUPS = spare_05_4
+# Groups spare_05_3 to spare_05_5 have their inverter, buffer and tie cell at x 145.0 to 146.1 um,
+# where on the functional revision's layout the router left an M2 short or end-of-line fault
+# between the group's tie net and a used output, in two of them after four routes. The change and
+# its repair take their cells elsewhere.
+ECO3_AVOID_GROUPS = spare_05_3 spare_05_4 spare_05_5
 
 $(ECO3_PLAN_DIR)/inputs.sha256: $(ECO3_PLAN_INPUTS) FORCE
 	@mkdir -p $(@D)
