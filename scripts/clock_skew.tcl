@@ -147,6 +147,29 @@ foreach bterm [$block getBTerms] {
     }
   } else {
     set registers [list [register_ahead [$bterm getNet]]]
+    # An output that a gate drives, as train_ready's gate of its flag and the core reset, is
+    # launched by the registers ahead of that gate's inputs.
+    if {[lindex $registers 0] eq ""} {
+      set registers {}
+      set net [$bterm getNet]
+      set gate ""
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set gate [[$net getFirstOutput] getInst]
+        if {![is_buffer $gate]} { break }
+        set net "NULL"
+        foreach input [$gate getITerms] {
+          if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+        set gate ""
+      }
+      if {$gate ne ""} {
+        foreach input [$gate getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend registers [register_ahead [$input getNet]]
+          }
+        }
+      }
+    }
   }
   if {[llength $registers] == 0 || [lsearch -exact $registers ""] >= 0} {
     error "no port register found for $name"
