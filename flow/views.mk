@@ -55,10 +55,13 @@ $(VIEWS_SEQ_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 	@test -s $@ || { echo "$@ is missing or empty"; exit 1; }
 
+# A copy is checked against its source every time and renewed only when their contents differ,
+# because sign-off runs the views with the layout's files marked old (make -o), which would
+# otherwise leave a copy of an earlier layout standing.
 define views_copy
 	@mkdir -p $(@D)
 	@test -s $< || { echo "$< is missing or empty"; exit 1; }
-	cp $< $@
+	@cmp -s $< $@ || cp $< $@
 endef
 
 # One revision's rules, with $(1) the revision
@@ -83,10 +86,10 @@ $(1)_READBACKS = $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORN
 # The steps' own outputs stay, for the read-back and for the record.
 .SECONDARY: $$($(1)_WORK_FILES)
 
-$$($(1)_STEM).gds: $$($(1)_LAYOUT)/6_final.gds
+$$($(1)_STEM).gds: $$($(1)_LAYOUT)/6_final.gds FORCE
 	$$(views_copy)
 
-$$($(1)_STEM).v: $$($(1)_LAYOUT)/6_final.v
+$$($(1)_STEM).v: $$($(1)_LAYOUT)/6_final.v FORCE
 	$$(views_copy)
 
 $$($(1)_STEM).lef: flow/views.tcl $$(BACKEND_SETTINGS) $$($(1)_LAYOUT)/6_final.odb
