@@ -360,6 +360,166 @@
     core_wait(100);
   endtask
 
+  // The loop above, walked once in each context. The engine takes the lowest free context, so
+  // before the walk in context k the contexts below it are each held by a replay of its own
+  // stream that has sent one line at DEGREE 1 and waits for a confirmation that never comes.
+  // Every walk after the first finds the whole loop in the filter and sends nothing.
+  localparam int LOOP_HOLD_FIRST   = 60;
+  localparam int LOOP_HOLD_PROBE   = 80;
+  localparam int LOOP_HOLD_LINES   = 6;
+  localparam int LOOP_HOLD_TIMEOUT = 6000;
+  localparam int LOOP_WALK_TIMEOUT = 400;
+  localparam int LOOP_WALK_WINDOW  = 200;
+
+  // QUIET is raised so that no probe is ever flushed. A flushed probe would pad its word with
+  // X0 and insert it into the index under its own owner, and later misses on X0 could then
+  // hit the probe's word instead of X's.
+  localparam int LOOP_NO_FLUSH = 20000;
+
+  task automatic loop_counters(output logic [31:0] values[16]);
+    values = '{default: '0};
+    counter_read(CNT_HOPS, values[CNT_HOPS]);
+    counter_read(CNT_REQUESTS, values[CNT_REQUESTS]);
+    counter_read(CNT_FILTER_DROPS, values[CNT_FILTER_DROPS]);
+    counter_read(CNT_CONTEXTS, values[CNT_CONTEXTS]);
+  endtask
+
+  task automatic loop_hold(input int context_index);
+    int stream;
+    int from;
+
+    stream = LOOP_HOLD_FIRST + context_index;
+    reg_write(REG_TIMEOUT, LOOP_HOLD_TIMEOUT);
+    from = u_l2.req_data.size();
+    train_q.push_back(make_record(0, MISS, pc_of(LOOP_HOLD_PROBE + context_index, LOOP_HOLD_PROBE + context_index),
+                                  line_of(stream, 0, LOOP_SALT)));
+    train_drain(100);
+    core_wait(40);
+    expect_stream_requests($sformatf("replay held in context %0d", context_index), from, stream, 1, 1, LOOP_SALT);
+    if (requests_since(from) != 1) begin
+      fail($sformatf("replay held in context %0d: %0d requests, expected 1", context_index, requests_since(from)));
+    end
+  endtask
+
+  // One walk from X0, which must take context 'context_index', send 'expected', and end at its
+  // 48th dropped offer after the two hops that bring it back to X. No other context may send,
+  // drop or hop meanwhile.
+  task automatic loop_walk_in(input int context_index, input logic [49:0] expected[$],
+                              input int hops_in_requests, ref logic [31:0] drops_seen);
+    logic [31:0] earlier[16];
+    logic [31:0] later[16];
+    string       what;
+    int          from;
+    int          hops;
+    int          drops;
+    longint      last_send;
+
+    what = $sformatf("filter loop in context %0d", context_index);
+    reg_write(REG_TIMEOUT, LOOP_WALK_TIMEOUT);
+    loop_counters(earlier);
+    if (earlier[CNT_FILTER_DROPS] != drops_seen) begin
+      fail($sformatf("%s: %0d offers dropped since the last walk ended", what,
+                     earlier[CNT_FILTER_DROPS] - drops_seen));
+    end
+
+    from = u_l2.req_data.size();
+    train_q.push_back(make_record(0, MISS, pc_of(LOOP_PROBE, LOOP_PROBE), line_of(LOOP_X, 0, LOOP_SALT)));
+    train_drain(100);
+    core_wait(60);
+    if (requests_since(from) != expected.size()) begin
+      fail($sformatf("%s: %0d requests from the trigger, expected %0d", what, requests_since(from),
+                     expected.size()));
+    end
+    for (int i = 0; i < expected.size() && from + i < u_l2.req_data.size(); i++) begin
+      if (u_l2.req_data[from + i] !== expected[i]) begin
+        fail($sformatf("%s: request %0d is %s, expected %s", what, i, describe(u_l2.req_data[from + i]),
+                       describe(expected[i])));
+        break;
+      end
+    end
+
+    last_send = requests_since(from) > 0 ? u_l2.req_cycle[u_l2.req_cycle.size() - 1] : core_cycle;
+    core_wait(int'(last_send + LOOP_WALK_WINDOW - core_cycle));
+    loop_counters(later);
+    hops = int'(later[CNT_HOPS] - earlier[CNT_HOPS]) - hops_in_requests;
+    drops = int'(later[CNT_FILTER_DROPS] - earlier[CNT_FILTER_DROPS]);
+    note($sformatf("%s: %0d requests, then %0d hops and %0d dropped offers in %0d cycles", what,
+                   requests_since(from), hops, drops, LOOP_WALK_WINDOW));
+    drops_expect(what, earlier, later, CNT_CONTEXTS, 1);
+    drops_expect(what, earlier, later, CNT_REQUESTS, expected.size());
+    if (drops != FILTER_DEPTH) begin
+      fail($sformatf("%s: %0d offers dropped after the last request, expected %0d", what, drops, FILTER_DEPTH));
+    end
+    if (hops != 2) begin
+      fail($sformatf("%s: %0d hops after the last request, expected 2", what, hops));
+    end
+    drops_seen = later[CNT_FILTER_DROPS];
+  endtask
+
+  task automatic filter_loop_contexts();
+    logic [49:0] expected[$];
+    logic [49:0] none[$];
+    logic [31:0] drops_seen;
+    int          from;
+
+    // the loop of the first case, and one stream of two full words for each held context
+    loop_start();
+    loop_records(LOOP_X, 0, 23, 0);
+    loop_records(LOOP_Y, 0, 5, 0);
+    loop_records(LOOP_X, 23, 23, 21);
+    train_drain(200);
+    core_wait(300);
+    reg_write(REG_LEARN_WINDOW, 0);
+    for (int k = 0; k < CONTEXTS - 1; k++) begin
+      loop_records(LOOP_HOLD_FIRST + k, 0, LOOP_HOLD_LINES - 1, 0);
+    end
+    train_drain(200);
+    core_wait(100);
+    reg_write(REG_QUIET, LOOP_NO_FLUSH);
+
+    // context 0 sends the loop once
+    for (int i = 1; i < 24; i++) begin
+      expected.push_back({line_of(LOOP_X, i, LOOP_SALT), 7'(LOOP_X), 3'b000});
+    end
+    for (int i = 0; i < 6; i++) begin
+      expected.push_back({line_of(LOOP_Y, i, LOOP_SALT), 7'(LOOP_Y), 3'b101});
+    end
+    expected.push_back({line_of(LOOP_X, 0, LOOP_SALT), 7'(LOOP_X), 3'b101});
+    loop_last_line[LOOP_X] = line_of(LOOP_X, 23, LOOP_SALT);
+    loop_last_line[LOOP_Y] = line_of(LOOP_Y, 5, LOOP_SALT);
+    counter_read(CNT_FILTER_DROPS, drops_seen);
+    loop_confirming = 1'b1;
+    fork
+      loop_confirmer();
+    join_none
+    loop_walk_in(0, expected, 2, drops_seen);
+    loop_confirming = 1'b0;
+    core_wait(10);
+
+    // contexts 1 to 7, with every context below held
+    reg_write(REG_DEGREE, 1);
+    for (int k = 1; k < CONTEXTS; k++) begin
+      loop_hold(k - 1);
+      loop_walk_in(k, none, 0, drops_seen);
+    end
+
+    // the held replays go on where they stopped
+    from = u_l2.req_data.size();
+    reg_write(REG_DEGREE, 8);
+    core_wait(60);
+    for (int k = 0; k < CONTEXTS - 1; k++) begin
+      expect_stream_requests($sformatf("replay held in context %0d, released", k), from, LOOP_HOLD_FIRST + k, 2,
+                             LOOP_HOLD_LINES - 2, LOOP_SALT);
+    end
+    if (requests_since(from) != (CONTEXTS - 1) * (LOOP_HOLD_LINES - 2)) begin
+      fail($sformatf("held replays released: %0d requests, expected %0d", requests_since(from),
+                     (CONTEXTS - 1) * (LOOP_HOLD_LINES - 2)));
+    end
+
+    reg_write(REG_QUIET, 64);
+    reg_write(REG_LEARN_WINDOW, 32);
+  endtask
+
   task automatic test_drops();
     drop_cases();
 
@@ -391,4 +551,9 @@
     filter_loop();
     bench_counters_expect("after the filter loop");
     drop_counters_expect("after the filter loop");
+
+    // the same loop in every context
+    filter_loop_contexts();
+    bench_counters_expect("after the filter loop in every context");
+    drop_counters_expect("after the filter loop in every context");
   endtask
