@@ -68,9 +68,11 @@ it). A record trains only if hit = 0 or prefetch hit = 1.
   full. A transfer happens in a cycle with ``ins_valid`` and ``ins_ready``.
 * ``learn_*``: one chain transition, a single-cycle pulse. The chain unit
   queues it or drops and counts it.
-* ``train_ready`` is a flip-flop that is high outside reset and the sweep.
-  It falls at the edge at which ``core_rst`` starts, so it is already low
-  in the cycle in which the reset clears the input register.
+* ``train_ready`` is a flag register, high outside reset and the sweep,
+  gated by ``core_rst``. It falls with ``core_rst`` at the edge at which the
+  reset starts, so it is already low in the cycle in which the reset clears
+  the input register, and its port path starts at the core reset
+  synchronizer's second stage as well as at the flag.
 
 An evicted stream moves to the quiet list with its state, its partial word,
 its noted successor and the time of its latest record. A stream found in

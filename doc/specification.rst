@@ -952,9 +952,9 @@ The block has five two-flop synchronizers: the core and fabric reset
 synchronizers, ``req`` into the core domain, and the acknowledge and
 ``core_busy`` into the fabric domain. The second stage holds the complement of
 the first, so the first flip-flop's QN drives the second's D with nothing but
-the wire between them. The core reset synchronizer's first stage also clears
-``train_ready`` (see Resets), which is the only other load on any first
-stage's output.
+the wire between them, and no first stage drives anything else. Where logic
+must act in the first cycle of the core reset, as ``train_ready`` does (see
+Resets), it takes the second stage's output without a register.
 
 Placement finds every first stage by its name (``*.stage1*``) and its second
 stage as the flip-flop that its output reaches. After global placement it
@@ -969,43 +969,35 @@ cell between its stages.
 
 .. list-table:: Settling time at SS on each level's final layout, ps (runs/signoff_6.rst)
    :header-rows: 1
-   :widths: 22 18 13 13 13 13
+   :widths: 30 14 14 14 14 14
 
    * - Level
-     - Core reset (to ``train_ready``)
+     - Core reset
      - ``req``
      - Fabric reset
      - Acknowledge
      - ``core_busy``
-   * - Base
-     - 893.8 (809.5)
-     - 1,008.8
-     - 2,340.2
-     - 2,341.3
-     - 2,331.8
-   * - Floorplan, functional and metal-only revisions
-     - 893.8 (809.5 to 810.0)
-     - 1,008.8
-     - 2,340.2
-     - 2,341.3
-     - 2,331.8
+   * - Base, floorplan, functional and metal-only revisions
+     - 1,024.7
+     - 1,016.1
+     - 2,333.9
+     - 2,341.2
+     - 2,340.3
    * - 1 GHz grade
-     - 815.8 (740.1)
-     - 839.7
-     - 2,340.7
-     - 2,340.1
-     - 2,338.2
+     - 838.8
+     - 838.6
+     - 2,333.1
+     - 2,333.9
+     - 2,339.8
    * - Compact derivative
-     - 1,012.0 (962.8)
+     - 1,022.2
      - 1,015.2
      - 2,340.3
-     - 2,339.9
-     - 2,340.2
+     - 2,340.0
+     - 2,340.6
 
-Every pair stands 1.35 to 1.40 um apart, centre to centre, with nothing but
-the wire between. The core reset synchronizer's first stage loses about
-115 ps against ``req``'s, because its output also runs to the gate in front of
-``train_ready``, and that path leaves 809.5 ps in the base.
+Every pair stands 1.35 to 1.38 um apart, centre to centre, with nothing but
+the wire between, and every first stage drives its second stage alone.
 
 A two-flop synchronizer fails on average once in
 
@@ -1031,38 +1023,35 @@ gives these figures.
 
 .. list-table:: MTBF of 96 blocks, years, T_w = 40 ps (runs/signoff_6.rst)
    :header-rows: 1
-   :widths: 28 18 18 18
+   :widths: 34 22 22 22
 
-   * - tau and access rate
+   * - tau and register accesses
      - Base and revisions
      - 1 GHz grade
      - Compact derivative
-   * - 30 ps, accesses back to back
-     - 0.029
-     - 0.000089
+   * - 30 ps, back to back
+     - 0.037
+     - 0.000085
      - 0.036
-   * - 30 ps, 10^5 accesses a second
-     - 2.1
-     - 0.046
-     - 23
-   * - 25 ps, accesses back to back
-     - 23
-     - 0.024
+   * - 30 ps, 10^5 a second
+     - 25
+     - 0.056
+     - 24
+   * - 25 ps, back to back
+     - 33
+     - 0.023
      - 32
-   * - 20 ps, accesses back to back
-     - 4.4 x 10^5
-     - 106
+   * - 20 ps, back to back
+     - 8.4 x 10^5
+     - 100
      - 8.1 x 10^5
 
 At the assumed tau of 30 ps the chip's MTBF is short of any usual target, and
-``req`` sets it at back-to-back accesses (2.8 years a block in the base). At a
-realistic access rate the core reset synchronizer's path to ``train_ready``
-sets it instead. The figure follows tau steeply, so the kit's real time
-constant decides whether the two stages are enough. A third stage on ``req``
-would add a ``core_clk`` cycle to every register access, and placing the core
-reset pair beside ``train_ready``'s register would give that path the
-settling time of the others. Neither is done, and the open items in the README
-list the figure.
+``req`` sets it (3.6 years a block in the base at back-to-back accesses, 96
+blocks sharing it). The figure follows tau steeply, so the kit's real time
+constant decides whether two stages are enough. A third stage on ``req``
+would add a ``core_clk`` cycle to every register access. It is not made, and
+the open items in the README list the figure.
 
 Scan
 ----
@@ -1584,10 +1573,10 @@ The synchronizers on ``fabric_clk`` (the acknowledge, ``core_busy`` and the
 fabric reset) keep their clock and their settling time. Those on ``core_clk``
 (``req`` and the core reset) lose 176 ps of the period and are clocked
 1000 / 850 times as often, so at the same settling margin their MTBF is
-multiplied by 850 / 1000 x e^(-176 ps / tau). The grade's layout leaves 839.7 ps
-for ``req`` and 815.8 ps for the core reset (Synchronizers), which gives 96
-grade blocks an MTBF of 0.000089 years (47 minutes) at tau = 30 ps with
-back-to-back accesses and 106 years at 20 ps.
+multiplied by 850 / 1000 x e^(-176 ps / tau). The grade's layout leaves
+838.6 ps for ``req`` and 838.8 ps for the core reset (Synchronizers), which
+gives 96 grade blocks an MTBF of 0.000085 years (45 minutes) at tau = 30 ps
+with back-to-back accesses and 100 years at 20 ps.
 
 Credit loop
 ~~~~~~~~~~~
