@@ -93,3 +93,12 @@ quartzsite_tpf_eco2,release_7,signoff,0.0491,0.000,0.0114,,0,7944.0
 quartzsite_tpf_eco3,release_7,signoff,0.0386,0.000,0.0114,,0,7944.0
 quartzsite_tpf_1ghz,release_7,signoff,0.0504,0.000,0.0113,,0,8001.3
 quartzsite_tpf_compact,release_7,signoff,0.0793,0.000,0.0092,,0,7982.6
+quartzsite_tpf,signoff_6,global_route,0.0091,0.000,0.0125,0,,
+quartzsite_tpf_1ghz,signoff_6,global_route,0.0205,0.000,0.0111,0,,
+quartzsite_tpf_compact,signoff_6,global_route,0.0199,0.000,0.0107,0,,
+quartzsite_tpf,signoff_6,signoff,0.0531,0.000,0.0104,,0,7852.8
+quartzsite_tpf_eco,signoff_6,signoff,0.0531,0.000,0.0106,,0,7856.9
+quartzsite_tpf_eco2,signoff_6,signoff,0.0531,0.000,0.0102,,0,7992.1
+quartzsite_tpf_eco3,signoff_6,signoff,0.0531,0.000,0.0102,,0,7992.1
+quartzsite_tpf_1ghz,signoff_6,signoff,0.0442,0.000,0.0085,,0,8037.5
+quartzsite_tpf_compact,signoff_6,signoff,0.0685,0.000,0.0075,,0,8014.1
