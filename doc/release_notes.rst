@@ -6,6 +6,36 @@ from an empty ``build/`` and an empty HOME, runs the sign-off command on each le
 bars and runs the project's own checks on each final layout. The run's record in ``runs/`` holds
 its summary lines.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 146e087. It is a new mask set for all six levels, laid out from repaired
+RTL, and its layouts' figures were written by whole sign-off runs with ``--record``
+(runs/signoff_6.rst). Its run of ``make signoff`` at the release bars on a clean clone has not been
+made yet.
+
+* Four faults of the RTL that every level delivers are repaired, each with a test that fails on
+  release 1.6's RTL (runs/faults_1.rst): a context hops only after its trigger word has passed its
+  check; a hop ends on a start word of the sweep's form; a context ends after 48 of its offers in
+  a row are dropped by the filter; ``train_ready`` is low from the first cycle of the internal core
+  reset.
+* Each synchronizer's second stage holds the complement of its first, so the first stage's QN
+  drives the second's D with nothing between them. Placement keeps the two side by side and every
+  repair off the net between them, and ``make settling`` reports each settling time. The
+  specification derives the MTBF.
+* The size limit of the base, the grade and the derivative is the planned 48,000 cells.
+* The interface and the specification state when ``LEARN_WINDOW`` and ``TIMEOUT`` writes apply,
+  the cycle from which ``TIMEOUT`` counts, what happens to a position waiting at the end of its
+  context, that a context held at ``DEGREE`` offers nothing, and which first access after a fabric
+  reset has extra wait states.
+* The base's and the grade's strip beside the history banks is 12 um wide, and the grade's and the
+  derivative's pin channels are held to 50%, which keeps global route free of overflow.
+* The functional revision's round places its new trigger-line register on the gate that it feeds,
+  and the metal-only plan reads the new netlist's forms and avoids three spare groups, so the
+  metal-only change still reaches every net it rewires.
+* The hand-off views copy the layout's netlist and GDS by content, and the port register check
+  follows an output through its driving gate.
+
 Release 1.6
 -----------
 
