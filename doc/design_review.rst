@@ -455,8 +455,10 @@ after 7), the crossing bounds and every scaled budget held.
        and the core reset synchronizer's two stages stand about 32 um apart
        in the grade's layout.
      - low
-     - The figures are taken from the library and the layout.
-     - text
+     - The figures are taken from the library and the layout. The stages
+       now stand side by side on every level, with each settling time
+       measured on the final layout.
+     - text; ``make 1ghz-settling``
    * - 6
      - The section named the SRAM paths as the tightest, where the grade's
        routed layout has the event counters' increments as its worst paths.
