@@ -466,9 +466,10 @@ or with lap 1 and line 0 in slot 0, is counted and logged, and the context
 then ends without offering from it. The sweep after a core reset writes
 exactly such a word (lap 1, owner bits 0, lines 0) everywhere, and a new
 stream's first lap is 0, so neither a walk nor a hop reaches a word that has
-not been written since the core reset. A real start word of that form (a
-successor with owner bits 0 whose start word holds line 0 in slot 0 in lap 1)
-ends the hop in the same way.
+not been written since the core reset. A real start word with lap 1 and
+line 0 in slot 0 ends the hop in the same way, whatever the successor's owner
+bits: line 0 recorded first in a word on any pass of its stream that writes
+lap 1 (the second, the fourth and so on). Only the hop is lost.
 
 Requests of a context's own stream carry chained = 0 and confidence 0.
 Requests after a hop carry chained = 1, the successor's stream, and the

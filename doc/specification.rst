@@ -86,9 +86,9 @@ lap of every word it enters. A hop takes the lap of the successor's start
 word, so it ends instead on a start word of the sweep's form, lap 1 with line
 0 in slot 0. A replay therefore stops at any word that has not been written
 since the reset. The history word has no spare bit to mark a swept word, so a
-real start word of that form also ends the hop. It needs a successor with
-owner bits 0 and line 0 recorded first in a word of its second lap, and costs
-only the hop.
+real start word of that form also ends the hop, whatever the successor's
+owner bits: line 0 recorded first in a word on any pass of its stream that
+writes lap 1 (the second, the fourth and so on). Only the hop is lost.
 
 .. list-table:: Port records
    :header-rows: 1
