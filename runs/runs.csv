@@ -102,3 +102,9 @@ quartzsite_tpf_eco2,signoff_6,signoff,0.0531,0.000,0.0102,,0,7992.1
 quartzsite_tpf_eco3,signoff_6,signoff,0.0531,0.000,0.0102,,0,7992.1
 quartzsite_tpf_1ghz,signoff_6,signoff,0.0442,0.000,0.0085,,0,8037.5
 quartzsite_tpf_compact,signoff_6,signoff,0.0685,0.000,0.0075,,0,8014.1
+quartzsite_tpf,release_8,signoff,0.0531,0.000,0.0104,,0,7852.8
+quartzsite_tpf_eco,release_8,signoff,0.0531,0.000,0.0106,,0,7856.9
+quartzsite_tpf_eco2,release_8,signoff,0.0531,0.000,0.0102,,0,7992.1
+quartzsite_tpf_eco3,release_8,signoff,0.0531,0.000,0.0102,,0,7992.1
+quartzsite_tpf_1ghz,release_8,signoff,0.0442,0.000,0.0085,,0,8037.5
+quartzsite_tpf_compact,release_8,signoff,0.0685,0.000,0.0075,,0,8014.1
