@@ -9,10 +9,12 @@ its summary lines.
 Release 1.7
 -----------
 
-Release 1.7 is commit 146e087. It is a new mask set for all six levels, laid out from repaired
-RTL, and its layouts' figures were written by whole sign-off runs with ``--record``
-(runs/signoff_6.rst). Its run of ``make signoff`` at the release bars on a clean clone has not been
-made yet.
+Release 1.7 is commit 146e087, and its record is runs/release_8.rst. It is a new mask set for all
+six levels, laid out from repaired RTL, and its layouts' figures were written by whole sign-off
+runs with ``--record`` (runs/signoff_6.rst). Its clean-clone run of ``make signoff`` took 7,045 s
+(1 h 57 min): SIGNOFF PASS for the base, the floorplan and functional revisions, the grade and the
+derivative, SIGNOFF FAIL for the metal-only revision on its 'tool:' row alone, every recorded
+figure found again and every own check passed.
 
 * Four faults of the RTL that every level delivers are repaired, each with a test that fails on
   release 1.6's RTL (runs/faults_1.rst): a context hops only after its trigger word has passed its
