@@ -4,9 +4,9 @@ Integration
 ``quartzsite_tpf`` sits beside one core's L2 controller. It takes the L2's
 access records on the west edge, sends prefetch requests to the L2's request
 queue, and is configured over AHB-Lite from the north edge. It comes in four
-levels, all of release 1.5, which is a new mask set for every level: its power
-grid and spare cells differ from release 1.4's, so release 1.5 shares no base
-layer with the earlier releases.
+levels, all of release 1.7, which is a new mask set for every level: its RTL
+repairs four faults of the replay and reset logic and every level was laid out
+again, so release 1.7 shares no base layer with the earlier releases.
 
 * the base revision ``quartzsite_tpf`` (release 1.0), with the request port on
   the east edge;
@@ -27,11 +27,12 @@ layer with the earlier releases.
   reset 0): at 0 the block behaves as the functional revision, and at 1 it
   sends the trigger-word positions as release 1.0 does. Every base layer and
   the masks M1, M6 to M9 and V5 to V8 equal the functional revision's, so
-  silicon can take it as a metal fix. Chain 12 holds one more flip-flop.
-  It is a metal fix of release 1.5's functional revision only. Silicon made
-  from release 1.4's masks takes release 1.4's metal-only layout, which
-  commit c77ff4c still builds, with that release's bump placement
-  requirement.
+  silicon can take it as a metal fix. Chain 7 holds one more flip-flop.
+  It is a metal fix of release 1.7's functional revision only. Silicon made
+  from release 1.5's masks, which release 1.6 delivered again, takes the
+  metal-only layout that commit b05e8b1 builds, and silicon made from release
+  1.4's masks takes release 1.4's, which commit c77ff4c builds, with that
+  release's bump placement requirement.
 
 All four are the cell ``quartzsite_tpf`` in every view, so any of them drops
 into the same instance. A fifth level, the 1 GHz speed grade
@@ -206,28 +207,28 @@ slack as sign-off does, and the views' read-back shows it (see Checking the
 views).
 
 Here is the functional mode of the base at SS (``quartzsite_tpf_func_SS.sdc``).
-The register nearest the mean ``core_clk`` arrival of 219.248 ps sees its
-clock at 200.560 ps early and 237.937 ps late, so the file holds:
+The register nearest the mean ``core_clk`` arrival of 224.445 ps sees its
+clock at 204.013 ps early and 244.877 ps late, so the file holds:
 
 .. code-block:: tcl
 
    create_clock -name core_clk_launch -period 1176
-   set_clock_latency -source -early 200.560 [get_clocks core_clk_launch]
-   set_clock_latency -source -late 237.937 [get_clocks core_clk_launch]
+   set_clock_latency -source -early 204.013 [get_clocks core_clk_launch]
+   set_clock_latency -source -late 244.877 [get_clocks core_clk_launch]
    create_clock -name core_clk_capture -period 1176
-   set_clock_latency -source -early 237.937 [get_clocks core_clk_capture]
-   set_clock_latency -source -late 200.560 [get_clocks core_clk_capture]
+   set_clock_latency -source -early 244.877 [get_clocks core_clk_capture]
+   set_clock_latency -source -late 204.013 [get_clocks core_clk_capture]
    set_input_delay -clock core_clk_launch -max $train_input_delay $train_inputs
    set_output_delay -clock core_clk_capture -max $request_output_delay $request_outputs
 
-The training input ``train_valid`` (612 ps) launches at 237.937 + 612 =
-849.937 ps for setup and at 200.560 ps for hold. The request output
-``pf_valid`` (470 ps) must arrive by 1,176 + 237.937 - 35 - 470 = 908.937 ps
-for setup, and no earlier than 200.560 + 8 = 208.560 ps for hold. The open
+The training input ``train_valid`` (612 ps) launches at 244.877 + 612 =
+856.877 ps for setup and at 204.013 ps for hold. The request output
+``pf_valid`` (470 ps) must arrive by 1,176 + 244.877 - 35 - 470 = 915.877 ps
+for setup, and no earlier than 204.013 + 8 = 212.013 ps for hold. The open
 timer gives these slacks with the hand-off file, and with the mode file as
-sign-off reads it, on the same netlist and SPEF (``make views-base``,
-``handoff_slack_func_SS.txt`` and ``signoff_slack_func_SS.txt`` of
-``build/views/base/work``):
+sign-off reads it, on the same netlist and SPEF (``make views-base`` in the
+clean-clone run of release 1.7, runs/release_8.rst, ``handoff_slack_func_SS.txt``
+and ``signoff_slack_func_SS.txt`` of ``build/views/base/work``):
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +239,16 @@ sign-off reads it, on the same netlist and SPEF (``make views-base``,
      - Hold slack, hand-off / sign-off (ps)
    * - ``train_valid`` (in)
      - 612
-     - +126.157 / +126.157
-     - +185.790 / +185.790
+     - +159.921 / +159.921
+     - +160.690 / +160.690
    * - ``pf_valid`` (out)
      - 470
-     - +408.077 / +408.077
-     - +220.210 / +220.210
+     - +438.522 / +438.523
+     - +182.137 / +182.137
 
+The two timings round their reports to 0.001 ps, hence the one difference.
 With the capture clock's latencies the other way round, every ``core_clk``
-output would read 37.377 ps (the late less the early arrival) worse than
+output would read 40.864 ps (the late less the early arrival) worse than
 sign-off, in setup and in hold.
 
 The mean arrivals of the base (the same run) are:
@@ -259,17 +261,18 @@ The mean arrivals of the base (the same run) are:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 219.3
-     - 162.8
-     - 131.6
+     - 224.4
+     - 166.6
+     - 134.8
    * - ``fabric_clk``
-     - 93.0
-     - 67.7
-     - 53.9
+     - 77.2
+     - 55.7
+     - 44.0
 
-The revisions' clock trees are the base's. The ``core_clk`` means are 219.6,
-163.0 and 131.7 ps on the floorplan revision and 219.9, 163.3 and 131.9 ps
-on the functional revision, and the ``fabric_clk`` means are the base's.
+The revisions' clock trees are the base's. The ``core_clk`` means are 224.6,
+166.7 and 134.8 ps on the floorplan revision and 225.1, 167.0 and 135.1 ps
+on the functional and metal-only revisions, and the ``fabric_clk`` means are
+the base's.
 
 Timing models
 -------------
@@ -297,7 +300,7 @@ model does not take the slow corner's clock-to-output. The top must apply:
    * - Clock uncertainty
      - the top's own on the port arcs, which hold none; the block was closed
        with 35 ps setup and 8 ps hold, and the models' minimum periods
-       include the 35 ps (1.062 ns for ``core_clk`` and 0.515 ns for
+       include the 35 ps (1.086 ns for ``core_clk`` and 0.542 ns for
        ``fabric_clk`` at SS in the base)
 
 No port path of the block passes through an SRAM, because every port is
@@ -313,27 +316,27 @@ give these clock-to-output ranges:
      - TT (ps)
      - FF (ps)
    * - Base
-     - 204.7 to 562.1
-     - 142.8 to 386.5
-     - 108.3 to 290.3
+     - 201.3 to 580.4
+     - 136.0 to 418.4
+     - 100.0 to 326.5
    * - Floorplan revision
-     - 204.7 to 563.1
-     - 142.8 to 390.2
-     - 108.3 to 311.2
+     - 201.3 to 580.6
+     - 136.0 to 418.6
+     - 100.0 to 326.7
    * - Functional revision
-     - 204.7 to 562.3
-     - 142.8 to 390.3
-     - 108.3 to 311.5
+     - 201.3 to 632.5
+     - 136.0 to 454.8
+     - 100.0 to 353.1
    * - Metal-only revision
-     - 204.7 to 563.1
-     - 142.8 to 390.2
-     - 108.3 to 311.3
+     - 201.3 to 633.1
+     - 136.0 to 455.2
+     - 100.0 to 353.4
 
-The figures come from the models of release 1.5's clean-clone run
-(runs/release_6.rst). The shortest is ``ahb_hreadyout`` at every corner. The
-longest is ``scan_out[11]`` at SS and TT and ``scan_out[4]`` at FF on the
-base, and ``scan_out[11]`` at SS and ``pf_data[7]`` at TT and FF on the
-revisions.
+The figures come from the models of release 1.7's clean-clone run
+(runs/release_8.rst). The shortest is ``scan_out[15]`` and the longest
+``train_ready`` at every corner on all four; ``train_ready`` passes through
+the gate that holds it low in the internal core reset (:doc:`interface`,
+section Resets at the ports).
 
 Routing and power
 -----------------
@@ -355,7 +358,7 @@ rail's bumps on a 50 um array of 16 um pads, VSS 25 um off VDD in x and in y,
 at whatever phase the core tile pitch leaves over the block. A pad feeds three
 points on every M9 strap of its rail that it overlaps by 0.11 um or more in
 each axis (two cuts of the top via), also where its centre lies off the die.
-Each level was measured over the phases of both arrays (runs/ir_phase_3.rst),
+Each level was measured over the phases of both arrays (runs/ir_phase_4.rst),
 and each is signed off with each rail fed at its worst measured phase, so the
 chip may place the block at any phase of this bump map. If the chip's bump map
 over the block is sparser or its pads smaller, the analysis must be repeated.
@@ -371,19 +374,19 @@ the two levels add.
      - VDD
      - VSS
    * - Base, floorplan, functional and metal-only revisions
-     - 2.23% at (38.291, 42.664)
+     - 2.21% at (38.291, 42.664)
      - 2.45% at (16.291, 17.664)
    * - 1 GHz grade
-     - 2.55% at (38.291, 42.664)
-     - 2.88% at (16.291, 17.664)
+     - 2.59% at (38.291, 42.664)
+     - 2.87% at (16.291, 17.664)
    * - Compact derivative
-     - 2.13% at (46.796, 37.399)
+     - 2.12% at (46.796, 37.399)
      - 2.31% at (24.796, 12.399)
 
-The figures come from the phase study of runs/ir_phase_3.rst on the layouts
-of commit a0a697c, and each level's whole sign-off run with its rails fed
-there gave the same (runs/signoff_5.rst). The grade holds 3% with the least
-margin, 0.12 points on VSS.
+The figures come from the phase runs of runs/ir_phase_4.rst on release 1.7's
+layouts, and each level's whole sign-off runs with its rails fed there gave
+the same (runs/signoff_6.rst, runs/release_8.rst). The grade holds 3% with
+the least margin, 0.13 points on VSS.
 
 The supply pins are the M9 straps of each rail, drawn in the abstract and the
 DEF as the pins ``VDD`` and ``VSS``, and running north to south from y 2.151
@@ -431,14 +434,14 @@ of budget on every port. There are 16 chains: ``scan_in[14:0]`` to
 own clock. ``scan_en`` is also the test enable of every clock gate. Both reset
 pins must be held high while shifting. The floorplan revision keeps the base's
 chains. The functional revision's chains hold its nine new flip-flops, and the
-metal-only revision's chain 12 also holds the spare flip-flop that is its new
+metal-only revision's chain 7 also holds the spare flip-flop that is its new
 register (the chain lists are written with each layout).
 
 Spare cells
 -----------
 
-The base holds 39 groups of spare cells for a later change of metal alone,
-and every revision inherits them where the base placed them. Each group is
+The base holds 47 groups of spare cells for a later change of metal alone,
+658 cells, and every revision inherits them where the base placed them. Each group is
 one run of 14 cells, 6.21 um long in one row: a scan flip-flop
 (SDFHx1_ASAP7_75t_R), two NAND2, two NOR2, a NAND3, a NOR3, an AOI21, an
 OAI21, an AO22 that serves as the mux, an INVx2, a BUFx4, an HB2xp67 delay
@@ -449,55 +452,65 @@ and how far the registers are from them.
 Cells are named ``spare_CC_R_KIND``, with CC the grid column from the west, R
 the grid row from the south and KIND one of ``flop``, ``nand2_a``,
 ``nand2_b``, ``nand3``, ``nor2_a``, ``nor2_b``, ``nor3``, ``aoi21``,
-``oai21``, ``mux``, ``inv``, ``buf``, ``delay`` and ``tie``. The groups cover
-the logic area and stay out of the macro halos and the pin channels. Grid
-points over the macros have none. The table gives the lower-left corner of
-each group's run (its flop) in the base's list. The run extends 6.21 um east
+``oai21``, ``mux``, ``inv``, ``buf``, ``delay`` and ``tie``. The 39 grid
+groups cover the logic area and stay out of the macro halos and the pin
+channels. Grid points over the macros have none. The other 8 groups,
+``spare_chN_P`` (channel N, place P), stand inside the pin channels, where no
+grid group reaches. The table gives the lower-left corner of each group's run
+(its flop) in the base's list of release 1.7. The run extends 6.21 um east
 from there.
 
-==========  ========  ========
-Group       x (um)    y (um)
-==========  ========  ========
-spare_00_0    11.880    14.040
-spare_00_1    11.880    38.070
-spare_00_2    11.880    62.100
-spare_00_3    11.880    85.860
-spare_00_4    11.880   109.890
-spare_01_0    37.476    14.040
-spare_01_1    37.476    38.070
-spare_01_2    37.476    62.100
-spare_01_3    37.476    85.860
-spare_01_4    37.476   102.330
-spare_02_0    63.072    14.040
-spare_02_1    63.072    38.070
-spare_02_2    63.072    62.100
-spare_02_3    63.072    85.860
-spare_02_4    63.072   102.330
-spare_03_0    86.454    14.040
-spare_03_1    86.454    38.070
-spare_03_2    88.668    62.100
-spare_03_3    88.668    85.860
-spare_03_4    88.668   102.330
-spare_04_1   114.264    44.280
-spare_04_2   114.264    62.100
-spare_04_3   114.264    85.860
-spare_04_4   114.264   102.330
-spare_04_5   125.226   133.920
-spare_05_1   133.164    45.360
-spare_05_2   133.164    62.100
-spare_05_3   139.860    87.480
-spare_05_4   139.860   109.890
-spare_05_5   139.860   133.920
-spare_06_3   165.456    87.480
-spare_06_4   165.456   109.890
-spare_06_5   165.456   133.920
-spare_07_3   191.052    87.480
-spare_07_4   191.052   109.890
-spare_07_5   191.052   133.920
-spare_08_3   216.648    87.480
-spare_08_4   216.648   109.890
-spare_08_5   216.648   133.920
-==========  ========  ========
+===========  ========  ========
+Group          x (um)    y (um)
+===========  ========  ========
+spare_00_0     11.880    14.040
+spare_00_1     11.880    38.070
+spare_00_2     11.880    62.100
+spare_00_3     11.880    85.860
+spare_00_4     11.880   109.890
+spare_01_0     37.476    14.040
+spare_01_1     37.476    38.070
+spare_01_2     37.476    62.100
+spare_01_3     37.476    85.860
+spare_01_4     37.476   102.330
+spare_02_0     63.072    14.040
+spare_02_1     63.072    38.070
+spare_02_2     63.072    62.100
+spare_02_3     63.072    85.860
+spare_02_4     63.072   102.330
+spare_03_0     86.454    14.040
+spare_03_1     86.454    38.070
+spare_03_2     88.668    62.100
+spare_03_3     88.668    85.860
+spare_03_4     88.668   102.330
+spare_04_1    114.264    44.280
+spare_04_2    114.264    62.100
+spare_04_3    114.264    85.860
+spare_04_4    114.264   102.330
+spare_04_5    125.226   133.920
+spare_05_1    133.164    45.360
+spare_05_2    133.164    62.100
+spare_05_3    139.860    87.480
+spare_05_4    139.860   109.890
+spare_05_5    139.860   133.920
+spare_06_3    165.456    87.480
+spare_06_4    165.456   109.890
+spare_06_5    165.456   133.920
+spare_07_3    191.052    87.480
+spare_07_4    191.052   109.890
+spare_07_5    191.052   133.920
+spare_08_3    216.648    87.480
+spare_08_4    216.648   109.890
+spare_08_5    216.648   133.920
+spare_ch0_0   113.670    12.420
+spare_ch1_1    13.446   137.430
+spare_ch2_1    51.678   135.270
+spare_ch3_1    98.226   135.270
+spare_ch4_0   160.218    15.930
+spare_ch4_1   160.218    44.010
+spare_ch5_0   206.766    15.930
+spare_ch5_1   206.766    44.010
+===========  ========  ========
 
 ``make views`` writes each level's list beside its other views, as
 ``NAME_spares.csv`` with one line a spare cell (instance, cell, group, kind,
@@ -530,12 +543,15 @@ and its outputs open. A metal change uses spares like this:
 
 Routed with M1 and every layer from M6 up held, such a change costs the masks
 of M2 to M5 and V1 to V4, and no base layer. The metal-only revision is such
-a change: it uses 12 spares of the groups spare_02_3, spare_04_3 and
-spare_07_4, and its flop joins chain 12 (runs/eco3_1.rst, runs/eco3_2.rst).
+a change: on release 1.7's layout it uses 12 spares of the groups
+spare_03_2, spare_03_4, spare_04_3, spare_04_4 and spare_04_5, and its flop
+(spare_04_3_flop) joins chain 7 (the spare list of runs/release_8.rst's
+``make views-eco3``; the method is in runs/eco3_1.rst and runs/eco3_2.rst).
 Its V1 vias land on the spares' M1 pins, which leaves the drawn M1 mask as it
 was, but the sign-off command's frozen check counts those vias as M1 wiring. A change that needs more than one
 group holds takes cells from a neighbouring group as well. In the base every
-group has another within 24 um.
+grid group has another within 24.1 um, and every channel group another within
+35 um.
 
 1 GHz speed grade
 -----------------
@@ -548,7 +564,8 @@ register map). Its outline, macros, pins (the floorplan revision's, with the
 request port on the south edge), M7 bands, grid, supply pins and spare groups
 are those of the 850 MHz levels, so it drops into the same instance and the
 same top-level floorplan as the floorplan revision. Its scan chains differ in
-content from the other levels' (15 core_clk chains of 711 or 712 flip-flops and one fabric_clk chain of 88),
+content from the other levels' (15 ``core_clk`` chains of 715 or 716
+flip-flops and one ``fabric_clk`` chain of 88),
 and its views are written to ``build/views/1ghz`` as
 ``quartzsite_tpf_1ghz.*``.
 
@@ -592,19 +609,21 @@ The L2 must return each credit on ``pf_credit`` at most 6 cycles after its
 ``pf_valid`` at the pins, as at 850 MHz, which is now 6 ns. A return in 7
 cycles lowers the request rate to 8/9. The crossing bounds of the grade's
 constraints are one core period, 1,000 ps, and the shift mode is unchanged.
-On the grade's layout of release 1.5 the mean ``core_clk`` arrivals at the
-registers are 229.7, 171.0 and 138.5 ps at SS, TT and FF, and the
-``fabric_clk`` means 93.9, 68.3 and 54.3 ps. Its models give clock-to-output
-from 213.4 to 564.6 ps at SS, 147.3 to 415.0 ps at TT and 110.5 to 328.5 ps
-at FF (longest ``scan_out[2]``), and minimum periods of 0.899 ns for
-``core_clk`` and 0.519 ns for ``fabric_clk`` at SS (``make views-1ghz`` in
-the clean-clone run of runs/release_6.rst).
+On the grade's layout of release 1.7 the mean ``core_clk`` arrivals at the
+registers are 238.6, 177.2 and 143.0 ps at SS, TT and FF, and the
+``fabric_clk`` means 79.7, 57.7 and 45.8 ps. Its models give clock-to-output
+from 209.5 to 573.5 ps at SS, 142.7 to 401.9 ps at TT and 105.2 to 303.5 ps
+at FF (shortest ``ahb_hresp`` at SS and ``scan_out[15]`` at TT and FF,
+longest ``scan_out[5]``), and minimum periods of 0.906 ns for ``core_clk``
+and 0.520 ns for ``fabric_clk`` at SS (``make views-1ghz`` in the clean-clone
+run of runs/release_8.rst).
 
 The grade draws more power, almost all of it in the SRAMs, whose access rate
 per second rises with the clock. Its leakage is nearly the 850 MHz levels',
-because 0.76% of its cells are SLVT. Figures at TT at the workload, from the
-whole sign-off runs of release 1.5's layouts (runs/signoff_5.rst), the IR
-drop at each level's worst measured bump phase:
+because 2.21% of its cells are SLVT. Figures at TT at the workload, from the
+whole sign-off runs of release 1.7's layouts (runs/release_8.rst, the same
+as runs/signoff_6.rst), the IR drop at each level's worst measured bump phase;
+leakage is the sum over the power check's instance list:
 
 .. list-table::
    :header-rows: 1
@@ -614,13 +633,13 @@ drop at each level's worst measured bump phase:
      - Leakage
      - IR drop, VDD / VSS
    * - Base, 850 MHz
-     - 85.68 mW
-     - 1.562 mW
-     - 2.23 / 2.45%
+     - 85.40 mW
+     - 1.561 mW
+     - 2.21 / 2.45%
    * - 1 GHz grade
-     - 100.52 mW
-     - 1.568 mW
-     - 2.55 / 2.88%
+     - 100.40 mW
+     - 1.574 mW
+     - 2.59 / 2.87%
 
 The IR analysis of the grade counts each 256x64 and 128x64 macro at 3.53 mW
 and each 256x128 at 5.88 mW, the 850 MHz figures scaled by 1000/850, with the
@@ -641,9 +660,9 @@ bands, the supply straps and the spare groups are new. In every view it is
 the cell ``quartzsite_tpf``, as the other levels are, but it fits none of
 their instances, so it needs a top-level floorplan of its own, and a library
 holds either its views or those of the other levels. The figures below come
-from its layout of release 1.5, which is the layout of the whole sign-off runs
-of runs/signoff_5.rst, from the project's checks on it, and from ``make
-views-compact`` on that layout. The abstract ``quartzsite_tpf_compact.lef``
+from its layout of release 1.7, which is the layout of the whole sign-off runs
+of runs/signoff_6.rst and of the clean-clone run of runs/release_8.rst, from
+the project's checks on it, and from ``make views-compact`` on that layout. The abstract ``quartzsite_tpf_compact.lef``
 and the final DEF give the same place for every signal and supply pin.
 
 Coordinates are in um from the die's lower-left corner, the origin of every
@@ -689,13 +708,13 @@ revision's.
    * - West, M4
      - ``train_valid``, ``train_ready``, ``train_data[63:0]``
      - 66
-     - y 64.764 to 90.108
-     - y 52.380 to 102.108
+     - y 43.356 to 90.108
+     - y 44.508 to 101.532
    * - West, M4
      - ``fb_valid``, ``fb_data[47:0]``
      - 49
-     - y 38.172 to 89.244
-     - y 12.252 to 101.052
+     - y 38.172 to 88.572
+     - y 12.252 to 102.108
    * - North, M5
      - ``ahb_*``
      - 86
@@ -710,8 +729,8 @@ revision's.
      - ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - 36
-     - x 98.172 to 133.596
-     - x 135.228 to 140.220
+     - x 98.172 to 133.692
+     - x 135.132 to 140.220
    * - South, M5
      - ``pf_valid``, ``pf_data[49:0]``, ``pf_credit``
      - 52
@@ -738,7 +757,7 @@ to 17. All 18 are whole, and the last ends at 212.992 um, 4.736 um short of
 the east edge, where the 850 MHz levels have 20 bands with the last cut to
 1.266 um. The block's M7 tracks lie at x = 0.016 + 0.064j um as before, and
 the rules of Routing and power above for the block's orientation, its origin
-and the top's bands hold unchanged. None of the abstract's 1,882 M7
+and the top's bands hold unchanged. None of the abstract's 1,762 M7
 obstructions lies in a band.
 
 The supply pins are the M9 straps of each rail, drawn in the abstract and the
@@ -805,9 +824,9 @@ request outputs.
 
 Every hold budget is 0, and in the shift mode every port has 3.0 ns each way.
 The hand-off constraints are written from the floorplan revision's mode files.
-The mean arrivals at the registers of release 1.5's layouts are these
-(``make views-compact`` and ``make views-eco``, arrivals files of the
-constraints step):
+The mean arrivals at the registers of release 1.7's layouts are these
+(``make views-compact`` and ``make views-eco`` in the clean-clone run of
+runs/release_8.rst, as the hand-off constraints state them):
 
 .. list-table::
    :header-rows: 1
@@ -819,32 +838,33 @@ constraints step):
      - FF (ps)
    * - ``core_clk``
      - Derivative
-     - 235.0
-     - 173.9
-     - 139.9
+     - 223.8
+     - 166.2
+     - 134.5
    * - ``core_clk``
      - Floorplan revision
-     - 219.6
-     - 163.0
-     - 131.7
+     - 224.6
+     - 166.7
+     - 134.8
    * - ``fabric_clk``
      - Derivative
-     - 78.4
-     - 57.0
-     - 45.3
+     - 98.2
+     - 71.2
+     - 56.4
    * - ``fabric_clk``
      - Floorplan revision
-     - 93.0
-     - 67.7
-     - 53.9
+     - 77.2
+     - 55.7
+     - 44.0
 
-The derivative's whole sign-off run of runs/signoff_5.rst found every one of
-the 170 ``core_clk`` port registers within 12.0 ps of the mean at SS (5% of
-the period is 58.8 ps). The request outputs meet 0.647 ns with 213.9 ps to
+The derivative's whole sign-off run of runs/release_8.rst found every one of
+the 169 ``core_clk`` port registers within 14.2 ps of the mean at SS (5% of
+the period is 58.8 ps). The request outputs meet 0.647 ns with 223.8 ps to
 spare at SS, where the floorplan revision, whose request nets run about 240 um
-from the east, leaves 132.5 ps (same runs). The training inputs meet 0.612 ns
-with 131.5 ps (``train_data[8]``, in the sign-off slacks of ``make
-views-compact``).
+from the east, leaves 137.1 ps. The training inputs meet 0.612 ns with 185.2
+ps (``train_data[7]``), against the floorplan revision's 133.6 ps
+(``train_data[8]``) (the sign-off slacks of ``make views-compact`` and
+``make views-eco`` in the same run).
 
 The credit return is that of L2 request queue above. The L2 must return one
 credit on ``pf_credit`` for every request, at most 6 ``core_clk`` cycles
@@ -853,11 +873,13 @@ the request rate to 8 requests in 9 cycles. The derivative has the metal-only
 revision's registers between the pins and the credit counter, so the loop is
 unchanged.
 
-Power at the workload is the base's within 0.1 mW, because the SRAMs take
+Power at the workload is the base's within 0.2 mW, because the SRAMs take
 about 91% of it (77.65 of 85.61 mW on release 1.4's layout, runs/compact_2.rst)
-and the logic kept its cells. Leakage is the same too, with 0.15% of the cells
-SLVT. Figures at TT from the whole sign-off runs of release 1.5's layouts
-(runs/signoff_5.rst), the IR drop at each level's worst measured bump phase:
+and the logic kept its cells. Leakage is the same too, with 0.17% of the cells
+SLVT. Figures at TT from the whole sign-off runs of release 1.7's layouts
+(runs/release_8.rst, the same as runs/signoff_6.rst), the IR drop at each
+level's worst measured bump phase, leakage summed over the power check's
+instance list:
 
 .. list-table::
    :header-rows: 1
@@ -867,23 +889,22 @@ SLVT. Figures at TT from the whole sign-off runs of release 1.5's layouts
      - Leakage
      - IR drop, VDD / VSS
    * - Base
-     - 85.68 mW
-     - 1.562 mW
-     - 2.23 / 2.45%
+     - 85.40 mW
+     - 1.561 mW
+     - 2.21 / 2.45%
    * - Compact derivative
-     - 85.59 mW
-     - 1.562 mW
-     - 2.13 / 2.31%
+     - 85.57 mW
+     - 1.561 mW
+     - 2.12 / 2.31%
 
 ``make views-compact`` writes the views to ``build/views/compact``:
 ``quartzsite_tpf_compact.gds``, ``.lef``, ``.v`` and ``.spef``,
 ``quartzsite_tpf_compact_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the six
 constraint files ``quartzsite_tpf_compact_func_SS.sdc`` to ``_shift_FF.sdc``,
 and the spare list ``quartzsite_tpf_compact_spares.csv`` and ``.txt``. Their
-read-back (``views_check.txt``, see Checking the views) on release 1.5's
-layout found this (``make views-compact``, the same in release 1.5's
-clean-clone run of runs/release_6.rst but for the constraints row, which
-that run checked line by line):
+read-back (``views_check.txt``, see Checking the views) on release 1.7's
+layout found this (``make views-compact`` in the clean-clone run of
+runs/release_8.rst):
 
 .. list-table::
    :header-rows: 1
@@ -893,16 +914,16 @@ that run checked line by line):
      - Read back
    * - Abstract
      - 217.728 x 137.7 um, 290 signal pins (115 west on M4, 123 north and 52
-       south on M5, none east), 2 supply pins, 1,882 M7 obstructions and none
+       south on M5, none east), 2 supply pins, 1,762 M7 obstructions and none
        in a band
    * - Timing models
-     - 290 pins and 466 arcs at each corner; clock-to-output 196.1 to 578.7
-       ps at SS, 132.9 to 401.5 ps at TT and 97.9 to 300.3 ps at FF, falling
+     - 290 pins and 466 arcs at each corner; clock-to-output 215.8 to 618.9
+       ps at SS, 148.5 to 438.9 ps at TT and 110.3 to 334.3 ps at FF, falling
        from corner to corner on every clocked output
    * - Netlist
-     - 290 ports, 46,595 cells
+     - 290 ports, 46,886 cells
    * - Parasitics
-     - every loaded net annotated; 658 drivers without a load carry none
+     - every loaded net annotated; 659 drivers without a load carry none
    * - Constraints
      - each file alone: 458 port slacks equal to sign-off's within 1 ps
        (worst difference 0.001 ps), 122 checks without a timed path in
@@ -911,19 +932,20 @@ that run checked line by line):
      - top cell ``quartzsite_tpf``, 217.728 x 137.700 um, all 290 signal pins
        labelled
 
-The shortest clock-to-output is ``scan_out[15]`` and the longest
-``scan_out[4]`` at every corner. The scan
+The shortest clock-to-output is ``ahb_hreadyout`` at SS and ``scan_out[15]``
+at TT and FF, and the longest ``train_ready`` at every corner. The scan
 chains differ in content from the other levels' (15 ``core_clk`` chains of
-711 or 712 flip-flops and one ``fabric_clk`` chain of 88), and their order is
+715 or 716 flip-flops and one ``fabric_clk`` chain of 88), and their order is
 written with the layout.
 
 The derivative holds 36 groups of the same 14 spare cells, 504 cells or 1.08%
-of its 46,583 logic cells: 29 on a grid of 8 columns and 5 rows whose other 11 points lie
+of its 46,874 logic cells: 29 on a grid of 8 columns and 5 rows whose other 11 points lie
 over macros or pin channels, and 7 inside the pin channels (``spare_chN_P``),
 where no grid group reaches. They are named and used as in Spare cells above,
 and none is used. Every register outside the six pin channels lies within
-18.5 um of a spare flop and 18.7 um of a group's gates, and every one inside
-them within 23.5 um and 24.4 um (the spare list of ``make views-compact``).
+18.6 um of a spare flop and 18.8 um of a group's gates, and every one inside
+them within 23.3 um and 24.5 um (the spare list of ``make views-compact`` in
+runs/release_8.rst).
 ``make compact-spare-list`` writes the list, with each spare's place, to
 ``build/compact``, and ``make views-compact`` copies it into the views.
 
@@ -953,9 +975,9 @@ register in either timing, on every level and in both modes
 checks are counted apart, and the other ports of their virtual clock show
 that clock's latencies.
 
-The read-back gave these worst differences on release 1.5's layouts
-(``make views`` with these files, the ``views:`` lines of each
-``views_check.txt``):
+The read-back gave these worst differences on release 1.7's layouts
+(``make views`` in the clean-clone run of runs/release_8.rst, the ``views:``
+lines of each ``views_check.txt``):
 
 .. list-table:: Worst difference from sign-off's port slack, setup / hold, over both modes
    :header-rows: 1
@@ -1011,16 +1033,17 @@ from the abstract, or a clock-to-output that does not fall from SS to TT to
 FF.
 
 The slack check was seen to fail on a damaged copy of the base's
-``quartzsite_tpf_func_SS.sdc``, in which the late latency of
-``core_clk_launch`` was raised by 20 ps (237.937 to 257.937 ps). Read back
-with the base's netlist, SPEF and sign-off slacks, it listed the 90
-``core_clk`` inputs that have a timed path, each 20 ps short in setup and
-equal in hold, and stopped with "90 faults in the views":
+``quartzsite_tpf_func_SS.sdc`` of release 1.7 (the clean-clone run's views),
+in which the late latency of ``core_clk_launch`` was raised by 20 ps (244.877
+to 264.877 ps). Read back with the base's netlist, SPEF and sign-off slacks
+(``flow/views_check.tcl`` in its constraints step, as ``make views`` runs
+it), it listed the 90 ``core_clk`` inputs that have a timed path, each 20 ps
+short in setup and equal in hold, and stopped with "90 faults in the views":
 
 .. code-block:: text
 
-   views fault: quartzsite_tpf_func_SS port slack beyond 1.0 ps: fb_data[0] setup: sign-off 320.665 ps, hand-off 300.665 ps
-   views fault: quartzsite_tpf_func_SS port slack beyond 1.0 ps: train_valid setup: sign-off 126.157 ps, hand-off 106.157 ps
+   views fault: quartzsite_tpf_func_SS port slack beyond 1.0 ps: fb_data[0] setup: sign-off 334.679 ps, hand-off 314.680 ps
+   views fault: quartzsite_tpf_func_SS port slack beyond 1.0 ps: train_valid setup: sign-off 159.921 ps, hand-off 139.921 ps
    Error: views_check.tcl, 159 90 faults in the views
 
 The rest of the check was seen to fail on damaged copies of the base's views
