@@ -2237,13 +2237,19 @@ point the register file ``u_table_high`` (the base's VDD: a clock buffer beside
 it). Each level's sign-off feeds each rail at its family's worst measured
 phase, and the six whole sign-off runs gave these figures (runs/signoff_5.rst).
 The grade has the least margin, 0.12 points on VSS, since its SRAMs draw 18%
-more than the base's.
+more than the base's. On release 1.7's layouts the same phase plan found each
+level's worst at the same phases (runs/ir_phase_4.rst): the base 2.21% and
+2.45%, the grade 2.59% and 2.87%, the derivative 2.12% and 2.31%, so the grade
+keeps 0.13 points on VSS.
 
 The grade's cells take 2.7% more area than the base's, and with the base's
 spare groups in the pin channels its global route overflowed by one track,
 in the channel between history banks 0 and 1 at the base's 60% and at bank
-0's west edge at 50%. The grade holds its pin channels and the strip beside
-bank 0 at 55%, where neither overflows (``1ghz/settings.tcl``).
+0's west edge at 50%, and held at 55% it routed without overflow (release
+1.5's layouts). On release 1.7's layouts, with the strip beside the history
+banks 12 um wide, the grade holds its pin channels and that strip at 50%,
+where global route leaves no overflow (``1ghz/settings.tcl``,
+runs/signoff_6.rst).
 
 Parameters
 ----------
