@@ -14,7 +14,10 @@ six levels, laid out from repaired RTL, and its layouts' figures were written by
 runs with ``--record`` (runs/signoff_6.rst). Its clean-clone run of ``make signoff`` took 7,045 s
 (1 h 57 min): SIGNOFF PASS for the base, the floorplan and functional revisions, the grade and the
 derivative, SIGNOFF FAIL for the metal-only revision on its 'tool:' row alone, every recorded
-figure found again and every own check passed.
+figure found again and every own check passed. The integration notes of the release commit still
+gave release 1.5's layout figures; from commit 9118ace on they give release 1.7's (mean arrivals,
+the models' clock-to-output and minimum periods, IR, spare groups, the metal-only change's spares
+and chain, and the grade's and the derivative's figures).
 
 * Four faults of the RTL that every level delivers are repaired, each with a test that fails on
   release 1.6's RTL (runs/faults_1.rst): a context hops only after its trigger word has passed its
